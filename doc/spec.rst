@@ -1,0 +1,488 @@
+Cedrela-CORR specification
+==========================
+
+Cedrela-CORR is the baseband correlator of a GNSS compass receiver in IHP
+SG13G2. One RF chain is switched across four antennas, and each sample
+carries the antenna it came from. Four identical correlator slices,
+time-interleaved over 8 channels in F1 (core clock 117.645 MHz) or 4 channels
+in F2 (core clock 58.82 MHz), correlate 32 or 16 channels at 14.706 MS/s with
+TAPS = 7 code taps each. They accumulate by channel, antenna and tap. The top
+estimates the phase of each antenna against a reference antenna and streams
+the results to the CPU's DMA.
+
+We follow the interleaved correlator, RAM-held accumulators and memory-stored
+codes of "Programmable custom multi-core architectures for multi-constellation
+GNSS receiver" (section 5). Ports, registers and the stream format are in the
+interface note.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - placed as
+     - estimate
+     - SRAMs
+   * - partition
+     - ``corr_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 16,000 instances
+     - ``u_code_ram0``, ``u_code_ram1`` (1P 512x32), ``u_acc_ram`` (2P 512x32)
+   * - top
+     - ``cedrela_corr``
+     - die
+     - 13,000 instances of its own
+     - ``u_result_ram_lo``, ``u_result_ram_hi`` (2P 512x32)
+
+Data flow
+---------
+
+Samples enter at the south edge on ``clk_smp``. ``sample_capture`` registers
+them, ``slot_sequencer`` drives ``ant_sel`` and tags each sample with its
+antenna, a blank flag and a block-start flag, and ``sample_fifo`` (64 x 8
+bits, Gray pointers) carries them into the core domain. ``epoch_control``
+issues one round per sample to all four slices. Each slice correlates the
+sample for each of its channels, sums 16 samples (one block) into partial
+sums, and dumps the partial sums into its accumulator SRAM. At each epoch
+boundary the accumulator banks swap. ``result_packer`` then reads the
+completed bank of each slice, ``phase_estimator`` turns the prompt taps
+into phase offsets, and ``result_fifo`` hands the words to the AXI4-Stream.
+``axil_regs`` holds the registers and forwards channel writes, code loads
+and slice reads to the core domain.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup / hold uncertainty
+     - clocks
+   * - ``clk_pll``
+     - 8.5 ns
+     - 0.25 / 0.05 ns
+     - core in F1, its branch of the mux
+   * - ``clk_fab``
+     - 17.0 ns
+     - 0.5 / 0.05 ns
+     - AXI, registers, result FIFO read side, core in F2
+   * - ``clk_smp``
+     - 68.0 ns
+     - 2.0 / 0.05 ns
+     - capture, sequencer, sample FIFO write side
+   * - ``scan_clk``
+     - 40.0 ns
+     - 1.0 / 0.05 ns
+     - every scanned flop in shift
+   * - ``clk_core``
+     - 8.5 ns (F1), 17.0 ns (F2)
+     - as its source
+     - the slices, epoch control, packer, estimator, FIFO sides
+
+``clk_core`` is generated at the output of ``core_clock_mux``. Its two
+branches are gated by the kit's latch clock gates, each enabled by a flop in
+its own source domain once the other branch is seen off through a two-flop
+synchronizer. A branch therefore stops after a whole high phase and starts
+with a whole one, and every high and low time at the output is at least
+4.25 ns. ``test_mode`` selects ``scan_clk`` in the same mux, and test muxes
+after the ``clk_fab`` and ``clk_smp`` roots hand those domains to
+``scan_clk``.
+
+The modes are f1 (``test_mode`` = 0, ``scan_en`` = 0, mux on ``clk_pll``),
+f2 (mux on ``clk_fab``) and shift (``test_mode`` = 1, ``scan_en`` = 1).
+Capture runs on ``scan_clk`` with ``scan_en`` = 0 and is not a signed-off
+mode.
+
+Core-to-fabric paths are timed as single-cycle paths at 8.5 ns in f1, with
+the 0.3 ns edge alignment of ``clk_pll`` and ``clk_fab`` added as inter-clock
+uncertainty, and at 17 ns in f2. ``clk_smp`` is asynchronous to both.
+
+Clock budget
+~~~~~~~~~~~~
+
+The requirements give core insertion at most 5.1 ns, core skew at most 0.8 ns
+across all partitions, ``clk_fab`` insertion at most 2.7 ns, and F2 agreement
+within 0.8 ns at crossing flops. With ``clk_fab`` at most 2.7 ns, core
+crossing flops must arrive by 3.5 ns, and 0.8 ns of skew then caps every core
+sink at about 4.3 ns. We therefore budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - budget
+   * - ``clk_fab`` pin to fabric flops, padded at the root
+     - 2.5 +/- 0.1 ns
+   * - core pin to core crossing flops
+     - 2.5 to 3.3 ns
+   * - core pin to slice clock pin
+     - 2.1 ns at most
+   * - slice clock pin to any slice flop or SRAM
+     - 2.0 ns at most
+   * - any core sink against any other
+     - 0.8 ns at most
+
+The slice's 2.0 ns is checked after its own tree, before the top is built.
+
+Rounds, blocks and epochs
+-------------------------
+
+A round is one sample for every channel of a slice. ``epoch_control``
+issues a round every 8 core cycles in F1 and every 4 in F2, when the sample
+FIFO holds a sample. Channel k of a slice is processed in cycle k of the
+round. Every round carries its mode through the slice pipeline, so a round
+issued in F1 finishes as an F1 round after a switch. The first round after a
+switch is issued no earlier than 8 cycles after the last F1 round, so no two
+rounds share a cycle of a channel.
+
+A block is 16 samples of one slot. An epoch is ``epoch_blocks`` blocks (40 to
+65,535). At 14.706 MS/s a block lasts 1.088 us and the shortest epoch
+43.5 us.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - F1
+     - F2
+   * - core cycles per round
+     - 8
+     - 4
+   * - core cycles per sample period (68 ns)
+     - 8
+     - 4
+   * - channels per slice
+     - 8
+     - 4
+   * - dump read-add-writes per block
+     - 56
+     - 28
+   * - core cycles per block of 16 rounds
+     - 128
+     - 64
+
+Core capacity equals the nominal sample rate in both modes. The FIFO level
+therefore grows by one for each sample that arrives while the core clock is
+stopped, and with a sample clock that runs fast.
+
+Catch-up rounds
+~~~~~~~~~~~~~~~
+
+When the sample FIFO holds more than four samples and the two samples at its
+head are both blanked and in the same block, one round takes both and steps
+every NCO twice. A blanked sample adds nothing to a sum. With ``CODE_RATE``
+below 2^31 the code NCO gives at most one tick in a double step, so the state
+after it equals the state after two single steps. The result is therefore
+the same with or without catch-up rounds, whatever the FIFO level.
+
+A slot of L blocks blanks b samples and drains floor(b / 2) samples each
+time it passes. A sample clock 500 ppm fast brings 16 L x 0.0005 = L / 125
+extra samples per slot, and a mode switch brings at most two. The
+sequencer raises b to at least 2 + 2 ceil(L / 125), which drains the
+500 ppm surplus plus one switch per slot. b is at most 8, so a block has
+at least 12 rounds. The level stays bounded when each epoch has no more
+mode switches than it has slots. A switch in every epoch of 40 blocks with
+four slots of 10 blocks drains 8 samples an epoch against 2.
+
+Correlation
+-----------
+
+Each channel keeps, per slice: carrier phase and frequency (32 bits),
+sub-chip phase and rate (32 and 31 bits), sub-chip index (2 bits), chip index
+(12 bits), code length, spacing, BOC bit, enable, and a TAPS-bit tap line.
+
+Sample values: magnitude bit 0 gives 1 and 1 gives 3, and sign bit 1
+negates. For a sample (i, q) and a channel whose carrier phase is p, the
+slice computes, with s = p[31:29]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - s
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - cos
+     - 2
+     - 1
+     - -1
+     - -2
+     - -2
+     - -1
+     - 1
+     - 2
+   * - sin
+     - 1
+     - 2
+     - 2
+     - 1
+     - -1
+     - -2
+     - -2
+     - -1
+
+wi = i cos + q sin and wq = q cos - i sin, each in [-9, 9]. For each tap t
+with replica r = +1 when ``line[t]`` is 0 and -1 when it is 1, an unblanked
+sample adds r wi and r wq to the tap's partial sums. The first sample of a
+block replaces the sums instead of adding (a blanked first sample gives
+zeros). Partial sums are 9-bit, two's complement, and cannot overflow
+(16 x 9 = 144).
+
+Then the NCOs step. The carrier phase adds the frequency modulo 2^32. The
+sub-chip phase adds ``CODE_RATE`` (bit 31 is 0) modulo 2^32, and a carry is
+a tick. At a tick the sub-chip index counts up; past 1 (half-chip spacing)
+or 3 (quarter-chip) it returns to 0 and the chip index counts up, returning
+to 0 at the code length. The tap line then shifts: ``line[t]`` takes
+``line[t-1]`` and ``line[0]`` takes the replica bit of the new position,
+which is the code bit of the new chip, XORed with the half-chip phase when
+BOC is set. The half-chip phase is sub-chip bit 0 for half-chip spacing and
+bit 1 for quarter-chip spacing. ``line[0]`` is therefore the earliest
+replica.
+
+A catch-up round does the same with twice the frequency and twice the rate,
+and adds nothing.
+
+The NCO update loop (phase add, code-length wrap, chip-window advance, state
+write) takes at most four cycles from state read to state write, because F2
+revisits a channel every four cycles.
+
+Codes
+~~~~~
+
+Channel k of a slice keeps its code in code SRAM k / 4, words (k mod 4) x
+128 to (k mod 4) x 128 + 127, 32 chips a word. ``code_fetch`` keeps each
+channel's current 32-chip word and the next word (wrapping to word 0 past
+the code length). A fetch takes the channel's own cycle of the round on its
+SRAM, so fetch timing never depends on AXI traffic.
+
+Channel configuration
+~~~~~~~~~~~~~~~~~~~~~
+
+Channel writes are staged and applied at the epoch boundary: the first round
+of the epoch reads the staged value, which has priority over the value the
+NCO loop wrote back. A write therefore never meets a running update.
+
+When a channel is enabled, or its ``CODE_CTRL`` is written, its first block
+of the epoch primes it. Its tap line is cleared at the boundary, it shifts
+in zeros during that block, its code words are fetched, and that block is
+not dumped. The NCOs step as usual. From the second block on the channel
+correlates normally. The zeros leave the line after TAPS ticks, so software
+discards the first epoch after such a write.
+
+A disabled channel keeps its state and neither steps nor dumps. In F2,
+channels 4 to 7 of each slice hold their state and accumulate nothing; on
+the return to F1 they resume from the held state without priming.
+
+Accumulation
+~~~~~~~~~~~~
+
+Partial sums have two banks, swapped at each block. During a block,
+``dump_engine`` adds the previous block's sums into the accumulator SRAM, one
+read-add-write per cycle, channels in order 0 to 7 and taps in order, at
+address {epoch bank, channel, antenna, tap}. The antenna is that of the
+block. A dump writes its address at most six cycles after reading it. The
+first dump of an epoch into an entry writes the sum without adding, and a
+written flag per bank, channel and antenna records it. Sums saturate at
++/-32,767 and -32,768 per half, and set a saturated flag for the bank and
+channel.
+
+The last F1 block before a switch is dumped during the first F2 block, with
+channels 0 to 3 first, so their partial-sum bank is free before it is
+reused. That block has at least 12 rounds of 4 cycles (48 cycles) for the 28
+dumps of channels 0 to 3. The 28 dumps of channels 4 to 7 follow, and the
+first F2 block's own dump of channels 0 to 3 waits for them. It still ends
+before the third F2 block writes those sums again.
+
+Bank use and readout
+~~~~~~~~~~~~~~~~~~~~
+
+Epoch n dumps into bank n mod 2. Its last block is dumped during the first
+block of epoch n + 1, and each slice then pulses ``status_epoch_done``. The
+packer starts on epoch n once all four slices have done so, and must finish
+before the first round of epoch n + 2. In the worst case, an F1 bank drained
+during the first F2 epoch after a switch, the packer needs 8 x 4 x 7 = 224
+reads per slice and gets 8 + 39 x 36 = 1,412 free port cycles.
+
+Phase estimation
+~~~~~~~~~~~~~~~~
+
+For each active channel and antenna, the prompt tap's I and Q (16-bit) give a
+16-bit phase by a CORDIC in vectoring mode:
+
+#. x = I and y = Q, sign-extended to 19 bits. If x < 0, then x = -x, y = -y
+   and z = 32,768, else z = 0.
+#. For i = 0 to 13: if y >= 0, then x = x + (y >>> i), y = y - (x >>> i) and
+   z = z + a(i), else x = x - (y >>> i), y = y + (x >>> i) and z = z - a(i),
+   all with the old x and y, and z modulo 2^16.
+#. The phase is z.
+
+a(i) = round(65,536 atan(2^-i) / (2 pi)): 8192, 4836, 2555, 1297, 651, 326,
+163, 81, 41, 20, 10, 5, 3, 1. The offset of antenna a is phase(a) minus
+phase(ref) modulo 2^16. If antenna a or the reference has no block in the
+epoch, its offset is 0 and the status word's missing flag is set.
+
+Result FIFO
+~~~~~~~~~~~
+
+``result_fifo`` holds 512 words of 64 bits in two 2P SRAMs, low and high
+halves, written on ``clk_core`` and read on ``clk_fab``, with Gray pointers.
+A four-entry FIFO of end-of-frame addresses crosses beside the data pointers
+and gives ``tlast``, because the SRAM words have no room for it. An F1 epoch
+with TAPS = 7 is 32 x 15 = 480 words, so the FIFO holds one whole epoch.
+
+Before it writes a channel's first word, the packer checks that the FIFO
+has room for that channel's 15 words plus one closing word, and that the
+end-of-frame FIFO has a free entry. If not, a frame that is already open is
+closed by an overrun status word and ``tlast``, and an epoch with no open
+frame is skipped whole. The next status word written carries the lost flag.
+If the packer is still on epoch n at the first round of epoch n + 2, it
+closes the frame the same way and starts on epoch n + 1. The entry kept free
+for the closing word is checked before each channel, so a third stalled
+epoch finds no room, writes nothing, and is counted as lost.
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released through
+its own two-flop synchronizer. While a domain is in reset its ports accept
+nothing: AXI ready outputs are low under ``rst_fab_n``, no samples are
+written under ``rst_smp_n``, and AXI accesses to core registers get SLVERR
+without effect under ``rst_core_n``.
+
+Every crossing takes the resets of both its domains. A reset is never
+applied directly to the crossing state of the other, live domain. Instead
+each side latches the foreign reset and synchronizes it into its own clock.
+It then blocks new transfers, clears its own side's crossing state
+synchronously, and holds the reset side in reset until it has done so. A
+one-sided reset therefore never reaches the other side as a pointer or
+toggle change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - what happens
+   * - ``rst_smp_n``
+     - The sequencer stops, its copy of the schedule clears and ``ant_sel``
+       goes to 0. The sample FIFO is emptied on both sides. The core sees no
+       more samples and the epoch in progress waits. Software sends the
+       schedule again with ``SMP_CTRL`` and restarts with
+       ``CORE_CTRL.restart``, which abandons that epoch: it gives no frame.
+   * - ``rst_core_n``
+     - The mux requests ``clk_pll`` and hands over as in a normal switch.
+       Channel state, staged writes, partial sums and written flags clear.
+       The fab side answers accepted core requests with SLVERR, holds the
+       stream beat on the pins until taken, closes an open frame with a
+       status word carrying reset and ``tlast``, and empties the result FIFO.
+       The sample FIFO is emptied. Codes in the SRAMs are kept. After the
+       release, the first sample with the block-start tag begins epoch 0 in
+       bank 0, with every channel disabled.
+   * - ``rst_fab_n``
+     - Registers on the fabric side return to their reset values, the
+       stream and the result FIFO read side clear, and the packer abandons
+       the epoch it is packing and writes nothing until the first word of
+       the next whole epoch. The schedule in the sample domain and the core
+       state are kept.
+
+Mode switch
+-----------
+
+``CORE_CTRL.mode`` is applied at an epoch boundary. After the last round of
+the old epoch has been issued, ``epoch_control`` changes the mux request.
+The old branch stops after its high phase, the new branch starts two or three
+cycles of its own clock later, and the core clock is stopped for about one
+sample period, which leaves one or two extra samples in the FIFO. The first
+round of the new epoch is issued in the new mode. Catch-up rounds drain the
+backlog within a few slots.
+
+Floorplan
+---------
+
+The die is a rectangle of about 2:1, first estimated at 3.8 x 1.9 mm and
+fixed from the synthesized areas. Its north edge faces the CPU subsystem and
+carries AXI4-Lite, the AXI4-Stream, the interrupt and the resets in that
+subsystem's pin order. The south edge faces the RF front end and carries the
+samples, ``clk_smp``, ``ant_sel``, ``clk_pll`` and ``clk_fab``. Scan is on the
+west edge.
+
+Four slices sit in one row, west to east, separated by plain channels of at
+most 30 um. A north strip holds ``axil_regs``, the packer, the phase
+estimator and the two result SRAMs with their pins facing south. A thin
+south strip holds the sample path, ``epoch_control`` and the clock mux, with
+the core clock root at its centre.
+
+Each slice is sized for 52% utilization, standard cells and macros over the
+slice core. The accumulator SRAM sits at the north edge and the two code
+SRAMs against the south edge, all with pins facing the logic. Sample, clock
+and reset pins are on the slice's south edge, and readout, configuration and
+code-load pins on its north edge. Slices route Metal1 to Metal5, with Metal5
+straps across the SRAMs' Metal4 supply pins and a TopMetal1 grid. The top
+routes up to TopMetal1 and uses TopMetal2 for power.
+
+Static IR drop is shared out as 2.0% for a slice and 1.0% for the top, per
+rail.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+Clock to DOUT is about 6.6 ns at the slow corner, so every SRAM output is
+registered next to its pins with no logic in front, and SRAM clock pins are
+not clocked later than those registers. At 8.5 ns this leaves about 0.9 ns at
+the slow corner with 5% OCV.
+
+Scan
+----
+
+Each slice has two chains and the top one per domain (core, fabric, sample),
+11 in all, stitched by location after global placement. No chain ends on a
+synchronizer's first stage, and every clock gate takes ``scan_en`` as its test
+enable. The flops of ``core_clock_mux`` are not scanned.
+
+Verification
+------------
+
+The reference model (``model/``) turns a test program (AXI writes and reads
+at given samples, the sample stream, DMA stalls, resets) into the expected
+stream, and a committed generator writes the cases to ``tests/cases/``. The
+bench replays each case at the pins and compares every stream word.
+
+Bench runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - shows
+   * - workload
+     - F1 with 32 channels; prints ``FIGURE channel_msps``
+   * - f2
+     - F2 with 16 channels
+   * - switch
+     - eight F1/F2 toggles within 50,000 core cycles, high and low time at
+       the mux output at least 4.25 ns, channels 4 to 7 after each return,
+       ``rst_core_n`` in F2 at several phases, minimum epoch without overrun
+   * - resets
+     - each domain's reset alone in mid-traffic, an access in the first
+       cycle after release, no spurious write or stream word
+   * - registers
+     - register access, code load and read-back, errors
+   * - stalls
+     - DMA held off one epoch (nothing lost), two and three epochs (overrun
+       word with ``tlast``, lost flag), frames of every length
+   * - boc
+     - a BOC(1,1) code peaks at the prompt tap
+   * - saturation
+     - saturated entries and flag
+
+A longer run of its own (at least 100 switches, and a sample clock 500 ppm
+fast with the longest slot) shows that the sample FIFO level stays bounded.
