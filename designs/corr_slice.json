@@ -1,0 +1,81 @@
+{
+  "top": "corr_slice",
+  "files": [
+    "rtl/cedrela_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_1p_512x32.sv",
+    "rtl/sram_2p_512x32.sv",
+    "rtl/channel_state.sv",
+    "rtl/nco_update.sv",
+    "rtl/code_fetch.sv",
+    "rtl/tap_line.sv",
+    "rtl/correlator.sv",
+    "rtl/partial_sums.sv",
+    "rtl/dump_engine.sv",
+    "rtl/acc_port.sv",
+    "rtl/corr_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.5,
+      "target_ns": 8.5
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "cedrela_tb",
+    "files": [
+      "rtl/sync_2ff.sv",
+      "rtl/reset_sync.sv",
+      "rtl/core_clock_mux.sv",
+      "rtl/sample_capture.sv",
+      "rtl/slot_sequencer.sv",
+      "rtl/sample_fifo.sv",
+      "rtl/epoch_control.sv",
+      "rtl/axil_regs.sv",
+      "rtl/result_packer.sv",
+      "rtl/phase_estimator.sv",
+      "rtl/result_fifo.sv",
+      "rtl/cedrela_corr.sv",
+      "tb/cedrela_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+case=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/cedrela/__init__.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/corr_slice/config.mk",
+    "sdc": [
+      "constraints/corr_slice_f1.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "macro_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Programmable custom multi-core architectures for multi-constellation GNSS receiver, section 5"
+    ]
+  }
+}

@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete
+cases through it and recomputed its budgets. A second review of the plan
+followed. Each fault that was shown is listed below with the fix in the
+specification and the bench run or check that covers it. The run names are
+those of the verification plan.
+
+They checked and found sound: the dump schedule at an F1-to-F2 switch, the
+accumulator size, the 9-bit partial sums, slice and die area at 52%, the
+north-edge pin count, the IR-drop split, the SRAM read path at 8.5 ns, and
+the AXI, stream and sample port budgets.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Core capacity equals the sample rate, and each mode switch stops the
+       core clock for about one sample period. The backlog never drains, so
+       the 64-entry sample FIFO overflows after 30 to 60 switches, or after
+       about 4 s with a sample clock 1 ppm fast.
+     - serious
+     - Catch-up rounds take two blanked samples and step the NCOs twice,
+       which is bit-exact. Slots blank at least 2 + 2 ceil(L / 125)
+       samples.
+     - switch run; long run with 100 switches and a 500 ppm fast sample
+       clock
+   * - R2
+     - With TAPS = 8 an F1 epoch is 544 words against a 512-word result
+       FIFO, and a full FIFO has no room for the overrun word.
+     - serious
+     - TAPS = 7 (480 words). The packer checks room for a channel plus its
+       closing word before writing it.
+     - stalls run, DMA held off one and two epochs
+   * - R3
+     - A 4,092-chip E1 code is BOC(1,1): against a plain chip replica it
+       correlates to zero at the true delay.
+     - serious
+     - A per-channel BOC bit XORs the replica with the half-chip phase, in
+       the RTL and the model.
+     - boc run
+   * - R4
+     - The clock limits bind each other to about 4.3 ns, and the planned
+       core path reaches 3.7 to 4.3 ns while the fabric path alone is 1.6 to
+       2.3 ns, so crossing flops disagree by 0.6 to 1.9 ns in F2.
+     - serious
+     - A derived clock budget (specification, Clock budget), with clk_fab
+       padded at its root and scan_clk merged into the glitch-free mux.
+     - clock insertion and skew report per mode; F2 hold at the fast corner
+       on the routed trees
+   * - R5
+     - After an odd number of handshakes, a fabric reset clears req while ack
+       stays set, and the core runs a write of 0 to address 0. A core reset
+       clears the result FIFO write pointer and the read side streams stale
+       words.
+     - serious
+     - Every crossing takes both domains' resets, each side released by its
+       own synchronizer, and the reset side is held until the live side has
+       cleared its crossing state.
+     - resets run
+   * - R6
+     - A slice read accepted just before ``rst_core_n`` never gets RVALID,
+       and a stalled stream beat loses tvalid without a handshake, so the
+       DMA merges two packets.
+     - serious
+     - The fabric side answers accepted core requests with SLVERR, holds the
+       presented beat and closes the open frame with a reset status word and
+       tlast.
+     - resets run, switch run (core reset in F2)
+   * - R7
+     - Resetting the mux straight to clk_pll makes a 0.1 ns low notch or a
+       1.75 ns high pulse, below 4.25 ns and below the SRAMs' minimum pulse
+       width.
+     - moderate
+     - ``rst_core_n`` only requests clk_pll, and the handover runs as a
+       normal switch.
+     - switch run, core reset in F2 at several phases
+   * - R8
+     - Channels 4 to 7 are written back in cycles 8 to 11 of the last F1
+       round, which belong to the first F2 round. If the hold follows the
+       new mode they resume one sample behind.
+     - moderate
+     - The mode travels with each round, and the first F2 round is issued
+       no earlier than 8 cycles after the last F1 round.
+     - switch run, channels 4 to 7 after each return to F1
+   * - R9
+     - With TAPS = 8 and 32-block epochs the packer needs 1,024 reads of an
+       F1 bank and the first F2 epoch leaves 992 free cycles.
+     - moderate
+     - TAPS = 7, epochs of at least 40 blocks (224 reads against 1,412 free
+       cycles), no AXI access to the accumulators.
+     - switch run at the minimum epoch length
+   * - R10
+     - Frames change length, so a read side that counts words puts tlast on
+       the wrong word after the first short frame.
+     - moderate
+     - A four-entry FIFO of end-of-frame addresses crosses beside the data
+       pointers.
+     - stalls run, frames of every length
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A one-sided reset reaches the two pointers or toggles of a crossing a
+       few hundred ps apart, and a live edge in between sees a false
+       transfer. Zero-delay simulation clears both together and passes.
+     - serious
+     - The live side latches the foreign reset, synchronizes it, blocks
+       transfers and clears its own crossing state synchronously, and holds
+       the reset side until done.
+     - resets run; crossing check in sign-off
+   * - S2
+     - In F2 a forwarded write to a running channel's phase lands inside the
+       four-cycle NCO loop and the write-back overwrites it, after OKAY.
+     - serious
+     - Channel writes are staged and applied at the next epoch boundary with
+       priority over the write-back. The interface note says so.
+     - workload and switch runs with writes to running channels
+   * - S3
+     - With the DMA stalled for three epochs the third epoch has no entry
+       for its overrun word.
+     - moderate
+     - Room for a channel and its closing word is checked before each
+       channel. An epoch with no room is skipped whole and the next status
+       word carries the lost flag.
+     - stalls run, DMA held off three epochs
+   * - S4
+     - No defined crossing carries the slot schedule into clk_smp. A slot
+       length changing from 7 to 8 can be sampled as 15 or 0, and the drop
+       counter can be read as 15 on its way out.
+     - moderate
+     - The whole schedule crosses by a request and acknowledge handshake and
+       applies at the start of slot 0. Status comes back as snapshots by the
+       same handshake.
+     - registers run; crossing check in sign-off
+   * - S5
+     - A fabric-only reset in mid-frame lets the packer continue at word 100
+       of 480, so the DMA gets a frame that starts inside a channel.
+     - moderate
+     - On a fabric reset the packer abandons the epoch and writes nothing
+       until the first word of the next whole epoch.
+     - resets run
+   * - S6
+     - Two blanked samples per slot drain one sample, while a 250-block slot
+       with a 500 ppm fast sample clock brings two. The level rises by one
+       per slot.
+     - moderate
+     - The minimum blank grows with slot length, 2 + 2 ceil(L / 125), and is
+       enforced by the sequencer.
+     - long run with the longest slot and a 500 ppm fast sample clock

@@ -1,0 +1,38 @@
+include = "signoff/cedrela_corr.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/cedrela_corr/synth/synth.v"
+def = "build/cedrela_corr/final/final.def"
+gds = "build/cedrela_corr/final/final.gds"
+
+[[mode]]
+name = "f1"
+sdc = ["constraints/cedrela_corr_f1.sdc"]
+
+[[mode]]
+name = "f2"
+sdc = ["constraints/cedrela_corr_f2.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cedrela_corr_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "corr_slice"
+lef = "build/corr_slice/views/corr_slice.lef"
+gds = "build/corr_slice/final/final.gds"
+lib = { slow = "build/corr_slice/views/corr_slice_slow.lib", fast = "build/corr_slice/views/corr_slice_fast.lib", typical = "build/corr_slice/views/corr_slice_typ.lib" }
+report = "build/signoff/corr_slice/report.json"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

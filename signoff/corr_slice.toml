@@ -1,0 +1,31 @@
+include = "signoff/corr_slice.limits.toml"
+design = "designs/corr_slice.json"
+
+[files]
+synth = "build/corr_slice/synth/synth.v"
+def = "build/corr_slice/final/final.def"
+gds = "build/corr_slice/final/final.gds"
+
+[[mode]]
+name = "f1"
+sdc = ["constraints/corr_slice_f1.sdc"]
+
+[[mode]]
+name = "f2"
+sdc = ["constraints/corr_slice_f2.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/corr_slice_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
