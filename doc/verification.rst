@@ -1,0 +1,405 @@
+Verification
+============
+
+Cedrela-CORR is verified at its pins. A bit-exact reference model turns a
+test program (AXI4-Lite accesses placed against the sample stream, DMA
+stalls and resets) into the stream words and the AXI read data that the
+design must give. A committed generator runs the model and writes eight
+cases, and the bench replays each case at the pins and compares every word.
+The model follows the specification and the interface note, never the RTL.
+
+Reference model
+---------------
+
+The model is the Python package ``model/cedrela`` (Python 3.11, standard
+library only).
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - contents
+   * - ``correlator``
+     - sample levels, the wipeoff table, channel state and the NCO step, tap
+       line, partial sums, accumulator bank with written and saturated flags
+   * - ``core``
+     - epoch control: staged channel writes and ``CORE_CTRL`` applied at
+       epoch boundaries, priming, active channels in F1 and F2, restart,
+       core reset, frame building
+   * - ``phase``
+     - the CORDIC of the phase estimator
+   * - ``stream``
+     - correlation and status words
+   * - ``sequencer``
+     - slot schedule to sample tags (antenna, blank, block start)
+   * - ``registers``
+     - address map and register constants
+   * - ``device``
+     - the pins: AXI4-Lite responses and read data, sample runs, resets,
+       DMA, and the timing windows described below
+   * - ``program``
+     - test operations and their file format
+   * - ``signal``
+     - test signals: GPS C/A codes, random memory codes, BOC(1,1), carrier
+       with a phase per antenna, two-bit quantizer
+
+The model processes samples one by one. Catch-up rounds are not modelled,
+because they give the same result as two single rounds (specification,
+Catch-up rounds). The self-test checks that claim on random channel states.
+
+The model has no clock. It places every operation in a window of sample
+numbers instead. An operation that follows "wait for sample A" happens
+between sample A and A plus the cost of the accesses issued since the wait.
+We count one sample for a fabric register access, three for a core access,
+a quarter sample for each ``clk_fab`` cycle waited, and the pulse length for
+a reset. These costs are generous, so the window bounds the real arrival at
+the core. The model uses the window to decide which epoch a write lands in,
+in which block the sequencer stops, and which block start begins epoch 0
+after a core reset.
+
+The model refuses a program whose outcome the documents leave open, or
+whose outcome depends on timing finer than the window. It refuses:
+
+- a channel or ``CORE_CTRL`` write less than 100 samples from an epoch
+  boundary while samples flow, and ``CORE_STATUS`` reads there are not
+  compared
+- ``CORE_CTRL.restart`` while samples flow
+- a sequencer stop whose window, shifted by the tag latency, touches a block
+  boundary
+- a core reset whose release window holds a block start, once channels are
+  used after it
+- any reset or restart within the first block of an epoch, because the last
+  dump of the previous epoch may or may not have been done
+- a staged write to a channel 4 to 7 that would apply at the start of an F2
+  epoch
+- an enable written again to an enabled channel without a ``CODE_CTRL``
+  write
+- a code word written while its channel is enabled
+- an antenna whose only block in the epoch was a priming block
+- a sequencer start after a sample-domain reset without a restart
+- a wait for a word count after a loss, a stall or a reset
+
+Read data that depends on exact timing (the result FIFO level, the sample
+FIFO high-water mark, interrupt bits still in flight, ``CORE_STATUS`` near a
+boundary) is marked not to be compared. The generator asks for a compare
+wherever it expects a fixed value, and the model stops with an error if the
+value is not fixed.
+
+Case files
+----------
+
+A case is a folder ``tests/cases/<case>`` holding ``ops.hex``,
+``samples.hex``, ``stream.hex`` and ``expect.txt``. The files have no header
+line.
+
+``ops.hex`` holds one operation a line, ``KK AAAAAAAA BBBBBBBB CCCCCCCC`` in
+hex, run in order by the bench's AXI master.
+
+.. list-table::
+   :header-rows: 1
+
+   * - KK
+     - operation
+   * - ``01``
+     - AXI4-Lite write of B to address A. C[1:0] is the expected BRESP. When
+       C[8] is 1, C[7:4] is the write strobe, otherwise the strobe is
+       ``1111``.
+   * - ``02``
+     - AXI4-Lite read of address A. B is the expected RDATA and C[1:0] the
+       expected RRESP. C[4] set skips the data compare, and C[5] set skips
+       the response compare too.
+   * - ``03``
+     - wait until sample A of the current run has been presented at the pins
+   * - ``04``
+     - wait A ``clk_fab`` cycles
+   * - ``05``
+     - pulse the reset of domain A (0 fabric, 1 core, 2 sample), asserted C
+       ps after the next ``clk_fab`` rising edge and held B ns
+   * - ``06``
+     - DMA ``tready``: A = 0 always ready, 1 held low, 2 random with
+       probability B / 256 per cycle from seed C
+   * - ``07``
+     - wait until A stream words in total have been taken
+   * - ``08``
+     - the next sequencer start begins the next run of ``samples.hex``
+   * - ``09``
+     - read address A, pulse ``rst_core_n`` for B ns starting C cycles after
+       the read is accepted, and expect SLVERR
+   * - ``0F``
+     - end, waiting at most A us for the remaining frames
+
+Every run, the first included, is announced by ``08`` before the
+``SMP_CTRL`` write that starts it.
+
+``samples.hex`` holds one line per sample with two hex digits. Bits 3:0 are
+``{smp_i[1:0], smp_q[1:0]}`` and bits 5:4 the antenna that ``ant_sel`` must
+show for the sample. A line ``100`` separates two runs. A run ends at the
+end of the block in which the program stops the sequencer, or, when the
+program resets the sample domain, at the sample it waited for before the
+reset. Sample timing at the pins is as in the interface note (Sample domain
+registers). Slot 0 never uses antenna 0, so the bench sees every start.
+
+``stream.hex`` holds one 64-bit word a line, ``F DDDDDDDDDDDDDDDD`` with
+``tlast`` in F. The model writes every frame in full, with the lost, reset
+and overrun bits at 0. Received frames are matched in order by the channel
+and epoch fields of their status words.
+
+``expect.txt`` holds ``key value`` lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - meaning
+   * - ``tag_latency``
+     - ``SMP_CTRL`` tag latency of every run in the case
+   * - ``channels``
+     - channels in the widest frame
+   * - ``frames``, ``words``, ``runs``, ``samples``
+     - counts of the other files, a guard against a case written in part
+   * - ``smp_ppm``
+     - sample clock offset, 0 in every case here
+   * - ``optional_frame``
+     - one line per frame (numbered from 0 in ``stream.hex``) that a reset
+       in the program may drop or cut
+   * - ``min_cut_frames``, ``max_cut_frames``
+     - bounds on the received frames closed by an overrun or reset status
+       word
+   * - ``min_lost``, ``max_lost``
+     - bounds on the received status words with the lost flag
+   * - ``toggles``
+     - core clock switches that the program makes at least
+   * - ``core_resets``
+     - ``rst_core_n`` pulses in the program
+   * - ``figure_first_frame``, ``figure_last_frame``,
+       ``figure_channel_samples``
+     - the throughput figure, below
+
+Cases
+-----
+
+The cases are written by ``python3 model/gen_cases.py`` from the top of the
+repository in about 4 s. The generator is seeded, and two runs give the same
+files. Each case also checks its own model output, for example that the BOC
+channel peaks at the prompt tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - shows
+     - design review
+     - samples
+     - words
+     - operations
+   * - ``workload``
+     - F1, 32 channels on C/A codes, throughput figure
+     -
+     - 2,736
+     - 1,920
+     - 1,233
+   * - ``f2``
+     - F2, 16 channels, codes of 1 to 4,096 chips
+     -
+     - 2,480
+     - 720
+     - 474
+   * - ``switch``
+     - nine F1/F2 changes at the minimum epoch, channels 4 to 7, core
+       resets in F2 at five phases
+     - R1, R6, R7, R8, R9
+     - 6,576
+     - 3,360
+     - 316
+   * - ``resets``
+     - each domain reset alone in mid-traffic, an access right after each
+       release
+     - R5, R6, R10
+     - 3,996
+     - 480
+     - 184
+   * - ``registers``
+     - every register, code load and read-back, strobe and address errors,
+       an eight-slot schedule
+     -
+     - 1,472
+     - 90
+     - 762
+   * - ``stalls``
+     - DMA held off one, two and three epochs, frames of every length
+     - R2, R9, R10
+     - 5,936
+     - 3,240
+     - 336
+   * - ``boc``
+     - a 4,092-chip BOC(1,1) code peaks at the prompt tap
+     - R3
+     - 1,456
+     - 90
+     - 414
+   * - ``saturation``
+     - saturated entries and flags
+     -
+     - 4,176
+     - 75
+     - 80
+
+At 68 ns a sample and about 150 ns a core access, the cases come to between
+160 us (``boc``) and 500 us (``switch``, ``stalls``) of simulated time,
+about 2.6 ms together. Code loads take most of the workload's time
+(1,024 words).
+
+workload
+~~~~~~~~
+
+Thirty-two channels track PRN 1 to 32 with C/A codes, Dopplers within 4.5
+kHz and random code phases. Six signals are strong (60 to 63 dB-Hz) and the
+rest weak (42 to 50 dB-Hz), well above a live sky so that one 40-block epoch
+gives usable phases. Each satellite has its own carrier phase at each antenna,
+from a 0.5 m square of antennas and a random direction. A quarter of the
+channels use quarter-chip spacing. Four slots of 10 blocks give every
+antenna 10 blocks an epoch. The run gives four frames of 480 words, then
+the interrupt, stream and sample status are read once the stream is idle.
+The generator checks that the strong channels' offsets are close to the
+antenna geometry. The median error is 4,883 of 65,536, mostly from the
+eight-sector wipeoff, whose bias changes between the antennas' blocks.
+
+f2
+~~
+
+The core starts in F2 with epochs of 48 blocks and reference antenna 2.
+Sixteen channels (0 to 3 of every slice) use codes of 1, 32, 33, 64, 100,
+127, 255, 300, 511, 700, 1,000, 1,023 and 4,096 chips, to cover the code
+fetch at the word and code-length wraps, with one BOC channel at half-chip
+spacing. In the second epoch a carrier frequency, a ``CODE_CTRL`` (priming
+in F2) and the reference antenna are changed. The DMA takes words at random
+with probability 160/256.
+
+switch
+~~~~~~
+
+All 32 channels run on short codes while ``CORE_CTRL.mode`` changes at
+every boundary of nine 40-block epochs, five in F1 and four in F2. The
+first eight changes fall within 25,600 core cycles. Every F1 frame after an
+F2 epoch carries channels 4 to 7, which must resume from their held state.
+Each F1 bank is drained during an F2 epoch, the packer's worst case, and no
+frame may be cut. The interrupt status then shows no sample drop and no
+overrun. Five core resets follow in F2, at 0, 4.25, 8.4, 11 and 14.5 ns
+after a ``clk_fab`` edge. The first comes with the sequencer stopped, and
+the others in mid-traffic, each after a restart into F2. The bench watches
+the core clock for the high and low times.
+
+resets
+~~~~~~
+
+Eight channels run in F1. With the DMA holding a whole frame, ``rst_fab_n``
+is pulsed after an odd number of core and sample handshakes, the case in
+which a one-sided reset would make a spurious transfer. The first access
+after the release reads a channel register, which must still hold its
+value. The held frame is lost and marked optional. A carrier change then
+shows that the handshake works. Next, with the stream stalled, a code read
+is accepted and ``rst_core_n`` pulsed two cycles later. The read must get
+SLVERR, and the frame on the pins must end with the beat that was presented
+and a reset status word with ``tlast``. After the reset the registers read
+their reset values, codes are kept, and the channels are set up again.
+Last, ``rst_smp_n`` is pulsed in mid-traffic. ``SMP_STATUS`` must read 0
+right after the release, and a restart on realigned channels gives a new
+run whose frames must match.
+
+registers
+~~~~~~~~~
+
+Every register is written and read back: fabric registers, slot registers,
+``CORE_CTRL`` (restart reads 0), 6 registers of all 32 channels
+(``CODE_RATE`` bit 31 reads 0), and three code words of every channel.
+Writes to read-only registers are ignored. Partial strobes get SLVERR and
+change nothing. Fourteen unmapped addresses get DECERR and read 0. A short
+run then uses eight slots with a zero length, blanks below the minimum and
+above 8, and the largest tag latency (15), and reads code words of a
+channel while it fetches.
+
+stalls
+~~~~~~
+
+Thirty-two channels run with frames of 480 (F1), 240 (F2), 105 (seven
+channels) and 15 words (one channel). Each hold starts 100 samples before an
+epoch boundary, so that it covers whole packing periods.
+
+- One epoch: the frame waits in the FIFO and nothing is lost.
+- Two epochs: the second frame is cut after two channels by an overrun word
+  with ``tlast``.
+- Three epochs: one cut frame as above, then a skipped epoch, and the next
+  status word carries the lost flag.
+
+The generator predicts these counts from the room rule in the interface
+note (Result FIFO) and writes them as exact bounds: two cut frames and one
+lost flag. The first frame is an F1 bank drained during an F2 epoch.
+
+boc
+~~~
+
+One strong signal carries a random 4,092-chip code with a BOC(1,1)
+subcarrier. Channel 0 tracks it with the BOC replica at quarter-chip
+spacing, channel 9 at half-chip spacing, and channel 1 with a plain replica.
+The generator checks that channels 0 and 9 peak at the prompt tap and that
+the plain replica gives at most 0.4 of that at the prompt tap. The model
+gives 761, 816 and 184. ``CORE_CTRL`` is written with 5 blocks, which
+must read back as 5 and act as 40.
+
+saturation
+~~~~~~~~~~
+
+The samples are the code itself at full scale (3 + 3j or -3 - 3j), with an
+epoch of 250 blocks of which 240 are on antenna 1. Four channels on the
+code with carrier phases in sectors 0, 4, 7 and 3 saturate I high, I low, Q
+high and Q low, and a fifth channel on another code does not saturate. The
+status words must show the saturated flags, and the missing flag for
+antennas 0 and 3.
+
+Throughput figure
+-----------------
+
+The workload prints ``FIGURE channel_msps``, the channel-samples correlated
+per microsecond. The bench divides ``figure_channel_samples`` by the time
+between the ``tlast`` beats of frames ``figure_first_frame`` and
+``figure_last_frame``. The workload gives frames 1 and 3 and 40,960
+channel-samples (32 channels over two epochs of 640 samples). Because the
+packer starts at a fixed point after each boundary, the spacing of those
+beats is the epoch length, and a core that keeps pace gives 470.6
+(32 x 14.706).
+
+Choices where the documents are open
+------------------------------------
+
+- A channel is primed when ``CODE_CTRL`` is written or its enable goes from
+  0 to 1. Writing enable 1 to an enabled channel is not used.
+- An antenna has a block in an epoch when one of its blocks was dumped, that
+  is when its written flag is set.
+- After a core reset the channel registers read 0.
+- Register fields read back as written, within their defined bits. A slot
+  written with length 0 reads 0 and acts as 1, and a blank below the slot's
+  minimum reads as written.
+- Samples that the sample FIFO refuses while the core domain is in reset are
+  not drops, so ``sample_drop`` stays clear.
+- The lost flag follows a skipped epoch only, not a cut frame.
+- An epoch's frame exists once the first block of the next epoch has been
+  processed.
+
+Self-test
+---------
+
+``python3 model/selftest.py`` checks the CORDIC angle table against
+round(65,536 atan(2^-i) / 2 pi), phase golden values and accuracy, the
+wipeoff table, a double step against two single steps, saturation, the
+address map, the slot limits, and one frame end to end. With one CORDIC
+angle changed by 1 it fails on the table and on the golden values.
+
+Not covered here
+----------------
+
+- The long run with at least 100 switches and a sample clock 500 ppm fast
+  is a run of its own and is not generated by these cases.
+- No case fills the sample FIFO, so drops and the overflow flag are only
+  read as 0.
+- The cases check the stream and the registers, not the FIFO level during
+  catch-up rounds.

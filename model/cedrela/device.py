@@ -1,0 +1,432 @@
+import math
+
+from . import CHANNELS, CODE_WORDS, BLOCK_SAMPLES, AmbiguousCase
+from .core import Core
+from .sequencer import Schedule
+from .registers import (OKAY, SLVERR, DECERR, ID_VALUE, IRQ_FRAME, IRQ_OVERRUN,
+                        IRQ_SATURATION, IRQ_CORE_RESET, decode, core_domain)
+from .program import (WRITE, READ, WAIT_SAMPLE, WAIT_CYCLES, RESET, DMA, WAIT_WORDS,
+                      NEXT_RUN, RESET_WITH_READ, END, NO_DATA_COMPARE, NO_COMPARE)
+
+# Cost of one AXI4-Lite access in sample periods (68 ns), taken generously so
+# that the windows below bound the real arrival time at the core.
+FABRIC_COST = 1.0
+CORE_COST = 3.0
+FABRIC_CYCLES_PER_SAMPLE = 4
+MARGIN = 100
+SETTLE_CYCLES = 3000
+
+
+class Device:
+    """Cedrela-CORR as seen at its pins, driven by a test program."""
+
+    def __init__(self, source):
+        self.source = source
+        self.code = [[0] * CODE_WORDS for _ in range(CHANNELS)]
+        self.frames = []
+        self.core = Core(self.code, self._on_frame, self._on_saturation)
+        self.runs = []
+        self.schedule = None
+        self.running = False
+        self.run_end = None
+        self.position = 0
+        self.base = 0
+        self.armed = 0
+        self.low = 0.0
+        self.high = 0.0
+        self.known = True
+        self.discard_until = 0
+        self.settling = False
+        self.needs_restart = False
+        self.covered = 0
+        self.dma_ready = True
+        self.holds = []
+        self.hold_start = None
+        self.smp_zero = True
+        self.smp_clear_pending = False
+        self.saturation_events = []
+        self.core_resets = []
+        self.tag_latencies = set()
+        self.parity_log = []
+        self._fabric_reset()
+
+    # FABRIC REGISTERS
+    def _fabric_reset(self):
+        self.irq_enable = 0
+        self.smp_control = 0
+        self.slots = [0] * 8
+        self.irq_value = 0
+        self.irq_maybe = 0
+        self.core_transfers = 0
+        self.smp_commands = 0
+        self.parity_known = True
+        self.frame_mark = len(self.frames)
+
+    def _core_parity(self):
+        return self.core_transfers if self.parity_known else None
+
+    # CALLBACKS FROM THE CORE
+    def _on_frame(self, frame):
+        frame.run = len(self.runs) - 1
+        self.frames.append(frame)
+
+    def _on_saturation(self, channel):
+        self.saturation_events.append(self.base + self.position)
+        self.irq_maybe |= IRQ_SATURATION
+
+    # TIME
+    def now(self):
+        return self.base + self.position
+
+    def advance(self, target):
+        if not self.running:
+            return
+        end = target if self.run_end is None else min(target, self.run_end)
+        run = self.runs[-1]
+        index = len(self.runs) - 1
+        core = self.core
+        while self.position < end:
+            sample = self.position
+            antenna, blank, block_start = self.schedule.tag(sample)
+            bits = self.source(self.base + sample, antenna) & 15
+            run.append((antenna << 4) | bits)
+            if sample >= self.discard_until:
+                core.sample(antenna, blank, block_start, bits, self.base + sample)
+            self.position += 1
+        if self.run_end is not None and self.position >= self.run_end:
+            self.running = False
+        self._update_irq()
+
+    def _update_irq(self):
+        now = self.now()
+        if self.irq_maybe & IRQ_SATURATION:
+            if self.saturation_events and (not self.running or now - self.saturation_events[-1] >= MARGIN):
+                self.irq_value |= IRQ_SATURATION
+                self.irq_maybe &= ~IRQ_SATURATION
+        if any(frame.confirmed for frame in self.frames[self.frame_mark:]) and not self.irq_value & IRQ_FRAME:
+            self.irq_maybe |= IRQ_FRAME
+
+    def _settled(self):
+        return not self.running and all(
+            frame.optional or self._frame_end(number) <= self.covered or frame.settled
+            for number, frame in enumerate(self.frames) if frame.confirmed)
+
+    def _frame_end(self, number):
+        return sum(len(frame.words) for frame in self.frames[:number + 1])
+
+    def _deliver(self, settle):
+        for number, frame in enumerate(self.frames):
+            if not frame.confirmed or frame.optional:
+                continue
+            if settle or self._frame_end(number) <= self.covered:
+                frame.settled = True
+                if number >= self.frame_mark:
+                    self.irq_value |= IRQ_FRAME
+                    self.irq_maybe &= ~IRQ_FRAME
+
+    def _epoch_window(self):
+        """True when the program's time is at least MARGIN samples from any epoch boundary."""
+        if not self.running:
+            return True
+        if not self.known or self.core.timing_uncertain:
+            return False
+        core = self.core
+        if core.waiting:
+            previous = -math.inf
+            following = self.discard_until if self.discard_until > self.position else self.position
+            if self.discard_until <= self.position and self.position % BLOCK_SAMPLES:
+                following = self.position - self.position % BLOCK_SAMPLES + BLOCK_SAMPLES
+        else:
+            previous = self.position - core.samples_in_epoch
+            following = previous + core.epoch_blocks * BLOCK_SAMPLES
+        return self.low - previous >= MARGIN and following - self.high >= MARGIN
+
+    def _require_window(self, what):
+        if not self._epoch_window():
+            raise AmbiguousCase("%s placed near an epoch boundary (sample %.0f to %.0f of run %d)"
+                                % (what, self.low, self.high, len(self.runs) - 1))
+
+    # PROGRAM
+    def execute(self, program):
+        for op in program.ops:
+            handler = {WRITE: self._write, READ: self._read, WAIT_SAMPLE: self._wait_sample,
+                       WAIT_CYCLES: self._wait_cycles, RESET: self._reset, DMA: self._dma,
+                       WAIT_WORDS: self._wait_words, NEXT_RUN: self._next_run,
+                       RESET_WITH_READ: self._reset_with_read, END: self._end}[op.kind]
+            try:
+                handler(op)
+            except AmbiguousCase as error:
+                raise AmbiguousCase("op %d (%s): %s" % (program.ops.index(op), op.note or op.kind, error))
+
+    def _wait_sample(self, op):
+        if not self.running and self.run_end is not None and op.a >= self.run_end:
+            raise AmbiguousCase("wait for sample %d after the run ended at %d" % (op.a, self.run_end))
+        if not self.runs:
+            raise AmbiguousCase("wait for a sample before any run")
+        self.advance(op.a)
+        self.low = self.high = float(op.a)
+        self.known = True
+
+    def _wait_cycles(self, op):
+        self.high += op.a / FABRIC_CYCLES_PER_SAMPLE
+        if op.a >= 16:
+            self.settling = False
+        if op.a >= 80 and self.smp_clear_pending and not self.running:
+            self.smp_zero = True
+            self.smp_clear_pending = False
+        if op.a >= SETTLE_CYCLES and not self.running and self.dma_ready:
+            self._deliver(True)
+
+    def _dma(self, op):
+        # A random tready at the rates used here drains faster than the packer fills, so only
+        # a held tready counts as a stall.
+        ready = op.a != 1
+        if not ready and self.dma_ready:
+            self.hold_start = (self.now(), self.high - self.low)
+            self.irq_maybe |= IRQ_OVERRUN
+        if ready and not self.dma_ready:
+            self.holds.append((self.hold_start[0], self.now()))
+        self.dma_ready = ready
+
+    def _wait_words(self, op):
+        total = sum(len(frame.words) for frame in self.frames)
+        if any(frame.optional for frame in self.frames) or self.holds or not self.dma_ready:
+            raise AmbiguousCase("word count wait after a loss or a stall")
+        if op.a > total:
+            raise AmbiguousCase("waits for %d words, the model gives %d" % (op.a, total))
+        self.covered = max(self.covered, op.a)
+        self._deliver(False)
+        self.known = False
+
+    def _next_run(self, op):
+        self.armed += 1
+
+    def _end(self, op):
+        if self.running:
+            raise AmbiguousCase("program ends with the sequencer running")
+        if self.core.pending is not None and not self.core.pending.confirmed:
+            raise AmbiguousCase("last frame not dumped")
+
+    # AXI ACCESS
+    def _cost(self, name):
+        self.high += CORE_COST if core_domain(name) else FABRIC_COST
+
+    def _write(self, op):
+        address, data, strobe = op.a, op.b & 0xFFFFFFFF, op.strobe
+        decoded = decode(address)
+        if decoded is None:
+            if strobe != 0xF:
+                raise AmbiguousCase("partial strobe to an unmapped address")
+            op.set_write(DECERR)
+            self.high += FABRIC_COST
+            return
+        name, first, second = decoded
+        self._cost(name)
+        if strobe != 0xF:
+            op.set_write(SLVERR)
+            return
+        if core_domain(name) and self.settling:
+            raise AmbiguousCase("core write right after a core reset")
+        op.set_write(OKAY)
+        if core_domain(name):
+            self.core_transfers += 1
+
+        if name == "irq_status":
+            self.irq_value &= ~data
+            if self._settled():
+                self.irq_maybe &= ~data
+                self.frame_mark = len(self.frames)
+            else:
+                self.irq_maybe |= data & IRQ_FRAME
+                if self.running:
+                    self.irq_maybe |= data & IRQ_SATURATION
+                if self.holds or not self.dma_ready:
+                    self.irq_maybe |= data & IRQ_OVERRUN
+        elif name == "irq_enable":
+            self.irq_enable = data & 0x1F
+        elif name == "smp_ctrl":
+            self.smp_control = data & 0x7F1
+            self.smp_commands += 1
+            self._sequencer_command()
+        elif name == "slot":
+            self.slots[first] = data & 0xFFF3
+        elif name == "smp_clear":
+            if data & 1:
+                self.smp_clear_pending = True
+        elif name == "core_ctrl":
+            if data >> 31 and self.running:
+                raise AmbiguousCase("restart while samples flow")
+            if self.running:
+                self._require_window("CORE_CTRL write")
+            self.core.write_control(data)
+            if data >> 31:
+                self.needs_restart = False
+        elif name == "channel":
+            if self.running:
+                self._require_window("channel write")
+            self.core.write_channel(first, second, data)
+        elif name == "code":
+            state = self.core.channels[first]
+            if state.enabled or self.core.staged[first].get(5, 0):
+                raise AmbiguousCase("code word written while channel %d runs" % first)
+            self.code[first][second] = data
+
+    def _read(self, op):
+        data, response, flags = self._read_value(op.a)
+        op.set_read(data, response, flags)
+
+    def _read_value(self, address):
+        decoded = decode(address)
+        if decoded is None:
+            self.high += FABRIC_COST
+            return 0, DECERR, 0
+        name, first, second = decoded
+        self._cost(name)
+        if core_domain(name):
+            if self.settling:
+                self.parity_known = False
+                return 0, OKAY, NO_COMPARE
+            self.core_transfers += 1
+        core = self.core
+        if name == "id":
+            return ID_VALUE, OKAY, 0
+        if name == "irq_status":
+            self._update_irq()
+            return self.irq_value, OKAY, NO_DATA_COMPARE if self.irq_maybe else 0
+        if name == "irq_enable":
+            return self.irq_enable, OKAY, 0
+        if name == "stream_status":
+            return 0, OKAY, 0 if self._settled() else NO_DATA_COMPARE
+        if name == "smp_ctrl":
+            return self.smp_control, OKAY, 0
+        if name == "smp_status":
+            return 0, OKAY, 0 if self.smp_zero else NO_DATA_COMPARE
+        if name == "smp_clear":
+            return 0, OKAY, 0
+        if name == "slot":
+            return self.slots[first], OKAY, 0
+        if name == "core_ctrl":
+            return core.control, OKAY, 0
+        if name == "core_status":
+            fixed = self._epoch_window() and not core.count_uncertain
+            return core.status(), OKAY, 0 if fixed else NO_DATA_COMPARE
+        if name == "channel":
+            return core.read_channel(first, second), OKAY, 0
+        return self.code[first][second], OKAY, 0
+
+    # SEQUENCER
+    def _sequencer_command(self):
+        schedule = Schedule(self.smp_control, self.slots)
+        run = self.smp_control & 1
+        if run and not self.running:
+            if not self.armed:
+                raise AmbiguousCase("sequencer started without a new run")
+            if self.needs_restart:
+                raise AmbiguousCase("sequencer started on an epoch left by a sample reset")
+            if schedule.slots[0][0] == 0:
+                raise AmbiguousCase("slot 0 uses antenna 0")
+            self.armed -= 1
+            if self.runs:
+                self.base += len(self.runs[-1])
+            self.runs.append([])
+            self.schedule = schedule
+            self.tag_latencies.add(schedule.tag_latency)
+            self.running = True
+            self.run_end = None
+            self.position = 0
+            self.discard_until = 0
+            self.low = self.high = 0.0
+            self.known = True
+            self.smp_zero = False
+            self.smp_clear_pending = False
+        elif run and self.running:
+            if not schedule.same(self.schedule):
+                raise AmbiguousCase("schedule changed while running")
+        elif not run and self.running:
+            self._stop()
+
+    def _stop(self):
+        if not self.known:
+            raise AmbiguousCase("stop with unknown timing")
+        latency = self.schedule.tag_latency
+        first = self.low + latency + 1
+        last = self.high + latency + 1 + 4
+        block = int(first) // BLOCK_SAMPLES
+        offset = first - block * BLOCK_SAMPLES
+        if offset < 1 or math.ceil(last) >= (block + 1) * BLOCK_SAMPLES - 1:
+            raise AmbiguousCase("stop command near a block boundary (offset %.1f to %.1f)"
+                                % (offset, last - block * BLOCK_SAMPLES))
+        self.run_end = (block + 1) * BLOCK_SAMPLES
+        self.advance(self.run_end)
+
+    # RESETS
+    def _reset(self, op):
+        domain, hold, phase = op.a, op.b, op.c
+        span = (hold + phase / 1000.0) / 68.0
+        slack = (17.0 + 34.0) / 68.0
+        self.advance(int(self.low))
+        if domain == 0:
+            self._reset_fabric()
+        elif domain == 1:
+            self._reset_core(self.low + span, self.high + span + slack)
+        else:
+            self._reset_sample()
+        self.high += span + slack
+
+    def _reset_with_read(self, op):
+        address, hold, cycles = op.a, op.b, op.c
+        decoded = decode(address)
+        if decoded is None or not core_domain(decoded[0]):
+            raise AmbiguousCase("outstanding read must address the core")
+        self.advance(int(self.low))
+        delay = (cycles + 4) / FABRIC_CYCLES_PER_SAMPLE
+        span = hold / 68.0
+        self._reset_core(self.low + delay + span, self.high + delay + span + 1.0)
+        self.high += delay + span + 1.0
+        op.set_read(0, SLVERR, NO_DATA_COMPARE)
+
+    def _mark_undelivered(self):
+        for number, frame in enumerate(self.frames):
+            if frame.confirmed and not frame.settled and self._frame_end(number) > self.covered:
+                frame.optional = True
+
+    def _reset_fabric(self):
+        if self.core.pending is not None and not self.core.pending.confirmed:
+            raise AmbiguousCase("fabric reset within the first block of an epoch")
+        self.parity_log.append(("fabric", self._core_parity(), self.smp_commands))
+        self._mark_undelivered()
+        self._fabric_reset()
+        if self.running:
+            self.smp_zero = False
+
+    def _reset_core(self, release_low, release_high):
+        self.parity_log.append(("core", self._core_parity(), self.smp_commands))
+        self.parity_known = True
+        self.core.abandon("core reset")
+        self._mark_undelivered()
+        self.core.reset()
+        self.core_resets.append(self.now())
+        self.irq_value |= IRQ_CORE_RESET
+        self.core_transfers = 0
+        self.settling = True
+        self.needs_restart = False
+        if self.running:
+            first = math.ceil(release_low + 1)
+            last = math.ceil(release_high + 4)
+            start = -(-first // BLOCK_SAMPLES) * BLOCK_SAMPLES
+            self.discard_until = start
+            self.core.timing_uncertain = start < last
+            self.advance(int(release_low))
+
+    def _reset_sample(self):
+        self.parity_log.append(("sample", self._core_parity(), self.smp_commands))
+        if self.running:
+            self.run_end = self.position
+            self.running = False
+            for channel in self.core.active:
+                self.core.channels[channel].uncertain = True
+            if self.core.active or not self.core.waiting:
+                self.needs_restart = True
+        self.smp_zero = True
+        self.smp_clear_pending = False
+        self.smp_commands = 0

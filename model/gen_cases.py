@@ -1,0 +1,653 @@
+#!/usr/bin/env python3
+import math
+import os
+import random
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from cedrela import TAPS, PROMPT_TAP, BLOCK_SAMPLES, RESULT_WORDS
+from cedrela.device import Device, SETTLE_CYCLES
+from cedrela.program import Program, FABRIC_DOMAIN, CORE_DOMAIN, SAMPLE_DOMAIN
+from cedrela.sequencer import slot_value, control_value
+from cedrela.signal import (Scene, Signal, ca_code, random_code, code_words, carrier_step,
+                            code_step, sine, PI, MASK32, SAMPLE_RATE)
+from cedrela.registers import (ID, IRQ_STATUS, IRQ_ENABLE, STREAM_STATUS, SMP_CTRL, SMP_STATUS,
+                               SMP_CLEAR, CORE_CTRL, CORE_STATUS, CARR_FREQ, CARR_PHASE, CODE_RATE,
+                               CODE_PHASE, CODE_CTRL, CHAN_CTRL, IRQ_FRAME, IRQ_OVERRUN,
+                               channel_address, code_address, slot_address)
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+EPOCH_BLOCKS = 40
+EPOCH = EPOCH_BLOCKS * BLOCK_SAMPLES
+FRAME_F1 = 32 * RESULT_WORDS
+END_TIMEOUT_US = 400
+ANTENNA_POSITIONS = ((0.0, 0.0, 0.0), (2.63, 0.0, 0.0), (0.0, 2.63, 0.0), (2.63, 2.63, 0.05))
+
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.random = random.Random(seed)
+        self.program = Program()
+        self.signals = []
+        self.expect = {}
+        self.fixed = None
+        self.seed = seed
+        self.control = 0
+        self.checks = []
+        self.by_channel = {}
+
+    # SETUP HELPERS
+    def schedule(self, slots, tag_latency):
+        """Slot registers from (antenna, blocks, blank) triples."""
+        for index, (antenna, blocks, blank) in enumerate(slots):
+            self.program.write(slot_address(index), slot_value(antenna, blocks, blank), note="slot")
+        self.control = control_value(0, tag_latency, len(slots) - 1)
+        self.expect["tag_latency"] = tag_latency
+
+    def start(self):
+        self.program.next_run(note="next run")
+        self.program.write(SMP_CTRL, self.control | 1, note="start")
+
+    def stop(self, after):
+        """Stop the sequencer in the block that holds sample 'after' of the current run."""
+        latency = self.expect["tag_latency"]
+        sample = after
+        while (sample + latency + 1) % BLOCK_SAMPLES != 3:
+            sample += 1
+        self.program.wait_sample(sample, note="stop point")
+        self.program.write(SMP_CTRL, self.control, note="stop")
+        return sample
+
+    def load_code(self, channel, words):
+        for index, word in enumerate(words):
+            self.program.write(code_address(channel, index), word, note="code")
+
+    def channel(self, channel, frequency=None, carrier=None, rate=None, code_phase=None,
+                code_control=None, enable=None):
+        values = ((CARR_FREQ, frequency), (CARR_PHASE, carrier), (CODE_RATE, rate),
+                  (CODE_PHASE, code_phase), (CODE_CTRL, code_control), (CHAN_CTRL, enable))
+        for register, value in values:
+            if value is not None:
+                self.program.write(channel_address(channel, register), value, note="channel")
+
+    def track(self, channel, signal, sample, lag=0):
+        code_phase, code_control = signal.registers(sample, lag)
+        self.channel(channel, signal.frequency, self.random.getrandbits(32), signal.rate,
+                     code_phase, code_control, 1)
+
+    def satellite(self, chips, subchips, doppler, cn0, boc=False):
+        snr = 10 ** (cn0 / 10.0) / SAMPLE_RATE
+        amplitude = round(Scene.NOISE * math.sqrt(2 * snr))
+        antenna_phase = self.geometry()
+        position = (self.random.randrange(len(chips) * subchips) << 32) | self.random.getrandbits(32)
+        signal = Signal(chips, subchips, boc, code_step(doppler, subchips), position,
+                        carrier_step(doppler), self.random.getrandbits(32), amplitude, antenna_phase)
+        self.signals.append(signal)
+        return signal
+
+    def geometry(self):
+        azimuth = self.random.uniform(0, 2 * PI)
+        elevation = self.random.uniform(0.2, 1.4)
+        direction = (sine(elevation + PI / 2) * sine(azimuth), sine(elevation + PI / 2) * sine(azimuth + PI / 2),
+                     sine(elevation))
+        phases = []
+        for position in ANTENNA_POSITIONS:
+            cycles = sum(axis * unit for axis, unit in zip(position, direction))
+            phases.append((round((cycles % 1.0) * 65536) & 0xFFFF) << 16)
+        return tuple(phases)
+
+    def channels(self, channels, lengths, strong=(), quarter=(), boc=(), start=0, prn=None):
+        """One satellite per channel, its code loaded and the channel tracking it."""
+        for index, (channel, length) in enumerate(zip(channels, lengths)):
+            if length == 1023:
+                chips = ca_code(channel % 32 + 1 if prn is None else prn[index])
+            else:
+                chips = random_code(self.random, length)
+            subchips = 4 if channel in quarter else 2
+            cn0 = self.random.uniform(58, 61) if channel in strong else self.random.uniform(42, 50)
+            signal = self.satellite(chips, subchips, self.random.uniform(-4500, 4500), cn0,
+                                    boc=channel in boc)
+            self.by_channel[channel] = signal
+            self.load_code(channel, code_words(chips))
+            self.track(channel, signal, start, lag=self.random.getrandbits(29))
+
+
+# CASES
+def workload():
+    case = Case("workload", 101)
+    program = case.program
+    program.write(IRQ_ENABLE, 0x1F, note="irq enable")
+    case.schedule([(1, 10, 4), (2, 10, 4), (3, 10, 4), (0, 10, 4)], tag_latency=2)
+
+    # 32 satellites, 6 of them strong
+    strong = set(case.random.sample(range(32), 6))
+    for channel in range(32):
+        subchips = 4 if channel % 4 == 3 else 2
+        doppler = case.random.uniform(-4500, 4500)
+        cn0 = case.random.uniform(60, 63) if channel in strong else case.random.uniform(42, 50)
+        signal = case.satellite(ca_code(channel + 1), subchips, doppler, cn0)
+        signal.strong = channel in strong
+        case.load_code(channel, code_words(signal.chips))
+    for channel, signal in enumerate(case.signals):
+        case.track(channel, signal, 0, lag=case.random.getrandbits(29))
+    program.write(CORE_CTRL, EPOCH_BLOCKS, note="core control")
+
+    case.start()
+    case.stop(4 * EPOCH + 150)
+    case.expect.update({"channels": 32, "figure_first_frame": 1, "figure_last_frame": 3,
+                        "figure_channel_samples": 32 * EPOCH * 2})
+    program.wait_words(4 * FRAME_F1, note="all words")
+    program.read(IRQ_STATUS, note="irq after run", require=True)
+    program.read(STREAM_STATUS, note="stream idle", require=True)
+    program.write(SMP_CLEAR, 1, note="clear sample status")
+    program.wait_cycles(100)
+    program.read(SMP_STATUS, note="sample status cleared", require=True)
+    program.end(END_TIMEOUT_US)
+
+    def check(device):
+        frames = device.frames
+        assert len(frames) == 4 and all(len(frame.words) == FRAME_F1 for frame in frames)
+        errors = []
+        for frame in frames[1:]:
+            for index, channel in enumerate(frame.channels):
+                signal = case.signals[channel]
+                if not signal.strong:
+                    continue
+                status = frame.words[index * RESULT_WORDS + RESULT_WORDS - 1]
+                for step in (1, 2, 3):
+                    measured = status >> (64 - 16 * step) & 0xFFFF
+                    expected = (signal.antenna_phase[step] - signal.antenna_phase[0]) >> 16 & 0xFFFF
+                    errors.append(abs(((measured - expected + 32768) & 0xFFFF) - 32768))
+        errors.sort()
+        case.report = "median phase error %d, worst %d (of 65536)" % (errors[len(errors) // 2], errors[-1])
+        assert errors[len(errors) // 2] < 8192, case.report
+    case.checks.append(check)
+    return case
+
+
+def f2():
+    case = Case("f2", 202)
+    program = case.program
+    case.schedule([(3, 15, 4), (1, 15, 4), (2, 15, 5), (0, 3, 4)], tag_latency=5)
+    active = [0, 1, 2, 3, 8, 9, 10, 11, 16, 17, 18, 19, 24, 25, 26, 27]
+    lengths = [1023, 1023, 511, 4096, 32, 33, 64, 1, 100, 700, 1023, 300, 1023, 127, 1000, 255]
+    case.channels(active, lengths, strong=(1, 10, 19, 24), quarter=(2, 9, 17, 26, 27), boc=(25,))
+    epoch = 48 * BLOCK_SAMPLES
+    program.write(CORE_CTRL, 48 | 1 << 16 | 2 << 17, note="F2, reference antenna 2")
+
+    case.start()
+    program.dma(2, 160, 77, note="random tready")
+    program.wait_sample(epoch + 300)
+    case.channel(9, frequency=carrier_step(-1234.5))
+    signal = case.by_channel[16]
+    code_phase, code_control = signal.registers(2 * epoch)
+    case.channel(16, code_phase=code_phase, code_control=code_control)
+    program.write(CORE_CTRL, 48 | 1 << 16 | 1 << 17, note="reference antenna 1")
+    program.read(CORE_STATUS, note="epoch 1", require=True)
+    program.read(channel_address(9, CARR_FREQ), require=True)
+    case.stop(3 * epoch + 150)
+    program.wait_words(3 * 16 * RESULT_WORDS)
+    program.read(IRQ_STATUS, note="irq after run", require=True)
+    program.end(END_TIMEOUT_US)
+    case.expect["channels"] = 16
+
+    def check(device):
+        assert [len(frame.words) for frame in device.frames] == [240] * 3
+        assert all(frame.mode == 1 for frame in device.frames)
+    case.checks.append(check)
+    return case
+
+
+def switch():
+    case = Case("switch", 303)
+    program = case.program
+    case.schedule([(2, 10, 4), (0, 10, 4), (3, 10, 4), (1, 10, 4)], tag_latency=3)
+    lengths = [case.random.randrange(20, 65) for _ in range(32)]
+    case.channels(list(range(32)), lengths, strong=(0, 5, 14, 23, 30), quarter=(6, 13, 20, 31))
+    program.write(CORE_CTRL, EPOCH_BLOCKS, note="F1")
+
+    # nine mode changes at the minimum epoch
+    case.start()
+    for epoch in range(9):
+        program.wait_sample(epoch * EPOCH + 200)
+        mode = 1 if epoch % 2 == 0 else 0
+        program.write(CORE_CTRL, EPOCH_BLOCKS | mode << 16, note="mode for epoch %d" % (epoch + 1))
+    case.stop(9 * EPOCH + 150)
+    words = 5 * FRAME_F1 + 4 * 16 * RESULT_WORDS
+    program.wait_words(words, note="all frames")
+    program.read(IRQ_STATUS, note="no drop and no overrun", require=True)
+
+    # core resets in F2 at several clock phases
+    phases = (0, 4250, 8400, 11000, 14500)
+    program.reset(CORE_DOMAIN, 300, phases[0], note="core reset in F2, sequencer stopped")
+    for phase_ps in phases[1:]:
+        program.wait_cycles(20)
+        program.write(CORE_CTRL, EPOCH_BLOCKS | 1 << 16 | 1 << 31, note="restart in F2")
+        case.start()
+        program.wait_sample(100)
+        program.reset(CORE_DOMAIN, 250, phase_ps, note="core reset in F2")
+        program.wait_cycles(20)
+        case.stop(130)
+    program.read(CORE_CTRL, note="core control after reset", require=True)
+    program.read(CORE_STATUS, note="core waiting", require=True)
+    program.end(END_TIMEOUT_US)
+    case.expect.update({"channels": 32, "toggles": 9, "core_resets": len(phases)})
+
+    def check(device):
+        assert [frame.mode for frame in device.frames] == [0, 1] * 4 + [0]
+        assert sum(len(frame.words) for frame in device.frames) == words
+    case.checks.append(check)
+    return case
+
+
+def resets():
+    case = Case("resets", 404)
+    program = case.program
+    program.write(IRQ_ENABLE, 0x1F)
+    slots = [(3, 10, 4), (0, 10, 4), (1, 10, 4), (2, 10, 4)]
+    case.schedule(slots, tag_latency=4)
+    active = [0, 3, 7, 8, 15, 20, 26, 31]
+    case.channels(active, [64] * 8, strong=(3, 15, 26), quarter=(7, 20))
+    program.write(CORE_CTRL, EPOCH_BLOCKS)
+    case.start()
+
+    # fabric reset with a whole frame held in the result FIFO
+    # The reset comes after an odd number of core transfers and SMP_CTRL writes, where a
+    # handshake that takes one side's reset only would replay the last request.
+    program.wait_sample(EPOCH - 100)
+    program.dma(1, note="hold for the fabric reset")
+    program.wait_sample(EPOCH + 400)
+    program.reset(FABRIC_DOMAIN, 200, 3000, note="fabric reset")
+    program.read(channel_address(0, CARR_FREQ), note="first access after fabric reset", require=True)
+    program.read(IRQ_ENABLE, require=True)
+    program.read(SMP_CTRL, require=True)
+    program.read(slot_address(0), require=True)
+    program.write(IRQ_ENABLE, 0x1F)
+    for index, (antenna, blocks, blank) in enumerate(slots):
+        program.write(slot_address(index), slot_value(antenna, blocks, blank))
+    program.write(SMP_CTRL, case.control | 1, note="same schedule again")
+    signal = case.by_channel[3]
+    case.channel(3, frequency=(signal.frequency + carrier_step(150.0)) & MASK32)
+    program.dma(0)
+
+    # core reset with an outstanding read and a stalled stream
+    program.wait_sample(2 * EPOCH - 100)
+    program.dma(1, note="hold for the core reset")
+    program.wait_sample(2 * EPOCH + 300)
+    program.reset_with_read(code_address(8, 1), 300, 2, note="core reset under a read")
+    program.read(CORE_STATUS, note="first access after core reset")
+    program.wait_cycles(20)
+    program.read(CORE_CTRL, note="core control reset", require=True)
+    program.read(channel_address(0, CARR_FREQ), note="channel cleared", require=True)
+    program.read(code_address(8, 1), note="code kept", require=True)
+    program.dma(0)
+    program.write(IRQ_STATUS, 0x1F)
+
+    # channels again from epoch 1 after the reset
+    epoch0 = 2 * EPOCH + 320
+    program.wait_sample(epoch0 + 120)
+    for channel in active:
+        case.track(channel, case.by_channel[channel], epoch0 + EPOCH)
+    program.write(CORE_CTRL, EPOCH_BLOCKS)
+
+    # sample reset, then a restart on realigned channels
+    reset_sample = epoch0 + 2 * EPOCH + 300
+    program.wait_sample(reset_sample)
+    program.reset(SAMPLE_DOMAIN, 300, 5000, note="sample reset")
+    program.read(SMP_STATUS, note="first access after sample reset", require=True)
+    for channel in active:
+        code_phase, code_control = case.by_channel[channel].registers(reset_sample)
+        case.channel(channel, carrier=case.random.getrandbits(32), code_phase=code_phase,
+                     code_control=code_control)
+    program.write(CORE_CTRL, EPOCH_BLOCKS | 1 << 31, note="restart")
+    case.start()
+    case.stop(EPOCH + 150)
+    program.wait_cycles(SETTLE_CYCLES)
+    program.read(IRQ_STATUS, note="irq at the end", require=True, override=IRQ_FRAME)
+    program.end(END_TIMEOUT_US)
+    case.expect.update({"channels": 8, "min_cut_frames": 1, "max_cut_frames": 1,
+                        "min_lost": 0, "max_lost": 0, "core_resets": 1})
+
+    def check(device):
+        kinds = [entry[0] for entry in device.parity_log]
+        assert kinds == ["fabric", "core", "sample"], kinds
+        assert device.parity_log[0][1] % 2 == 1 and device.parity_log[0][2] % 2 == 1
+        assert device.parity_log[2][2] % 2 == 1
+        assert [frame.optional for frame in device.frames] == [True, True, False, False]
+        assert device.frames[2].start == epoch0 + EPOCH and device.frames[3].start == reset_sample
+    case.checks.append(check)
+    return case
+
+
+def registers():
+    case = Case("registers", 505)
+    program = case.program
+
+    # fabric registers
+    program.read(ID, require=True)
+    program.write(ID, 0x12345678)
+    program.read(ID, require=True)
+    program.read(IRQ_STATUS, require=True)
+    program.write(IRQ_STATUS, 0x1F)
+    program.read(IRQ_STATUS, require=True)
+    for value in (0x15, 0x0A, 0x1F, 0x00):
+        program.write(IRQ_ENABLE, value)
+        program.read(IRQ_ENABLE, require=True)
+    program.read(STREAM_STATUS, require=True)
+    program.write(STREAM_STATUS, 0xFFFFFFFF)
+    program.read(STREAM_STATUS, require=True)
+    program.read(SMP_STATUS, require=True)
+    program.write(SMP_STATUS, 0xFFFFFFFF)
+    program.read(SMP_STATUS, require=True)
+    for value in (0x7F0, 0x351, 0x000):
+        program.write(SMP_CTRL, value & ~1)
+        program.read(SMP_CTRL, require=True)
+    program.write(SMP_CLEAR, 1)
+    program.read(SMP_CLEAR, require=True)
+    for slot in range(8):
+        program.write(slot_address(slot), 0xFFF3 ^ (slot * 0x1111 & 0xFFF3))
+    for slot in range(8):
+        program.read(slot_address(slot), require=True)
+
+    # strobe errors and unmapped addresses
+    program.write(IRQ_ENABLE, 0x1F, strobe=0x7)
+    program.write(IRQ_ENABLE, 0x1F, strobe=0x1)
+    program.read(IRQ_ENABLE, require=True)
+    unmapped = (0x001C, 0x0040, 0x00FC, 0x0108, 0x0200, 0x1018, 0x101C, 0x13F8, 0x1400,
+                0x2000, 0x7FFC, 0xC000, 0xE004, 0xFFFC)
+    for address in unmapped:
+        program.read(address, require=True)
+        program.write(address, 0xA5A5A5A5)
+    program.read(IRQ_ENABLE, require=True)
+
+    # core registers
+    program.read(CORE_CTRL, require=True)
+    program.read(CORE_STATUS, require=True)
+    for value in (0x00050030, 0x0003FFFF, 0x80000028, 0x00000005):
+        program.write(CORE_CTRL, value)
+        program.read(CORE_CTRL, require=True)
+    program.write(CORE_STATUS, 0xFFFFFFFF)
+    program.read(CORE_STATUS, require=True)
+    program.write(CORE_CTRL, 0x1234, strobe=0xE)
+    program.read(CORE_CTRL, require=True)
+    for channel in range(32):
+        pattern = 0x9E3779B9 * (channel + 1) & MASK32
+        values = (pattern, pattern ^ 0xFFFFFFFF, 0xFFFFFFFF if channel % 2 else pattern >> 1,
+                  pattern >> 3, (channel * 37 % 512) | (channel % 2) << 12 | (channel % 3 % 2) << 16
+                  | (channel % 5 == 0) << 17 | 511 << 20, 0)
+        for register, value in enumerate(values):
+            program.write(channel_address(channel, register), value)
+        for register in range(6):
+            program.read(channel_address(channel, register), require=True)
+    program.write(channel_address(5, CARR_FREQ), 0xDEADBEEF, strobe=0x3)
+    program.read(channel_address(5, CARR_FREQ), require=True)
+
+    # code memory
+    for channel in range(32):
+        for word in (0, 127, channel * 3 + 1):
+            program.write(code_address(channel, word), 0x5A5A0000 ^ channel << 8 ^ word * 0x01010001 & MASK32)
+    for channel in range(32):
+        for word in (0, 127, channel * 3 + 1):
+            program.read(code_address(channel, word), require=True)
+    program.write(code_address(9, 0), 0xFFFFFFFF, strobe=0x8)
+    program.read(code_address(9, 0), require=True)
+
+    # a short run on an eight-slot schedule
+    slots = [(1, 2, 0), (2, 0, 9), (3, 3, 2), (0, 1, 4), (2, 4, 6), (1, 1, 15), (3, 2, 4), (0, 5, 5)]
+    case.schedule(slots, tag_latency=15)
+    for slot in range(8):
+        program.read(slot_address(slot), require=True)
+    active = [4, 13, 22]
+    case.channels(active, [150, 1023, 40], strong=(4, 13), quarter=(22,), prn=(None, 7, None))
+    program.write(CORE_CTRL, EPOCH_BLOCKS | 3 << 17)
+    case.start()
+    program.wait_sample(EPOCH + 320)
+    program.read(CORE_STATUS, note="running epoch 1", require=True)
+    program.read(code_address(13, 5), note="code read while fetching", require=True)
+    program.read(code_address(13, 31), require=True)
+    program.read(channel_address(13, CODE_CTRL), require=True)
+    case.stop(2 * EPOCH + 150)
+    program.wait_words(2 * 3 * RESULT_WORDS)
+    program.read(IRQ_STATUS, require=True)
+    program.write(IRQ_STATUS, IRQ_FRAME)
+    program.read(IRQ_STATUS, require=True)
+    program.read(STREAM_STATUS, require=True)
+    program.write(SMP_CLEAR, 1)
+    program.wait_cycles(100)
+    program.read(SMP_STATUS, require=True)
+    program.end(END_TIMEOUT_US)
+    case.expect["channels"] = 3
+    return case
+
+
+def stalls():
+    case = Case("stalls", 606)
+    program = case.program
+    case.schedule([(1, 10, 4), (3, 10, 4), (0, 10, 4), (2, 10, 4)], tag_latency=1)
+    lengths = [32] * 32
+    case.channels(list(range(32)), lengths, strong=(2, 9, 19, 28))
+    program.write(CORE_CTRL, EPOCH_BLOCKS)
+    few = (0, 5, 11, 12, 18, 25, 31)
+    holds = ((1, 2), (3, 5), (6, 9))
+    changes = {0: ("mode", 1), 1: ("mode", 0), 3: ("enable", few), 4: ("enable", range(32)),
+               7: ("enable", (14,))}
+    enabled = set(range(32))
+
+    case.start()
+    events = []
+    for start, end in holds:
+        events.append((start * EPOCH - 100, "hold"))
+        events.append((end * EPOCH - 100, "free"))
+    for epoch in changes:
+        events.append((epoch * EPOCH + 200, epoch))
+    for sample, event in sorted(events):
+        program.wait_sample(sample)
+        if event == "hold":
+            program.dma(1)
+        elif event == "free":
+            program.dma(0)
+        else:
+            kind, value = changes[event]
+            if kind == "mode":
+                program.write(CORE_CTRL, EPOCH_BLOCKS | value << 16)
+            else:
+                for channel in range(32):
+                    if (channel in value) != (channel in enabled):
+                        case.channel(channel, enable=int(channel in value))
+                enabled = set(value)
+    case.stop(9 * EPOCH + 150)
+    program.wait_cycles(SETTLE_CYCLES)
+    program.read(IRQ_STATUS, note="frame and overrun", require=True, override=IRQ_FRAME | IRQ_OVERRUN)
+    program.end(END_TIMEOUT_US)
+
+    def check(device):
+        lengths = [len(frame.words) for frame in device.frames]
+        assert lengths == [480, 240, 480, 480, 105, 480, 480, 480, 15], lengths
+        cut, lost = predict_stalls(device)
+        assert (cut, lost) == (2, 1), (cut, lost)
+        case.expect.update({"min_cut_frames": cut, "max_cut_frames": cut,
+                            "min_lost": lost, "max_lost": lost})
+    case.checks.append(check)
+    case.expect["channels"] = 32
+    return case
+
+
+def predict_stalls(device, depth=512, ends=4):
+    """Cut and skipped frames for DMA holds that each cover whole packing periods."""
+    level = 0
+    frames_held = 0
+    cut = lost = 0
+    for frame in device.frames:
+        packing = frame.packing + BLOCK_SAMPLES
+        held = any(start < packing < end for start, end in device.holds)
+        for start, end in device.holds:
+            if abs(packing - start) < 100 or abs(packing - end) < 100:
+                raise ValueError("hold edge near a packing start")
+        if not held:
+            level = frames_held = 0
+            continue
+        opened = False
+        for _ in frame.channels:
+            if level + RESULT_WORDS + 1 <= depth and frames_held < ends:
+                level += RESULT_WORDS
+                opened = True
+            else:
+                if opened:
+                    level += 1
+                    cut += 1
+                    frames_held += 1
+                else:
+                    lost += 1
+                break
+        else:
+            frames_held += 1
+    return cut, lost
+
+
+def boc():
+    case = Case("boc", 707)
+    program = case.program
+    case.schedule([(2, 10, 4), (3, 10, 4), (0, 10, 4), (1, 10, 4)], tag_latency=0)
+    chips = random_code(case.random, 4092)
+    doppler = 1830.0
+    signal = case.satellite(chips, 4, doppler, 60.0, boc=True)
+    signal.rate = 2 * code_step(doppler, 2)
+    signal.position &= ~((1 << 33) - 1)
+
+    # BOC quarter chip, plain quarter chip, BOC half chip
+    for channel in (0, 1, 9):
+        case.load_code(channel, code_words(chips))
+    case.track(0, signal, 0)
+    plain_phase, plain_control = signal.registers(0)
+    case.channel(1, signal.frequency, case.random.getrandbits(32), signal.rate, plain_phase,
+                 plain_control & ~(1 << 17), 1)
+    half = Signal(chips, 2, True, signal.rate // 2, signal.position >> 1, signal.frequency,
+                  signal.phase, 0)
+    case.track(9, half, 0)
+    program.write(CORE_CTRL, 5, note="acts as 40 blocks")
+    program.read(CORE_CTRL, require=True)
+    case.start()
+    case.stop(2 * EPOCH + 150)
+    program.wait_words(2 * 3 * RESULT_WORDS)
+    program.end(END_TIMEOUT_US)
+    case.expect["channels"] = 3
+
+    def check(device):
+        frame = device.frames[1]
+        magnitude = {}
+        for index, channel in enumerate(frame.channels):
+            words = frame.words[index * RESULT_WORDS:index * RESULT_WORDS + 2 * TAPS]
+            entries = [value for word in words for value in (word >> 32, word & MASK32)]
+            taps = [0] * TAPS
+            for number, entry in enumerate(entries):
+                i = (entry >> 16) - 65536 * (entry >> 31)
+                q = (entry & 0xFFFF) - 65536 * (entry >> 15 & 1)
+                taps[number % TAPS] += (i * i + q * q) ** 0.5
+            magnitude[channel] = taps
+        assert max(range(TAPS), key=magnitude[0].__getitem__) == PROMPT_TAP, magnitude[0]
+        assert max(range(TAPS), key=magnitude[9].__getitem__) == PROMPT_TAP, magnitude[9]
+        assert magnitude[1][PROMPT_TAP] < 0.4 * magnitude[0][PROMPT_TAP], magnitude[1]
+        case.report = "prompt %.0f (BOC), %.0f (plain), %.0f (BOC half chip)" % (
+            magnitude[0][PROMPT_TAP], magnitude[1][PROMPT_TAP], magnitude[9][PROMPT_TAP])
+    case.checks.append(check)
+    return case
+
+
+def saturation():
+    case = Case("saturation", 808)
+    program = case.program
+    blocks = 250
+    case.schedule([(1, 240, 8), (2, 10, 4)], tag_latency=6)
+    chips = random_code(case.random, 255)
+    other = random_code(case.random, 255)
+    rate = code_step(0.0, 2)
+    signal = Signal(chips, 2, False, rate, case.random.getrandbits(40), 0, 0, 0)
+
+    def strong(sample, antenna):
+        subchip = signal.at(sample) >> 32
+        return 0xF if chips[subchip // 2] else 0x5
+    case.fixed = strong
+
+    # one channel per saturating direction, one on another code
+    sectors = {0: 0, 1: 4, 2: 7, 3: 3}
+    for channel in (0, 1, 2, 3, 4):
+        case.load_code(channel, code_words(other if channel == 4 else chips))
+        code_phase, code_control = signal.registers(0)
+        carrier = sectors.get(channel, 0) << 29 | 1 << 28
+        case.channel(channel, 0, carrier, rate, code_phase, code_control, 1)
+    program.write(CORE_CTRL, blocks)
+    case.start()
+    case.stop(blocks * BLOCK_SAMPLES + 150)
+    program.wait_words(5 * RESULT_WORDS)
+    program.read(IRQ_STATUS, note="frame and saturation", require=True)
+    program.end(END_TIMEOUT_US)
+    case.expect["channels"] = 5
+
+    def check(device):
+        frame = device.frames[0]
+        flags = [frame.words[index * RESULT_WORDS + RESULT_WORDS - 1] >> 4 & 1 for index in range(5)]
+        assert flags == [1, 1, 1, 1, 0], flags
+    case.checks.append(check)
+    return case
+
+
+CASES = {"workload": workload, "f2": f2, "switch": switch, "resets": resets, "registers": registers,
+         "stalls": stalls, "boc": boc, "saturation": saturation}
+
+
+# OUTPUT
+def build(name):
+    case = CASES[name]()
+    scene = Scene(case.seed * 7919, case.signals, fixed=case.fixed)
+    device = Device(scene)
+    device.execute(case.program)
+    for check in case.checks:
+        check(device)
+
+    folder = os.path.join(ROOT, "tests", "cases", name)
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "ops.hex"), "w") as handle:
+        handle.write("\n".join(case.program.lines()) + "\n")
+    with open(os.path.join(folder, "samples.hex"), "w") as handle:
+        lines = []
+        for index, run in enumerate(device.runs):
+            if index:
+                lines.append("100")
+            lines.extend("%02X" % value for value in run)
+        handle.write("\n".join(lines) + "\n")
+    with open(os.path.join(folder, "stream.hex"), "w") as handle:
+        for frame in device.frames:
+            handle.write("\n".join(frame.lines()) + "\n")
+
+    expect = dict(case.expect)
+    expect["frames"] = len(device.frames)
+    expect["words"] = sum(len(frame.words) for frame in device.frames)
+    expect["runs"] = len(device.runs)
+    expect["samples"] = sum(len(run) for run in device.runs)
+    expect["smp_ppm"] = 0
+    if len(device.tag_latencies) > 1:
+        raise ValueError("tag latency changes between runs")
+    with open(os.path.join(folder, "expect.txt"), "w") as handle:
+        for key, value in expect.items():
+            handle.write("%s %s\n" % (key, value))
+        for number, frame in enumerate(device.frames):
+            if frame.optional:
+                handle.write("optional_frame %d\n" % number)
+    return case, device, expect
+
+
+def main():
+    names = sys.argv[1:] or list(CASES)
+    for name in names:
+        begin = time.time()
+        case, device, expect = build(name)
+        print("%-11s %6d samples %5d words %3d frames %5d ops  %.1f s  %s"
+              % (name, expect["samples"], expect["words"], expect["frames"], len(case.program.ops),
+                 time.time() - begin, getattr(case, "report", "")))
+
+
+if __name__ == "__main__":
+    main()
