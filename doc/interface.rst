@@ -527,7 +527,7 @@ Where requests meet
        on one address.
    * - accumulator SRAM port B
      - dump write
-     - one writer. A dump writes an address six cycles after reading it,
+     - one writer. A dump writes an address at most six cycles after reading it,
        and no second dump of that address starts within a block.
    * - result FIFO
      - packer write when full

@@ -383,7 +383,6 @@ class Device:
         span = hold / 68.0
         self._reset_core(self.low + delay + span, self.high + delay + span + 1.0)
         self.high += delay + span + 1.0
-        op.set_read(0, SLVERR, NO_DATA_COMPARE)
 
     def _mark_undelivered(self):
         for number, frame in enumerate(self.frames):
