@@ -1,0 +1,16 @@
+// Test clock mux after a clock root, built from the kit's mux cell.
+module clock_test_mux (
+  input  logic clk,
+  input  logic scan_clk,
+  input  logic test_mode,
+  output logic clk_out
+);
+
+  sg13g2_mux2_2 u_cell (
+    .A0 (clk),
+    .A1 (scan_clk),
+    .S  (test_mode),
+    .X  (clk_out)
+  );
+
+endmodule
