@@ -409,8 +409,13 @@ def registers():
     program.read(code_address(13, 5), note="code read while fetching", require=True)
     program.read(code_address(13, 31), require=True)
     program.read(channel_address(13, CODE_CTRL), require=True)
-    case.stop(2 * EPOCH + 150)
+    stop = case.stop(2 * EPOCH + 150)
     program.wait_words(2 * 3 * RESULT_WORDS)
+
+    # Let the last block and the tag pipeline drain before clearing.
+    run_end = ((stop + case.expect["tag_latency"] + 1) // BLOCK_SAMPLES + 1) * BLOCK_SAMPLES
+    program.wait_sample(run_end - 1)
+    program.wait_cycles(64)
     program.read(IRQ_STATUS, require=True)
     program.write(IRQ_STATUS, IRQ_FRAME)
     program.read(IRQ_STATUS, require=True)
