@@ -34,6 +34,10 @@
       "rtl/sync_2ff.sv",
       "rtl/reset_sync.sv",
       "rtl/core_clock_mux.sv",
+      "rtl/toggle_handshake.sv",
+      "rtl/reset_link.sv",
+      "rtl/clock_test_mux.sv",
+      "rtl/core_regs.sv",
       "rtl/sample_capture.sv",
       "rtl/slot_sequencer.sv",
       "rtl/sample_fifo.sv",
@@ -52,7 +56,14 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+case=workload"
+      "+case=workload",
+      "+case=f2",
+      "+case=switch",
+      "+case=resets",
+      "+case=registers",
+      "+case=stalls",
+      "+case=boc",
+      "+case=saturation"
     ]
   },
   "spec": "doc/spec.rst",
