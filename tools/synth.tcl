@@ -22,6 +22,9 @@ foreach block $::env(SYNTH_BLACKBOXES) {
   lappend read_options -blackbox $block
 }
 read_rtl {*}$read_options {*}$::env(SYNTH_RTL_FILES)
+if {[llength $::env(SYNTH_RESETS)]} {
+  set_reset_inputs $::env(SYNTH_RESETS)
+}
 
 # NAMES AND REGISTERS
 # Registers keep their RTL names and polarity, so that sign-off's register
@@ -34,16 +37,16 @@ set_design_rules -same_polarity
 # CONSTRAINTS
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
-# KIT CELLS IN THE CLOCK PATH
-# The clock mux and the clock gates are built from kit cells that the
-# constraints and the clock tree name, so none of them may be merged or
-# resized, including a gate whose enable is tied.
-set kit_clock_cells [get_cells -hierarchical -quiet -filter {ref_name =~ sg13g2_lgcp_* || ref_name =~ sg13g2_slgcp_*}]
-set kit_clock_cells [concat $kit_clock_cells [get_cells -quiet {u_clock_mux/u_merge u_clock_mux/u_test_mux}]]
-if {[llength $kit_clock_cells]} {
-  set_dont_touch $kit_clock_cells
+# KIT CELLS
+# Before synthesis the only library cells are those the RTL instantiates: the
+# clock mux, the test clock muxes and the clock gates. The constraints and the
+# clock tree name them, so none may be merged or resized, not even a gate
+# whose enable is tied.
+set kit_cells [get_cells -hierarchical -quiet -filter {ref_name =~ sg13g2_*}]
+if {[llength $kit_cells]} {
+  set_dont_touch $kit_cells
 }
-puts "kit clock cells kept: [llength $kit_clock_cells]"
+puts "kit cells kept: [llength $kit_cells]"
 
 # SYNTHESIS
 synthesize -effort $::env(SYNTH_EFFORT) -stages $result_dir/stages
