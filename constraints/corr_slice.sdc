@@ -1,7 +1,8 @@
-# Interface of the correlator slice, sourced by each mode after its clock and
-# case analysis. The mode sets port_clock and port_budget.
-
 source /opt/signoff/sdc.tcl
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
 
 # ELECTRICAL
 # Timing views are written without the driving cell, which the abstract would

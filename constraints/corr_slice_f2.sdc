@@ -10,4 +10,4 @@ set_case_analysis 0 [get_ports scan_en]
 # INTERFACE
 set port_clock clk_core
 set port_budget 5.1
-source [file join [file dirname [info script]] corr_slice.sdc]
+source constraints/corr_slice.sdc

@@ -10,4 +10,4 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 # INTERFACE
 set port_clock clk_core
 set port_budget 5.1
-source [file join [file dirname [info script]] corr_slice.sdc]
+source constraints/corr_slice.sdc

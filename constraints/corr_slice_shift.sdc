@@ -12,4 +12,4 @@ set_case_analysis 1 [get_ports scan_en]
 # half of the scan period.
 set port_clock scan_clk
 set port_budget 20.0
-source [file join [file dirname [info script]] corr_slice.sdc]
+source constraints/corr_slice.sdc

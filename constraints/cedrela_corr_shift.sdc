@@ -1,0 +1,39 @@
+source constraints/cedrela_corr.sdc
+
+# TEST CONTROLS
+# Test mode hands every domain to scan_clk through the test muxes, the core
+# one merged into the clock mux.
+set_case_analysis 1 [get_ports test_mode]
+# Shift holds scan_en high, which also opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+# The clock network checks ignore constants, so the functional clocks are also
+# stopped where they enter the test muxes.
+set_sense -type clock -stop_propagation -clocks [get_clocks {clk_pll clk_fab clk_smp}] $functional_clock_pins
+
+# PORTS
+# In shift every port is timed against scan_clk, with half of its period
+# outside.
+set scan [at_mean_arrival scan_clk]
+set timed_inputs [get_ports -filter "direction == input" {s_axil_* m_axis_* smp_* scan_in*}]
+set timed_outputs [all_outputs]
+set_input_delay {*}$scan -max 20.0 $timed_inputs
+set_input_delay {*}$scan -min 0.0 $timed_inputs
+set_output_delay {*}$scan -max 20.0 $timed_outputs
+set_output_delay {*}$scan -min 0.0 $timed_outputs
+
+# RESETS
+# In test mode the reset pins drive the flops' clears directly, bypassing
+# their synchronizers.
+set resets [get_ports {rst_fab_n rst_core_n rst_smp_n}]
+# The delay only gives the pins a clock; the bound below replaces their timing.
+set_input_delay 0.0 -clock scan_clk $resets
+# Bound each reset by the shortest period, from the pin to every flop it clears.
+set_max_delay 8.5 -ignore_clock_latency -from $resets
+# An asynchronous assertion has no hold requirement.
+set_false_path -hold -from $resets
+
+# CLOCK MUX SYNCHRONIZERS
+# The mux's own request synchronizers stay on clk_pll and clk_fab while the
+# core logic that drives them shifts on scan_clk.
+set crossings {scan_clk clk_pll 8.5 scan_clk clk_fab 17.0}
+source constraints/cedrela_corr_crossings.sdc

@@ -1,0 +1,56 @@
+export DESIGN_NAME = cedrela_corr
+export DESIGN_NICKNAME = cedrela_corr
+export PLATFORM = ihp-sg13g2
+export PROJECT
+
+# INPUTS
+export SDC_FILE = $(PROJECT)/constraints/cedrela_corr_flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
+SLICE_VIEWS = $(LEVEL_BUILD)/../corr_slice/views
+export LOAD_ADDITIONAL_FILES = 0
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(SLICE_VIEWS)/corr_slice.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(LEVEL_BUILD)/../corr_slice/final/final.gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(SLICE_VIEWS)/corr_slice_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(SLICE_VIEWS)/corr_slice_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(SLICE_VIEWS)/corr_slice_typ.lib
+export CORNERS = slow fast
+export OR_SEED = 1
+
+# FLOORPLAN
+# The die, core and strips come from size.tcl on the synthesized netlist.
+include $(LEVEL_BUILD)/size.mk
+export FOOTPRINT_TCL = $(PROJECT)/flow/cedrela_corr/floorplan.tcl
+export MAKE_TRACKS = $(PROJECT)/flow/common/make_tracks.tcl
+export FASTROUTE_TCL = $(PROJECT)/flow/cedrela_corr/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/common/scan_swap.tcl
+export PDN_TCL = $(PROJECT)/flow/cedrela_corr/pdn.tcl
+
+# SCAN
+# Chains 0 to 7 run through the slices. The clock mux's own flops run on
+# clk_pll and clk_fab, which scan_clk never reaches, so they stay out.
+export SCAN_CHAINS = clk_core {8} clk_fab {9} clk_smp {10}
+export SYNC_FIRST_STAGES = *meta*
+export SCAN_EXCLUDE = u_clock_mux/*
+export SCAN_BLOCK_CHAINS = corr_slice 0
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/cedrela_corr/post_global_place.tcl
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree's leaves too.
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT)/flow/common/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+export TNS_END_PERCENT = 100
+
+# ROUTING AND FILL
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# test_mode selects the clocks ahead of the port budgets' reference pins,
+# which the stock metric reports cannot follow.
+export SKIP_REPORT_METRICS = 1

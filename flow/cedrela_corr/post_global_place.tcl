@@ -1,0 +1,2 @@
+source [file join $::env(PROJECT) flow common scan_stitch.tcl]
+source [file join $::env(PROJECT) flow common flow_checks.tcl]

@@ -1,0 +1,44 @@
+# SCAN FLOPS
+# Every flop of the scan domains becomes its scan twin of the same drive, on
+# the same nets. The scan enable is joined here and the scan data pins are
+# stitched by location after global placement.
+set scan_twins {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set excluded [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : {}}]
+
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![dict exists $scan_twins $master_name]} {
+    continue
+  }
+  set name [$inst getName]
+  set plain_name [string map {\\ {}} $name]
+  if {[lsearch -exact [lmap pattern $excluded {string match $pattern $plain_name}] 1] >= 0} {
+    continue
+  }
+
+  set twin [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master_name]] ${name}__scan]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      [$twin findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+  }
+  [$twin findITerm SCE] connect $scan_enable
+  odb::dbInst_destroy $inst
+  $twin rename $name
+  incr swapped
+}
+puts "scan flops: $swapped"
+
+# The constraints named the plain flops' pins, so they are read again onto
+# the scan flops.
+source $::env(FLOW_SDC)

@@ -1,0 +1,50 @@
+export DESIGN_NAME = corr_slice
+export DESIGN_NICKNAME = corr_slice
+export PLATFORM = ihp-sg13g2
+export PROJECT
+
+# INPUTS
+export SDC_FILE = $(PROJECT)/constraints/corr_slice_flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+export LOAD_ADDITIONAL_FILES = 0
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+export OR_SEED = 1
+
+# FLOORPLAN
+# The die and core come from size.tcl on the synthesized netlist.
+include $(LEVEL_BUILD)/size.mk
+export FOOTPRINT_TCL = $(PROJECT)/flow/corr_slice/floorplan.tcl
+export MAKE_TRACKS = $(PROJECT)/flow/common/make_tracks.tcl
+export FASTROUTE_TCL = $(PROJECT)/flow/corr_slice/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/common/scan_swap.tcl
+export PDN_TCL = $(PROJECT)/flow/corr_slice/pdn.tcl
+
+# SCAN
+export SCAN_CHAINS = clk_core {0 1}
+export SYNC_FIRST_STAGES = *meta*
+export SCAN_EXCLUDE =
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/corr_slice/post_global_place.tcl
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree's leaves too.
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT)/flow/common/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+export TNS_END_PERCENT = 100
+
+# ROUTING AND FILL
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export SKIP_REPORT_METRICS = 1
