@@ -18,6 +18,26 @@ sdc = ["constraints/corr_slice_f2.sdc"]
 name = "shift"
 sdc = ["constraints/corr_slice_shift.sdc"]
 
+# PORT BUDGETS
+# Every slice port is registered on both sides. The top keeps 60% of the
+# core period for its register, the route across the die and the skew
+# between partitions; in shift half of the scan period.
+[[timing.port]]
+name = ["*"]
+modes = ["f1", "f2"]
+input_ns = [0.0, 5.1]
+output_ns = [0.0, 5.1]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
