@@ -8,6 +8,7 @@ create_generated_clock -name clk_core -combinational -source [get_ports clk_fab]
 set_sense -type clock -stop_propagation -clocks [get_clocks {clk_pll clk_fab}] [get_pins u_clock_mux/u_test_mux/X]
 set_clock_uncertainty -setup 0.5 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+set core_period 17.0
 
 # CLK_PLL AND CLK_FAB
 # The RF synthesizer aligns their edges within 0.3 ns at the pins, which adds to

@@ -26,14 +26,20 @@ set_output_delay -clock clk_smp -min 0.0 [get_ports ant_sel*]
 # With shift off the scan ports carry nothing, but each is still timed against
 # the clock of its chain: chains 0 to 7 run through the slices, chain 8
 # through the top's core registers, chain 9 through the fabric registers and
-# chain 10 through the sample registers. The whole period is left to the
-# route from the west edge, up to 3.8 mm.
+# chain 10 through the sample registers. A quarter of the chain's period is
+# left outside, and the rest to the route from the west edge.
 foreach {clock chains} {clk_core {0 1 2 3 4 5 6 7 8} clk_fab {9} clk_smp {10}} {
   set chain_clock [at_mean_arrival $clock]
+  if {$clock eq "clk_core"} {
+    set period $core_period
+  } else {
+    set period [get_property [get_clocks $clock] period]
+  }
+  set outside [expr {0.25 * $period}]
   foreach chain $chains {
-    set_input_delay {*}$chain_clock -max 0.0 [get_ports scan_in\[$chain\]]
+    set_input_delay {*}$chain_clock -max $outside [get_ports scan_in\[$chain\]]
     set_input_delay {*}$chain_clock -min 0.0 [get_ports scan_in\[$chain\]]
-    set_output_delay {*}$chain_clock -max 0.0 [get_ports scan_out\[$chain\]]
+    set_output_delay {*}$chain_clock -max $outside [get_ports scan_out\[$chain\]]
     set_output_delay {*}$chain_clock -min 0.0 [get_ports scan_out\[$chain\]]
   }
 }

@@ -18,6 +18,21 @@ sdc = ["constraints/cedrela_corr_f2.sdc"]
 name = "shift"
 sdc = ["constraints/cedrela_corr_shift.sdc"]
 
+# PORT BUDGETS OF OUR OWN
+# In f1 and f2 the scan pins carry nothing, and a quarter of their chain's
+# period is kept outside. In shift every port gets half of the scan period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["f1", "f2"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
