@@ -170,3 +170,21 @@ top-eqcheck: $(BUILD)/cedrela_corr/$(EQ_STAGE)/$(EQ_STAGE).odb
 .PHONY: ci-place
 ci-place: slice-check check-floorplan-test
 	$(MAKE) --no-print-directory slice-eqcheck EQ_STAGE=place
+
+# Sign-off of the sources and the bench, the reference model's self-test,
+# and early sign-off of each level: the slice on its placed DEF, the top on
+# its synthesized netlist with slice views from placement.
+.PHONY: ci model-test bench-check early-check
+ci: model-test bench-check ci-place early-check
+
+model-test:
+	python3 model/selftest.py
+
+bench-check:
+	signoff run signoff/cedrela_corr.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_top_bench
+	signoff run signoff/corr_slice.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_slice_bench
+
+early-check: $(BUILD)/corr_slice/place/place.odb
+	signoff run signoff/corr_slice.toml --early $(BUILD)/corr_slice/place/place.def -j $(THREADS) --out $(BUILD)/signoff/ci_slice_early
+	$(MAKE) --no-print-directory top-synth SLICE_VIEW_STAGE=place
+	signoff run signoff/cedrela_corr.toml --early $(BUILD)/cedrela_corr/synth/synth.v -j $(THREADS) --out $(BUILD)/signoff/ci_top_early
