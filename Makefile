@@ -1,4 +1,6 @@
 PROJECT := $(CURDIR)
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
 BUILD := $(PROJECT)/build
 THREADS := 8
 SLICE_VIEWS := $(BUILD)/corr_slice/views
@@ -186,5 +188,5 @@ bench-check:
 
 early-check: $(BUILD)/corr_slice/place/place.odb
 	signoff run signoff/corr_slice.toml --early $(BUILD)/corr_slice/place/place.def -j $(THREADS) --out $(BUILD)/signoff/ci_slice_early
-	$(MAKE) --no-print-directory top-synth SLICE_VIEW_STAGE=place
+	$(MAKE) --no-print-directory slice-views top-synth SLICE_VIEW_STAGE=place
 	signoff run signoff/cedrela_corr.toml --early $(BUILD)/cedrela_corr/synth/synth.v -j $(THREADS) --out $(BUILD)/signoff/ci_top_early
