@@ -2,6 +2,7 @@
   "top": "corr_slice",
   "files": [
     "rtl/cedrela_pkg.sv",
+    "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_1p_512x32.sv",
     "rtl/sram_2p_512x32.sv",
@@ -32,7 +33,6 @@
     "top": "cedrela_tb",
     "files": [
       "rtl/sync_2ff.sv",
-      "rtl/reset_sync.sv",
       "rtl/core_clock_mux.sv",
       "rtl/toggle_handshake.sv",
       "rtl/reset_link.sv",

@@ -48,6 +48,18 @@ module corr_slice
   output logic        status_epoch_bank
 );
 
+  // LOCAL RESET
+  // The reset is released again here, so that the top's reset reaches only
+  // these two flops and every slice flop gets a whole cycle from them.
+  logic rst_n;
+
+  reset_sync u_reset_sync (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .test_mode (scan_en),
+    .rst_out_n (rst_n)
+  );
+
   // SAMPLE INPUT REGISTERS
   logic       input_valid;
   logic [1:0] input_i;
@@ -61,8 +73,8 @@ module corr_slice
   logic       input_bank;
   logic       input_mode;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
       input_valid <= 1'b0;
     end else begin
       input_valid <= sample_valid;
@@ -103,8 +115,8 @@ module corr_slice
   assign epoch_load = input_valid & input_epoch_start;
   assign block_load = input_valid & block_end_seen & ~input_epoch_start;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
       block_end_seen <= 1'b0;
       round_epoch_first <= 1'b0;
       round_epoch_start <= 1'b0;
@@ -144,8 +156,8 @@ module corr_slice
   assign read_last = (read_channel == ((round_mode == MODE_F2) ? 3'(CHANNELS_F2 - 1) : 3'(CHANNELS - 1)));
   assign epoch_window = epoch_load | (read_valid & round_epoch_start);
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
       read_valid <= 1'b0;
       read_channel <= '0;
     end else if (input_valid) begin
@@ -174,8 +186,8 @@ module corr_slice
   logic [8:0] step_tags;
   logic [8:0] write_tags;     // {mode, epoch end, epoch first, antenna, bank, last, block end, epoch start}
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
       add_valid <= 1'b0;
       step_valid <= 1'b0;
       write_valid <= 1'b0;
@@ -247,7 +259,7 @@ module corr_slice
 
   channel_state u_channel_state (
     .clk                    (clk_core),
-    .rst_n                  (rst_core_n),
+    .rst_n                  (rst_n),
     .scan_en                (scan_en),
     .cfg_valid              (cfg_valid),
     .cfg_write              (cfg_write),
@@ -355,7 +367,7 @@ module corr_slice
 
   code_fetch u_code_fetch (
     .clk               (clk_core),
-    .rst_n             (rst_core_n),
+    .rst_n             (rst_n),
     .scan_en           (scan_en),
     .code_valid        (code_valid),
     .code_write        (code_write),
@@ -467,7 +479,7 @@ module corr_slice
 
   dump_engine u_dump_engine (
     .clk               (clk_core),
-    .rst_n             (rst_core_n),
+    .rst_n             (rst_n),
     .event_valid       (write_valid),
     .event_channel     (write_channel),
     .event_dump        (write_enable & ~write_priming),
@@ -505,7 +517,7 @@ module corr_slice
 
   acc_port u_acc_port (
     .clk          (clk_core),
-    .rst_n        (rst_core_n),
+    .rst_n        (rst_n),
     .acc_valid    (acc_valid),
     .acc_addr     (acc_addr),
     .acc_rvalid   (acc_rvalid),
