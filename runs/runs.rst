@@ -1,0 +1,65 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Slack is the flow's
+own figure at the slow corner in f1 (with placement parasitics at placement),
+unless the record says otherwise. Each row has a record of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - r01
+     - d5678da
+     - corr_slice
+     - synthesis
+     - +0.01 (estimate)
+     -
+     -
+     -
+     -
+     - 702,607
+     - r01_first_synthesis
+   * - r01
+     - d5678da
+     - cedrela_corr
+     - synthesis
+     - +0.01 (estimate)
+     -
+     -
+     -
+     -
+     - 3,949,147 (slices as blocks)
+     - r01_first_synthesis
+   * - r02
+     - d5678da
+     - corr_slice
+     - global placement
+     - +0.889
+     - 0.000
+     - -0.651 (before repair)
+     -
+     -
+     - 852,498
+     - r02_placement
+   * - r02
+     - d5678da
+     - cedrela_corr
+     - global placement
+     - -1.577
+     - -22.236
+     - -0.222 (before repair)
+     -
+     -
+     - 7,248,478
+     - r02_placement
