@@ -39,7 +39,7 @@ The failing endpoints are slice pins, by the slice's placed view::
 Both are high-fanout nets inside the slice. ``rst_core_n`` fed the recovery
 check of every slice flop straight from the top's reset synchronizer, so the
 slice's reset tree sat inside the top's path. The slice now releases its
-reset through its own two-flop synchronizer (commit after d5678da), and the
+reset through its own two-flop synchronizer (commit 155d7f4), and the
 top's reset reaches two flops per slice. ``scan_en`` is held at 0 in f1 and
 f2 and timed against ``scan_clk`` in shift, but the flow SDC leaves it free
 on the core clock; it is to be timed as in the sign-off modes in the next
