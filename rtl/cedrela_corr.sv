@@ -673,10 +673,12 @@ module cedrela_corr
   );
 
   // RESULTS
+  logic        estimator_clear;
   logic        entry_valid;
   logic [31:0] entry;
   logic [1:0]  entry_antenna;
   logic        entry_last;
+  logic        entry_ready;
   logic [1:0]  entry_ref_antenna;
   logic [3:0]  entry_written;
   logic        offsets_valid;
@@ -686,9 +688,16 @@ module cedrela_corr
   logic        offsets_taken;
   logic [9:0]  free_words;
   logic [2:0]  free_frames;
-  logic        result_write;
-  logic [63:0] result_data;
-  logic        result_last;
+  logic [9:0]  result_write_pointer;
+  logic [9:0]  result_read_pointer;
+  logic        store_high;
+  logic [8:0]  store_high_addr;
+  logic [31:0] store_high_data;
+  logic        store_low;
+  logic [8:0]  store_low_addr;
+  logic [31:0] store_low_data;
+  logic        result_commit;
+  logic        result_commit_last;
 
   result_packer u_result_packer (
     .clk_core           (clk_core),
@@ -704,10 +713,12 @@ module cedrela_corr
     .acc_addr           (acc_addr),
     .acc_rvalid         (acc_rvalid),
     .acc_rdata          (acc_rdata),
+    .estimator_clear    (estimator_clear),
     .entry_valid        (entry_valid),
     .entry              (entry),
     .entry_antenna      (entry_antenna),
     .entry_last         (entry_last),
+    .entry_ready        (entry_ready),
     .entry_ref_antenna  (entry_ref_antenna),
     .entry_written      (entry_written),
     .offsets_valid      (offsets_valid),
@@ -718,9 +729,16 @@ module cedrela_corr
     .fifo_ready         (core_fab_ready),
     .free_words         (free_words),
     .free_frames        (free_frames),
-    .write              (result_write),
-    .write_data         (result_data),
-    .write_last         (result_last),
+    .write_pointer      (result_write_pointer),
+    .read_pointer       (result_read_pointer),
+    .store_high         (store_high),
+    .store_high_addr    (store_high_addr),
+    .store_high_data    (store_high_data),
+    .store_low          (store_low),
+    .store_low_addr     (store_low_addr),
+    .store_low_data     (store_low_data),
+    .commit             (result_commit),
+    .commit_last        (result_commit_last),
     .overrun_event      (overrun_event),
     .saturation_event   (saturation_event)
   );
@@ -728,10 +746,12 @@ module cedrela_corr
   phase_estimator u_phase_estimator (
     .clk_core      (clk_core),
     .rst_core_n    (core_rst_n),
+    .clear         (estimator_clear),
     .entry_valid   (entry_valid),
     .entry         (entry),
     .entry_antenna (entry_antenna),
     .entry_last    (entry_last),
+    .entry_ready   (entry_ready),
     .ref_antenna   (entry_ref_antenna),
     .written       (entry_written),
     .offsets_valid (offsets_valid),
@@ -742,9 +762,12 @@ module cedrela_corr
   );
 
   // RESULT FIFO AND STREAM
-  logic        ram_write_enable;
-  logic [8:0]  ram_write_addr;
-  logic [63:0] ram_write_data;
+  logic        ram_high_write;
+  logic [8:0]  ram_high_addr;
+  logic [31:0] ram_high_data;
+  logic        ram_low_write;
+  logic [8:0]  ram_low_addr;
+  logic [31:0] ram_low_data;
   logic        ram_read_enable;
   logic [8:0]  ram_read_addr;
   logic [63:0] ram_read_data;
@@ -754,14 +777,24 @@ module cedrela_corr
     .rst_core_n       (core_rst_n),
     .write_clear      (core_fab_clear),
     .write_ready      (core_fab_ready),
-    .write            (result_write),
-    .write_data       (result_data),
-    .write_last       (result_last),
+    .store_high       (store_high),
+    .store_high_addr  (store_high_addr),
+    .store_high_data  (store_high_data),
+    .store_low        (store_low),
+    .store_low_addr   (store_low_addr),
+    .store_low_data   (store_low_data),
+    .commit           (result_commit),
+    .commit_last      (result_commit_last),
     .free_words       (free_words),
     .free_frames      (free_frames),
-    .ram_write_enable (ram_write_enable),
-    .ram_write_addr   (ram_write_addr),
-    .ram_write_data   (ram_write_data),
+    .write_pointer    (result_write_pointer),
+    .read_pointer     (result_read_pointer),
+    .ram_high_write   (ram_high_write),
+    .ram_high_addr    (ram_high_addr),
+    .ram_high_data    (ram_high_data),
+    .ram_low_write    (ram_low_write),
+    .ram_low_addr     (ram_low_addr),
+    .ram_low_data     (ram_low_data),
     .clk_fab          (clk_fab_tree),
     .rst_fab_n        (fab_rst_n),
     .read_clear       (fab_core_clear),
@@ -784,9 +817,9 @@ module cedrela_corr
     .read_addr    (ram_read_addr),
     .read_data    (ram_read_data[31:0]),
     .write_clk    (clk_core),
-    .write_enable (ram_write_enable),
-    .write_addr   (ram_write_addr),
-    .write_data   (ram_write_data[31:0])
+    .write_enable (ram_low_write),
+    .write_addr   (ram_low_addr),
+    .write_data   (ram_low_data)
   );
 
   sram_2p_512x32 u_result_ram_hi (
@@ -795,9 +828,9 @@ module cedrela_corr
     .read_addr    (ram_read_addr),
     .read_data    (ram_read_data[63:32]),
     .write_clk    (clk_core),
-    .write_enable (ram_write_enable),
-    .write_addr   (ram_write_addr),
-    .write_data   (ram_write_data[63:32])
+    .write_enable (ram_high_write),
+    .write_addr   (ram_high_addr),
+    .write_data   (ram_high_data)
   );
 
   // SCAN

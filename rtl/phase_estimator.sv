@@ -1,15 +1,17 @@
-// Prompt-tap phases by a pipelined vectoring CORDIC, and offsets against the reference antenna.
+// Prompt-tap phases by an iterative vectoring CORDIC, and offsets against the reference antenna.
 module phase_estimator (
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        clear,              // drops the channel in progress
 
   // PROMPT ENTRIES, ANTENNA 3 LAST
   input  logic        entry_valid,
   input  logic [31:0] entry,              // {I, Q}
   input  logic [1:0]  entry_antenna,
   input  logic        entry_last,
+  output logic        entry_ready,        // an entry registered now is taken next cycle
   input  logic [1:0]  ref_antenna,        // held until the offsets are taken
-  input  logic [3:0]  written,            // held until the offsets are taken
+  input  logic [3:0]  written,            // held from the last entry until the offsets are taken
 
   // OFFSETS OF ANTENNAS REF + 1, REF + 2, REF + 3
   output logic        offsets_valid,
@@ -19,22 +21,33 @@ module phase_estimator (
   input  logic        offsets_taken
 );
 
-  localparam int STAGES = 14;
   localparam int WIDTH = 19;
-  localparam logic [15:0] ANGLE [0:STAGES-1] = '{
-    16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326, 16'd163,
-    16'd81, 16'd41, 16'd20, 16'd10, 16'd5, 16'd3, 16'd1
-  };
 
-  // Stage 0 holds the folded vector, stage k the result of iteration k - 1
-  logic signed [WIDTH-1:0] x [0:STAGES];
-  logic signed [WIDTH-1:0] y [0:STAGES];
-  logic [15:0]             z [0:STAGES];
-  logic                    valid [0:STAGES];
-  logic [2:0]              tag [0:STAGES];   // {last, antenna}
+  // Two stages in a ring: a phase enters the even stage and alternates
+  // between the stages, one iteration a cycle, so two phases are in flight.
+  logic                    even_valid;
+  logic signed [WIDTH-1:0] even_x;
+  logic signed [WIDTH-1:0] even_y;
+  logic [15:0]             even_z;
+  logic [2:0]              even_step;     // iteration 2 step
+  logic [2:0]              even_tag;      // {last, antenna}
+  logic                    odd_valid;
+  logic signed [WIDTH-1:0] odd_x;
+  logic signed [WIDTH-1:0] odd_y;
+  logic [15:0]             odd_z;
+  logic [2:0]              odd_step;      // iteration 2 step + 1
+  logic [2:0]              odd_tag;
 
   logic signed [WIDTH-1:0] entry_x;
   logic signed [WIDTH-1:0] entry_y;
+  logic signed [WIDTH-1:0] even_x_next;
+  logic signed [WIDTH-1:0] even_y_next;
+  logic [15:0]             even_z_next;
+  logic signed [WIDTH-1:0] odd_x_next;
+  logic signed [WIDTH-1:0] odd_y_next;
+  logic [15:0]             odd_z_next;
+  logic                    odd_final;
+  logic                    odd_returns;
 
   logic [15:0] phase [0:3];
   logic        finish;
@@ -43,52 +56,97 @@ module phase_estimator (
   logic [15:0] rotated_phase [1:3];
   logic [3:1]  rotated_present;
 
+  function automatic logic [15:0] angle(input logic [3:0] index);
+    case (index)
+      4'd0:    return 16'd8192;
+      4'd1:    return 16'd4836;
+      4'd2:    return 16'd2555;
+      4'd3:    return 16'd1297;
+      4'd4:    return 16'd651;
+      4'd5:    return 16'd326;
+      4'd6:    return 16'd163;
+      4'd7:    return 16'd81;
+      4'd8:    return 16'd41;
+      4'd9:    return 16'd20;
+      4'd10:   return 16'd10;
+      4'd11:   return 16'd5;
+      4'd12:   return 16'd3;
+      default: return 16'd1;
+    endcase
+  endfunction
+
   // FOLD INTO THE RIGHT HALF PLANE
   assign entry_x = {{(WIDTH - 16){entry[31]}}, entry[31:16]};
   assign entry_y = {{(WIDTH - 16){entry[15]}}, entry[15:0]};
 
+  // ITERATIONS
+  always_comb begin
+    if (!even_y[WIDTH-1]) begin
+      even_x_next = even_x + (even_y >>> {even_step, 1'b0});
+      even_y_next = even_y - (even_x >>> {even_step, 1'b0});
+      even_z_next = even_z + angle({even_step, 1'b0});
+    end else begin
+      even_x_next = even_x - (even_y >>> {even_step, 1'b0});
+      even_y_next = even_y + (even_x >>> {even_step, 1'b0});
+      even_z_next = even_z - angle({even_step, 1'b0});
+    end
+
+    if (!odd_y[WIDTH-1]) begin
+      odd_x_next = odd_x + (odd_y >>> {odd_step, 1'b1});
+      odd_y_next = odd_y - (odd_x >>> {odd_step, 1'b1});
+      odd_z_next = odd_z + angle({odd_step, 1'b1});
+    end else begin
+      odd_x_next = odd_x - (odd_y >>> {odd_step, 1'b1});
+      odd_y_next = odd_y + (odd_x >>> {odd_step, 1'b1});
+      odd_z_next = odd_z - angle({odd_step, 1'b1});
+    end
+  end
+
+  assign odd_final = odd_valid && (odd_step == 3'd6);
+  assign odd_returns = odd_valid && (odd_step != 3'd6);
+
+  // The even stage is free for an entry on the next edge when nothing comes
+  // back from the odd stage then, which is decided by what it holds now.
+  assign entry_ready = !even_valid || (even_step == 3'd6);
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      valid[0] <= 1'b0;
+      even_valid <= 1'b0;
+      odd_valid <= 1'b0;
+    end else if (clear) begin
+      even_valid <= 1'b0;
+      odd_valid <= 1'b0;
     end else begin
-      valid[0] <= entry_valid;
+      odd_valid <= even_valid;
+      even_valid <= odd_returns || entry_valid;
     end
   end
 
-  // The data registers take no enable: valid marks the live stages
+  // The data registers take no reset: the valid bits mark the live stages
   always_ff @(posedge clk_core) begin
-    tag[0] <= {entry_last, entry_antenna};
-    if (entry_x < 0) begin
-      x[0] <= -entry_x;
-      y[0] <= -entry_y;
-      z[0] <= 16'd32768;
+    odd_x <= even_x_next;
+    odd_y <= even_y_next;
+    odd_z <= even_z_next;
+    odd_step <= even_step;
+    odd_tag <= even_tag;
+
+    if (odd_returns) begin
+      even_x <= odd_x_next;
+      even_y <= odd_y_next;
+      even_z <= odd_z_next;
+      even_step <= odd_step + 3'd1;
+      even_tag <= odd_tag;
     end else begin
-      x[0] <= entry_x;
-      y[0] <= entry_y;
-      z[0] <= 16'd0;
-    end
-  end
-
-  // ITERATIONS
-  for (genvar stage = 0; stage < STAGES; stage++) begin : g_iteration
-    always_ff @(posedge clk_core or negedge rst_core_n) begin
-      if (!rst_core_n) begin
-        valid[stage + 1] <= 1'b0;
+      even_step <= 3'd0;
+      even_tag <= {entry_last, entry_antenna};
+      if (entry_x < 0) begin
+        even_x <= -entry_x;
+        even_y <= -entry_y;
+        even_z <= 16'd32768;
       end else begin
-        valid[stage + 1] <= valid[stage];
-      end
-    end
-
-    always_ff @(posedge clk_core) begin
-      tag[stage + 1] <= tag[stage];
-      if (y[stage] >= 0) begin
-        x[stage + 1] <= x[stage] + (y[stage] >>> stage);
-        y[stage + 1] <= y[stage] - (x[stage] >>> stage);
-        z[stage + 1] <= z[stage] + ANGLE[stage];
-      end else begin
-        x[stage + 1] <= x[stage] - (y[stage] >>> stage);
-        y[stage + 1] <= y[stage] + (x[stage] >>> stage);
-        z[stage + 1] <= z[stage] - ANGLE[stage];
+        even_x <= entry_x;
+        even_y <= entry_y;
+        even_z <= 16'd0;
       end
     end
   end
@@ -101,9 +159,9 @@ module phase_estimator (
       end
       finish <= 1'b0;
     end else begin
-      finish <= valid[STAGES] && tag[STAGES][2];
-      if (valid[STAGES]) begin
-        phase[tag[STAGES][1:0]] <= z[STAGES];
+      finish <= odd_final && odd_tag[2] && !clear;
+      if (odd_final) begin
+        phase[odd_tag[1:0]] <= odd_z_next;
       end
     end
   end
@@ -119,7 +177,7 @@ module phase_estimator (
       end
       rotated_present <= 3'd0;
     end else begin
-      rotate_valid <= finish;
+      rotate_valid <= finish && !clear;
       if (finish) begin
         reference_phase <= phase[ref_antenna];
         for (int step = 1; step < 4; step++) begin
@@ -137,7 +195,9 @@ module phase_estimator (
       offset2 <= 16'd0;
       offset3 <= 16'd0;
     end else begin
-      if (rotate_valid) begin
+      if (clear) begin
+        offsets_valid <= 1'b0;
+      end else if (rotate_valid) begin
         offsets_valid <= 1'b1;
         offset1 <= rotated_present[1] ? rotated_phase[1] - reference_phase : 16'd0;
         offset2 <= rotated_present[2] ? rotated_phase[2] - reference_phase : 16'd0;

@@ -5,14 +5,24 @@ module result_fifo (
   input  logic        rst_core_n,
   input  logic        write_clear,
   input  logic        write_ready,
-  input  logic        write,
-  input  logic [63:0] write_data,
-  input  logic        write_last,
+  input  logic        store_high,         // bits 63:32 of a word
+  input  logic [8:0]  store_high_addr,
+  input  logic [31:0] store_high_data,
+  input  logic        store_low,          // bits 31:0 of a word
+  input  logic [8:0]  store_low_addr,
+  input  logic [31:0] store_low_data,
+  input  logic        commit,             // the next stored word is complete
+  input  logic        commit_last,
   output logic [9:0]  free_words,
   output logic [2:0]  free_frames,
-  output logic        ram_write_enable,
-  output logic [8:0]  ram_write_addr,
-  output logic [63:0] ram_write_data,
+  output logic [9:0]  write_pointer,
+  output logic [9:0]  read_pointer,
+  output logic        ram_high_write,
+  output logic [8:0]  ram_high_addr,
+  output logic [31:0] ram_high_data,
+  output logic        ram_low_write,
+  output logic [8:0]  ram_low_addr,
+  output logic [31:0] ram_low_data,
 
   // READ SIDE
   input  logic        clk_fab,
@@ -77,9 +87,10 @@ module result_fifo (
   logic        flushing;             // the open frame still owes its reset word
 
   // WRITE SIDE
-  // The data pointer is published three cycles after the end-of-frame
-  // pointer, so that the read side always knows a frame end before it can
-  // read that word.
+  // Words are stored anywhere in free space and counted in only when
+  // committed, one a cycle. The data pointer is published three cycles after
+  // the end-of-frame pointer, so that the read side always knows a frame end
+  // before it can read that word.
   always_ff @(posedge clk_core) begin
     if (write_clear) begin
       write_binary <= 10'd0;
@@ -90,14 +101,14 @@ module result_fifo (
       frame_write <= 3'd0;
       frame_write_gray <= 3'd0;
     end else begin
-      if (write && write_ready) begin
+      if (commit && write_ready) begin
         write_binary <= write_binary + 10'd1;
       end
       write_delay[1] <= write_binary;
       write_delay[2] <= write_delay[1];
       write_delay[3] <= write_delay[2];
       write_gray <= write_delay[3] ^ (write_delay[3] >> 1);
-      if (write && write_ready && write_last) begin
+      if (commit && write_ready && commit_last) begin
         frame_write <= frame_write + 3'd1;
         frame_write_gray <= (frame_write + 3'd1) ^ ((frame_write + 3'd1) >> 1);
       end
@@ -105,15 +116,20 @@ module result_fifo (
   end
 
   always_ff @(posedge clk_core) begin
-    if (write && write_ready && write_last) begin
+    if (commit && write_ready && commit_last) begin
       frame_end[frame_write[1:0]] <= write_binary;
     end
   end
 
+  assign write_pointer = write_binary;
+
   // The packer's output registers drive the macro inputs
-  assign ram_write_enable = write && write_ready;
-  assign ram_write_addr = write_binary[8:0];
-  assign ram_write_data = write_data;
+  assign ram_high_write = store_high && write_ready;
+  assign ram_high_addr = store_high_addr;
+  assign ram_high_data = store_high_data;
+  assign ram_low_write = store_low && write_ready;
+  assign ram_low_addr = store_low_addr;
+  assign ram_low_data = store_low_data;
 
   sync_2ff #(.WIDTH(10)) u_read_pointer_sync (
     .clk   (clk_core),
@@ -147,8 +163,16 @@ module result_fifo (
       free_words <= 10'd0;
       free_frames <= 3'd0;
     end else begin
-      free_words <= 10'd512 - (write_binary - read_binary_at_write) - {9'd0, write};
-      free_frames <= 3'd4 - (frame_write - frame_read_at_write) - {2'd0, write && write_last};
+      free_words <= 10'd512 - (write_binary - read_binary_at_write) - {9'd0, commit};
+      free_frames <= 3'd4 - (frame_write - frame_read_at_write) - {2'd0, commit && commit_last};
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      read_pointer <= 10'd0;
+    end else begin
+      read_pointer <= read_binary_at_write;
     end
   end
 

@@ -1,4 +1,4 @@
-// Reads the completed accumulator bank of each slice and writes the frame into the result FIFO.
+// Reads the completed accumulator banks of the four slices in parallel and stores the frame into the result FIFO.
 module result_packer (
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -21,10 +21,12 @@ module result_packer (
   input  logic [31:0] acc_rdata [0:3],
 
   // PHASE ESTIMATOR
+  output logic        estimator_clear,
   output logic        entry_valid,
   output logic [31:0] entry,
   output logic [1:0]  entry_antenna,
   output logic        entry_last,
+  input  logic        entry_ready,
   output logic [1:0]  entry_ref_antenna,
   output logic [3:0]  entry_written,
   input  logic        offsets_valid,
@@ -37,9 +39,16 @@ module result_packer (
   input  logic        fifo_ready,         // link to the fabric side up
   input  logic [9:0]  free_words,
   input  logic [2:0]  free_frames,
-  output logic        write,
-  output logic [63:0] write_data,
-  output logic        write_last,
+  input  logic [9:0]  write_pointer,      // committed words
+  input  logic [9:0]  read_pointer,       // words taken, as seen on clk_core
+  output logic        store_high,         // bits 63:32 of a word
+  output logic [8:0]  store_high_addr,
+  output logic [31:0] store_high_data,
+  output logic        store_low,          // bits 31:0 of a word
+  output logic [8:0]  store_low_addr,
+  output logic [31:0] store_low_data,
+  output logic        commit,
+  output logic        commit_last,
 
   // EVENTS
   output logic        overrun_event,
@@ -49,9 +58,10 @@ module result_packer (
   typedef enum logic [2:0] {
     IDLE,
     FLAGS,
+    PLAN,
     CHECK,
-    READ,
-    STATUS,
+    WAIT,
+    COMMIT,
     CLOSE
   } state_t;
 
@@ -71,67 +81,92 @@ module result_packer (
   logic [31:0] active;
   logic [31:0] saturated;
   logic [3:0]  written [0:31];
-  logic [31:0] pending;
   logic [3:0]  flag_issued [0:3];
   logic [3:0]  flag_received [0:3];
 
-  // CURRENT CHANNEL
+  // COMMIT IN CHANNEL ORDER
+  logic [31:0] pending;
   logic [4:0]  channel;
   logic        channel_last;
-  logic [4:0]  issued;
-  logic [4:0]  received;
-  logic [3:0]  words;
-  logic [31:0] prompt [0:3];
-  logic [31:0] held;
+  logic [3:0]  word;
+  logic [8:0]  commit_addr;
+  logic [1:0]  settle;                // FIFO free space catches up with the last commit
+  logic        room_ahead;            // room for this channel and the next one's check
 
-  // OUTSTANDING READS
+  // SLICE READERS
   logic [2:0]  outstanding [0:3];
-  logic [3:0]  issue;
-  logic [3:0]  slice_free;
+  logic [3:0]  prompt_tags [0:3];     // reads in flight that fetch a prompt, oldest in bit 0
+  logic [7:0]  issue_pending [0:3];
+  logic [4:0]  issue_entry [0:3];
+  logic [9:0]  issue_base [0:3];      // position of the channel's first word
+  logic [7:0]  consume_pending [0:3];
+  logic [4:0]  consume_entry [0:3];
+  logic [9:0]  consume_base [0:3];    // position of the channel's first word
+  logic [31:0] buffer [0:3][0:3];
+  logic [1:0]  buffer_head [0:3];
+  logic [1:0]  buffer_tail [0:3];
+  logic [2:0]  buffer_level [0:3];
+  logic [3:0]  stored_ahead [0:3];    // channels stored and not yet committed
 
-  // REGISTERED RESPONSES
-  logic        response_valid;
-  logic [31:0] response_data;
+  // PROMPTS FOR THE PHASE ESTIMATOR
+  // The prompt taps are read a second time, channel by channel in frame
+  // order, so that the estimator never holds up the slices.
+  logic [31:0] fetch_pending;
+  logic [1:0]  fetch_antenna;
+  logic [9:0]  fetch_base;
+  logic [1:0]  fetch_slice;
+  logic [2:0]  fetch_flight;
+  logic [31:0] prompt [0:3];
+  logic [1:0]  prompt_head;
+  logic [2:0]  prompt_level;
+  logic [1:0]  feed_antenna;
+
+  // STATUS WORDS IN FRAME ORDER
+  logic [31:0] status_pending;
+  logic [8:0]  status_addr;
+  logic        status_first;
+  logic [5:0]  status_ahead;          // status words stored and not yet committed
 
   logic        start;
   logic        deadline;
   logic        abandon;
+  logic        running;
+  logic        flags_complete;
+  logic        room;
+  logic        channel_stored;
+  logic        commit_start;
   logic [4:0]  next_channel;
   logic [31:0] pending_after;
-  logic        room;
-  logic [1:0]  slice;
-  logic [4:0]  read_entry;
-  logic [1:0]  read_antenna;
-  logic [2:0]  read_tap;
-  logic [4:0]  decode_index;
-  logic [4:0]  decode_entry;
-  logic [1:0]  decode_antenna;
-  logic [3:0]  decode_written;
-  logic        response_odd;          // decoded a cycle ahead, for timing
-  logic [1:0]  response_antenna;
-  logic [2:0]  response_tap;
-  logic        response_present;
-  logic [31:0] response_value;
-  logic        flags_complete;
-  logic [1:0]  settle;                // FIFO free space catches up with the last write
+  logic [4:0]  rank [0:3];
+  logic [4:0]  fetch_channel;
+  logic [9:0]  fetch_room;
+  logic        fetch_ready;
+  logic        fetch_urgent;
+  logic [3:0]  fetch_want;
+  logic [3:0]  fetch_issue;
+  logic        prompt_arrives;
+  logic [31:0] prompt_data;
+  logic        feed;
+  logic [4:0]  status_channel;
+  logic        status_store;
+  logic [3:0]  issue;
+  logic [3:0]  stream_issue;
+  logic [3:0]  credit;
+  logic [2:0]  issue_channel [0:3];
+  logic [2:0]  consume_channel [0:3];
+  logic [31:0] head_data [0:3];
+  logic [9:0]  issue_room [0:3];
+  logic [3:0]  head_ready;
+  logic [3:0]  head_high;
+  logic        high_found;
+  logic [1:0]  high_slice;
+  logic        low_found;
+  logic [1:0]  low_slice;
+  logic [3:0]  pop;
+  logic [3:0]  stream_answer;
 
-  // ENTRY ORDER
-  // Prompt taps are read first, so that the CORDIC finishes while the other
-  // 24 entries are read. Entry e is antenna e / 7, tap e mod 7.
-  function automatic logic [4:0] other_entry(input logic [4:0] index);
-    if (index < 5'd3) begin
-      return index;
-    end else if (index < 5'd9) begin
-      return index + 5'd1;
-    end else if (index < 5'd15) begin
-      return index + 5'd2;
-    end else if (index < 5'd21) begin
-      return index + 5'd3;
-    end else begin
-      return index + 5'd4;
-    end
-  endfunction
-
+  // Entry e of a channel is antenna e / 7, tap e mod 7, and goes to word
+  // e / 2 of the channel, in the high half when e is even.
   function automatic logic [1:0] antenna_of(input logic [4:0] entry_index);
     if (entry_index >= 5'd21) begin
       return 2'd3;
@@ -144,48 +179,37 @@ module result_packer (
     end
   endfunction
 
-  assign slice = channel[4:3];
-  assign read_entry = other_entry(issued - 5'd4);
-  assign read_antenna = (issued < 5'd4) ? issued[1:0] : antenna_of(read_entry);
-  assign read_tap = (issued < 5'd4) ? 3'd3 : 3'(read_entry - 5'd7 * {3'd0, read_antenna});
-  assign decode_index = (state == READ) ? received + 5'd1 : 5'd0;
-  assign decode_entry = other_entry(decode_index - 5'd4);
-  assign decode_antenna = (decode_index < 5'd4) ? decode_index[1:0] : antenna_of(decode_entry);
-  assign decode_written = (state == READ) ? written[channel] : written[next_channel];
-  assign response_value = response_present ? response_data : 32'd0;
-
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      response_odd <= 1'b0;
-      response_antenna <= 2'd0;
-      response_tap <= 3'd0;
-      response_present <= 1'b0;
-    end else if (state == CHECK || (state == READ && response_valid)) begin
-      response_odd <= decode_entry[0];
-      response_antenna <= decode_antenna;
-      response_tap <= 3'(decode_entry - 5'd7 * {3'd0, decode_antenna});
-      response_present <= decode_written[decode_antenna];
-    end
-  end
-
-  // NEXT ACTIVE CHANNEL
-  always_comb begin
-    next_channel = 5'd0;
-    for (int index = 31; index >= 0; index--) begin
-      if (pending[index]) begin
-        next_channel = 5'(index);
+  function automatic logic [2:0] lowest(input logic [7:0] mask);
+    lowest = 3'd0;
+    for (int index = 7; index >= 0; index--) begin
+      if (mask[index]) begin
+        lowest = 3'(index);
       end
     end
-  end
+  endfunction
 
-  assign pending_after = pending & ~(32'd1 << next_channel);
-  assign room = (free_words >= 10'd16) && (frame_open || free_frames != 3'd0);
+  function automatic logic [4:0] first_channel(input logic [31:0] mask);
+    first_channel = 5'd0;
+    for (int index = 31; index >= 0; index--) begin
+      if (mask[index]) begin
+        first_channel = 5'(index);
+      end
+    end
+  endfunction
+
+  function automatic logic [3:0] ones(input logic [7:0] mask);
+    ones = 4'd0;
+    for (int index = 0; index < 8; index++) begin
+      ones = ones + {3'd0, mask[index]};
+    end
+  endfunction
 
   // EPOCH START, DEADLINE AND ABANDON
   // The packer must leave a bank before the next epoch of that bank opens.
   assign start = (state == IDLE) && (done_seen == 4'hF) && (outstanding[0] == 3'd0) && (outstanding[1] == 3'd0) && (outstanding[2] == 3'd0) && (outstanding[3] == 3'd0);
   assign deadline = (state != IDLE) && epoch_started && (epoch_started_bank == bank);
   assign abandon = (state != IDLE) && !fifo_ready;
+  assign running = ((state == CHECK) || (state == WAIT) || (state == COMMIT)) && !deadline && !abandon;
 
   // Every slice dumps the same rounds and reports the same bank
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -204,52 +228,148 @@ module result_packer (
     end
   end
 
-  // READ ISSUE
+  // CHANNEL ORDER
+  assign next_channel = first_channel(pending);
+  assign pending_after = pending & (pending - 32'd1);
+  assign fetch_channel = first_channel(fetch_pending);
+  assign status_channel = first_channel(status_pending);
+
+  assign room = (free_words >= 10'd16) && (frame_open || free_frames != 3'd0);
+  assign channel_stored = (stored_ahead[channel[4:3]] != 4'd0) && (status_ahead != 6'd0);
+  assign commit_start = running && (state == WAIT) && channel_stored;
+
+  // FRAME LAYOUT
+  // Slice s starts at the rank of its first active channel in the frame.
   always_comb begin
-    for (int index = 0; index < 4; index++) begin
-      slice_free[index] = (outstanding[index] < 3'd4);
+    logic [4:0] total;
+    total = 5'd0;
+    for (int slice = 0; slice < 4; slice++) begin
+      rank[slice] = total;
+      total = total + {1'b0, ones(active[8 * slice +: 8])};
     end
-    issue = 4'd0;
-    if (state == FLAGS) begin
-      for (int index = 0; index < 4; index++) begin
-        issue[index] = slice_free[index] && (flag_issued[index] != 4'd8);
+  end
+
+  // PROMPT FETCH
+  // A channel is started only once its last word lies in free FIFO space,
+  // where its status word will go. Prompt reads to a second slice wait
+  // until the first has answered, so that prompts arrive in order. They
+  // take free read cycles of the slice, and once fewer than two prompts
+  // are on hand the slice holds back its own reads for them.
+  assign fetch_room = fetch_base + 10'd14 - read_pointer;
+  assign fetch_ready = running && (fetch_pending != 32'd0) && (({1'b0, fetch_flight} + {1'b0, prompt_level}) < 4'd4) &&
+                       ((fetch_flight == 3'd0) || (fetch_slice == fetch_channel[4:3])) && ((fetch_antenna != 2'd0) || !fetch_room[9]);
+
+  assign fetch_urgent = (({1'b0, fetch_flight} + {1'b0, prompt_level}) < 4'd2);
+
+  always_comb begin
+    fetch_want = 4'd0;
+    fetch_want[fetch_channel[4:3]] = fetch_ready;
+  end
+
+  always_comb begin
+    prompt_arrives = 1'b0;
+    prompt_data = acc_rdata[0];
+    for (int slice = 0; slice < 4; slice++) begin
+      stream_answer[slice] = acc_rvalid[slice] && !prompt_tags[slice][0];
+      if (acc_rvalid[slice] && prompt_tags[slice][0]) begin
+        prompt_arrives = 1'b1;
+        prompt_data = acc_rdata[slice];
       end
-    end else if (state == READ && !deadline && !abandon) begin
-      issue[slice] = slice_free[slice] && (issued != 5'd28);
+    end
+  end
+
+  assign feed = running && (prompt_level != 3'd0) && entry_ready;
+
+  // SLICE HEADS
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      issue_channel[slice] = lowest(issue_pending[slice]);
+      consume_channel[slice] = lowest(consume_pending[slice]);
+      head_data[slice] = written[{2'(slice), consume_channel[slice]}][antenna_of(consume_entry[slice])] ? buffer[slice][buffer_head[slice]] : 32'd0;
+      head_high[slice] = !consume_entry[slice][0];
+      head_ready[slice] = running && (buffer_level[slice] != 3'd0);
+    end
+  end
+
+  // RESULT SRAM PORTS
+  // A status word takes both halves. Slices share the rest, lowest first.
+  assign status_store = running && offsets_valid;
+  assign offsets_taken = status_store;
+
+  always_comb begin
+    high_found = 1'b0;
+    high_slice = 2'd0;
+    low_found = 1'b0;
+    low_slice = 2'd0;
+    for (int slice = 3; slice >= 0; slice--) begin
+      if (head_ready[slice] && head_high[slice] && !status_store) begin
+        high_found = 1'b1;
+        high_slice = 2'(slice);
+      end
+      if (head_ready[slice] && !head_high[slice] && !status_store) begin
+        low_found = 1'b1;
+        low_slice = 2'(slice);
+      end
+    end
+    pop = 4'd0;
+    if (high_found) begin
+      pop[high_slice] = 1'b1;
+    end
+    if (low_found) begin
+      pop[low_slice] = 1'b1;
+    end
+  end
+
+  // READ ISSUE
+  // Reads in flight and buffered entries together never exceed the four
+  // buffer places, because answers cannot be held back. An entry stored in
+  // this cycle frees its place at once. A channel is read only once its
+  // last word lies in free FIFO space, so that a buffered entry can always
+  // be stored and the prompt reads always find a place.
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      credit[slice] = ({1'b0, outstanding[slice]} + {1'b0, buffer_level[slice]} - {3'd0, pop[slice]}) < 4'd4;
+      issue_room[slice] = issue_base[slice] + 10'd14 - read_pointer;
+      stream_issue[slice] = running && credit[slice] && !(fetch_want[slice] && fetch_urgent) && (issue_pending[slice] != 8'd0) &&
+                            ((issue_entry[slice] != 5'd0) || !issue_room[slice][9]);
+    end
+  end
+
+  assign fetch_issue = fetch_want & credit & ~stream_issue;
+
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      if (state == FLAGS) begin
+        issue[slice] = (outstanding[slice] < 3'd4) && (flag_issued[slice] != 4'd8);
+      end else begin
+        issue[slice] = stream_issue[slice] || fetch_issue[slice];
+      end
     end
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       acc_valid <= 4'd0;
-      for (int index = 0; index < 4; index++) begin
-        acc_addr[index] <= 9'd0;
-        outstanding[index] <= 3'd0;
+      for (int slice = 0; slice < 4; slice++) begin
+        acc_addr[slice] <= 9'd0;
+        outstanding[slice] <= 3'd0;
+        prompt_tags[slice] <= 4'd0;
       end
     end else begin
       acc_valid <= issue;
-      for (int index = 0; index < 4; index++) begin
+      for (int slice = 0; slice < 4; slice++) begin
         if (state == FLAGS) begin
-          acc_addr[index] <= {bank, flag_issued[index][2:0], 2'd0, 3'd7};
+          acc_addr[slice] <= {bank, flag_issued[slice][2:0], 2'd0, 3'd7};
+        end else if (fetch_issue[slice]) begin
+          acc_addr[slice] <= {bank, fetch_channel[2:0], fetch_antenna, 3'd3};
         end else begin
-          acc_addr[index] <= {bank, channel[2:0], read_antenna, read_tap};
+          acc_addr[slice] <= {bank, issue_channel[slice], antenna_of(issue_entry[slice]), 3'(issue_entry[slice] - 5'd7 * {3'd0, antenna_of(issue_entry[slice])})};
         end
-        outstanding[index] <= outstanding[index] + {2'd0, issue[index]} - {2'd0, acc_rvalid[index]};
+        outstanding[slice] <= outstanding[slice] + {2'd0, issue[slice]} - {2'd0, acc_rvalid[slice]};
+        prompt_tags[slice] <= (acc_rvalid[slice] ? (prompt_tags[slice] >> 1) : prompt_tags[slice]) |
+                              ({3'd0, fetch_issue[slice]} << (outstanding[slice] - {2'd0, acc_rvalid[slice]}));
       end
     end
-  end
-
-  // RESPONSES
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      response_valid <= 1'b0;
-    end else begin
-      response_valid <= acc_rvalid[slice] && (state == READ);
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    response_data <= acc_rdata[slice];
   end
 
   // FLAGS
@@ -286,6 +406,165 @@ module result_packer (
     end
   end
 
+  // SLICE CURSORS
+  // Issue and consume walk the same channels. The consume side stores each
+  // entry at its final position in the frame.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        issue_pending[slice] <= 8'd0;
+        issue_entry[slice] <= 5'd0;
+        issue_base[slice] <= 10'd0;
+        consume_pending[slice] <= 8'd0;
+        consume_entry[slice] <= 5'd0;
+        consume_base[slice] <= 10'd0;
+        buffer_head[slice] <= 2'd0;
+        buffer_tail[slice] <= 2'd0;
+        buffer_level[slice] <= 3'd0;
+        stored_ahead[slice] <= 4'd0;
+      end
+    end else if (state == PLAN) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        issue_pending[slice] <= active[8 * slice +: 8];
+        issue_entry[slice] <= 5'd0;
+        issue_base[slice] <= write_pointer + {1'b0, rank[slice], 4'd0} - {5'd0, rank[slice]};
+        consume_pending[slice] <= active[8 * slice +: 8];
+        consume_entry[slice] <= 5'd0;
+        consume_base[slice] <= write_pointer + {1'b0, rank[slice], 4'd0} - {5'd0, rank[slice]};
+        stored_ahead[slice] <= 4'd0;
+      end
+    end else begin
+      for (int slice = 0; slice < 4; slice++) begin
+        if (stream_issue[slice]) begin
+          if (issue_entry[slice] == 5'd27) begin
+            issue_entry[slice] <= 5'd0;
+            issue_pending[slice] <= issue_pending[slice] & (issue_pending[slice] - 8'd1);
+            issue_base[slice] <= issue_base[slice] + 10'd15;
+          end else begin
+            issue_entry[slice] <= issue_entry[slice] + 5'd1;
+          end
+        end
+
+        if (pop[slice]) begin
+          buffer_head[slice] <= buffer_head[slice] + 2'd1;
+          if (consume_entry[slice] == 5'd27) begin
+            consume_entry[slice] <= 5'd0;
+            consume_pending[slice] <= consume_pending[slice] & (consume_pending[slice] - 8'd1);
+            consume_base[slice] <= consume_base[slice] + 10'd15;
+          end else begin
+            consume_entry[slice] <= consume_entry[slice] + 5'd1;
+          end
+        end
+
+        if (!running) begin
+          buffer_head[slice] <= 2'd0;
+          buffer_tail[slice] <= 2'd0;
+          buffer_level[slice] <= 3'd0;
+        end else begin
+          if (stream_answer[slice]) begin
+            buffer_tail[slice] <= buffer_tail[slice] + 2'd1;
+          end
+          buffer_level[slice] <= buffer_level[slice] + {2'd0, stream_answer[slice]} - {2'd0, pop[slice]};
+        end
+
+        stored_ahead[slice] <= stored_ahead[slice] + {3'd0, pop[slice] && (consume_entry[slice] == 5'd27)} - {3'd0, commit_start && (channel[4:3] == 2'(slice))};
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int slice = 0; slice < 4; slice++) begin
+      if (stream_answer[slice]) begin
+        buffer[slice][buffer_tail[slice]] <= acc_rdata[slice];
+      end
+    end
+  end
+
+  // PROMPTS TO THE PHASE ESTIMATOR
+  // Prompts of antennas without a block give phases that no offset uses, so
+  // they go to the estimator unmasked.
+  assign estimator_clear = !running;
+  assign entry_ref_antenna = ref_antenna;
+  assign entry_written = written[status_channel];
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      fetch_pending <= 32'd0;
+      fetch_antenna <= 2'd0;
+      fetch_base <= 10'd0;
+      fetch_slice <= 2'd0;
+      fetch_flight <= 3'd0;
+      prompt_head <= 2'd0;
+      prompt_level <= 3'd0;
+      feed_antenna <= 2'd0;
+      entry_valid <= 1'b0;
+      entry <= 32'd0;
+      entry_antenna <= 2'd0;
+      entry_last <= 1'b0;
+    end else begin
+      entry_valid <= feed;
+      fetch_flight <= fetch_flight + {2'd0, fetch_issue != 4'd0} - {2'd0, prompt_arrives};
+      if (state == PLAN) begin
+        fetch_pending <= active;
+        fetch_antenna <= 2'd0;
+        fetch_base <= write_pointer;
+        feed_antenna <= 2'd0;
+      end else if (fetch_issue != 4'd0) begin
+        fetch_slice <= fetch_channel[4:3];
+        fetch_antenna <= fetch_antenna + 2'd1;
+        if (fetch_antenna == 2'd3) begin
+          fetch_pending <= fetch_pending & (fetch_pending - 32'd1);
+          fetch_base <= fetch_base + 10'd15;
+        end
+      end
+
+      if (!running) begin
+        prompt_head <= 2'd0;
+        prompt_level <= 3'd0;
+      end else begin
+        if (feed) begin
+          prompt_head <= prompt_head + 2'd1;
+          feed_antenna <= feed_antenna + 2'd1;
+        end
+        prompt_level <= prompt_level + {2'd0, prompt_arrives} - {2'd0, feed};
+      end
+
+      if (feed) begin
+        entry <= prompt[prompt_head];
+        entry_antenna <= feed_antenna;
+        entry_last <= (feed_antenna == 2'd3);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (prompt_arrives) begin
+      prompt[prompt_head + prompt_level[1:0]] <= prompt_data;
+    end
+  end
+
+  // STATUS CURSOR
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      status_pending <= 32'd0;
+      status_addr <= 9'd0;
+      status_first <= 1'b0;
+      status_ahead <= 6'd0;
+    end else if (state == PLAN) begin
+      status_pending <= active;
+      status_addr <= write_pointer[8:0] + 9'd14;
+      status_first <= 1'b1;
+      status_ahead <= 6'd0;
+    end else begin
+      if (status_store) begin
+        status_pending <= status_pending & (status_pending - 32'd1);
+        status_addr <= status_addr + 9'd15;
+        status_first <= 1'b0;
+      end
+      status_ahead <= status_ahead + {5'd0, status_store} - {5'd0, commit_start};
+    end
+  end
+
   // SEQUENCE
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -299,33 +578,48 @@ module result_packer (
       pending <= 32'd0;
       channel <= 5'd0;
       channel_last <= 1'b0;
+      word <= 4'd0;
+      commit_addr <= 9'd0;
       settle <= 2'd0;
-      issued <= 5'd0;
-      received <= 5'd0;
-      words <= 4'd0;
-      held <= 32'd0;
-      for (int index = 0; index < 4; index++) begin
-        prompt[index] <= 32'd0;
-      end
-      write <= 1'b0;
-      write_data <= 64'd0;
-      write_last <= 1'b0;
-      entry_valid <= 1'b0;
-      entry <= 32'd0;
-      entry_antenna <= 2'd0;
-      entry_last <= 1'b0;
-      entry_ref_antenna <= 2'd0;
-      entry_written <= 4'd0;
-      offsets_taken <= 1'b0;
+      room_ahead <= 1'b0;
+      store_high <= 1'b0;
+      store_high_addr <= 9'd0;
+      store_high_data <= 32'd0;
+      store_low <= 1'b0;
+      store_low_addr <= 9'd0;
+      store_low_data <= 32'd0;
+      commit <= 1'b0;
+      commit_last <= 1'b0;
       overrun_event <= 1'b0;
       saturation_event <= 1'b0;
     end else begin
-      write <= 1'b0;
-      write_last <= 1'b0;
-      entry_valid <= 1'b0;
-      offsets_taken <= 1'b0;
+      store_high <= 1'b0;
+      store_low <= 1'b0;
+      commit <= 1'b0;
+      commit_last <= 1'b0;
       overrun_event <= 1'b0;
       saturation_event <= 1'b0;
+
+      // Status words and entries
+      if (status_store) begin
+        store_high <= 1'b1;
+        store_high_addr <= status_addr;
+        store_high_data <= {offset1, offset2};
+        store_low <= 1'b1;
+        store_low_addr <= status_addr;
+        store_low_data <= {offset3, status_channel, epoch, mode, saturated[status_channel], ~&written[status_channel], lost && status_first, 1'b0, 1'b0};
+      end else begin
+        if (high_found) begin
+          store_high <= 1'b1;
+          store_high_addr <= consume_base[high_slice][8:0] + {5'd0, consume_entry[high_slice][4:1]};
+          store_high_data <= head_data[high_slice];
+        end
+        if (low_found) begin
+          store_low <= 1'b1;
+          store_low_addr <= consume_base[low_slice][8:0] + {5'd0, consume_entry[low_slice][4:1]};
+          store_low_data <= head_data[low_slice];
+        end
+      end
 
       if (abandon) begin
         // The fabric side was reset: the FIFO is emptied and this epoch is dropped
@@ -338,7 +632,6 @@ module result_packer (
         case (state)
           IDLE: begin
             if (start) begin
-              offsets_taken <= 1'b1;
               bank <= done_bank;
               epoch <= bank_epoch[done_bank];
               mode <= bank_mode[done_bank];
@@ -350,10 +643,15 @@ module result_packer (
 
           FLAGS: begin
             if (flags_complete) begin
-              pending <= active;
-              settle <= 2'd2;
-              state <= (active != 32'd0) ? CHECK : IDLE;
+              state <= (active != 32'd0) ? PLAN : IDLE;
             end
+          end
+
+          PLAN: begin
+            commit_addr <= write_pointer[8:0];
+            pending <= active;
+            settle <= 2'd2;
+            state <= CHECK;
           end
 
           CHECK: begin
@@ -363,10 +661,7 @@ module result_packer (
               channel <= next_channel;
               channel_last <= (pending_after == 32'd0);
               pending <= pending_after;
-              issued <= 5'd0;
-              received <= 5'd0;
-              words <= 4'd0;
-              state <= READ;
+              state <= WAIT;
             end else begin
               // No room: an open frame is cut, otherwise the epoch is skipped
               overrun_event <= 1'b1;
@@ -380,60 +675,53 @@ module result_packer (
             end
           end
 
-          READ: begin
-            if (issue[slice]) begin
-              issued <= issued + 5'd1;
-            end
-            if (response_valid) begin
-              received <= received + 5'd1;
-              if (received < 5'd4) begin
-                prompt[received[1:0]] <= response_value;
-                entry_valid <= 1'b1;
-                entry <= response_value;
-                entry_antenna <= received[1:0];
-                entry_last <= (received == 5'd3);
-                entry_ref_antenna <= ref_antenna;
-                entry_written <= written[channel];
-              end else if (!response_odd && response_tap != 3'd2) begin
-                held <= response_value;
-              end else begin
-                write <= 1'b1;
-                frame_open <= 1'b1;
-                words <= words + 4'd1;
-                if (!response_odd) begin
-                  write_data <= {response_value, prompt[response_antenna]};
-                end else if (response_tap == 3'd4) begin
-                  write_data <= {prompt[response_antenna], response_value};
-                end else begin
-                  write_data <= {held, response_value};
-                end
-              end
-              if (received == 5'd27) begin
-                state <= STATUS;
-              end
+          WAIT: begin
+            if (commit_start) begin
+              word <= 4'd0;
+              saturation_event <= saturated[channel];
+              room_ahead <= (free_words >= 10'd32) && frame_open;
+              state <= COMMIT;
             end
           end
 
-          STATUS: begin
-            if (offsets_valid) begin
-              write <= 1'b1;
-              write_last <= channel_last;
-              write_data <= {offset1, offset2, offset3, channel, epoch, mode, saturated[channel], ~&written[channel], lost, 1'b0, 1'b0};
-              offsets_taken <= 1'b1;
+          COMMIT: begin
+            // One word a cycle, so that the Gray-coded pointer steps by one
+            commit <= 1'b1;
+            commit_addr <= commit_addr + 9'd1;
+            frame_open <= 1'b1;
+            word <= word + 4'd1;
+            if (word == 4'd14) begin
+              commit_last <= channel_last;
               lost <= 1'b0;
               frame_open <= !channel_last;
-              saturation_event <= saturated[channel];
               settle <= 2'd2;
-              state <= channel_last ? IDLE : CHECK;
+              if (channel_last) begin
+                state <= IDLE;
+              end else if (room_ahead) begin
+                // The check of the next channel passed while this one began:
+                // free space then counted all but the last commit, and held
+                // this channel's 15 words and the next one's 16.
+                channel <= next_channel;
+                channel_last <= (pending_after == 32'd0);
+                pending <= pending_after;
+                state <= WAIT;
+              end else begin
+                state <= CHECK;
+              end
             end
           end
 
           CLOSE: begin
             // Overrun word, also used at the deadline with the frame still open
             if (frame_open) begin
-              write <= 1'b1;
-              write_last <= 1'b1;
-              write_data <= {48'd0, channel, epoch, mode, 1'b0, 1'b0, lost, 1'b0, 1'b1};
+              store_high <= 1'b1;
+              store_high_addr <= commit_addr;
+              store_high_data <= 32'd0;
+              store_low <= 1'b1;
+              store_low_addr <= commit_addr;
+              store_low_data <= {16'd0, channel, epoch, mode, 1'b0, 1'b0, lost, 1'b0, 1'b1};
+              commit <= 1'b1;
+              commit_last <= 1'b1;
               lost <= 1'b0;
             end else begin
               lost <= 1'b1;
