@@ -309,9 +309,21 @@ Bank use and readout
 Epoch n dumps into bank n mod 2. Its last block is dumped during the first
 block of epoch n + 1, and each slice then pulses ``status_epoch_done``. The
 packer starts on epoch n once all four slices have done so, and must finish
-before the first round of epoch n + 2. In the worst case, an F1 bank drained
-during the first F2 epoch after a switch, the packer needs 8 x 4 x 7 = 224
-reads per slice and gets 8 + 39 x 36 = 1,412 free port cycles.
+before the first round of epoch n + 2.
+
+The packer reads the four slices in parallel. Each answer is stored at once
+at its final place in the frame, in the result SRAM, and the write pointer
+is moved only over channels whose words are all in place, in channel order.
+A channel is read only once all its words fall in free FIFO space. The
+prompt taps are read a second time, channel by channel, for the phase
+estimator, so that status words come out in frame order. Each slice keeps a
+four-entry answer buffer in the packer, and reads in flight plus buffered
+answers never exceed four.
+
+In the worst case, an F1 bank drained during the first F2 epoch after a
+switch, the packer needs 8 x 4 x 7 + 8 x 4 = 256 reads per slice and gets
+8 + 39 x 36 = 1,412 free port cycles. A 32-channel F1 bank packs in about
+1,265 core cycles in that epoch, against 2,430 available (bench run switch).
 
 Phase estimation
 ~~~~~~~~~~~~~~~~
@@ -325,6 +337,9 @@ For each active channel and antenna, the prompt tap's I and Q (16-bit) give a
    z = z + a(i), else x = x - (y >>> i), y = y + (x >>> i) and z = z - a(i),
    all with the old x and y, and z modulo 2^16.
 #. The phase is z.
+
+The estimator iterates: two stages in a ring take one iteration each per
+cycle, with two phases in flight, about 7 cycles a phase.
 
 a(i) = round(65,536 atan(2^-i) / (2 pi)): 8192, 4836, 2555, 1297, 651, 326,
 163, 81, 41, 20, 10, 5, 3, 1. The offset of antenna a is phase(a) minus
