@@ -136,7 +136,8 @@ Second review
      - serious
      - Channel writes are staged and applied at the next epoch boundary with
        priority over the write-back. The interface note says so.
-     - workload and switch runs with writes to running channels
+     - f2 run: a carrier frequency write to running channel 9 and a code
+       phase write to running channel 16, in F2
    * - S3
      - With the DMA stalled for three epochs the third epoch has no entry
        for its overrun word.
