@@ -72,3 +72,12 @@ define equivalence
 	cd $$(realpath $(BUILD)/$(1)/eqcheck) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; exit $$status
 endef
+
+# PROJECT CHECKS
+# Layout scripts of the project's own checks, on VERIFY_THREADS threads.
+# $(call check_script,SCRIPT)
+check_script = $(LAYPNR) -no_init -threads $(VERIFY_THREADS) -exit $(1)
+
+# Four-state simulation from X, with the kit's models taken as functional.
+# $(call four_state_sim,FILE LIST,TOP)
+four_state_sim = $(POPPY) sim -DFUNCTIONAL -nospecify --threads $(VERIFY_THREADS) --seed 1 -f $(1) --top $(2)
