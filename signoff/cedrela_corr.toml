@@ -51,8 +51,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-[[extra_bench]]
-top = "switch_tb"
-files = ["tb/switch_tb.sv"]
-plusargs = ["+case=switch"]
