@@ -19,6 +19,10 @@ SIGNOFF_SDC_DIR := /opt/signoff
 # SOURCES
 RTL_DIR ?= $(PROJECT)/rtl
 RTL_FILES = $(RTL_DIR)/cedrela_pkg.sv $(filter-out %/cedrela_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+# The slice reads only the files of its own design description, so that work
+# on the top's RTL leaves the slice built.
+SLICE_RTL_FILES := $(addprefix $(RTL_DIR)/,$(notdir $(shell python3 -c \
+  "import json; print(' '.join(json.load(open('designs/corr_slice.json'))['files']))")))
 
 # SYNTHESIS
 # Scan flops come in after the floorplan, and clock gate cells are only
@@ -32,12 +36,17 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .SECONDARY:
 
+# Both levels to GDS, with the hand-off views.
+.PHONY: all
+all: handoff
+
 .PHONY: synth slice-synth top-synth
 synth: slice-synth top-synth
 slice-synth: $(BUILD)/corr_slice/synth/synth.v
 top-synth: $(BUILD)/cedrela_corr/synth/synth.v
 
-$(BUILD)/corr_slice/synth/synth.v: $$(RTL_FILES) constraints/corr_slice_flow.sdc constraints/corr_slice.sdc tools/synth.tcl
+$(BUILD)/corr_slice/synth/synth.v: RTL_FILES = $(SLICE_RTL_FILES)
+$(BUILD)/corr_slice/synth/synth.v: $(SLICE_RTL_FILES) constraints/corr_slice_flow.sdc constraints/corr_slice.sdc tools/synth.tcl
 	$(call synthesize,corr_slice,constraints/corr_slice_flow.sdc,$(SRAM_SLOW_LIBS),$(SRAM_LEFS),,rst_core_n)
 
 # The top takes the slice as a hardened block, by its timing view and LEF.
@@ -85,10 +94,14 @@ $(BUILD)/%/route/route.odb: $(BUILD)/%/cts/cts.odb
 	$(call flow,$*,do-route)
 	$(call keep_stage,$*,5_route,route)
 
+# The final stage also keeps its netlist and parasitics for the hand-off and
+# the flat timing of the top.
 $(BUILD)/%/final/final.odb: $(BUILD)/%/route/route.odb
 	$(call flow,$*,do-final do-gds)
 	$(call keep_stage,$*,6_final,final)
 	$(call keep_gds,$*)
+	cp $(BUILD)/$*/orfs/results/ihp-sg13g2/$*/base/6_final.v $(BUILD)/$*/final/final.v
+	cp $(BUILD)/$*/orfs/results/ihp-sg13g2/$*/base/6_final.spef $(BUILD)/$*/final/final.spef
 
 # SLICE VIEWS
 # Each corner's view is written in a session of its own; the LEF comes with
@@ -102,7 +115,7 @@ $(SLICE_VIEWS)/corr_slice_%.lib: $(BUILD)/corr_slice/$(SLICE_VIEW_STAGE)/$(SLICE
     constraints/corr_slice_flow.sdc constraints/corr_slice.sdc
 	mkdir -p $(SLICE_VIEWS)
 	VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_ODB=$< VIEW_SDC=constraints/corr_slice_flow.sdc VIEW_NAME=corr_slice_$* \
-	  VIEW_SPEF=$(BUILD)/corr_slice/orfs/results/ihp-sg13g2/corr_slice/base/6_final.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  VIEW_SPEF=$(BUILD)/corr_slice/$(SLICE_VIEW_STAGE)/$(SLICE_VIEW_STAGE).spef PLATFORM_DIR=$(PLATFORM_DIR) \
 	  VIEW_LIB=$@ $(if $(filter slow,$*),VIEW_LEF=$(SLICE_VIEWS)/corr_slice.lef) \
 	  $(call pnr_script,$(COMMON)/abstract.tcl) > $@.log 2>&1
 
@@ -111,11 +124,96 @@ $(SLICE_VIEWS)/corr_slice.lef: $(SLICE_VIEWS)/corr_slice_slow.lib
 .PHONY: slice-views
 slice-views: $(foreach corner,slow typ fast,$(SLICE_VIEWS)/corr_slice_$(corner).lib)
 
+# TOP VIEWS
+# As the slice's, for chip integration, with the slices' views of the same
+# corner.
+TOP_VIEWS := $(BUILD)/cedrela_corr/views
+
+$(TOP_VIEWS)/cedrela_corr_%.lib: $(BUILD)/cedrela_corr/final/final.odb $(COMMON)/abstract.tcl \
+    $$(wildcard constraints/cedrela_corr*.sdc) $(SLICE_VIEWS)/corr_slice_%.lib
+	mkdir -p $(TOP_VIEWS)
+	VIEW_LIBS="$(VIEW_LIBS_$*) $(SLICE_VIEWS)/corr_slice_$*.lib" VIEW_ODB=$< VIEW_SDC=constraints/cedrela_corr_flow.sdc \
+	  VIEW_NAME=cedrela_corr_$* VIEW_SPEF=$(BUILD)/cedrela_corr/final/final.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  VIEW_LIB=$@ $(if $(filter slow,$*),VIEW_LEF=$(TOP_VIEWS)/cedrela_corr.lef) \
+	  $(call pnr_script,$(COMMON)/abstract.tcl) > $@.log 2>&1
+
+$(TOP_VIEWS)/cedrela_corr.lef: $(TOP_VIEWS)/cedrela_corr_slow.lib
+
+.PHONY: top-views
+top-views: $(foreach corner,slow typ fast,$(TOP_VIEWS)/cedrela_corr_$(corner).lib)
+
+# HAND-OFF
+# Each level's routed database, GDS, LEF, Liberty for each corner, netlist,
+# parasitics and the constraints of every mode.
+HANDOFF := $(BUILD)/handoff
+VIEWS_corr_slice = $(SLICE_VIEWS)
+VIEWS_cedrela_corr = $(TOP_VIEWS)
+
+.PHONY: handoff
+handoff: slice-views top-views
+	for level in corr_slice cedrela_corr; do \
+	  rm -rf $(HANDOFF)/$$level; \
+	  mkdir -p $(HANDOFF)/$$level/constraints; \
+	  for kind in odb def gds v spef; do \
+	    cp $(BUILD)/$$level/final/final.$$kind $(HANDOFF)/$$level/$$level.$$kind; \
+	  done; \
+	  cp constraints/$$level*.sdc $(HANDOFF)/$$level/constraints; \
+	done
+	cp $(VIEWS_corr_slice)/corr_slice.lef $(VIEWS_corr_slice)/corr_slice_*.lib $(HANDOFF)/corr_slice
+	cp $(VIEWS_cedrela_corr)/cedrela_corr.lef $(VIEWS_cedrela_corr)/cedrela_corr_*.lib $(HANDOFF)/cedrela_corr
+	ls $(HANDOFF)/*
+
+# SIGN-OFF
+# Both levels are rebuilt from nothing and signed off, the slice first,
+# because the top's sign-off reads the slice's report.
+.PHONY: signoff
+signoff:
+	rm -rf $(BUILD)/corr_slice $(BUILD)/cedrela_corr $(HANDOFF)
+	$(MAKE) --no-print-directory handoff
+	status=0; \
+	signoff run signoff/corr_slice.toml -j $(THREADS) --out $(BUILD)/signoff/corr_slice || status=1; \
+	$(MAKE) --no-print-directory slice-clock-budget || status=1; \
+	signoff run signoff/cedrela_corr.toml -j $(THREADS) --out $(BUILD)/signoff/cedrela_corr || status=1; \
+	$(MAKE) --no-print-directory top-clock-budget || status=1; \
+	exit $$status
+
 # LEVEL TARGETS
 STAGES := floorplan place cts route final
 .PHONY: $(foreach stage,$(STAGES),slice-$(stage) top-$(stage))
 $(foreach stage,$(STAGES),slice-$(stage)): slice-%: $(BUILD)/corr_slice/$$*/$$*.odb
 $(foreach stage,$(STAGES),top-$(stage)): top-%: $(BUILD)/cedrela_corr/$$*/$$*.odb
+
+# CLOCK BUDGET
+# Clock arrivals of each level in f1 and f2 at both corners against the
+# specification's budget. The top is timed flat, with each slice read as its
+# own netlist and parasitics.
+BUDGET_LEFS = $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)
+BUDGET_NETLISTS_corr_slice = $(BUILD)/corr_slice/final/final.v
+BUDGET_NETLISTS_cedrela_corr = $(BUILD)/cedrela_corr/final/final.v $(BUILD)/corr_slice/final/final.v
+BUDGET_BLOCKS_cedrela_corr = $(foreach index,0 1 2 3,u_slice$(index) $(BUILD)/corr_slice/final/final.spef)
+
+# $(call clock_budget,LEVEL)
+define clock_budget
+	mkdir -p $(BUILD)/$(1)/clock_budget
+	status=0; \
+	for mode in f1 f2; do for corner in slow fast; do \
+	  log=$(BUILD)/$(1)/clock_budget/$${mode}_$$corner.log; \
+	  BUDGET_LEFS="$(BUDGET_LEFS)" BUDGET_LIBS="$$(if [ $$corner = slow ]; then echo $(VIEW_LIBS_slow); else echo $(VIEW_LIBS_fast); fi)" \
+	  BUDGET_NETLISTS="$(BUDGET_NETLISTS_$(1))" BUDGET_BLOCKS="$(BUDGET_BLOCKS_$(1))" BUDGET_TOP=$(1) \
+	  BUDGET_SPEF=$(BUILD)/$(1)/final/final.spef BUDGET_SDC=constraints/$(1)_$$mode.sdc BUDGET_MODE=$$mode BUDGET_CORNER=$$corner \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit $(PROJECT)/scripts/clock_budget.tcl > $$log 2>&1; \
+	  grep -E '^(BUDGET|PASS|FAIL|worst|tns|     )' $$log; \
+	  grep -q ': 0 rows missed' $$log || status=1; \
+	done; done; \
+	exit $$status
+endef
+
+.PHONY: slice-clock-budget top-clock-budget
+slice-clock-budget: $(BUILD)/corr_slice/final/final.odb
+	$(call clock_budget,corr_slice)
+
+top-clock-budget: $(BUILD)/cedrela_corr/final/final.odb $(BUILD)/corr_slice/final/final.odb
+	$(call clock_budget,cedrela_corr)
 
 # FLOORPLAN AND SCAN CHECK
 CHECK_LEFS_corr_slice = $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)
@@ -160,6 +258,7 @@ check-floorplan-test:
 # The last netlist of a level's flow against the RTL.
 EQ_STAGE ?= place
 .PHONY: slice-eqcheck top-eqcheck
+slice-eqcheck: RTL_FILES = $(SLICE_RTL_FILES)
 slice-eqcheck: $(BUILD)/corr_slice/$(EQ_STAGE)/$(EQ_STAGE).odb
 	$(call equivalence,corr_slice,$(EQ_STAGE),$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS),)
 
@@ -190,3 +289,170 @@ early-check: $(BUILD)/corr_slice/place/place.odb
 	signoff run signoff/corr_slice.toml --early $(BUILD)/corr_slice/place/place.def -j $(THREADS) --out $(BUILD)/signoff/ci_slice_early
 	$(MAKE) --no-print-directory slice-views top-synth SLICE_VIEW_STAGE=place
 	signoff run signoff/cedrela_corr.toml --early $(BUILD)/cedrela_corr/synth/synth.v -j $(THREADS) --out $(BUILD)/signoff/ci_top_early
+
+# PROJECT CHECKS
+# What the sign-off command does not check: scan shift, the four-state reset
+# check, flat timing, the clock targets, partitions and the long run. These
+# targets read the layouts that the stage targets left and never rebuild
+# them, so a stage that is missing fails. STAGE picks the stage.
+STAGE ?= place
+LONG_RUN_STAGE ?= rtl
+VERIFY_THREADS := 4
+VERIFY := $(BUILD)/verify
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+STAGE_NETLISTS = $(VERIFY)/corr_slice/$(STAGE)/netlist.v $(VERIFY)/cedrela_corr/$(STAGE)/netlist.v
+
+# Netlist and parasitics of a level's stage, written again when the stage's
+# database is newer.
+# $(call stage_views,LEVEL,STAGE)
+define stage_views
+	@mkdir -p $(VERIFY)/$(1)/$(2)
+	@if [ ! -f $(BUILD)/$(1)/$(2)/$(2).odb ] || [ ! -f $(VERIFY)/$(1)/$(2)/parasitics.spef ] \
+	    || [ $(BUILD)/$(1)/$(2)/$(2).odb -nt $(VERIFY)/$(1)/$(2)/parasitics.spef ]; then \
+	  rm -f $(VERIFY)/$(1)/$(2)/parasitics.spef; \
+	  VIEW_ODB=$(BUILD)/$(1)/$(2)/$(2).odb VIEW_STAGE=$(2) VIEW_LIBS="$(VIEW_LIBS_slow)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  VIEW_NETLIST=$(VERIFY)/$(1)/$(2)/netlist.v VIEW_SPEF=$(VERIFY)/$(1)/$(2)/parasitics.spef \
+	  $(call check_script,$(PROJECT)/scripts/stage_views.tcl) > $(VERIFY)/$(1)/$(2)/views.log 2>&1 \
+	  || { grep -E '^FAIL|rror' $(VERIFY)/$(1)/$(2)/views.log; echo "FAIL no netlist and parasitics of $(1) at stage $(2)"; exit 1; }; \
+	fi
+endef
+
+# The top with its slices at one stage, for flat_design.tcl.
+flat_inputs = FLAT_STAGE=$(STAGE) FLAT_LIBS_slow="$(VIEW_LIBS_slow)" FLAT_LIBS_fast="$(VIEW_LIBS_fast)" \
+  FLAT_TOP_NETLIST=$(VERIFY)/cedrela_corr/$(STAGE)/netlist.v FLAT_TOP_SPEF=$(VERIFY)/cedrela_corr/$(STAGE)/parasitics.spef \
+  FLAT_SLICE_NETLIST=$(VERIFY)/corr_slice/$(STAGE)/netlist.v FLAT_SLICE_SPEF=$(VERIFY)/corr_slice/$(STAGE)/parasitics.spef
+
+# A layout script's verdict: its PASS, FAIL and INFO lines, a constraint that
+# matches nothing, or a log without the script's last line.
+# $(call verdict,LOG,LAST LINE)
+verdict = grep -E '^(PASS|FAIL|INFO|$(2))' $(1); \
+  if grep -E '\[WARNING STA-[0-9]+\] .* not found' $(1); then echo "FAIL constraints match nothing, see $(1)"; status=1; fi; \
+  grep -qE '^$(2)' $(1) || { grep -E 'rror' $(1) | head -5; echo "FAIL no verdict in $(1)"; status=1; }
+
+.PHONY: scan-test reset-check flat-timing clock-report partition-check long-run project-checks
+project-checks: scan-test reset-check flat-timing clock-report partition-check long-run
+
+scan-test:
+	$(call stage_views,corr_slice,$(STAGE))
+	$(call stage_views,cedrela_corr,$(STAGE))
+	SIMULATE="$(call four_state_sim,$(VERIFY)/scan/$(STAGE)/files.f,scan_shift_tb)" \
+	  python3 scripts/scan_test.py --stage $(STAGE) --top $(VERIFY)/cedrela_corr/$(STAGE)/netlist.v \
+	  --slice $(VERIFY)/corr_slice/$(STAGE)/netlist.v --models $(KIT_MODELS) --folder $(VERIFY)/scan/$(STAGE)
+
+# The RTL, and the stage's netlists unless the stage is rtl, both from X.
+reset-check:
+	SIMULATE="$(call four_state_sim,$(VERIFY)/reset/rtl/files.f,reset_check_tb)" \
+	  python3 scripts/reset_check.py --stage rtl --models $(KIT_MODELS) --folder $(VERIFY)/reset/rtl
+	$(if $(filter-out rtl,$(STAGE)),$(call stage_views,corr_slice,$(STAGE)))
+	$(if $(filter-out rtl,$(STAGE)),$(call stage_views,cedrela_corr,$(STAGE)))
+	$(if $(filter-out rtl,$(STAGE)),SIMULATE="$(call four_state_sim,$(VERIFY)/reset/$(STAGE)/files.f,reset_check_tb)" \
+	  python3 scripts/reset_check.py --stage $(STAGE) --netlists $(STAGE_NETLISTS) --models $(KIT_MODELS) \
+	  --folder $(VERIFY)/reset/$(STAGE))
+
+flat-timing:
+	$(call stage_views,corr_slice,$(STAGE))
+	$(call stage_views,cedrela_corr,$(STAGE))
+	@mkdir -p $(VERIFY)/timing/$(STAGE)
+	@status=0; for mode in f1 f2 shift; do \
+	  log=$(VERIFY)/timing/$(STAGE)/$$mode.log; \
+	  $(flat_inputs) FLAT_MODE=$$mode FLAT_CORNERS="slow fast" \
+	    $(call check_script,$(PROJECT)/scripts/flat_timing.tcl) > $$log 2>&1 || status=1; \
+	  $(call verdict,$$log,flat_timing:); \
+	done; exit $$status
+
+# The slice on its own layout, then the top flat in f1 and f2.
+clock-report:
+	$(call stage_views,corr_slice,$(STAGE))
+	$(call stage_views,cedrela_corr,$(STAGE))
+	@mkdir -p $(VERIFY)/clock/$(STAGE)
+	@status=0; log=$(VERIFY)/clock/$(STAGE)/corr_slice.log; \
+	CLOCK_LEVEL=corr_slice CLOCK_STAGE=$(STAGE) CLOCK_NETLIST=$(VERIFY)/corr_slice/$(STAGE)/netlist.v \
+	  CLOCK_SPEF=$(VERIFY)/corr_slice/$(STAGE)/parasitics.spef FLAT_LIBS_slow="$(VIEW_LIBS_slow)" \
+	  $(call check_script,$(PROJECT)/scripts/clock_report.tcl) > $$log 2>&1 || status=1; \
+	$(call verdict,$$log,clock_report:); \
+	for mode in f1 f2; do \
+	  log=$(VERIFY)/clock/$(STAGE)/$$mode.log; \
+	  CLOCK_LEVEL=cedrela_corr $(flat_inputs) FLAT_MODE=$$mode \
+	    $(call check_script,$(PROJECT)/scripts/clock_report.tcl) > $$log 2>&1 || status=1; \
+	  $(call verdict,$$log,clock_report:); \
+	done; exit $$status
+
+# check_floorplan judges the slice's utilization on its floorplan and the
+# slice row on the top's layout. check_channels then finds any cell in the
+# channels.
+partition-check:
+	@mkdir -p $(VERIFY)/partitions/$(STAGE)
+	@status=0; log=$(VERIFY)/partitions/$(STAGE)/slice_floorplan.log; \
+	$(call check_floorplan,corr_slice,floorplan,$(BUILD)/corr_slice/floorplan/floorplan.def) > $$log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL) utilization|^FAIL' $$log; \
+	grep -qE '^check_floorplan' $$log || { echo "FAIL no verdict in $$log"; status=1; }; \
+	log=$(VERIFY)/partitions/$(STAGE)/top_floorplan.log; \
+	$(call check_floorplan,cedrela_corr,floorplan,$(BUILD)/cedrela_corr/$(STAGE)/$(STAGE).def) > $$log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL) slice row|^FAIL' $$log; \
+	grep -qE '^check_floorplan' $$log || { echo "FAIL no verdict in $$log"; status=1; }; \
+	log=$(VERIFY)/partitions/$(STAGE)/channels.log; \
+	CHECK_STAGE=$(STAGE) CHECK_DEF=$(BUILD)/cedrela_corr/$(STAGE)/$(STAGE).def CHECK_LEFS="$(CHECK_LEFS_cedrela_corr)" \
+	  openroad -no_init -exit $(PROJECT)/scripts/check_channels.tcl > $$log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|check_channels)' $$log; \
+	grep -qE '^check_channels' $$log || { echo "FAIL no verdict in $$log"; status=1; }; \
+	exit $$status
+
+long-run:
+	$(if $(filter-out rtl,$(LONG_RUN_STAGE)),$(call stage_views,corr_slice,$(LONG_RUN_STAGE)))
+	$(if $(filter-out rtl,$(LONG_RUN_STAGE)),$(call stage_views,cedrela_corr,$(LONG_RUN_STAGE)))
+	SIMULATE="$(call four_state_sim,$(VERIFY)/long_run/$(LONG_RUN_STAGE)/files.f,long_run_tb)" \
+	  python3 scripts/long_run.py --stage $(LONG_RUN_STAGE) --case long_run --models $(KIT_MODELS) \
+	  $(if $(filter-out rtl,$(LONG_RUN_STAGE)),--netlists $(VERIFY)/corr_slice/$(LONG_RUN_STAGE)/netlist.v \
+	  $(VERIFY)/cedrela_corr/$(LONG_RUN_STAGE)/netlist.v) --folder $(VERIFY)/long_run/$(LONG_RUN_STAGE)
+
+# BAD INPUTS OF THE PROJECT CHECKS
+# Each check must fail on its case in tests/cases and report what the case's
+# expected.txt lists. The layout checks take the stage's own views with the
+# case's constraints or netlist in place of one input.
+BAD := $(VERIFY)/bad
+
+# $(call expect_failure,NAME,COMMAND,EXPECTED)
+define expect_failure
+	@mkdir -p $(BAD)
+	@if $(2) > $(BAD)/$(1).log 2>&1; then echo "$(1) passed its bad input"; exit 1; fi
+	@grep -q '^FAIL' $(BAD)/$(1).log || { echo "$(1) failed without a FAIL line"; exit 1; }
+	@while read -r expected; do \
+	  grep -qF "$$expected" $(BAD)/$(1).log || { echo "$(1) did not report: $$expected"; exit 1; }; \
+	done < $(3)
+	@echo "$(1) fails its bad input as expected"
+endef
+
+.PHONY: project-checks-test
+project-checks-test:
+	$(call stage_views,corr_slice,$(STAGE))
+	$(call stage_views,cedrela_corr,$(STAGE))
+	$(call expect_failure,stage_views,VIEW_ODB=tests/cases/partition_check_bad/cedrela_corr.def VIEW_STAGE=$(STAGE) \
+	  VIEW_LIBS="$(VIEW_LIBS_slow)" PLATFORM_DIR=$(PLATFORM_DIR) VIEW_NETLIST=$(BAD)/views/netlist.v \
+	  VIEW_SPEF=$(BAD)/views/parasitics.spef $(call check_script,$(PROJECT)/scripts/stage_views.tcl),\
+	  tests/cases/stage_views_bad/expected.txt)
+	$(call expect_failure,scan_test,SIMULATE="$(call four_state_sim,$(BAD)/scan/files.f,scan_shift_tb)" \
+	  python3 scripts/scan_test.py --stage bad --top tests/cases/scan_test_bad/cedrela_corr.v --models $(KIT_MODELS) \
+	  --folder $(BAD)/scan,tests/cases/scan_test_bad/expected.txt)
+	$(call expect_failure,reset_check,SIMULATE="$(call four_state_sim,$(BAD)/reset/files.f,reset_check_tb)" \
+	  python3 scripts/reset_check.py --stage bad --netlists tests/cases/reset_check_bad/cedrela_corr.sv \
+	  --models $(KIT_MODELS) --folder $(BAD)/reset,tests/cases/reset_check_bad/expected.txt)
+	$(call expect_failure,flat_timing,$(flat_inputs) FLAT_MODE=f1 FLAT_CORNERS="slow fast" \
+	  FLAT_SDC=tests/cases/flat_timing_bad/cedrela_corr_f1.sdc $(call check_script,$(PROJECT)/scripts/flat_timing.tcl),\
+	  tests/cases/flat_timing_bad/expected.txt)
+	$(call expect_failure,clock_report,CLOCK_LEVEL=corr_slice CLOCK_STAGE=bad \
+	  CLOCK_NETLIST=tests/cases/clock_report_bad/corr_slice.v CLOCK_SPEF=tests/cases/clock_report_bad/corr_slice.spef \
+	  FLAT_LIBS_slow="$(VIEW_LIBS_slow)" $(call check_script,$(PROJECT)/scripts/clock_report.tcl),\
+	  tests/cases/clock_report_bad/expected.txt)
+	$(call expect_failure,partition_check,{ CHECK_STAGE=bad CHECK_DEF=tests/cases/partition_check_bad/cedrela_corr.def \
+	  CHECK_LEFS="$(TECH_LEF) $(STDCELL_LEF) tests/cases/partition_check_bad/corr_slice.lef" \
+	  openroad -no_init -exit $(PROJECT)/scripts/check_channels.tcl; channels=$$?; \
+	  CHECK_LEFS="$(TECH_LEF) $(STDCELL_LEF) tests/cases/partition_check_bad/corr_slice.lef" CHECK_LEVEL=cedrela_corr \
+	  CHECK_STAGE=floorplan CHECK_DEF=tests/cases/partition_check_bad/cedrela_corr.def \
+	  openroad -no_init -exit $(PROJECT)/scripts/check_floorplan.tcl && [ $$channels -eq 0 ]; },\
+	  tests/cases/partition_check_bad/expected.txt)
+	$(call expect_failure,long_run,SIMULATE="$(call four_state_sim,$(BAD)/long_run/files.f,long_run_tb)" \
+	  python3 scripts/long_run.py --stage rtl --case registers --models $(KIT_MODELS) --folder $(BAD)/long_run,\
+	  tests/cases/long_run_bad/expected.txt)

@@ -599,8 +599,47 @@ def saturation():
     return case
 
 
+def long_run():
+    case = Case("long_run", 909)
+    program = case.program
+    blocks = 256
+    epoch = blocks * BLOCK_SAMPLES
+    switches = 100
+    # Slots of the longest length, one block shorter than the epoch, so that
+    # the switches move along the slot.
+    case.schedule([(1, 255, 8), (2, 255, 8), (3, 255, 8), (0, 255, 8)], tag_latency=2)
+    active = [1, 6, 9, 14, 17, 22, 25, 30]
+    lengths = [case.random.randrange(20, 65) for _ in active]
+    case.channels(active, lengths, strong=(1, 14, 22), quarter=(9, 30))
+    program.write(CORE_CTRL, blocks, note="F1")
+
+    case.start()
+    for index in range(switches):
+        program.wait_sample(index * epoch + 200)
+        mode = 1 if index % 2 == 0 else 0
+        program.write(CORE_CTRL, blocks | mode << 16, note="mode for epoch %d" % (index + 1))
+        if index % 10 == 9:
+            program.read(SMP_STATUS, note="high water of ten epochs")
+            program.write(SMP_CLEAR, 1, note="clear sample status")
+    case.stop((switches + 1) * epoch + 150)
+    f1_epochs = switches // 2 + 1
+    words = f1_epochs * 8 * RESULT_WORDS + (switches + 1 - f1_epochs) * 4 * RESULT_WORDS
+    program.wait_words(words, note="all frames")
+    program.read(SMP_STATUS, note="high water of the last epochs")
+    program.read(IRQ_STATUS, note="no drop and no overrun", require=True)
+    program.end(END_TIMEOUT_US)
+    run_us = (switches + 2) * epoch * 0.068
+    case.expect.update({"channels": 8, "toggles": switches, "smp_ppm": 500, "max_us": int(run_us * 1.3)})
+
+    def check(device):
+        assert [frame.mode for frame in device.frames] == [0, 1] * (switches // 2) + [0]
+        assert sum(len(frame.words) for frame in device.frames) == words
+    case.checks.append(check)
+    return case
+
+
 CASES = {"workload": workload, "f2": f2, "switch": switch, "resets": resets, "registers": registers,
-         "stalls": stalls, "boc": boc, "saturation": saturation}
+         "stalls": stalls, "boc": boc, "saturation": saturation, "long_run": long_run}
 
 
 # OUTPUT
@@ -632,7 +671,7 @@ def build(name):
     expect["words"] = sum(len(frame.words) for frame in device.frames)
     expect["runs"] = len(device.runs)
     expect["samples"] = sum(len(run) for run in device.runs)
-    expect["smp_ppm"] = 0
+    expect["smp_ppm"] = case.expect.get("smp_ppm", 0)
     if len(device.tag_latencies) > 1:
         raise ValueError("tag latency changes between runs")
     with open(os.path.join(folder, "expect.txt"), "w") as handle:

@@ -34,9 +34,20 @@ foreach slice $slices {
 }
 set slice_ux [expr {$x - $channel}]
 
-# The channels and the space round the row stay free of cells.
-odb::dbBlockage_create $block [$core xMin] [expr {round($slice_row_ly * $dbu)}] \
-  [$core xMax] [expr {round($north_strip_ly * $dbu)}]
+# The space round the row stays free of cells. The channels between slices
+# take buffers only, so that the clock trunks and long nets between the two
+# strips can be repeated on their way.
+set band_ly [expr {round($slice_row_ly * $dbu)}]
+set band_uy [expr {round($north_strip_ly * $dbu)}]
+set hard_lx [$core xMin]
+set slice_boxes [lmap slice $slices {[$block findInst $slice] getBBox}]
+foreach west [lrange $slice_boxes 0 end-1] east [lrange $slice_boxes 1 end] {
+  odb::dbBlockage_create $block $hard_lx $band_ly [$west xMax] $band_uy
+  set channel [odb::dbBlockage_create $block [$west xMax] $band_ly [$east xMin] $band_uy]
+  $channel setSoft
+  set hard_lx [$east xMin]
+}
+odb::dbBlockage_create $block $hard_lx $band_ly [$core xMax] $band_uy
 
 # RESULT MEMORIES
 # They stand at the two ends of the north strip against the north core edge,

@@ -31,6 +31,32 @@ proc port_net {name} {
   return $net
 }
 
+# Sign-off wants a buffer at every port that switches, so each scan output is
+# driven through one placed next to its pin; the placer legalizes it.
+proc drive_port {bterm net} {
+  set block [ord::get_db_block]
+  set name [string map {\[ _ \] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${name}_buffer]
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block ${name}_port]
+  [$buffer findITerm X] connect $port_net
+  $bterm connect $port_net
+  foreach iterm [$buffer getITerms] {
+    switch [$iterm getSigType] {
+      POWER {$iterm connect [$block findNet VDD]}
+      GROUND {$iterm connect [$block findNet VSS]}
+    }
+  }
+
+  set core [$block getCoreArea]
+  set pin [$bterm getBBox]
+  set master [$buffer getMaster]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # A tie cell left without loads goes with its net.
 proc drop_unused_tie {net} {
   if {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
@@ -95,7 +121,7 @@ foreach {clock chains} $::env(SCAN_CHAINS) {
     set output [$block findBTerm scan_out\[$index\]]
     set tie_net [$output getNet]
     $output disconnect
-    $output connect $previous
+    drive_port $output $previous
     drop_unused_tie $tie_net
     puts "scan chain $index on $clock: [llength $order] flops, ends at [[lindex $order end] getName]"
   }
@@ -123,7 +149,7 @@ if {[info exists ::env(SCAN_BLOCK_CHAINS)]} {
         set tie_net [$output getNet]
         $output disconnect
         drop_unused_tie $tie_net
-        $output connect [flop_net $inst scan_out\[$pin\]]
+        drive_port $output [flop_net $inst scan_out\[$pin\]]
         puts "scan chain $index through [string map {\\ {}} $name] chain $pin"
         incr index
       }

@@ -1,0 +1,43 @@
+foreach name {VIEW_ODB VIEW_STAGE VIEW_LIBS VIEW_NETLIST VIEW_SPEF PLATFORM_DIR} {
+  if {![info exists ::env($name)]} {
+    puts "FAIL stage_views: $name is not set"
+    exit 1
+  }
+}
+foreach file [concat $::env(VIEW_ODB) $::env(VIEW_LIBS)] {
+  if {![file readable $file]} {
+    puts "FAIL stage_views: $file is missing"
+    exit 1
+  }
+}
+
+# The Liberty files set the units that the parasitics are written in.
+foreach library $::env(VIEW_LIBS) {
+  read_liberty $library
+}
+if {[catch {read_db $::env(VIEW_ODB)} message]} {
+  puts "FAIL stage_views: $::env(VIEW_ODB) is no layout database: $message"
+  exit 1
+}
+file mkdir [file dirname $::env(VIEW_NETLIST)]
+
+# NETLIST
+write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $::env(VIEW_NETLIST)
+
+# PARASITICS
+# Routed stages are extracted, earlier ones estimated from the placement.
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {$::env(VIEW_STAGE) in {route final}} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement -spef_file $::env(VIEW_SPEF)
+}
+
+foreach file [list $::env(VIEW_NETLIST) $::env(VIEW_SPEF)] {
+  if {![file exists $file] || [file size $file] == 0} {
+    puts "FAIL stage_views: $file was not written"
+    exit 1
+  }
+}
+puts "stage_views: $::env(VIEW_STAGE) netlist and parasitics written"
