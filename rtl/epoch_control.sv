@@ -64,6 +64,7 @@ module epoch_control (
   logic        discard;
   logic        opening;
   logic        switch_start;
+  logic        switch_early;
   logic        issue;
   logic        double;
   logic [3:0]  first_position;
@@ -92,6 +93,10 @@ module epoch_control (
   assign requested_blocks = (ctrl_epoch_blocks < 16'd40) ? 16'd40 : ctrl_epoch_blocks;
   assign epoch_end = block_end && (opening ? (requested_blocks == 16'd1) : (block_count == epoch_blocks - 16'd1));
   assign next_bank = waiting ? 1'b0 : ~bank;
+
+  // A mode change already requested at the epoch's last round switches the
+  // mux right after it, so the clock stop overlaps the round spacing.
+  assign switch_early = issue && epoch_end && (ctrl_mode != select_fab);
 
   assign pop_one = discard || (issue && !double);
   assign pop_two = issue && double;
@@ -128,20 +133,25 @@ module epoch_control (
   end
 
   // ROUND SPACING AND MODE SWITCH
-  // A switch waits eight cycles after the request, so the first round in the
-  // new mode is at least eight cycles behind the last round of the old one.
+  // The first round in a new mode is at least eight cycles behind the last
+  // round of the old one. A switch at the last round counts them from that
+  // round, and a later one waits eight cycles after the request.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       gap <= 3'd0;
       switch_wait <= 4'd0;
       select_fab <= 1'b0;
     end else begin
-      if (issue) begin
+      if (switch_early) begin
+        gap <= 3'd7;
+      end else if (issue) begin
         gap <= select_fab ? 3'd3 : 3'd7;
       end else if (gap != 3'd0) begin
         gap <= gap - 3'd1;
       end
-      if (switch_start) begin
+      if (switch_early) begin
+        select_fab <= ctrl_mode;
+      end else if (switch_start) begin
         select_fab <= ctrl_mode;
         switch_wait <= 4'd8;
       end else if (switch_wait != 4'd0) begin

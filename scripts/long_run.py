@@ -36,7 +36,9 @@ for line in lines:
 failure = [line for line in lines if "BENCH FAIL" in line or "$error" in line or "Assertion" in line]
 if failure:
     fail(CHECK, failure[0])
-if not lines or lines[-1] != "BENCH PASS":
+# The simulator may print its own summary after the bench's last line.
+bench_lines = [line for line in lines if not line.startswith("poppy:")]
+if not bench_lines or bench_lines[-1] != "BENCH PASS":
     fail(CHECK, "the bench ended without BENCH PASS")
 if not any("sample FIFO bounded" in line for line in lines):
     fail(CHECK, "the bench gave no verdict on the sample FIFO")
