@@ -59,16 +59,16 @@ $(BUILD)/cedrela_corr/synth/synth.v: $$(RTL_FILES) $$(wildcard constraints/cedre
 # A stage is rebuilt when its own scripts change, and every later one with it.
 COMMON = $(PROJECT)/flow/common
 FLOORPLAN_INPUTS = $(PROJECT)/flow/$(1)/config.mk $(PROJECT)/flow/$(1)/floorplan.tcl \
-  $(PROJECT)/flow/$(1)/pdn.tcl $(PROJECT)/flow/$(1)/fastroute.tcl \
+  $(PROJECT)/flow/$(1)/pdn.tcl $(PROJECT)/flow/$(1)/fastroute.tcl $(wildcard $(PROJECT)/flow/$(1)/south_strip.tcl) \
   $(COMMON)/make_tracks.tcl $(COMMON)/scan_swap.tcl constraints/$(1)_flow.sdc
 PLACE_INPUTS = $(PROJECT)/flow/$(1)/post_global_place.tcl $(COMMON)/scan_stitch.tcl $(COMMON)/flow_checks.tcl
-CTS_INPUTS = $(COMMON)/post_cts.tcl
+CTS_INPUTS = $(COMMON)/post_cts.tcl $(wildcard $(PROJECT)/flow/$(1)/*_cts.tcl)
 LEFS_corr_slice = $(SRAM_LEFS)
 LEFS_cedrela_corr = $(SRAM_LEFS) $(SLICE_VIEWS)/corr_slice.lef
 
 # FLOORPLAN
 # The die follows from the synthesized netlist; see each level's size.tcl.
-$(BUILD)/%/size.mk: $(BUILD)/%/synth/synth.v $(PROJECT)/flow/%/size.tcl
+$(BUILD)/%/size.mk: $(BUILD)/%/synth/synth.v $(PROJECT)/flow/%/size.tcl $$(wildcard $(PROJECT)/flow/$$*/south_strip.tcl)
 	DESIGN_NAME=$* SYNTH_NETLIST=$< TECH_LEF=$(TECH_LEF) SC_LEF=$(STDCELL_LEF) ADDITIONAL_LEFS="$(LEFS_$*)" \
 	  $(call pnr_script,$(PROJECT)/flow/$*/size.tcl) > $@.log 2>&1
 	grep -E '^(export|#) ' $@.log > $@
@@ -85,7 +85,7 @@ $(BUILD)/%/place/place.odb: $(BUILD)/%/floorplan/floorplan.odb $$(call PLACE_INP
 	$(call unmatched_constraints,$*)
 
 # CLOCK TREE
-$(BUILD)/%/cts/cts.odb: $(BUILD)/%/place/place.odb $(CTS_INPUTS)
+$(BUILD)/%/cts/cts.odb: $(BUILD)/%/place/place.odb $$(call CTS_INPUTS,$$*)
 	$(call flow,$*,do-cts)
 	$(call keep_stage,$*,4_cts,cts)
 
@@ -332,8 +332,13 @@ verdict = grep -E '^(PASS|FAIL|INFO|$(2))' $(1); \
   if grep -E '\[WARNING STA-[0-9]+\] .* not found' $(1); then echo "FAIL constraints match nothing, see $(1)"; status=1; fi; \
   grep -qE '^$(2)' $(1) || { grep -E 'rror' $(1) | head -5; echo "FAIL no verdict in $(1)"; status=1; }
 
-.PHONY: scan-test reset-check flat-timing clock-report partition-check long-run project-checks
-project-checks: scan-test reset-check flat-timing clock-report partition-check long-run
+.PHONY: scan-test reset-check flat-timing clock-report partition-check long-run switch-test project-checks
+project-checks: scan-test reset-check flat-timing clock-report partition-check long-run switch-test
+
+# The mode switch bench, which watches the clock at the mux output.
+switch-test:
+	SIMULATE="$(call four_state_sim,$(VERIFY)/switch/rtl/files.f,switch_tb)" \
+	  python3 scripts/switch_test.py --stage rtl --models $(KIT_MODELS) --folder $(VERIFY)/switch/rtl
 
 scan-test:
 	$(call stage_views,corr_slice,$(STAGE))
@@ -456,3 +461,6 @@ project-checks-test:
 	$(call expect_failure,long_run,SIMULATE="$(call four_state_sim,$(BAD)/long_run/files.f,long_run_tb)" \
 	  python3 scripts/long_run.py --stage rtl --case registers --models $(KIT_MODELS) --folder $(BAD)/long_run,\
 	  tests/cases/long_run_bad/expected.txt)
+	$(call expect_failure,switch_test,SIMULATE="$(call four_state_sim,$(BAD)/switch/files.f,switch_tb)" \
+	  python3 scripts/switch_test.py --stage rtl --case f2 --models $(KIT_MODELS) --folder $(BAD)/switch,\
+	  tests/cases/switch_test_bad/expected.txt)

@@ -1,0 +1,40 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from simulation import fail, need_files, design_files, run
+
+CHECK = "switch_test"
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--stage", required=True, help="rtl, or a layout stage")
+parser.add_argument("--netlists", nargs="*", default=[], help="slice and top netlists of a layout stage")
+parser.add_argument("--models", nargs="+", required=True, help="cell and SRAM models")
+parser.add_argument("--case", default="switch", help="case folder under tests/cases")
+parser.add_argument("--period", default="8.5", help="clk_pll period in ns")
+parser.add_argument("--folder", required=True)
+arguments = parser.parse_args()
+here = os.path.dirname(os.path.abspath(__file__))
+root = os.path.normpath(os.path.join(here, ".."))
+bench = os.path.join(root, "tb", "switch_tb.sv")
+case = os.path.join(root, "tests", "cases", arguments.case)
+design = design_files(CHECK, arguments.stage, arguments.netlists)
+need_files(CHECK, design + arguments.models + [bench]
+           + [os.path.join(case, name) for name in ("ops.hex", "samples.hex", "stream.hex", "expect.txt")])
+
+# The bench reads its case relative to the project's root.
+os.chdir(root)
+log = run(CHECK, arguments.models + design + ["+incdir+" + os.path.join(root, "tb"), bench], arguments.folder,
+          ["+case=%s" % arguments.case, "+period_ns=%s" % arguments.period], timeout=1800)
+lines = [line for line in log.splitlines() if line.strip() and not line.startswith("poppy:")]
+failure = [line for line in lines if "BENCH FAIL" in line or "$error" in line or "Assertion" in line]
+if failure:
+    fail(CHECK, failure[0])
+if not lines or lines[-1] != "BENCH PASS":
+    fail(CHECK, "the bench ended without BENCH PASS")
+summary = [line for line in lines if "core clock switches" in line]
+if not summary:
+    fail(CHECK, "the bench gave no count of clock switches")
+print("PASS %s: %s" % (CHECK, summary[0]))
