@@ -276,7 +276,7 @@ ci-place: slice-check check-floorplan-test
 # and early sign-off of each level: the slice on its placed DEF, the top on
 # its synthesized netlist with slice views from placement.
 .PHONY: ci model-test bench-check early-check
-ci: model-test bench-check ci-place early-check
+ci: model-test bench-check switch-test ci-place early-check
 
 model-test:
 	python3 model/selftest.py
