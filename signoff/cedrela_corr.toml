@@ -51,3 +51,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Over 10,000 cells the kit's extra rules are left out, as at a release;
+# they run on one core for over an hour on this die.
+[decks]
+extra_rules = false
