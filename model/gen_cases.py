@@ -115,6 +115,11 @@ class Case:
             self.track(channel, signal, start, lag=self.random.getrandbits(29))
 
 
+def run_end(case, stop):
+    """First sample after the block in which the sequencer stops."""
+    return ((stop + case.expect["tag_latency"] + 1) // BLOCK_SAMPLES + 1) * BLOCK_SAMPLES
+
+
 # CASES
 def workload():
     case = Case("workload", 101)
@@ -136,10 +141,15 @@ def workload():
     program.write(CORE_CTRL, EPOCH_BLOCKS, note="core control")
 
     case.start()
-    case.stop(4 * EPOCH + 150)
+    program.wait_sample(3 * EPOCH + 300)
+    program.read(SMP_STATUS, note="high water while running")
+    stop = case.stop(4 * EPOCH + 150)
     case.expect.update({"channels": 32, "figure_first_frame": 1, "figure_last_frame": 3,
                         "figure_channel_samples": 32 * EPOCH * 2})
     program.wait_words(4 * FRAME_F1, note="all words")
+    program.wait_sample(run_end(case, stop) - 1)
+    program.wait_cycles(64)
+    program.read(SMP_STATUS, note="high water kept after the stop")
     program.read(IRQ_STATUS, note="irq after run", require=True)
     program.read(STREAM_STATUS, note="stream idle", require=True)
     program.write(SMP_CLEAR, 1, note="clear sample status")
@@ -343,6 +353,8 @@ def registers():
     program.write(SMP_STATUS, 0xFFFFFFFF)
     program.read(SMP_STATUS, require=True)
     for value in (0x7F0, 0x351, 0x000):
+        if value:
+            program.write(SMP_CLEAR, 1, note="transfer in flight")
         program.write(SMP_CTRL, value & ~1)
         program.read(SMP_CTRL, require=True)
     program.write(SMP_CLEAR, 1)
@@ -409,29 +421,42 @@ def registers():
     program.read(code_address(13, 5), note="code read while fetching", require=True)
     program.read(code_address(13, 31), require=True)
     program.read(channel_address(13, CODE_CTRL), require=True)
+    # The clear lands before the last block ends, so the high water after it
+    # comes from the samples that follow.
     stop = case.stop(2 * EPOCH + 150)
+    program.write(SMP_CLEAR, 1, note="clear in the last block")
     program.wait_words(2 * 3 * RESULT_WORDS)
 
     # Let the last block and the tag pipeline drain before clearing.
-    run_end = ((stop + case.expect["tag_latency"] + 1) // BLOCK_SAMPLES + 1) * BLOCK_SAMPLES
-    program.wait_sample(run_end - 1)
+    program.wait_sample(run_end(case, stop) - 1)
     program.wait_cycles(64)
+    program.write(IRQ_ENABLE, 0x1F)
     program.read(IRQ_STATUS, require=True)
+    program.read(IRQ_STATUS, note="a read leaves the bits set", require=True)
     program.write(IRQ_STATUS, IRQ_FRAME)
     program.read(IRQ_STATUS, require=True)
     program.read(STREAM_STATUS, require=True)
+
+    # A fabric reset after an odd number of schedule transfers, the last a
+    # clear, must leave the sample domain alone.
+    program.read(SMP_STATUS, note="high water before the fabric reset")
+    program.reset(FABRIC_DOMAIN, 200, 6000, note="fabric reset with the sequencer stopped")
+    for address in (IRQ_ENABLE, IRQ_STATUS, SMP_CTRL) + tuple(slot_address(slot) for slot in range(8)):
+        program.read(address, note="reset value", require=True)
+    program.wait_cycles(64)
+    program.read(SMP_STATUS, note="high water kept")
     program.write(SMP_CLEAR, 1)
     program.wait_cycles(100)
     program.read(SMP_STATUS, require=True)
     program.end(END_TIMEOUT_US)
-    case.expect["channels"] = 3
+    case.expect.update({"channels": 3, "test_mode": 1})
     return case
 
 
 def stalls():
     case = Case("stalls", 606)
     program = case.program
-    case.schedule([(1, 10, 4), (3, 10, 4), (0, 10, 4), (2, 10, 4)], tag_latency=1)
+    case.schedule([(1, 10, 4), (3, 10, 5), (0, 10, 4), (2, 10, 7)], tag_latency=1)
     lengths = [32] * 32
     case.channels(list(range(32)), lengths, strong=(2, 9, 19, 28))
     program.write(CORE_CTRL, EPOCH_BLOCKS)

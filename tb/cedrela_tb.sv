@@ -170,6 +170,7 @@ module cedrela_tb;
   int          optional_frames[$];
   real         watchdog_us = 1500.0;
   bit          watchdog_armed = 0;
+  bit          test_mode_run = 0;        // end with the sequencer on scan_clk
 
   function automatic string op_text(int index);
     return $sformatf("op %02h %08h %08h %08h", op_kind[index], op_a[index], op_b[index], op_c[index]);
@@ -219,6 +220,7 @@ module cedrela_tb;
         "epochs":         epochs = value.atoi();
         "epoch_blocks":   u_sink.frames.epoch_blocks = value.atoi();
         "max_us":         watchdog_us = value.atoreal();
+        "test_mode":      test_mode_run = value.atoi() != 0;
         "figure_first_frame":     figure_first = value.atoi();
         "figure_last_frame":      figure_last = value.atoi();
         "figure_channel_samples": ;     // the frame pairs give their own
@@ -243,10 +245,54 @@ module cedrela_tb;
     return "";
   endfunction
 
+  // SAMPLE STATUS
+  // High water, overflow and drops only grow until SMP_CLEAR or rst_smp_n,
+  // and a sample that went through the FIFO since then makes the high water
+  // at least 1. A read is judged only once the copy has caught up with the
+  // last clear or reset, rst_fab_n included, after which the copy reads 0 for
+  // a while. Samples count once the core has been out of reset that long.
+  localparam realtime STATUS_SETTLE_NS = 2500.0;
+  realtime     status_settled_at = 0.0;
+  realtime     clear_settled_at = 0.0;
+  realtime     core_settled_at = 0.0;
+  realtime     status_flow_at = -1.0;    // first sample counted since the last clear
+  bit          status_known = 0;
+  logic [31:0] status_last;
+
+  function automatic void status_restart(bit cleared);
+    status_settled_at = $realtime + STATUS_SETTLE_NS;
+    if (!cleared) return;
+    clear_settled_at = status_settled_at;
+    status_known = 0;
+    status_flow_at = -1.0;
+  endfunction
+
+  always @(negedge clk_smp) begin
+    if (status_flow_at < 0 && u_front_end.active_run >= 0 && u_front_end.presented >= 0 &&
+        u_front_end.presented < u_front_end.run_length[u_front_end.active_run] && rst_smp_n && rst_core_n &&
+        $realtime >= clear_settled_at && $realtime >= core_settled_at)
+      status_flow_at = $realtime;
+  end
+
+  function automatic void check_status(logic [31:0] data);
+    if ($realtime < status_settled_at) return;
+    if (status_known && (data[6:0] < status_last[6:0] || data[8] < status_last[8] || data[31:16] < status_last[31:16]))
+      bench_fail($sformatf("%s: SMP_STATUS %08h after %08h, with no clear or sample reset between", op_text(op_index), data,
+                           status_last));
+    if (data[6:0] > 7'd64)
+      bench_fail($sformatf("%s: SMP_STATUS %08h gives a high water above 64", op_text(op_index), data));
+    if (status_flow_at >= 0 && $realtime >= status_flow_at + STATUS_SETTLE_NS && data[6:0] == 7'd0)
+      bench_fail($sformatf("%s: SMP_STATUS %08h, but samples went through the FIFO since %.3f us", op_text(op_index), data,
+                           status_flow_at / 1000.0));
+    status_last = data;
+    status_known = 1;
+  endfunction
+
   // REGISTER WRITES THAT THE BENCH FOLLOWS
   function automatic void follow_write(logic [15:0] address, logic [31:0] data);
     if (address == 16'h0010 && tag_latency < 0) u_front_end.latency_next = int'(data[7:4]);
     if (address == 16'h0008) irq_enable = data;
+    if (address == 16'h0018 && data[0]) status_restart(1);
     if (address == 16'h0100) u_sink.frames.epoch_blocks = data[15:0] < 40 ? 40 : int'(data[15:0]);
   endfunction
 
@@ -285,6 +331,8 @@ module cedrela_tb;
       1: rst_core_n = 1;
       default: rst_smp_n = 1;
     endcase
+    if (domain == 1) core_settled_at = $realtime + STATUS_SETTLE_NS;
+    else status_restart(domain == 2);
   endtask
 
   // A read accepted before rst_core_n must still be answered, with SLVERR.
@@ -303,6 +351,7 @@ module cedrela_tb;
         rst_core_n = 0;
         #(hold_ns);
         rst_core_n = 1;
+        core_settled_at = $realtime + STATUS_SETTLE_NS;
       end
     join
     if (response !== 2'b10)
@@ -334,6 +383,7 @@ module cedrela_tb;
           bench_fail($sformatf("%s: read answered %0d, expected %0d", op_text(index), response, c[1:0]));
         if (!c[5] && !c[4] && data !== b)
           bench_fail($sformatf("%s: read returned %08h, expected %08h", op_text(index), data, b));
+        if (a[15:0] == 16'h0014 && response == 2'b00) check_status(data);
         if (a[15:0] == 16'h0004 && response == 2'b00 && (data & irq_enable) != 0) begin
           // the bits stay set until written, so irq must be up a few cycles on
           repeat (3) @(negedge clk_fab);
@@ -355,6 +405,44 @@ module cedrela_tb;
       end
       default: bench_fail($sformatf("%s: unknown operation", op_text(index)));
     endcase
+  endtask
+
+  // TEST MODE
+  // test_mode hands the sample domain to scan_clk. With the core held in
+  // reset, so that no sample reaches it, a sequencer on one-block slots must
+  // step ant_sel on scan_clk rises alone.
+  task automatic check_test_mode();
+    logic [1:0] response;
+    logic [1:0] seen;
+    int         changes = 0;
+    int         waited = 0;
+
+    rst_core_n = 0;
+    u_axil.write(16'h0020, 32'h0000_0141, 4'hf, response);
+    if (response == 2'b00) u_axil.write(16'h0024, 32'h0000_0142, 4'hf, response);
+    if (response == 2'b00) u_axil.write(16'h0010, 32'h0000_0101, 4'hf, response);
+    if (response != 2'b00) bench_fail($sformatf("test mode: schedule write answered %0d", response));
+    while (ant_sel == 2'd0 && !failed) begin
+      @(posedge clk_smp);
+      if (++waited > 64) bench_fail("test mode: the sequencer did not start");
+    end
+
+    // Switch while both clocks are low, so that the switch makes no edge
+    do @(negedge scan_clk); while (clk_smp !== 1'b0);
+    test_mode = 1;
+    seen = ant_sel;
+    repeat (96) begin
+      @(negedge scan_clk);
+      if (ant_sel !== seen) bench_fail("test mode: ant_sel changed away from a scan_clk rise");
+      @(posedge scan_clk);
+      #5;
+      if (ant_sel !== seen) changes++;
+      seen = ant_sel;
+    end
+    do @(negedge scan_clk); while (clk_smp !== 1'b0);
+    test_mode = 0;
+    if (changes < 4) bench_fail($sformatf("test mode: ant_sel changed %0d times in 96 scan_clk cycles", changes));
+    $display("note: test mode, ant_sel changed %0d times in 96 scan_clk cycles", changes);
   endtask
 
   // WATCHDOG
@@ -393,6 +481,8 @@ module cedrela_tb;
     #265.1 rst_fab_n = 1;
     #18.2 rst_core_n = 1;
     #18.4 rst_smp_n = 1;
+    status_restart(1);
+    core_settled_at = status_settled_at;
     repeat (8) @(posedge clk_fab);
     u_sink.enabled = 1;
     u_front_end.enabled = 1;
@@ -416,6 +506,7 @@ module cedrela_tb;
     if (verdict == "" && core_resets >= 0 && core_pulses != core_resets)
       verdict = $sformatf("the program pulsed rst_core_n %0d times, expect.txt gives %0d", core_pulses, core_resets);
     if (verdict != "") bench_fail(verdict);
+    if (verdict == "" && test_mode_run) check_test_mode();
     while (failed) @(negedge clk_fab);
     if (epochs >= 0 && epochs != u_sink.frames.frame_first.size())
       $display("note: expect.txt gives %0d epochs, stream.hex holds %0d frames", epochs, u_sink.frames.frame_first.size());

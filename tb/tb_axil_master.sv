@@ -29,6 +29,7 @@ module tb_axil_master (
 
   int reads_accepted = 0;
   int responses = 0;                     // sets the back-pressure on each response
+  int writes = 0;                        // sets the order of AW and W on each write
 
   initial begin
     awaddr = '0;
@@ -51,27 +52,47 @@ module tb_axil_master (
     bit address_take;
     bit data_take;
     int waited = 0;
+    int address_delay = 0;
+    int data_delay = 0;
+
+    // AW and W together, AW first, then W first, each two cycles ahead
+    case (writes % 3)
+      1: data_delay = 2;
+      2: address_delay = 2;
+      default: ;
+    endcase
+    writes++;
 
     @(posedge clk_fab);
     #(DRIVE_DELAY);
-    awaddr = address;
-    awvalid = 1;
-    wdata = data;
-    wstrb = strobe;
-    wvalid = 1;
     while (!(address_done && data_done)) begin
+      if (waited == address_delay) begin
+        awaddr = address;
+        awvalid = 1;
+      end
+      if (waited == data_delay) begin
+        wdata = data;
+        wstrb = strobe;
+        wvalid = 1;
+      end
       @(negedge clk_fab);
       address_take = awvalid && awready;
       data_take = wvalid && wready;
+      if (awready !== wready) bench_fail($sformatf("AXI write to 0x%04h: awready and wready differ", address));
       if (bvalid) bench_fail($sformatf("AXI write to 0x%04h answered before its address and data were taken", address));
       @(posedge clk_fab);
       #(DRIVE_DELAY);
+      // Lines that are no longer valid carry other values, so that the slave
+      // must keep its own copy.
       if (address_take) begin
         awvalid = 0;
+        awaddr = ~address;
         address_done = 1;
       end
       if (data_take) begin
         wvalid = 0;
+        wdata = ~data;
+        wstrb = ~strobe;
         data_done = 1;
       end
       if (++waited > PATIENCE) bench_fail($sformatf("AXI write to 0x%04h not accepted", address));
@@ -114,6 +135,7 @@ module tb_axil_master (
       if (++waited > PATIENCE) bench_fail($sformatf("AXI read of 0x%04h not accepted", address));
     end while (!take);
     arvalid = 0;
+    araddr = ~address;
 
     do begin
       @(negedge clk_fab);
