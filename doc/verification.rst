@@ -356,6 +356,29 @@ high and Q low, and a fifth channel on another code does not saturate. The
 status words must show the saturated flags, and the missing flag for
 antennas 0 and 3.
 
+Bench checks beyond the stream
+------------------------------
+
+Besides the stream and the read data, the bench checks at the pins:
+
+- AXI4-Lite writes in three orders (AW and W together, AW two cycles
+  ahead, W two cycles ahead), with the address, data and strobe lines
+  inverted once a handshake is done, and ``awready`` equal to ``wready``.
+- ``SMP_STATUS``: high water, overflow and drops never fall between two
+  reads unless ``SMP_CLEAR`` or ``rst_smp_n`` comes between, and high water
+  is at least 1 once samples have passed since the last clear. A read is
+  judged only 2.5 us after a clear or a reset, once the copy has caught up.
+- A test-mode step where ``expect.txt`` has ``test_mode 1`` (the registers
+  case): with the core held in reset and the sequencer on one-block slots,
+  ``test_mode`` is set and ``ant_sel`` must change at least four times in
+  96 ``scan_clk`` cycles, and only after ``scan_clk`` rises.
+
+The registers case also reads ``IRQ_STATUS`` twice with a bit set, writes
+``SMP_CTRL`` twice behind a pending ``SMP_CLEAR``, clears the sample status
+inside the last block of a run, and pulses ``rst_fab_n`` after an odd number
+of schedule transfers. The stalls case uses blanks of 5 and 7, so that
+blocks sum an odd number of samples.
+
 Throughput figure
 -----------------
 
