@@ -24,18 +24,25 @@ Levels
    * - level
      - module
      - placed as
-     - estimate
+     - size
      - SRAMs
    * - partition
      - ``corr_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 16,000 instances
+     - 20,000 placed instances
      - ``u_code_ram0``, ``u_code_ram1`` (1P 512x32), ``u_acc_ram`` (2P 512x32)
    * - top
      - ``cedrela_corr``
      - die
-     - 13,000 instances of its own
+     - 29,000 placed instances of its own
      - ``u_result_ram_lo``, ``u_result_ram_hi`` (2P 512x32)
+
+The first estimates were 16,000 a slice, 13,000 for the top and 77,000
+placed in all. With TAPS at 7, the largest the result FIFO allows, the
+first layouts came to about 20,000 a slice (14,500 synthesized cells plus
+the clock tree and repair buffers) and 29,000 for the top (21,000
+synthesized, the parallel packer's answer buffers among them), about
+109,000 placed. The sizes above are the corrected plan.
 
 Data flow
 ---------
