@@ -164,6 +164,8 @@ if {$level eq "corr_slice"} {
   # F2 CROSSINGS
   # Each register on a path between clk_core and clk_fab is paired with every
   # register of the other clock in its fan-in, and the two arrivals compared.
+  # The clock mux's own request flops sit at the clock roots, ahead of both
+  # trees, and are left out.
   if {$mode eq "f2"} {
     set worst -1.0
     set worst_pair {}
@@ -173,12 +175,12 @@ if {$level eq "corr_slice"} {
         -group_path_count 1000000 -endpoint_path_count 1]
       foreach path $ends {
         set capture [clock_pin_of [get_property $path endpoint]]
-        if {![llength $capture]} {
+        if {![llength $capture] || [string match u_clock_mux/* [get_full_name $capture]]} {
           continue
         }
         set capture_arrival [expr {[get_property $capture arrival_max_rise] + ($to eq "clk_core" ? $core_offset : 0.0)}]
         foreach start [get_fanin -to [get_property $path endpoint] -startpoints_only] {
-          if {[get_property $start is_register_clock] ne "1"} {
+          if {[get_property $start is_register_clock] ne "1" || [string match u_clock_mux/* [get_full_name $start]]} {
             continue
           }
           if {[lsearch -exact [lmap clock [get_property $start clocks] {get_name $clock}] $from] < 0} {
