@@ -3,7 +3,10 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := $(PROJECT)/build
 THREADS := 8
-SLICE_VIEWS := $(BUILD)/corr_slice/views
+# Views of the slice from an earlier stage, as CI writes them, go to a folder
+# of their own, so that the final views that the top is built with stay.
+SLICE_VIEW_STAGE ?= final
+SLICE_VIEWS = $(BUILD)/corr_slice/views$(if $(filter-out final,$(SLICE_VIEW_STAGE)),_$(SLICE_VIEW_STAGE))
 
 # KIT
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -90,7 +93,7 @@ $(BUILD)/%/cts/cts.odb: $(BUILD)/%/place/place.odb $$(call CTS_INPUTS,$$*)
 	$(call keep_stage,$*,4_cts,cts)
 
 # ROUTING
-$(BUILD)/%/route/route.odb: $(BUILD)/%/cts/cts.odb
+$(BUILD)/%/route/route.odb: $(BUILD)/%/cts/cts.odb $$(wildcard $(PROJECT)/flow/$$*/pre_global_route.tcl)
 	$(call flow,$*,do-route)
 	$(call keep_stage,$*,5_route,route)
 
@@ -106,7 +109,6 @@ $(BUILD)/%/final/final.odb: $(BUILD)/%/route/route.odb
 # SLICE VIEWS
 # Each corner's view is written in a session of its own; the LEF comes with
 # the slow one.
-SLICE_VIEW_STAGE ?= final
 VIEW_LIBS_slow = $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
 VIEW_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 VIEW_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
@@ -116,7 +118,7 @@ $(SLICE_VIEWS)/corr_slice_%.lib: $(BUILD)/corr_slice/$(SLICE_VIEW_STAGE)/$(SLICE
 	mkdir -p $(SLICE_VIEWS)
 	VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_ODB=$< VIEW_SDC=constraints/corr_slice_flow.sdc VIEW_NAME=corr_slice_$* \
 	  VIEW_SPEF=$(BUILD)/corr_slice/$(SLICE_VIEW_STAGE)/$(SLICE_VIEW_STAGE).spef PLATFORM_DIR=$(PLATFORM_DIR) \
-	  VIEW_LIB=$@ $(if $(filter slow,$*),VIEW_LEF=$(SLICE_VIEWS)/corr_slice.lef) \
+	  VIEW_LIB=$@ $(if $(filter slow,$*),VIEW_LEF=$(SLICE_VIEWS)/corr_slice.lef VIEW_OPEN_LAYERS=TopMetal1) \
 	  $(call pnr_script,$(COMMON)/abstract.tcl) > $@.log 2>&1
 
 $(SLICE_VIEWS)/corr_slice.lef: $(SLICE_VIEWS)/corr_slice_slow.lib
@@ -165,16 +167,16 @@ handoff: slice-views top-views
 
 # SIGN-OFF
 # Both levels are rebuilt from nothing and signed off, the slice first,
-# because the top's sign-off reads the slice's report.
+# because the top's sign-off reads the slice's report. The project's own
+# checks then run on the final layouts.
 .PHONY: signoff
 signoff:
 	rm -rf $(BUILD)/corr_slice $(BUILD)/cedrela_corr $(HANDOFF)
 	$(MAKE) --no-print-directory handoff
 	status=0; \
 	signoff run signoff/corr_slice.toml -j $(THREADS) --out $(BUILD)/signoff/corr_slice || status=1; \
-	$(MAKE) --no-print-directory slice-clock-budget || status=1; \
 	signoff run signoff/cedrela_corr.toml -j $(THREADS) --out $(BUILD)/signoff/cedrela_corr || status=1; \
-	$(MAKE) --no-print-directory top-clock-budget || status=1; \
+	$(MAKE) --no-print-directory project-checks STAGE=final || status=1; \
 	exit $$status
 
 # LEVEL TARGETS
@@ -182,38 +184,6 @@ STAGES := floorplan place cts route final
 .PHONY: $(foreach stage,$(STAGES),slice-$(stage) top-$(stage))
 $(foreach stage,$(STAGES),slice-$(stage)): slice-%: $(BUILD)/corr_slice/$$*/$$*.odb
 $(foreach stage,$(STAGES),top-$(stage)): top-%: $(BUILD)/cedrela_corr/$$*/$$*.odb
-
-# CLOCK BUDGET
-# Clock arrivals of each level in f1 and f2 at both corners against the
-# specification's budget. The top is timed flat, with each slice read as its
-# own netlist and parasitics.
-BUDGET_LEFS = $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)
-BUDGET_NETLISTS_corr_slice = $(BUILD)/corr_slice/final/final.v
-BUDGET_NETLISTS_cedrela_corr = $(BUILD)/cedrela_corr/final/final.v $(BUILD)/corr_slice/final/final.v
-BUDGET_BLOCKS_cedrela_corr = $(foreach index,0 1 2 3,u_slice$(index) $(BUILD)/corr_slice/final/final.spef)
-
-# $(call clock_budget,LEVEL)
-define clock_budget
-	mkdir -p $(BUILD)/$(1)/clock_budget
-	status=0; \
-	for mode in f1 f2; do for corner in slow fast; do \
-	  log=$(BUILD)/$(1)/clock_budget/$${mode}_$$corner.log; \
-	  BUDGET_LEFS="$(BUDGET_LEFS)" BUDGET_LIBS="$$(if [ $$corner = slow ]; then echo $(VIEW_LIBS_slow); else echo $(VIEW_LIBS_fast); fi)" \
-	  BUDGET_NETLISTS="$(BUDGET_NETLISTS_$(1))" BUDGET_BLOCKS="$(BUDGET_BLOCKS_$(1))" BUDGET_TOP=$(1) \
-	  BUDGET_SPEF=$(BUILD)/$(1)/final/final.spef BUDGET_SDC=constraints/$(1)_$$mode.sdc BUDGET_MODE=$$mode BUDGET_CORNER=$$corner \
-	    openroad -no_init -no_splash -threads $(THREADS) -exit $(PROJECT)/scripts/clock_budget.tcl > $$log 2>&1; \
-	  grep -E '^(BUDGET|PASS|FAIL|worst|tns|     )' $$log; \
-	  grep -q ': 0 rows missed' $$log || status=1; \
-	done; done; \
-	exit $$status
-endef
-
-.PHONY: slice-clock-budget top-clock-budget
-slice-clock-budget: $(BUILD)/corr_slice/final/final.odb
-	$(call clock_budget,corr_slice)
-
-top-clock-budget: $(BUILD)/cedrela_corr/final/final.odb $(BUILD)/corr_slice/final/final.odb
-	$(call clock_budget,cedrela_corr)
 
 # FLOORPLAN AND SCAN CHECK
 CHECK_LEFS_corr_slice = $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)

@@ -4,8 +4,12 @@ source constraints/cedrela_corr.sdc
 # The core clock leaves the glitch-free mux, which selects clk_fab in F2.
 create_generated_clock -name clk_core -combinational -source [get_ports clk_fab] -master_clock clk_fab \
   [get_pins u_clock_mux/u_test_mux/X]
-# The mux's source clocks stop at its output, which only clk_core leaves.
-set_sense -type clock -stop_propagation -clocks [get_clocks {clk_pll clk_fab}] [get_pins u_clock_mux/u_test_mux/X]
+set mux_loads [get_pins -of_objects [get_nets -of_objects [get_pins u_clock_mux/u_test_mux/X]] -filter "direction == input"]
+# The mux's source clocks stop at the loads of its output, which only
+# clk_core leaves. Stopped at the output pin itself, they would also cut the
+# path that clk_core takes from its source pin through the mux, and the core
+# clock would be timed 0.9 ns early against clk_fab and clk_pll.
+set_sense -type clock -stop_propagation -clocks [get_clocks {clk_pll clk_fab}] $mux_loads
 set_clock_uncertainty -setup 0.5 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 set core_period 17.0

@@ -35,5 +35,10 @@ set_false_path -hold -from $resets
 # CLOCK MUX SYNCHRONIZERS
 # The mux's own request synchronizers stay on clk_pll and clk_fab while the
 # core logic that drives them shifts on scan_clk.
-set crossings {scan_clk clk_pll 8.5 scan_clk clk_fab 17.0}
+# SYNCHRONIZER FIRST STAGES
+# Every other domain shifts on scan_clk too, through trees up to 1.4 ns
+# apart, and shift loads first stages through their scan inputs alone. Their
+# data inputs, which take another domain's value, keep a crossing's bound and
+# lose the hold check.
+set crossings {scan_clk clk_pll 8.5 scan_clk clk_fab 17.0 scan_clk scan_clk 40.0}
 source constraints/cedrela_corr_crossings.sdc

@@ -45,11 +45,19 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/cedrela_corr/post_global_place.tc
 # Liberty's fanout limit of 8 binds the tree's leaves too.
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT)/flow/common/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.1
+export PRE_CTS_TCL = $(PROJECT)/flow/cedrela_corr/pre_cts.tcl
+export POST_CTS_TCL = $(PROJECT)/flow/cedrela_corr/post_cts.tcl
+# Sign-off's minimum RC left a scan input 12 ps short of hold at 0.1.
+export HOLD_SLACK_MARGIN = 0.15
 export TNS_END_PERCENT = 100
 
 # ROUTING AND FILL
+# The wires across the slice row have no buffer on their way; sign-off's
+# maximum RC put two of them 1 to 16% over the slew and load limits that
+# repair had met exactly.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/cedrela_corr/pre_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # test_mode selects the clocks ahead of the port budgets' reference pins,
 # which the stock metric reports cannot follow.

@@ -34,20 +34,10 @@ foreach slice $slices {
 }
 set slice_ux [expr {$x - $channel}]
 
-# The space round the row stays free of cells. The channels between slices
-# take buffers only, so that the clock trunks and long nets between the two
-# strips can be repeated on their way.
-set band_ly [expr {round($slice_row_ly * $dbu)}]
-set band_uy [expr {round($north_strip_ly * $dbu)}]
-set hard_lx [$core xMin]
-set slice_boxes [lmap slice $slices {[$block findInst $slice] getBBox}]
-foreach west [lrange $slice_boxes 0 end-1] east [lrange $slice_boxes 1 end] {
-  odb::dbBlockage_create $block $hard_lx $band_ly [$west xMax] $band_uy
-  set channel [odb::dbBlockage_create $block [$west xMax] $band_ly [$east xMin] $band_uy]
-  $channel setSoft
-  set hard_lx [$east xMin]
-}
-odb::dbBlockage_create $block $hard_lx $band_ly [$core xMax] $band_uy
+# The channels and the space round the row stay free of cells: nets between
+# the strips cross the slice row as plain wires.
+odb::dbBlockage_create $block [$core xMin] [expr {round($slice_row_ly * $dbu)}] \
+  [$core xMax] [expr {round($north_strip_ly * $dbu)}]
 
 # RESULT MEMORIES
 # They stand at the two ends of the north strip against the north core edge,
@@ -71,18 +61,16 @@ set north_pin_ux [expr {$east_x - 8.0}]
 # SOUTH STRIP
 # Sample capture, slot sequencer, sample FIFO, epoch controller, clock mux and
 # reset synchronizers are fenced into the south strip; the rest of the top's
-# logic then fills the north strip.
+# logic then fills the north strip. The fence is taken away after global
+# placement (post_global_place.tcl), because the legalizer keeps clock and
+# repair buffers, which join no group, out of it.
 set south [odb::dbRegion_create $block south_strip]
 odb::dbBox_create $south [$core xMin] [$core yMin] [$core xMax] [expr {round($slice_row_ly * $dbu)}]
 $south setRegionType EXCLUSIVE
 set south_group [odb::dbGroup_create $south south_strip]
-foreach inst [$block getInsts] {
-  foreach pattern $::env(SOUTH_MODULES) {
-    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
-      $south_group addInst $inst
-      break
-    }
-  }
+source [file join $::env(PROJECT) flow cedrela_corr south_strip.tcl]
+foreach inst [south_strip_cells $block $::env(SOUTH_MODULES)] {
+  $south_group addInst $inst
 }
 
 # NORTH PINS
@@ -124,3 +112,26 @@ set west_pins [concat [get_ports {scan_clk scan_en test_mode}] [get_ports scan_i
 set_io_pin_constraint -pin_names $west_pins -region left:$core_ly-[expr {$slice_row_ly + 200}] -group -order
 
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -corner_avoidance 10.0 -min_distance 2 -min_distance_in_tracks
+
+# CLOCK ROOT
+# The kit cells of the clock mux and the test muxes stand side by side in the
+# first row at the middle of the south edge, between the clock pins and the
+# root of every tree.
+set root_cells {
+  u_clock_mux/u_pll_gate u_clock_mux/u_fab_gate u_clock_mux/u_merge u_clock_mux/u_test_mux
+  u_fab_test_mux/u_cell u_smp_test_mux/u_cell
+}
+set root_width 0
+foreach name $root_cells {
+  incr root_width [[[$block findInst $name] getMaster] getWidth]
+}
+set site_dbu [expr {round($site_width * $dbu)}]
+set x [expr {[$core xMin] + (([$core xMin] + [$core xMax] - $root_width) / 2 - [$core xMin]) / $site_dbu * $site_dbu}]
+set first_row [lindex [$block getRows] 0]
+foreach name $root_cells {
+  set inst [$block findInst $name]
+  $inst setOrient [$first_row getOrient]
+  $inst setLocation $x [lindex [$first_row getOrigin] 1]
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + [[$inst getMaster] getWidth]}]
+}

@@ -28,24 +28,46 @@ set slice_width [expr {[$slice getWidth] / double($dbu)}]
 set slice_height [expr {[$slice getHeight] / double($dbu)}]
 set result_height [expr {[[$db findMaster RM_IHPSG13_2P_512x32_c2_bm_bist] getHeight] / double($dbu)}]
 
+# Flops are counted as their scan twins, which replace them after the
+# floorplan.
+set scan_twins {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+proc area_of {inst} {
+  set master [$inst getMaster]
+  if {[dict exists $::scan_twins [$master getName]] && ![string match u_clock_mux/* [string map {\\ {}} [$inst getName]]]} {
+    set master [[ord::get_db] findMaster [dict get $::scan_twins [$master getName]]]
+  }
+  expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}
+}
+
+source [file join [file dirname [info script]] south_strip.tcl]
+set south {}
+foreach inst [south_strip_cells $block $south_modules] {
+  dict set south [$inst getName] 1
+}
 set north_area 0.0
 set south_area 0.0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] eq "corr_slice"} {
+  if {[[$inst getMaster] getName] eq "corr_slice"} {
     continue
   }
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[lsearch -exact [lmap pattern $south_modules {string match $pattern [string map {\\ {}} [$inst getName]]}] 1] >= 0} {
-    set south_area [expr {$south_area + $area}]
+  if {[dict exists $south [$inst getName]]} {
+    set south_area [expr {$south_area + [area_of $inst]}]
   } else {
-    set north_area [expr {$north_area + $area}]
+    set north_area [expr {$north_area + [area_of $inst]}]
   }
 }
 
 set core_width [expr {ceil((4 * $slice_width + 3 * $channel + 2 * $side_space) / $site_width) * $site_width}]
 set north_rows [expr {int(ceil(max($north_area / $strip_density / $core_width, $result_height + 24.0) / $row_height))}]
-set south_rows [expr {int(ceil(max($south_area / $strip_density / $core_width, 40.0) / $row_height))}]
+# The south strip is packed looser: the sample FIFO's read multiplexer runs
+# along it, and at 50% its horizontal tracks overflowed.
+set south_density 0.35
+set south_rows [expr {int(ceil(max($south_area / $south_density / $core_width, 40.0) / $row_height))}]
 set slice_rows [expr {int(ceil(($slice_height + 2 * $channel) / $row_height))}]
 set core_height [expr {($north_rows + $slice_rows + $south_rows) * $row_height}]
 

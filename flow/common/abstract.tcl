@@ -23,3 +23,33 @@ write_timing_model -library_name $::env(VIEW_NAME) $::env(VIEW_LIB)
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }
+
+# OPEN LAYERS
+# A layer that carries only the block's supply straps, which are its pins,
+# loses its blanket obstruction, so that the level above can route between
+# the straps.
+if {[info exists ::env(VIEW_LEF)] && [info exists ::env(VIEW_OPEN_LAYERS)]} {
+  set file [open $::env(VIEW_LEF)]
+  set lines [split [read $file] \n]
+  close $file
+  set kept {}
+  set in_obstruction 0
+  set dropping 0
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq "OBS"} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [lindex $words 0] eq "END"} {
+      set in_obstruction 0
+      set dropping 0
+    } elseif {$in_obstruction && [lindex $words 0] eq "LAYER"} {
+      set dropping [expr {[lindex $words 1] in $::env(VIEW_OPEN_LAYERS)}]
+    }
+    if {!$dropping} {
+      lappend kept $line
+    }
+  }
+  set file [open $::env(VIEW_LEF) w]
+  puts -nonewline $file [join $kept \n]
+  close $file
+}

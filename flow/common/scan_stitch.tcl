@@ -31,16 +31,14 @@ proc port_net {name} {
   return $net
 }
 
-# Sign-off wants a buffer at every port that switches, so each scan output is
-# driven through one placed next to its pin; the placer legalizes it.
-proc drive_port {bterm net} {
+# Sign-off wants a buffer at every port that switches, so a scan port meets
+# logic through one placed next to its pin; the placer legalizes it.
+proc add_port_buffer {bterm input output} {
   set block [ord::get_db_block]
   set name [string map {\[ _ \] {}} [$bterm getName]]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${name}_buffer]
-  [$buffer findITerm A] connect $net
-  set port_net [odb::dbNet_create $block ${name}_port]
-  [$buffer findITerm X] connect $port_net
-  $bterm connect $port_net
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
   foreach iterm [$buffer getITerms] {
     switch [$iterm getSigType] {
       POWER {$iterm connect [$block findNet VDD]}
@@ -55,6 +53,21 @@ proc drive_port {bterm net} {
   set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+}
+
+proc drive_port {bterm net} {
+  set name [string map {\[ _ \] {}} [$bterm getName]]
+  set port_net [odb::dbNet_create [ord::get_db_block] ${name}_port]
+  add_port_buffer $bterm $net $port_net
+  $bterm connect $port_net
+}
+
+proc receive_port {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set plain [string map {\[ _ \] {}} $name]
+  set inner_net [odb::dbNet_create [ord::get_db_block] ${plain}_inner]
+  add_port_buffer $bterm [port_net $name] $inner_net
+  return $inner_net
 }
 
 # A tie cell left without loads goes with its net.
@@ -88,11 +101,16 @@ proc is_first_stage {flop} {
   return 0
 }
 
+# Before the tree the core clock's sources also reach the core flops' clock
+# pins, where the constraints stop them, so a flop takes the chain of the
+# first clock in SCAN_CHAINS that reaches it.
+set stitched {}
 foreach {clock chains} $::env(SCAN_CHAINS) {
   set flops {}
   foreach cell [all_registers -clock [get_clocks $clock] -cells] {
     set inst [$block findInst [get_full_name $cell]]
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[$inst findITerm SCD] ne "NULL" && ![dict exists $stitched [$inst getName]]} {
+      dict set stitched [$inst getName] $clock
       lappend flops [list [lindex [$inst getLocation] 0] $inst]
     }
   }
@@ -143,7 +161,7 @@ if {[info exists ::env(SCAN_BLOCK_CHAINS)]} {
         set tie_net [$block_input getNet]
         $block_input disconnect
         drop_unused_tie $tie_net
-        $block_input connect [port_net scan_in\[$index\]]
+        $block_input connect [receive_port scan_in\[$index\]]
 
         set output [$block findBTerm scan_out\[$index\]]
         set tie_net [$output getNet]

@@ -33,6 +33,11 @@ foreach inst [$block getInsts] {
     }
   }
   [$twin findITerm SCE] connect $scan_enable
+  # The twin takes the flop's place in a fenced group too.
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $twin
+  }
   odb::dbInst_destroy $inst
   $twin rename $name
   incr swapped

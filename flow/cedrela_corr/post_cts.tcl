@@ -1,0 +1,124 @@
+# CLOCK BUDGET AFTER THE TREE
+# The trees behind the fabric test mux and behind the core clock's north and
+# south nets come out as short as the builder can make them; each is padded
+# at its root to its place in the clock budget before the repair.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc add_buffer {master name x y input output} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  foreach iterm [$inst getITerms] {
+    switch [$iterm getSigType] {
+      POWER {$iterm connect [$block findNet VDD]}
+      GROUND {$iterm connect [$block findNet VSS]}
+    }
+  }
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Nets end in _net, because a net may not share its name with a cell.
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+# PADDING
+# Buffers go in one at a time at the root of a tree, behind its driver,
+# until the mean arrival at its flops reaches the target.
+proc pad_tree {driver pins target name} {
+  set block [ord::get_db_block]
+  lassign [$driver getLocation] x y
+  set mean [mean_arrival $pins]
+  set pads {}
+  puts [format "%s: mean arrival %.3f ns before padding, target %.3f ns" $name $mean $target]
+  for {set index 0} {$index < 16 && $mean < $target - 0.05} {incr index} {
+    set root_net [[$driver findITerm X] getNet]
+    set pad_net [new_net ${name}_pad_$index]
+    set loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $pad_net
+    }
+    set pad [add_buffer sg13g2_buf_8 ${name}_pad_$index $x $y $root_net $pad_net]
+    detailed_placement
+    estimate_parasitics -placement
+    set padded [mean_arrival $pins]
+    if {$padded > $target + 0.1} {
+      # One step too far: the last buffer goes again.
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $root_net
+      }
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $pad_net
+      break
+    }
+    lappend pads [$pad getName]
+    set mean $padded
+  }
+  foreach pad $pads {
+    set_dont_touch [get_cells $pad]
+  }
+  estimate_parasitics -placement
+  puts [format "%s: mean arrival %.3f ns" $name [mean_arrival $pins]]
+  return [mean_arrival $pins]
+}
+
+# Flops behind a structure net, found by walking the tree down from it.
+proc flops_behind {net_name} {
+  set pins {}
+  set nets [list [get_nets $net_name]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        if {[get_property $pin is_register_clock]} {
+          set cell [get_cells -of_objects $pin]
+          if {![string match RM_IHPSG13_* [get_property $cell ref_name]] && [get_property $cell ref_name] ne "corr_slice"} {
+            lappend pins $pin
+          }
+        } else {
+          foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+            lappend next [get_nets -of_objects $output]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $pins
+}
+
+estimate_parasitics -placement
+foreach name [lsort -dictionary [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq "corr_slice" ? [$inst getName] : [continue]}}]] {
+  set pin [get_pins $name/clk_core]
+  puts [format "slice clock pin %s at %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+
+# The fabric flops arrive at 2.5 ns from the clk_fab pin, so that the core
+# side of every crossing, which comes through the mux, lands near them in f2.
+# The north core flops, which hold the crossings, aim at 3.0 ns, within the
+# 2.5 to 3.3 ns of the budget and level with the slices' flops behind their
+# branch; the south core flops aim at the same mean.
+set fabric_pins [flops_behind [get_full_name [get_nets -of_objects [get_pins u_fab_test_mux/u_cell/X]]]]
+pad_tree [$block findInst u_fab_test_mux/u_cell] $fabric_pins 2.5 fabric_clock
+set north_mean [pad_tree [$block findInst core_clock_north] [flops_behind core_clock_north_net] 3.0 core_clock_north]
+pad_tree [$block findInst core_clock_south] [flops_behind core_clock_south_net] $north_mean core_clock_south
+
+source [file join $::env(PROJECT) flow common post_cts.tcl]
