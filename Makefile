@@ -252,7 +252,7 @@ model-test:
 	python3 model/selftest.py
 
 bench-check:
-	signoff run signoff/cedrela_corr.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_top_bench
+	signoff run signoff/cedrela_corr.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_top_bench
 	signoff run signoff/corr_slice.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_slice_bench
 
 early-check: $(BUILD)/corr_slice/place/place.odb
