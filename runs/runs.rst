@@ -63,3 +63,69 @@ unless the record says otherwise. Each row has a record of its own.
      -
      - 7,248,478
      - r02_placement
+   * - r03
+     - 7f318a9
+     - corr_slice
+     - sign-off
+     - +1.147
+     - 0.000
+     - +0.056
+     - 0
+     - 0
+     - 1,627,210 (die)
+     - r03_slice_signoff
+   * - r04
+     - 7f318a9
+     - cedrela_corr
+     - clock tree
+     - +1.12
+     -
+     - +0.30
+     -
+     -
+     -
+     - r04_top_clock_tree
+   * - r05
+     - 7f318a9
+     - cedrela_corr
+     - detailed route
+     -
+     -
+     -
+     - 12,222 tracks
+     - 0
+     - 8,469,102 (die)
+     - r05_top_global_route
+   * - r06
+     - cab07bd
+     - RTL
+     - long run
+     -
+     -
+     -
+     -
+     -
+     -
+     - r06_long_run
+   * - r07
+     - 7f318a9
+     - cedrela_corr
+     - sign-off
+     - +0.192
+     - 0.000
+     - -0.021
+     - 12,222 tracks
+     - 0
+     - 8,469,102 (die)
+     - r07_top_signoff
+   * - r08
+     - 7f318a9
+     - both, flat
+     - project checks
+     - +0.624
+     - 0.000
+     - -0.319 (shift)
+     -
+     -
+     -
+     - r08_project_checks
