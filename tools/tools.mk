@@ -81,3 +81,6 @@ check_script = $(LAYPNR) -no_init -threads $(VERIFY_THREADS) -exit $(1)
 # Four-state simulation from X, with the kit's models taken as functional.
 # $(call four_state_sim,FILE LIST,TOP)
 four_state_sim = $(POPPY) sim -DFUNCTIONAL -nospecify --threads $(VERIFY_THREADS) --seed 1 -f $(1) --top $(2)
+
+# Lines that the simulator prints of its own, after the bench's last line.
+SIMULATOR_NOTE_PREFIX := poppy:
