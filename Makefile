@@ -227,12 +227,12 @@ check-floorplan-test:
 # EQUIVALENCE
 # The last netlist of a level's flow against the RTL.
 EQ_STAGE ?= place
-.PHONY: slice-eqcheck top-eqcheck
-slice-eqcheck: RTL_FILES = $(SLICE_RTL_FILES)
-slice-eqcheck: $(BUILD)/corr_slice/$(EQ_STAGE)/$(EQ_STAGE).odb
+.PHONY: slice-equivalence top-equivalence
+slice-equivalence: RTL_FILES = $(SLICE_RTL_FILES)
+slice-equivalence: $(BUILD)/corr_slice/$(EQ_STAGE)/$(EQ_STAGE).odb
 	$(call equivalence,corr_slice,$(EQ_STAGE),$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS),)
 
-top-eqcheck: $(BUILD)/cedrela_corr/$(EQ_STAGE)/$(EQ_STAGE).odb
+top-equivalence: $(BUILD)/cedrela_corr/$(EQ_STAGE)/$(EQ_STAGE).odb
 	$(call equivalence,cedrela_corr,$(EQ_STAGE),$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS) $(SLICE_VIEWS)/corr_slice_slow.lib,corr_slice)
 
 # CONTINUOUS INTEGRATION
@@ -240,7 +240,7 @@ top-eqcheck: $(BUILD)/cedrela_corr/$(EQ_STAGE)/$(EQ_STAGE).odb
 # check and the check's own failing case.
 .PHONY: ci-place
 ci-place: slice-check check-floorplan-test
-	$(MAKE) --no-print-directory slice-eqcheck EQ_STAGE=place
+	$(MAKE) --no-print-directory slice-equivalence EQ_STAGE=place
 
 # Sign-off of the sources and the bench, the reference model's self-test,
 # and early sign-off of each level: the slice on its placed DEF, the top on
@@ -308,7 +308,7 @@ project-checks: scan-test reset-check flat-timing clock-report partition-check l
 # The mode switch bench, which watches the clock at the mux output.
 switch-test:
 	SIMULATE="$(call four_state_sim,$(VERIFY)/switch/rtl/files.f,switch_tb)" \
-	  python3 scripts/switch_test.py --stage rtl --models $(KIT_MODELS) --folder $(VERIFY)/switch/rtl
+	  python3 scripts/switch_test.py --simulator-prefix "$(SIMULATOR_NOTE_PREFIX)" --stage rtl --models $(KIT_MODELS) --folder $(VERIFY)/switch/rtl
 
 scan-test:
 	$(call stage_views,corr_slice,$(STAGE))
@@ -379,7 +379,7 @@ long-run:
 	$(if $(filter-out rtl,$(LONG_RUN_STAGE)),$(call stage_views,corr_slice,$(LONG_RUN_STAGE)))
 	$(if $(filter-out rtl,$(LONG_RUN_STAGE)),$(call stage_views,cedrela_corr,$(LONG_RUN_STAGE)))
 	SIMULATE="$(call four_state_sim,$(VERIFY)/long_run/$(LONG_RUN_STAGE)/files.f,long_run_tb)" \
-	  python3 scripts/long_run.py --stage $(LONG_RUN_STAGE) --case long_run --models $(KIT_MODELS) \
+	  python3 scripts/long_run.py --simulator-prefix "$(SIMULATOR_NOTE_PREFIX)" --stage $(LONG_RUN_STAGE) --case long_run --models $(KIT_MODELS) \
 	  $(if $(filter-out rtl,$(LONG_RUN_STAGE)),--netlists $(VERIFY)/corr_slice/$(LONG_RUN_STAGE)/netlist.v \
 	  $(VERIFY)/cedrela_corr/$(LONG_RUN_STAGE)/netlist.v) --folder $(VERIFY)/long_run/$(LONG_RUN_STAGE)
 
@@ -429,8 +429,8 @@ project-checks-test:
 	  openroad -no_init -exit $(PROJECT)/scripts/check_floorplan.tcl && [ $$channels -eq 0 ]; },\
 	  tests/cases/partition_check_bad/expected.txt)
 	$(call expect_failure,long_run,SIMULATE="$(call four_state_sim,$(BAD)/long_run/files.f,long_run_tb)" \
-	  python3 scripts/long_run.py --stage rtl --case registers --models $(KIT_MODELS) --folder $(BAD)/long_run,\
+	  python3 scripts/long_run.py --simulator-prefix "$(SIMULATOR_NOTE_PREFIX)" --stage rtl --case registers --models $(KIT_MODELS) --folder $(BAD)/long_run,\
 	  tests/cases/long_run_bad/expected.txt)
 	$(call expect_failure,switch_test,SIMULATE="$(call four_state_sim,$(BAD)/switch/files.f,switch_tb)" \
-	  python3 scripts/switch_test.py --stage rtl --case f2 --models $(KIT_MODELS) --folder $(BAD)/switch,\
+	  python3 scripts/switch_test.py --simulator-prefix "$(SIMULATOR_NOTE_PREFIX)" --stage rtl --case f2 --models $(KIT_MODELS) --folder $(BAD)/switch,\
 	  tests/cases/switch_test_bad/expected.txt)

@@ -16,6 +16,7 @@ parser.add_argument("--models", nargs="+", required=True, help="cell and SRAM mo
 parser.add_argument("--case", required=True, help="case folder under tests/cases")
 parser.add_argument("--period", default="8.5", help="clk_pll period in ns")
 parser.add_argument("--folder", required=True)
+parser.add_argument("--simulator-prefix", default="", help="start of the lines the simulator prints of its own")
 arguments = parser.parse_args()
 here = os.path.dirname(os.path.abspath(__file__))
 root = os.path.normpath(os.path.join(here, ".."))
@@ -37,7 +38,7 @@ failure = [line for line in lines if "BENCH FAIL" in line or "$error" in line or
 if failure:
     fail(CHECK, failure[0])
 # The simulator may print its own summary after the bench's last line.
-bench_lines = [line for line in lines if not line.startswith("poppy:")]
+bench_lines = [line for line in lines if not (arguments.simulator_prefix and line.startswith(arguments.simulator_prefix))]
 if not bench_lines or bench_lines[-1] != "BENCH PASS":
     fail(CHECK, "the bench ended without BENCH PASS")
 if not any("sample FIFO bounded" in line for line in lines):

@@ -15,6 +15,7 @@ parser.add_argument("--models", nargs="+", required=True, help="cell and SRAM mo
 parser.add_argument("--case", default="switch", help="case folder under tests/cases")
 parser.add_argument("--period", default="8.5", help="clk_pll period in ns")
 parser.add_argument("--folder", required=True)
+parser.add_argument("--simulator-prefix", default="", help="start of the lines the simulator prints of its own")
 arguments = parser.parse_args()
 here = os.path.dirname(os.path.abspath(__file__))
 root = os.path.normpath(os.path.join(here, ".."))
@@ -28,7 +29,7 @@ need_files(CHECK, design + arguments.models + [bench]
 os.chdir(root)
 log = run(CHECK, arguments.models + design + ["+incdir+" + os.path.join(root, "tb"), bench], arguments.folder,
           ["+case=%s" % arguments.case, "+period_ns=%s" % arguments.period], timeout=1800)
-lines = [line for line in log.splitlines() if line.strip() and not line.startswith("poppy:")]
+lines = [line for line in log.splitlines() if line.strip() and not (arguments.simulator_prefix and line.startswith(arguments.simulator_prefix))]
 failure = [line for line in lines if "BENCH FAIL" in line or "$error" in line or "Assertion" in line]
 if failure:
     fail(CHECK, failure[0])
