@@ -168,5 +168,7 @@ Second review
        per slot.
      - moderate
      - The minimum blank grows with slot length, 2 + 2 ceil(L / 125), and is
-       enforced by the sequencer.
+       enforced by the sequencer. The long run then showed that a switch
+       cost 2.3 samples; the mux now moves right after the epoch's last
+       round, which brings it to about 1.1.
      - long run with the longest slot and a 500 ppm fast sample clock

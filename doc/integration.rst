@@ -35,8 +35,9 @@ Clocks
   mission mode, since its muxes in the clock roots are not glitch-free.
 - The core clock is made inside the block by a glitch-free mux. The chip
   need not balance anything to it. ``clk_fab``'s insertion inside the block
-  is padded to about 2.5 ns, which the fabric side of the chip should allow
-  for at the AXI ports.
+  is padded at its root and reaches the fabric flops at 2.1 to 2.6 ns at the
+  slow corner, which the fabric side of the chip should allow for at the
+  AXI ports.
 
 Resets
 ------
