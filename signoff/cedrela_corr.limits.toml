@@ -84,3 +84,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_channel_msps"
 min = 470.5
+
+# OUTLINE AT RTL FREEZE
+# Four slices at 52% utilization in one row, plain channels, and the north
+# and south strips: 3,829.92 x 2,211.30 um as first routed.
+[[goal]]
+figure = "die_area_um2"
+max = 8500000
