@@ -30,7 +30,12 @@ pnr_script = $(LAYPNR) -no_init -threads $(THREADS) -exit $(1)
 flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk PROJECT=$(PROJECT) LEVEL_BUILD=$(BUILD)/$(1) \
   WORK_HOME=$(BUILD)/$(1)/orfs OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
-  SYNTH_NETLIST_FILES=$(BUILD)/$(1)/synth/synth.v $(2)
+  SYNTH_NETLIST_FILES=$(BUILD)/$(1)/synth/synth.v CTS_TOOL_ARGS="$(call tree_skew_args,$(TREE_SKEW_$(1)))" $(2)
+
+# The tree builder spends skew on timing unless it is bounded; the bound, in
+# ns, comes from each level's clock budget.
+# $(call tree_skew_args,SKEW)
+tree_skew_args = -max_skew $(1)
 
 # A stage's database is kept with its DEF, which the open tools and sign-off read.
 # $(call keep_stage,LEVEL,FLOW RESULT,STAGE)
