@@ -3,6 +3,11 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := $(PROJECT)/build
 THREADS := 8
+# Bound on each level's own clock skew, in ns: the slice's sinks, SRAMs with
+# them, and the top's core flops each take 0.3 ns of the 0.8 ns window (see
+# the clock budget of the specification).
+TREE_SKEW_corr_slice := 0.3
+TREE_SKEW_cedrela_corr := 0.3
 # Views of the slice from an earlier stage, as CI writes them, go to a folder
 # of their own, so that the final views that the top is built with stay.
 SLICE_VIEW_STAGE ?= final

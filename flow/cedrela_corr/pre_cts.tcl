@@ -113,4 +113,4 @@ proc net_of {pin} {
 }
 set clock_nets [list clk_pll clk_fab clk_smp scan_clk [net_of u_fab_test_mux/u_cell/X] [net_of u_smp_test_mux/u_cell/X] \
   [$south_net getName] [$north_net getName]]
-set ::env(CTS_ARGS) [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -clk_nets $clock_nets]
+set ::env(CTS_ARGS) [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -clk_nets $clock_nets {*}$::env(CTS_TOOL_ARGS)]

@@ -40,6 +40,9 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/corr_slice/post_global_place.tcl
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree's leaves too.
 export CTS_CLUSTER_SIZE = 8
+# The skew bound (CTS_TOOL_ARGS, from the make include of the tools) keeps
+# every sink, SRAM or flop, within the slice's share of the core skew budget.
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
