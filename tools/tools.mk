@@ -37,19 +37,20 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # $(call tree_skew_args,SKEW)
 tree_skew_args = -max_skew $(1)
 
-# A stage's database is kept with its DEF, which the open tools and sign-off read.
-# $(call keep_stage,LEVEL,FLOW RESULT,STAGE)
+# A stage's database is kept with its DEF, which the open tools and sign-off
+# read. VARIANT names the flow's variant folder, base unless given.
+# $(call keep_stage,LEVEL,FLOW RESULT,STAGE[,VARIANT])
 define keep_stage
 	mkdir -p $(BUILD)/$(1)/$(3)
-	cp $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base/$(2).odb $(BUILD)/$(1)/$(3)/$(3).odb
-	cp $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base/$(2).sdc $(BUILD)/$(1)/$(3)/$(3).sdc
+	cp $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/$(or $(4),base)/$(2).odb $(BUILD)/$(1)/$(3)/$(3).odb
+	cp $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/$(or $(4),base)/$(2).sdc $(BUILD)/$(1)/$(3)/$(3).sdc
 	STAGE_ODB=$(BUILD)/$(1)/$(3)/$(3).odb STAGE_DEF=$(BUILD)/$(1)/$(3)/$(3).def \
 	  $(call pnr_script,$(PROJECT)/tools/write_def.tcl) > $(BUILD)/$(1)/$(3)/def.log 2>&1
 endef
 
-# $(call keep_gds,LEVEL)
+# $(call keep_gds,LEVEL[,VARIANT])
 define keep_gds
-	cp $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base/6_final.gds $(BUILD)/$(1)/final/final.gds
+	cp $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/$(or $(2),base)/6_final.gds $(BUILD)/$(1)/final/final.gds
 endef
 
 # Constraint lines that match nothing, in the flow's logs.
