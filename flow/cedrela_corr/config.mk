@@ -47,7 +47,10 @@ export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT)/flow/cedrela_corr/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT)/flow/cedrela_corr/post_cts.tcl
-# Sign-off's minimum RC left a scan input 12 ps short of hold at 0.1.
+# Hold is repaired on placement and global-route estimates. On the routed
+# layouts of runs r09 the final extraction read up to 0.063 ns less than the
+# repair kept, and sign-off's extraction up to 0.077 ns less again on
+# endpoints under 0.3 ns (scripts/hold_correlation.py): 0.15 ns covers both.
 export HOLD_SLACK_MARGIN = 0.15
 export TNS_END_PERCENT = 100
 

@@ -129,7 +129,7 @@ foreach {clock chains} $::env(SCAN_CHAINS) {
     for {set last [expr {[llength $order] - 1}]} {$last >= 0 && [is_first_stage [lindex $order $last]]} {incr last -1} {}
     set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
-    set previous [port_net scan_in\[$index\]]
+    set previous [receive_port scan_in\[$index\]]
     foreach flop $order {
       [$flop findITerm SCD] connect $previous
       set previous [flop_net $flop Q]

@@ -45,7 +45,11 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/common/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.1
+# Hold is repaired on placement and global-route estimates. On the routed
+# layouts of runs r09 the final extraction read up to 0.063 ns less than the
+# repair kept, and sign-off's extraction up to 0.077 ns less again on
+# endpoints under 0.3 ns (scripts/hold_correlation.py): 0.15 ns covers both.
+export HOLD_SLACK_MARGIN = 0.15
 export TNS_END_PERCENT = 100
 
 # ROUTING AND FILL
