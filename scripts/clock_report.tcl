@@ -28,6 +28,11 @@ proc judge {text value limit} {
 proc sinks_of {clock} {
   set sinks {}
   foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    # A two-port SRAM is listed with both its clock pins; each counts for
+    # the clock that reaches it.
+    if {[lsearch -exact [lmap found [get_property $pin clocks] {get_name $found}] $clock] < 0} {
+      continue
+    }
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
       fail "no clock arrival at [get_full_name $pin]"
@@ -149,6 +154,10 @@ if {$level eq "corr_slice"} {
     puts [format "INFO %s %s: %d sinks, %.3f to %.3f ns" $mode $partition [llength $arrivals] \
       [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
   }
+  set top_sinks [lmap sink $sinks {expr {[partition_of [lindex $sink 1]] eq "top" ? $sink : [continue]}}]
+  foreach sink [concat [lrange $top_sinks 0 4] [lrange $top_sinks end-2 end]] {
+    puts [format "INFO %s top sink %s at %.3f ns" $mode [lindex $sink 1] [lindex $sink 0]]
+  }
   puts [format "INFO %s core skew over flops alone %.3f ns" $mode \
     [expr {[tcl::mathfunc::max {*}$flops] - [tcl::mathfunc::min {*}$flops]}]]
   foreach slice $slices {
@@ -159,6 +168,8 @@ if {$level eq "corr_slice"} {
   # FABRIC INSERTION
   set fabric [sinks_of clk_fab]
   lassign [lindex $fabric end] latest latest_pin
+  puts [format "INFO %s clk_fab: %d sinks, %.3f ns at %s to %.3f ns" $mode [llength $fabric] [lindex $fabric 0 0] \
+    [lindex $fabric 0 1] $latest]
   judge "$mode clk_fab insertion, latest at $latest_pin," $latest [dict get $limits fabric_insertion]
 
   # F2 CROSSINGS
@@ -191,7 +202,8 @@ if {$level eq "corr_slice"} {
           set gap [expr {abs($launch_arrival - $capture_arrival)}]
           if {$gap > $worst} {
             set worst $gap
-            set worst_pair [list [get_full_name $start] [get_full_name $capture]]
+            set worst_pair [list [format "%s (%.3f ns)" [get_full_name $start] $launch_arrival] \
+              [format "%s (%.3f ns)" [get_full_name $capture] $capture_arrival]]
           }
         }
       }
