@@ -39,6 +39,9 @@ set_false_path -hold -from $resets
 # Every other domain shifts on scan_clk too, through trees up to 1.4 ns
 # apart, and shift loads first stages through their scan inputs alone. Their
 # data inputs, which take another domain's value, keep a crossing's bound and
-# lose the hold check.
+# lose the hold check. The exception holds inside scan_clk only because
+# those flops load their scan inputs: the scan test asserts at every shift
+# edge that each of them has its scan enable high, and fails on a first stage
+# that is no scan flop.
 set crossings {scan_clk clk_pll 8.5 scan_clk clk_fab 17.0 scan_clk scan_clk 40.0}
 source constraints/cedrela_corr_crossings.sdc

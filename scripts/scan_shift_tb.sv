@@ -53,6 +53,16 @@ module scan_shift_tb;
     .scan_out       (scan_out)
   );
 
+  // SYNCHRONIZER FIRST STAGES
+  // The scan test lists them; each must have its scan enable high at every
+  // shift edge, so that it loads its scan input and never its data input.
+  bit first_stage_seen[int];
+  function automatic void first_stage_fault(int index);
+    if (!first_stage_seen.exists(index)) $display("SCAN FIRST STAGE %0d scan enable not high", index);
+    first_stage_seen[index] = 1;
+  endfunction
+`include "first_stages.svh"
+
   // SHIFT
   // Inputs change and outputs are taken at the falling edge, so out[n] is
   // the chain's last stage after n rising edges and equals in[n - length].

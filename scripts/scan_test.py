@@ -40,16 +40,62 @@ chains = int(width.group(1)) + 1
 print("INFO %s: %d scan flops in the top and %d in each of %d slices, %d chains"
       % (arguments.stage, top_flops, slice_flops, slices, chains))
 
+# SYNCHRONIZER FIRST STAGES
+# The shift constraints drop the hold check on the data pins of first stages
+# that shift on scan_clk, since in shift such a flop loads its scan input.
+# The bench asserts, at every shift edge, that each scan flop among them has
+# its scan enable high. A first stage that is no scan flop must belong to the
+# clock mux, whose clocks stop in test mode.
+def first_stages(netlist, prefix):
+    with open(netlist) as handle:
+        found = re.findall(r"^\s*(\w+)\s+(\\\S*meta\S*|\w*meta\w*)\s*\(", handle.read(), re.M)
+    checked = []
+    for cell, name in found:
+        if cell not in scan and not re.match(r"sg13g2_(df|dl)", cell):
+            continue
+        if cell in scan:
+            checked.append(prefix + name + (" " if name.startswith("\\") else ""))
+        elif not name.lstrip("\\").startswith("u_clock_mux/"):
+            fail(CHECK, "first stage %s in %s is no scan flop" % (name, os.path.basename(netlist)))
+        else:
+            print("INFO first stage %s on the clock mux's own clock, outside the chains" % name)
+    return checked
+
+stage_pins = first_stages(arguments.top, "dut.")
+if slices:
+    with open(arguments.top) as handle:
+        slice_names = re.findall(r"^\s*corr_slice\s+(\S+)\s*\(", handle.read(), re.M)
+    for slice_name in slice_names:
+        stage_pins += first_stages(arguments.slice, "dut.%s." % slice_name)
+os.makedirs(arguments.folder, exist_ok=True)
+with open(os.path.join(arguments.folder, "first_stages.svh"), "w") as handle:
+    handle.write("// Written by scripts/scan_test.py: scan enables of the synchronizer first stages.\n")
+    handle.write("localparam int FIRST_STAGES = %d;\n" % len(stage_pins))
+    handle.write("always @(posedge scan_clk) begin\n")
+    for index, path in enumerate(stage_pins):
+        handle.write("  if (%s.SCE !== 1'b1) first_stage_fault(%d);\n" % (path, index))
+    handle.write("end\n")
+with open(os.path.join(arguments.folder, "first_stages.txt"), "w") as handle:
+    handle.write("\n".join(stage_pins) + "\n")
+print("INFO %d synchronizer first stages are watched for their scan enable" % len(stage_pins))
+
 # SHIFT
 # Twice the balanced length bounds the search; a longer chain is reported as
 # matching at no delay.
 cycles = 2 * expected // chains + WINDOW + 64
-log = run(CHECK, arguments.models + netlists[::-1] + [bench], arguments.folder,
+log = run(CHECK, arguments.models + netlists[::-1] + ["+incdir+" + arguments.folder, bench], arguments.folder,
           ["+cycles=%d" % cycles], timeout=3600)
 if "SCAN DONE" not in log:
     fail(CHECK, "the bench stopped before its verdict")
 lengths = {}
 faults = 0
+with open(os.path.join(arguments.folder, "first_stages.txt")) as handle:
+    stage_names = handle.read().split("\n")
+for index in sorted(set(int(found) for found in re.findall(r"^SCAN FIRST STAGE (\d+)", log, re.M))):
+    print("FAIL first stage %s loads its data input in shift" % stage_names[index].strip())
+    faults += 1
+if not faults and stage_pins:
+    print("PASS all %d synchronizer first stages load their scan input in shift" % len(stage_pins))
 results = {int(chain): verdict for chain, verdict in re.findall(r"^SCAN CHAIN (\d+) (.*)$", log, re.M)}
 for chain in range(chains):
     verdict = results.get(chain, "no result")

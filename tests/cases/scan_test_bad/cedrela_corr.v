@@ -1,4 +1,5 @@
-// Eleven chains of two scan flops, chain 3 cut from its output and one scan flop on no chain.
+// Eleven chains of two scan flops, chain 3 cut from its output, one scan flop on no chain, and a
+// synchronizer first stage on chain 4 whose scan enable is tied low.
 module cedrela_corr (clk_pll, clk_fab, clk_smp, rst_fab_n, rst_core_n, rst_smp_n,
     s_axil_awaddr, s_axil_awprot, s_axil_awvalid, s_axil_awready, s_axil_wdata, s_axil_wstrb, s_axil_wvalid,
     s_axil_wready, s_axil_bresp, s_axil_bvalid, s_axil_bready, s_axil_araddr, s_axil_arprot, s_axil_arvalid,
@@ -78,7 +79,7 @@ module cedrela_corr (clk_pll, clk_fab, clk_smp, rst_fab_n, rst_core_n, rst_smp_n
  sg13g2_sdfrbpq_1 chain3_first (.Q(c3_a), .CLK(scan_clk), .D(low), .RESET_B(rst_core_n), .SCD(scan_in[3]), .SCE(scan_en));
  sg13g2_sdfrbpq_1 chain3_second (.Q(c3_b), .CLK(scan_clk), .D(low), .RESET_B(rst_core_n), .SCD(c3_a), .SCE(scan_en));
  sg13g2_sdfrbpq_1 chain4_first (.Q(c4_a), .CLK(scan_clk), .D(low), .RESET_B(rst_core_n), .SCD(scan_in[4]), .SCE(scan_en));
- sg13g2_sdfrbpq_1 chain4_second (.Q(c4_b), .CLK(scan_clk), .D(low), .RESET_B(rst_core_n), .SCD(c4_a), .SCE(scan_en));
+ sg13g2_sdfrbpq_1 \u_bad_sync/meta_reg  (.Q(c4_b), .CLK(scan_clk), .D(low), .RESET_B(rst_core_n), .SCD(c4_a), .SCE(low));
  sg13g2_sdfrbpq_1 chain5_first (.Q(c5_a), .CLK(scan_clk), .D(low), .RESET_B(rst_core_n), .SCD(scan_in[5]), .SCE(scan_en));
  sg13g2_sdfrbpq_1 chain5_second (.Q(c5_b), .CLK(scan_clk), .D(low), .RESET_B(rst_core_n), .SCD(c5_a), .SCE(scan_en));
  sg13g2_sdfrbpq_1 chain6_first (.Q(c6_a), .CLK(scan_clk), .D(low), .RESET_B(rst_core_n), .SCD(scan_in[6]), .SCE(scan_en));
