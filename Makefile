@@ -44,72 +44,180 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-# Both levels to GDS, with the hand-off views.
+# Both levels to GDS, with their LEF and timing views. The hand-off folder
+# also needs sign-off's parasitics: make signoff writes it at its end.
 .PHONY: all
-all: handoff
+all: slice-views top-views
+
+# Options for the sign-off runs of make signoff, such as --record.
+SIGNOFF_ARGS ?=
 
 .PHONY: synth slice-synth top-synth
 synth: slice-synth top-synth
 slice-synth: $(BUILD)/corr_slice/synth/synth.v
 top-synth: $(BUILD)/cedrela_corr/synth/synth.v
 
+# STAGE KEYS
+# A stage is redone when the content of its inputs changes, not their dates:
+# each stage's key file lists the checksums of its inputs, with the previous
+# stage's result among them, and the settings that it reads from here, and is
+# written again only when that list changes. A build folder restored under a
+# checkout laid anew is so reused, and a changed input redoes its stage and
+# every stage after it.
+KEYS = $(BUILD)/$(1)/keys
+.PHONY: FORCE
+FORCE:
+
+# $(call content_key,KEY FILE,FILES,SETTINGS)
+define content_key
+	@mkdir -p $(dir $(1))
+	@{ for file in $(2); do \
+	    [ -f "$$file" ] || { echo "missing input $$file" >&2; exit 1; }; \
+	    printf '%s %s\n' "$$(sha256sum < "$$file" | cut -c1-64)" "$$(basename "$$file")"; \
+	  done; echo 'settings: $(strip $(3))'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(1)) for $(notdir $(patsubst %/,%,$(dir $(patsubst %/,%,$(dir $(1)))))) changed"; fi
+endef
+
+# The constraints that synthesis and the layout flow read: each level's flow
+# file and what it sources.
+FLOW_SDCS_corr_slice = constraints/corr_slice_flow.sdc constraints/corr_slice.sdc
+FLOW_SDCS_cedrela_corr = constraints/cedrela_corr_flow.sdc constraints/cedrela_corr.sdc \
+  constraints/cedrela_corr_mission.sdc constraints/cedrela_corr_crossings.sdc
+SYNTH_INPUTS_corr_slice = $(SLICE_RTL_FILES) $(FLOW_SDCS_corr_slice) tools/synth.tcl tools/tools.mk
+SYNTH_INPUTS_cedrela_corr = $(RTL_FILES) $(FLOW_SDCS_cedrela_corr) tools/synth.tcl tools/tools.mk \
+  $(SLICE_VIEWS)/corr_slice_slow.lib $(SLICE_VIEWS)/corr_slice.lef
+SYNTH_SETTINGS = $(SYNTH_DONT_USE) $(SYNTH_EFFORT)
+
+$(BUILD)/corr_slice/keys/synth.key: RTL_FILES = $(SLICE_RTL_FILES)
+$(BUILD)/corr_slice/keys/synth.key: FORCE
+	$(call content_key,$@,$(SYNTH_INPUTS_corr_slice),$(SYNTH_SETTINGS))
+
+$(BUILD)/cedrela_corr/keys/synth.key: FORCE | $(foreach corner,slow typ fast,$(SLICE_VIEWS)/corr_slice_$(corner).lib)
+	$(call content_key,$@,$(SYNTH_INPUTS_cedrela_corr),$(SYNTH_SETTINGS))
+
 $(BUILD)/corr_slice/synth/synth.v: RTL_FILES = $(SLICE_RTL_FILES)
-$(BUILD)/corr_slice/synth/synth.v: $(SLICE_RTL_FILES) constraints/corr_slice_flow.sdc constraints/corr_slice.sdc tools/synth.tcl
+$(BUILD)/corr_slice/synth/synth.v: $(BUILD)/corr_slice/keys/synth.key
 	$(call synthesize,corr_slice,constraints/corr_slice_flow.sdc,$(SRAM_SLOW_LIBS),$(SRAM_LEFS),,rst_core_n)
 
 # The top takes the slice as a hardened block, by its timing view and LEF.
-$(BUILD)/cedrela_corr/synth/synth.v: $$(RTL_FILES) $$(wildcard constraints/cedrela_corr*.sdc) tools/synth.tcl \
-    $(SLICE_VIEWS)/corr_slice_slow.lib $(SLICE_VIEWS)/corr_slice.lef
+$(BUILD)/cedrela_corr/synth/synth.v: $(BUILD)/cedrela_corr/keys/synth.key
 	$(call synthesize,cedrela_corr,constraints/cedrela_corr_flow.sdc,$(SRAM_SLOW_LIBS) $(SLICE_VIEWS)/corr_slice_slow.lib,\
 	  $(SRAM_LEFS) $(SLICE_VIEWS)/corr_slice.lef,corr_slice,rst_fab_n rst_core_n rst_smp_n)
 
 # STAGE INPUTS
-# A stage is rebuilt when its own scripts change, and every later one with it.
+# A stage's own scripts, and the result of the stage before it.
 COMMON = $(PROJECT)/flow/common
-FLOORPLAN_INPUTS = $(PROJECT)/flow/$(1)/config.mk $(PROJECT)/flow/$(1)/floorplan.tcl \
+FLOORPLAN_INPUTS = $(BUILD)/$(1)/synth/synth.v $(BUILD)/$(1)/size.mk \
+  $(PROJECT)/flow/$(1)/config.mk $(PROJECT)/flow/$(1)/floorplan.tcl \
   $(PROJECT)/flow/$(1)/pdn.tcl $(PROJECT)/flow/$(1)/fastroute.tcl $(wildcard $(PROJECT)/flow/$(1)/south_strip.tcl) \
-  $(COMMON)/make_tracks.tcl $(COMMON)/scan_swap.tcl constraints/$(1)_flow.sdc
-PLACE_INPUTS = $(PROJECT)/flow/$(1)/post_global_place.tcl $(COMMON)/scan_stitch.tcl $(COMMON)/flow_checks.tcl
-CTS_INPUTS = $(COMMON)/post_cts.tcl $(wildcard $(PROJECT)/flow/$(1)/*_cts.tcl)
+  $(COMMON)/make_tracks.tcl $(COMMON)/scan_swap.tcl $(FLOW_SDCS_$(1)) $(LEFS_$(1)) $(BLOCK_VIEWS_$(1))
+PLACE_INPUTS = $(BUILD)/$(1)/floorplan/floorplan.odb \
+  $(PROJECT)/flow/$(1)/post_global_place.tcl $(COMMON)/scan_stitch.tcl $(COMMON)/flow_checks.tcl
+CTS_INPUTS = $(BUILD)/$(1)/place/place.odb $(COMMON)/post_cts.tcl $(wildcard $(PROJECT)/flow/$(1)/*_cts.tcl) $(FLOW_SDCS_$(1))
+ROUTE_INPUTS = $(BUILD)/$(1)/cts/cts.odb $(wildcard $(PROJECT)/flow/$(1)/pre_global_route.tcl)
+FINAL_INPUTS = $(BUILD)/$(1)/route/route.odb $(call ECO_LISTS,$(1)) $(COMMON)/eco_hold.tcl
 LEFS_corr_slice = $(SRAM_LEFS)
 LEFS_cedrela_corr = $(SRAM_LEFS) $(SLICE_VIEWS)/corr_slice.lef
+# The top's layout also reads the slice's timing views and GDS.
+BLOCK_VIEWS_cedrela_corr = $(foreach corner,slow typ fast,$(SLICE_VIEWS)/corr_slice_$(corner).lib) \
+  $(BUILD)/corr_slice/final/final.gds
+FLOW_SETTINGS = $(THREADS) $(TREE_SKEW_$(1))
+# Each stage's key needs the stage before it first.
+PREVIOUS_floorplan = size.mk
+PREVIOUS_place = floorplan/floorplan.odb
+PREVIOUS_cts = place/place.odb
+PREVIOUS_route = cts/cts.odb
+PREVIOUS_final = route/route.odb
+STAGE_INPUTS_floorplan = FLOORPLAN_INPUTS
+STAGE_INPUTS_place = PLACE_INPUTS
+STAGE_INPUTS_cts = CTS_INPUTS
+STAGE_INPUTS_route = ROUTE_INPUTS
+STAGE_INPUTS_final = FINAL_INPUTS
+
+define stage_key_rule
+$(BUILD)/%/keys/$(1).key: FORCE | $(BUILD)/%/$(PREVIOUS_$(1))
+	$$(call content_key,$$@,$$(call $(STAGE_INPUTS_$(1)),$$*),$$(call FLOW_SETTINGS,$$*))
+endef
+$(foreach stage,floorplan place cts route final,$(eval $(call stage_key_rule,$(stage))))
+
+$(BUILD)/%/keys/size.key: FORCE | $(BUILD)/%/synth/synth.v
+	$(call content_key,$@,$(BUILD)/$*/synth/synth.v $(PROJECT)/flow/$*/size.tcl $(wildcard $(PROJECT)/flow/$*/south_strip.tcl) $(LEFS_$*),)
 
 # FLOORPLAN
 # The die follows from the synthesized netlist; see each level's size.tcl.
-$(BUILD)/%/size.mk: $(BUILD)/%/synth/synth.v $(PROJECT)/flow/%/size.tcl $$(wildcard $(PROJECT)/flow/$$*/south_strip.tcl)
-	DESIGN_NAME=$* SYNTH_NETLIST=$< TECH_LEF=$(TECH_LEF) SC_LEF=$(STDCELL_LEF) ADDITIONAL_LEFS="$(LEFS_$*)" \
+$(BUILD)/%/size.mk: $(BUILD)/%/keys/size.key
+	DESIGN_NAME=$* SYNTH_NETLIST=$(BUILD)/$*/synth/synth.v TECH_LEF=$(TECH_LEF) SC_LEF=$(STDCELL_LEF) ADDITIONAL_LEFS="$(LEFS_$*)" \
 	  $(call pnr_script,$(PROJECT)/flow/$*/size.tcl) > $@.log 2>&1
 	grep -E '^(export|#) ' $@.log > $@
 	cat $@
 
-$(BUILD)/%/floorplan/floorplan.odb: $(BUILD)/%/synth/synth.v $(BUILD)/%/size.mk $$(call FLOORPLAN_INPUTS,$$*)
+$(BUILD)/%/floorplan/floorplan.odb: $(BUILD)/%/keys/floorplan.key
 	$(call flow,$*,do-yosys do-1_synth do-floorplan)
 	$(call keep_stage,$*,2_floorplan,floorplan)
 
 # PLACEMENT
-$(BUILD)/%/place/place.odb: $(BUILD)/%/floorplan/floorplan.odb $$(call PLACE_INPUTS,$$*)
+$(BUILD)/%/place/place.odb: $(BUILD)/%/keys/place.key
 	$(call flow,$*,do-place)
 	$(call keep_stage,$*,3_place,place)
 	$(call unmatched_constraints,$*)
 
 # CLOCK TREE
-$(BUILD)/%/cts/cts.odb: $(BUILD)/%/place/place.odb $$(call CTS_INPUTS,$$*)
+$(BUILD)/%/cts/cts.odb: $(BUILD)/%/keys/cts.key
 	$(call flow,$*,do-cts)
 	$(call keep_stage,$*,4_cts,cts)
 
 # ROUTING
-$(BUILD)/%/route/route.odb: $(BUILD)/%/cts/cts.odb $$(wildcard $(PROJECT)/flow/$$*/pre_global_route.tcl)
+$(BUILD)/%/route/route.odb: $(BUILD)/%/keys/route.key
 	$(call flow,$*,do-route)
 	$(call keep_stage,$*,5_route,route)
 
 # The final stage also keeps its netlist and parasitics for the hand-off and
-# the flat timing of the top.
-$(BUILD)/%/final/final.odb: $(BUILD)/%/route/route.odb
+# the flat timing of the top. Where eco/ lists hold endpoints of a level, a
+# delay cell goes in front of each on the routed database (hold ECO below),
+# and the flow's report and GDS steps run again on the result in a variant
+# folder of their own.
+ORFS_RESULTS = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)
+ECO_LISTS = $(sort $(wildcard $(PROJECT)/eco/$(1)_hold_*.txt))
+$(BUILD)/%/final/final.odb: $(BUILD)/%/keys/final.key
 	$(call flow,$*,do-final do-gds)
-	$(call keep_stage,$*,6_final,final)
-	$(call keep_gds,$*)
-	cp $(BUILD)/$*/orfs/results/ihp-sg13g2/$*/base/6_final.v $(BUILD)/$*/final/final.v
-	cp $(BUILD)/$*/orfs/results/ihp-sg13g2/$*/base/6_final.spef $(BUILD)/$*/final/final.spef
+	$(if $(call ECO_LISTS,$*),$(call hold_eco,$*))
+	$(call keep_stage,$*,6_final,final,$(if $(call ECO_LISTS,$*),eco,base))
+	$(call keep_gds,$*,$(if $(call ECO_LISTS,$*),eco,base))
+	cp $(call ORFS_RESULTS,$*)/$(if $(call ECO_LISTS,$*),eco,base)/6_final.v $(BUILD)/$*/final/final.v
+	cp $(call ORFS_RESULTS,$*)/$(if $(call ECO_LISTS,$*),eco,base)/6_final.spef $(BUILD)/$*/final/final.spef
+
+# HOLD ECO
+# Each list, eco/LEVEL_hold_MODE.txt, names endpoints that sign-off found
+# short of hold in MODE, and the ECO puts one delay cell in front of each
+# (flow/common/eco_hold.tcl), one list after the other, until placement
+# estimates show the listed shortfall covered with ECO_HOLD_TARGET to spare. It touches only the new cells, the nets that they split and
+# the fillers; the equivalence check (top-equivalence EQ_STAGE=final) and
+# sign-off's timing and routing checks then run on the result.
+ECO_DELAY_CELL := sg13g2_dlygate4sd1_1
+ECO_HOLD_TARGET := 0.05
+ECO_SETUP_ROOM := 1.0
+# $(call hold_eco,LEVEL)
+define hold_eco
+	rm -rf $(call ORFS_RESULTS,$(1))/eco
+	mkdir -p $(call ORFS_RESULTS,$(1))/eco $(BUILD)/$(1)/eco
+	cp $(call ORFS_RESULTS,$(1))/base/6_final.odb $(BUILD)/$(1)/eco/pass_0.odb
+	set -e; pass=0; for list in $(call ECO_LISTS,$(1)); do \
+	  mode=$$(basename $$list .txt | sed 's/^$(1)_hold_//'); \
+	  ECO_ODB=$(BUILD)/$(1)/eco/pass_$$pass.odb ECO_ENDPOINTS=$$list ECO_SDC=constraints/$(1)_$$mode.sdc \
+	    ECO_LIBS_slow="$(ECO_LIBS_slow_$(1))" ECO_LIBS_fast="$(ECO_LIBS_fast_$(1))" \
+	    ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_SETUP_ROOM=$(ECO_SETUP_ROOM) ECO_RESULT=$(BUILD)/$(1)/eco/pass_$$((pass + 1)).odb \
+	    $(call pnr_script,$(COMMON)/eco_hold.tcl) > $(BUILD)/$(1)/eco/pass_$$((pass + 1)).log 2>&1 \
+	    || { grep -E '^(FAIL|INFO)|rror' $(BUILD)/$(1)/eco/pass_$$((pass + 1)).log; exit 1; }; \
+	  grep -E '^(INFO|eco_hold)' $(BUILD)/$(1)/eco/pass_$$((pass + 1)).log; \
+	  pass=$$((pass + 1)); \
+	done; cp $(BUILD)/$(1)/eco/pass_$$pass.odb $(call ORFS_RESULTS,$(1))/eco/6_1_fill.odb
+	cp $(call ORFS_RESULTS,$(1))/base/6_final.sdc $(call ORFS_RESULTS,$(1))/eco/6_1_fill.sdc
+	$(call flow,$(1),do-6_final.sdc do-6_report do-gds FLOW_VARIANT=eco)
+endef
+ECO_LIBS_slow_cedrela_corr = $(VIEW_LIBS_slow) $(SLICE_VIEWS)/corr_slice_slow.lib
+ECO_LIBS_fast_cedrela_corr = $(VIEW_LIBS_fast) $(SLICE_VIEWS)/corr_slice_fast.lib
+ECO_LIBS_slow_corr_slice = $(VIEW_LIBS_slow)
+ECO_LIBS_fast_corr_slice = $(VIEW_LIBS_fast)
 
 # SLICE VIEWS
 # Each corner's view is written in a session of its own; the LEF comes with
@@ -118,10 +226,14 @@ VIEW_LIBS_slow = $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
 VIEW_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 VIEW_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 
-$(SLICE_VIEWS)/corr_slice_%.lib: $(BUILD)/corr_slice/$(SLICE_VIEW_STAGE)/$(SLICE_VIEW_STAGE).odb $(COMMON)/abstract.tcl \
-    constraints/corr_slice_flow.sdc constraints/corr_slice.sdc
+$(SLICE_VIEWS)/keys/%.key: FORCE | $(BUILD)/corr_slice/$(SLICE_VIEW_STAGE)/$(SLICE_VIEW_STAGE).odb
+	$(call content_key,$@,$(BUILD)/corr_slice/$(SLICE_VIEW_STAGE)/$(SLICE_VIEW_STAGE).odb \
+	  $(wildcard $(BUILD)/corr_slice/$(SLICE_VIEW_STAGE)/$(SLICE_VIEW_STAGE).spef) $(COMMON)/abstract.tcl \
+	  $(FLOW_SDCS_corr_slice),$(VIEW_LIBS_$*))
+
+$(SLICE_VIEWS)/corr_slice_%.lib: $(SLICE_VIEWS)/keys/%.key
 	mkdir -p $(SLICE_VIEWS)
-	VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_ODB=$< VIEW_SDC=constraints/corr_slice_flow.sdc VIEW_NAME=corr_slice_$* \
+	VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_ODB=$(BUILD)/corr_slice/$(SLICE_VIEW_STAGE)/$(SLICE_VIEW_STAGE).odb VIEW_SDC=constraints/corr_slice_flow.sdc VIEW_NAME=corr_slice_$* \
 	  VIEW_SPEF=$(BUILD)/corr_slice/$(SLICE_VIEW_STAGE)/$(SLICE_VIEW_STAGE).spef PLATFORM_DIR=$(PLATFORM_DIR) \
 	  VIEW_LIB=$@ $(if $(filter slow,$*),VIEW_LEF=$(SLICE_VIEWS)/corr_slice.lef VIEW_OPEN_LAYERS=TopMetal1) \
 	  $(call pnr_script,$(COMMON)/abstract.tcl) > $@.log 2>&1
@@ -136,10 +248,13 @@ slice-views: $(foreach corner,slow typ fast,$(SLICE_VIEWS)/corr_slice_$(corner).
 # corner.
 TOP_VIEWS := $(BUILD)/cedrela_corr/views
 
-$(TOP_VIEWS)/cedrela_corr_%.lib: $(BUILD)/cedrela_corr/final/final.odb $(COMMON)/abstract.tcl \
-    $$(wildcard constraints/cedrela_corr*.sdc) $(SLICE_VIEWS)/corr_slice_%.lib
+$(TOP_VIEWS)/keys/%.key: FORCE | $(BUILD)/cedrela_corr/final/final.odb $(SLICE_VIEWS)/corr_slice_%.lib
+	$(call content_key,$@,$(BUILD)/cedrela_corr/final/final.odb $(BUILD)/cedrela_corr/final/final.spef $(COMMON)/abstract.tcl \
+	  $(FLOW_SDCS_cedrela_corr) $(SLICE_VIEWS)/corr_slice_$*.lib,$(VIEW_LIBS_$*))
+
+$(TOP_VIEWS)/cedrela_corr_%.lib: $(TOP_VIEWS)/keys/%.key
 	mkdir -p $(TOP_VIEWS)
-	VIEW_LIBS="$(VIEW_LIBS_$*) $(SLICE_VIEWS)/corr_slice_$*.lib" VIEW_ODB=$< VIEW_SDC=constraints/cedrela_corr_flow.sdc \
+	VIEW_LIBS="$(VIEW_LIBS_$*) $(SLICE_VIEWS)/corr_slice_$*.lib" VIEW_ODB=$(BUILD)/cedrela_corr/final/final.odb VIEW_SDC=constraints/cedrela_corr_flow.sdc \
 	  VIEW_NAME=cedrela_corr_$* VIEW_SPEF=$(BUILD)/cedrela_corr/final/final.spef PLATFORM_DIR=$(PLATFORM_DIR) \
 	  VIEW_LIB=$@ $(if $(filter slow,$*),VIEW_LEF=$(TOP_VIEWS)/cedrela_corr.lef) \
 	  $(call pnr_script,$(COMMON)/abstract.tcl) > $@.log 2>&1
@@ -150,25 +265,45 @@ $(TOP_VIEWS)/cedrela_corr.lef: $(TOP_VIEWS)/cedrela_corr_slow.lib
 top-views: $(foreach corner,slow typ fast,$(TOP_VIEWS)/cedrela_corr_$(corner).lib)
 
 # HAND-OFF
-# Each level's routed database, GDS, LEF, Liberty for each corner, netlist,
-# parasitics and the constraints of every mode.
+# What chip integration takes, in $(HANDOFF)/LEVEL: the routed database, DEF,
+# GDS and netlist of each level, the slice's LEF and Liberty for each corner,
+# sign-off's parasitics for each corner, and the constraints of each mode,
+# written from the routed layout so that each file stands alone. The
+# parasitics are those of the last sign-off run of the level, which must have
+# judged the same layout.
 HANDOFF := $(BUILD)/handoff
-VIEWS_corr_slice = $(SLICE_VIEWS)
-VIEWS_cedrela_corr = $(TOP_VIEWS)
+MODES := f1 f2 shift
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+SDC_LIBS_corr_slice = $(VIEW_LIBS_slow)
+SDC_LIBS_cedrela_corr = $(VIEW_LIBS_slow) $(SLICE_VIEWS)/corr_slice_slow.lib
+
+# $(call handoff_level,LEVEL)
+define handoff_level
+	rm -rf $(HANDOFF)/$(1)
+	mkdir -p $(HANDOFF)/$(1)/constraints $(HANDOFF)/$(1)/parasitics
+	for kind in odb def gds v; do cp $(BUILD)/$(1)/final/final.$$kind $(HANDOFF)/$(1)/$(1).$$kind; done
+	for corner in $(HANDOFF_CORNERS); do \
+	  spef=$(BUILD)/signoff/$(1)/parasitics/$$corner.spef; \
+	  [ -f $$spef ] || { echo "FAIL handoff: $$spef is missing; run the level's sign-off first"; exit 1; }; \
+	  [ $$spef -nt $(BUILD)/$(1)/final/final.odb ] || { echo "FAIL handoff: $$spef is older than the layout"; exit 1; }; \
+	  cp $$spef $(HANDOFF)/$(1)/parasitics/$(1)_$$corner.spef; \
+	done
+	for mode in $(MODES); do \
+	  SDC_ODB=$(BUILD)/$(1)/final/final.odb SDC_LIBS="$(SDC_LIBS_$(1))" SDC_MODE_SDC=constraints/$(1)_$$mode.sdc \
+	    SDC_OUTPUT=$(HANDOFF)/$(1)/constraints/$(1)_$$mode.sdc \
+	    $(call pnr_script,$(PROJECT)/scripts/write_mode_sdc.tcl) > $(HANDOFF)/$(1)/constraints/$(1)_$$mode.log 2>&1 \
+	    || { grep -E '^FAIL|rror' $(HANDOFF)/$(1)/constraints/$(1)_$$mode.log; exit 1; }; \
+	  rm $(HANDOFF)/$(1)/constraints/$(1)_$$mode.log; \
+	done
+endef
 
 .PHONY: handoff
 handoff: slice-views top-views
-	for level in corr_slice cedrela_corr; do \
-	  rm -rf $(HANDOFF)/$$level; \
-	  mkdir -p $(HANDOFF)/$$level/constraints; \
-	  for kind in odb def gds v spef; do \
-	    cp $(BUILD)/$$level/final/final.$$kind $(HANDOFF)/$$level/$$level.$$kind; \
-	  done; \
-	  cp constraints/$$level*.sdc $(HANDOFF)/$$level/constraints; \
-	done
-	cp $(VIEWS_corr_slice)/corr_slice.lef $(VIEWS_corr_slice)/corr_slice_*.lib $(HANDOFF)/corr_slice
-	cp $(VIEWS_cedrela_corr)/cedrela_corr.lef $(VIEWS_cedrela_corr)/cedrela_corr_*.lib $(HANDOFF)/cedrela_corr
-	ls $(HANDOFF)/*
+	$(call handoff_level,corr_slice)
+	$(call handoff_level,cedrela_corr)
+	cp $(SLICE_VIEWS)/corr_slice.lef $(SLICE_VIEWS)/corr_slice_*.lib $(HANDOFF)/corr_slice
+	cp $(TOP_VIEWS)/cedrela_corr.lef $(TOP_VIEWS)/cedrela_corr_*.lib $(HANDOFF)/cedrela_corr
+	find $(HANDOFF) -type f | sort
 
 # SIGN-OFF
 # Both levels are rebuilt from nothing and signed off, the slice first,
@@ -176,12 +311,13 @@ handoff: slice-views top-views
 # checks then run on the final layouts.
 .PHONY: signoff
 signoff:
-	rm -rf $(BUILD)/corr_slice $(BUILD)/cedrela_corr $(HANDOFF)
-	$(MAKE) --no-print-directory handoff
+	rm -rf $(BUILD)/corr_slice $(BUILD)/cedrela_corr $(BUILD)/verify $(HANDOFF)
+	$(MAKE) --no-print-directory slice-views top-views
 	status=0; \
-	signoff run signoff/corr_slice.toml -j $(THREADS) --out $(BUILD)/signoff/corr_slice || status=1; \
-	signoff run signoff/cedrela_corr.toml -j $(THREADS) --out $(BUILD)/signoff/cedrela_corr || status=1; \
+	signoff run signoff/corr_slice.toml -j $(THREADS) --out $(BUILD)/signoff/corr_slice $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/cedrela_corr.toml -j $(THREADS) --out $(BUILD)/signoff/cedrela_corr $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory project-checks STAGE=final || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 # LEVEL TARGETS
@@ -281,17 +417,18 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdc
 STAGE_NETLISTS = $(VERIFY)/corr_slice/$(STAGE)/netlist.v $(VERIFY)/cedrela_corr/$(STAGE)/netlist.v
 
 # Netlist and parasitics of a level's stage, written again when the stage's
-# database is newer.
+# database has changed since, by its checksum.
 # $(call stage_views,LEVEL,STAGE)
 define stage_views
 	@mkdir -p $(VERIFY)/$(1)/$(2)
 	@if [ ! -f $(BUILD)/$(1)/$(2)/$(2).odb ] || [ ! -f $(VERIFY)/$(1)/$(2)/parasitics.spef ] \
-	    || [ $(BUILD)/$(1)/$(2)/$(2).odb -nt $(VERIFY)/$(1)/$(2)/parasitics.spef ]; then \
-	  rm -f $(VERIFY)/$(1)/$(2)/parasitics.spef; \
+	    || ! sha256sum < $(BUILD)/$(1)/$(2)/$(2).odb | cmp -s - $(VERIFY)/$(1)/$(2)/odb.sha256; then \
+	  rm -f $(VERIFY)/$(1)/$(2)/parasitics.spef $(VERIFY)/$(1)/$(2)/odb.sha256; \
 	  VIEW_ODB=$(BUILD)/$(1)/$(2)/$(2).odb VIEW_STAGE=$(2) VIEW_LIBS="$(VIEW_LIBS_slow)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  VIEW_NETLIST=$(VERIFY)/$(1)/$(2)/netlist.v VIEW_SPEF=$(VERIFY)/$(1)/$(2)/parasitics.spef \
 	  $(call check_script,$(PROJECT)/scripts/stage_views.tcl) > $(VERIFY)/$(1)/$(2)/views.log 2>&1 \
 	  || { grep -E '^FAIL|rror' $(VERIFY)/$(1)/$(2)/views.log; echo "FAIL no netlist and parasitics of $(1) at stage $(2)"; exit 1; }; \
+	  sha256sum < $(BUILD)/$(1)/$(2)/$(2).odb > $(VERIFY)/$(1)/$(2)/odb.sha256; \
 	fi
 endef
 
@@ -300,6 +437,32 @@ flat_inputs = FLAT_STAGE=$(STAGE) FLAT_LIBS_slow="$(VIEW_LIBS_slow)" FLAT_LIBS_f
   FLAT_TOP_NETLIST=$(VERIFY)/cedrela_corr/$(STAGE)/netlist.v FLAT_TOP_SPEF=$(VERIFY)/cedrela_corr/$(STAGE)/parasitics.spef \
   FLAT_SLICE_NETLIST=$(VERIFY)/corr_slice/$(STAGE)/netlist.v FLAT_SLICE_SPEF=$(VERIFY)/corr_slice/$(STAGE)/parasitics.spef
 
+# The top's constraints of each mode as the timer resolves them on the
+# stage's layout, with the slices as their timing views: port budgets then
+# count from the same reference pins as in the top's sign-off and in the
+# hand-off files, whichever view the checks below read.
+# $(call mode_sdcs,STAGE)
+define mode_sdcs
+	@mkdir -p $(VERIFY)/sdc/$(1)
+	@for mode in $(MODES); do \
+	  SDC_ODB=$(BUILD)/cedrela_corr/$(1)/$(1).odb SDC_LIBS="$(SDC_LIBS_cedrela_corr)" SDC_MODE_SDC=constraints/cedrela_corr_$$mode.sdc \
+	    SDC_OUTPUT=$(VERIFY)/sdc/$(1)/cedrela_corr_$$mode.sdc SDC_CLOCK_TREE=$(if $(filter floorplan place,$(1)),0,1) \
+	    $(call check_script,$(PROJECT)/scripts/write_mode_sdc.tcl) > $(VERIFY)/sdc/$(1)/$$mode.log 2>&1 \
+	    || { grep -E '^FAIL|rror' $(VERIFY)/sdc/$(1)/$$mode.log; echo "FAIL no $$mode constraints at stage $(1)"; exit 1; }; \
+	done
+endef
+
+# Sign-off's own extraction of each level, by corner, once both levels have
+# been signed off; flat timing and the boundary check then read the same
+# parasitics as the sign-off of the top.
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+signoff_parasitics = $(foreach corner,slow fast,\
+  FLAT_TOP_SPEF_$(corner)=$(BUILD)/signoff/cedrela_corr/parasitics/$(SIGNOFF_CORNER_$(corner)).spef \
+  FLAT_SLICE_SPEF_$(corner)=$(BUILD)/signoff/corr_slice/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
+PARASITICS ?= $(if $(filter final,$(STAGE)),signoff,own)
+stage_parasitics = $(if $(filter signoff,$(PARASITICS)),$(signoff_parasitics))
+
 # A layout script's verdict: its PASS, FAIL and INFO lines, a constraint that
 # matches nothing, or a log without the script's last line.
 # $(call verdict,LOG,LAST LINE)
@@ -307,8 +470,8 @@ verdict = grep -E '^(PASS|FAIL|INFO|$(2))' $(1); \
   if grep -E '\[WARNING STA-[0-9]+\] .* not found' $(1); then echo "FAIL constraints match nothing, see $(1)"; status=1; fi; \
   grep -qE '^$(2)' $(1) || { grep -E 'rror' $(1) | head -5; echo "FAIL no verdict in $(1)"; status=1; }
 
-.PHONY: scan-test reset-check flat-timing clock-report partition-check long-run switch-test project-checks
-project-checks: scan-test reset-check flat-timing clock-report partition-check long-run switch-test
+.PHONY: scan-test reset-check flat-timing boundary-check clock-report clock-table partition-check long-run switch-test project-checks
+project-checks: scan-test reset-check flat-timing boundary-check clock-report clock-table partition-check long-run switch-test
 
 # The mode switch bench, which watches the clock at the mux output.
 switch-test:
@@ -336,12 +499,39 @@ flat-timing:
 	$(call stage_views,corr_slice,$(STAGE))
 	$(call stage_views,cedrela_corr,$(STAGE))
 	@mkdir -p $(VERIFY)/timing/$(STAGE)
+	$(call mode_sdcs,$(STAGE))
+	@echo "INFO parasitics: $(PARASITICS)"
 	@status=0; for mode in f1 f2 shift; do \
 	  log=$(VERIFY)/timing/$(STAGE)/$$mode.log; \
-	  $(flat_inputs) FLAT_MODE=$$mode FLAT_CORNERS="slow fast" \
+	  $(flat_inputs) $(stage_parasitics) FLAT_MODE=$$mode FLAT_CORNERS="slow fast" FLAT_SDC=$(VERIFY)/sdc/$(STAGE)/cedrela_corr_$$mode.sdc \
 	    $(call check_script,$(PROJECT)/scripts/flat_timing.tcl) > $$log 2>&1 || status=1; \
 	  $(call verdict,$$log,flat_timing:); \
 	done; exit $$status
+
+# The slack through every slice pin, flat and through the slices' timing
+# views, which must agree within BOUNDARY_MARGIN in every mode and corner on
+# each pin with less than BOUNDARY_WINDOW of slack in either view. Pins with
+# more are listed with their largest difference, which decides no closure.
+BOUNDARY_MARGIN := 0.03
+BOUNDARY_WINDOW := 0.5
+BOUNDARY := $(VERIFY)/boundary/$(STAGE)
+boundary-check:
+	$(call stage_views,corr_slice,$(STAGE))
+	$(call stage_views,cedrela_corr,$(STAGE))
+	@mkdir -p $(BOUNDARY)
+	$(call mode_sdcs,$(STAGE))
+	@echo "INFO parasitics: $(PARASITICS)"
+	@status=0; for mode in f1 f2 shift; do for view in flat hier; do \
+	  log=$(BOUNDARY)/$${mode}_$$view.log; \
+	  $(flat_inputs) $(stage_parasitics) FLAT_MODE=$$mode FLAT_CORNERS="slow fast" FLAT_VIEW=$$view \
+	    FLAT_SDC=$(VERIFY)/sdc/$(STAGE)/cedrela_corr_$$mode.sdc \
+	    $(foreach corner,slow fast,FLAT_SLICE_LIB_$(corner)=$(SLICE_VIEWS)/corr_slice_$(corner).lib) \
+	    BOUNDARY_TSV=$(BOUNDARY)/$${mode}_$$view.tsv \
+	    $(call check_script,$(PROJECT)/scripts/boundary_timing.tcl) > $$log 2>&1 || status=1; \
+	  $(call verdict,$$log,boundary_timing:); \
+	done; done; [ $$status -eq 0 ] || exit 1; \
+	python3 scripts/boundary_compare.py --flat $(BOUNDARY)/*_flat.tsv --hier $(BOUNDARY)/*_hier.tsv \
+	  --margin $(BOUNDARY_MARGIN) --window $(BOUNDARY_WINDOW) --table $(BOUNDARY)/table.rst
 
 # The slice on its own layout, then the top flat in f1 and f2.
 clock-report:
@@ -359,6 +549,26 @@ clock-report:
 	    $(call check_script,$(PROJECT)/scripts/clock_report.tcl) > $$log 2>&1 || status=1; \
 	  $(call verdict,$$log,clock_report:); \
 	done; exit $$status
+
+# Clock insertion and skew of every mode at both corners, for the integration
+# notes. Each corner runs in a session of its own, because a timing edge's
+# delay reads back as the worst over all corners loaded.
+CLOCK_TABLE := $(VERIFY)/clock_table/$(STAGE)
+clock-table:
+	$(call stage_views,corr_slice,$(STAGE))
+	$(call stage_views,cedrela_corr,$(STAGE))
+	@mkdir -p $(CLOCK_TABLE)
+	@rm -f $(CLOCK_TABLE)/*.tsv $(CLOCK_TABLE)/table.rst
+	@echo "INFO parasitics: $(PARASITICS)"
+	@status=0; for mode in f1 f2 shift; do for corner in slow fast; do \
+	  log=$(CLOCK_TABLE)/$${mode}_$$corner.log; \
+	  $(flat_inputs) $(stage_parasitics) FLAT_MODE=$$mode FLAT_CORNERS=$$corner \
+	    CLOCK_TABLE_TSV=$(CLOCK_TABLE)/$${mode}_$$corner.tsv \
+	    $(call check_script,$(PROJECT)/scripts/clock_table.tcl) > $$log 2>&1 || status=1; \
+	  $(call verdict,$$log,clock_table:); \
+	done; done; [ $$status -eq 0 ] || exit 1; \
+	python3 scripts/clock_table_rst.py --parasitics $(PARASITICS) --output $(CLOCK_TABLE)/table.rst \
+	  $(foreach mode,f1 f2 shift,$(foreach corner,slow fast,$(CLOCK_TABLE)/$(mode)_$(corner).tsv))
 
 # check_floorplan judges the slice's utilization on its floorplan and the
 # slice row on the top's layout. check_channels then finds any cell in the
@@ -439,3 +649,9 @@ project-checks-test:
 	$(call expect_failure,switch_test,SIMULATE="$(call four_state_sim,$(BAD)/switch/files.f,switch_tb)" \
 	  python3 scripts/switch_test.py --simulator-prefix "$(SIMULATOR_NOTE_PREFIX)" --stage rtl --case f2 --models $(KIT_MODELS) --folder $(BAD)/switch,\
 	  tests/cases/switch_test_bad/expected.txt)
+	$(call expect_failure,clock_table,$(flat_inputs) FLAT_MODE=f1 FLAT_CORNERS=slow \
+	  FLAT_SDC=tests/cases/clock_table_bad/cedrela_corr_f1.sdc CLOCK_TABLE_TSV=$(BAD)/clock_table.tsv \
+	  $(call check_script,$(PROJECT)/scripts/clock_table.tcl),tests/cases/clock_table_bad/expected.txt)
+	$(call expect_failure,boundary_compare,python3 scripts/boundary_compare.py --flat tests/cases/boundary_compare_bad/flat.tsv \
+	  --hier tests/cases/boundary_compare_bad/hier.tsv --margin $(BOUNDARY_MARGIN) --window $(BOUNDARY_WINDOW),\
+	  tests/cases/boundary_compare_bad/expected.txt)

@@ -37,7 +37,7 @@ proc sinks_of {clock} {
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
       fail "no clock arrival at [get_full_name $pin]"
     }
-    lappend sinks [list $arrival [get_full_name $pin] [get_property [get_property $pin instance] is_macro]]
+    lappend sinks [list $arrival [get_full_name $pin] [get_property [get_property $pin instance] is_memory]]
   }
   if {![llength $sinks]} {
     fail "$clock reaches no register"
@@ -129,6 +129,12 @@ if {$level eq "corr_slice"} {
   }
   set mux_latency [expr {[late_rise $mux_input $source_pin] + [get_property $mux_edge delay_max_rise]}]
   set core_offset [expr {$mux_latency - [late_rise $mux_output clk_core]}]
+  # Where clk_core already starts later than its source at the mux input, the
+  # timer carries the source's latency itself; the arc's delay read above
+  # lacks the derate, so no offset is added then.
+  if {[late_rise $mux_output clk_core] > [late_rise $mux_input $source_pin]} {
+    set core_offset 0.0
+  }
   puts [format "INFO %s %s pin to the core clock mux output %.3f ns, of which clk_core counts %.3f ns" $mode \
     $source_pin $mux_latency [expr {$mux_latency - $core_offset}]]
 

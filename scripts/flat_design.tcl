@@ -3,7 +3,7 @@ proc fail {text} {
   exit 1
 }
 
-foreach name {FLAT_MODE FLAT_STAGE FLAT_CORNERS FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_SLICE_NETLIST FLAT_SLICE_SPEF} {
+foreach name {FLAT_MODE FLAT_STAGE FLAT_CORNERS FLAT_TOP_NETLIST FLAT_SLICE_NETLIST} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
@@ -15,12 +15,45 @@ set sdc constraints/cedrela_corr_$mode.sdc
 if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
   set sdc $::env(FLAT_SDC)
 }
-set inputs [list $sdc $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_SLICE_NETLIST) $::env(FLAT_SLICE_SPEF)]
+# FLAT_VIEW flat reads each slice as its netlist; hier reads it as its timing
+# view, as the top's sign-off does.
+set view [expr {[info exists ::env(FLAT_VIEW)] ? $::env(FLAT_VIEW) : "flat"}]
+if {$view ni {flat hier}} {
+  fail "FLAT_VIEW is $view, not flat or hier"
+}
+
+# PARASITICS BY CORNER
+# FLAT_TOP_SPEF_CORNER and FLAT_SLICE_SPEF_CORNER give each corner its own
+# extraction, as sign-off has; else FLAT_TOP_SPEF and FLAT_SLICE_SPEF serve
+# every corner.
+proc spef_of {level corner} {
+  set name FLAT_[string toupper $level]_SPEF
+  if {[info exists ::env(${name}_$corner)] && $::env(${name}_$corner) ne ""} {
+    return $::env(${name}_$corner)
+  }
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  fail "neither ${name}_$corner nor $name is set"
+}
+
+set inputs [list $sdc $::env(FLAT_TOP_NETLIST)]
+if {$view eq "flat"} {
+  lappend inputs $::env(FLAT_SLICE_NETLIST)
+}
 foreach corner $corners {
   if {![info exists ::env(FLAT_LIBS_$corner)]} {
     fail "no Liberty files for the $corner corner"
   }
-  lappend inputs {*}$::env(FLAT_LIBS_$corner)
+  lappend inputs {*}$::env(FLAT_LIBS_$corner) [spef_of top $corner]
+  if {$view eq "flat"} {
+    lappend inputs [spef_of slice $corner]
+  } else {
+    if {![info exists ::env(FLAT_SLICE_LIB_$corner)]} {
+      fail "no slice timing view for the $corner corner"
+    }
+    lappend inputs $::env(FLAT_SLICE_LIB_$corner)
+  }
 }
 foreach file $inputs {
   if {![file readable $file]} {
@@ -29,15 +62,20 @@ foreach file $inputs {
 }
 
 # LIBRARIES AND NETLISTS
-# Each slice is read as its own netlist, so that timing runs through the
-# hierarchy rather than through the slice's timing model.
+# Flat, each slice is read as its own netlist, so that timing runs through
+# the hierarchy rather than through the slice's timing model.
 define_corners {*}$corners
 foreach corner $corners {
   foreach library $::env(FLAT_LIBS_$corner) {
     read_liberty -corner $corner $library
   }
+  if {$view eq "hier"} {
+    read_liberty -corner $corner $::env(FLAT_SLICE_LIB_$corner)
+  }
 }
-read_verilog $::env(FLAT_SLICE_NETLIST)
+if {$view eq "flat"} {
+  read_verilog $::env(FLAT_SLICE_NETLIST)
+}
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design cedrela_corr
 
@@ -61,9 +99,19 @@ if {$clock_tree} {
 }
 
 # PARASITICS
-read_spef $::env(FLAT_TOP_SPEF)
-foreach slice $slices {
-  read_spef -path $slice $::env(FLAT_SLICE_SPEF)
+# One file for every corner is read once; files by corner go to their corner.
+set shared_spef [expr {[llength [lsort -unique [lmap corner $corners {spef_of top $corner}]]] == 1}]
+foreach corner $corners {
+  set corner_args [expr {$shared_spef ? {} : [list -corner $corner]}]
+  read_spef {*}$corner_args [spef_of top $corner]
+  if {$view eq "flat"} {
+    foreach slice $slices {
+      read_spef {*}$corner_args -path $slice [spef_of slice $corner]
+    }
+  }
+  if {$shared_spef} {
+    break
+  }
 }
 
 # Every driver needs parasitics except constants and pins without loads. A
