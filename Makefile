@@ -470,13 +470,46 @@ verdict = grep -E '^(PASS|FAIL|INFO|$(2))' $(1); \
   if grep -E '\[WARNING STA-[0-9]+\] .* not found' $(1); then echo "FAIL constraints match nothing, see $(1)"; status=1; fi; \
   grep -qE '^$(2)' $(1) || { grep -E 'rror' $(1) | head -5; echo "FAIL no verdict in $(1)"; status=1; }
 
-.PHONY: scan-test reset-check flat-timing boundary-check clock-report clock-table partition-check long-run switch-test project-checks
-project-checks: scan-test reset-check flat-timing boundary-check clock-report clock-table partition-check long-run switch-test
+.PHONY: scan-test reset-check reset-paths flat-timing boundary-check clock-report clock-table partition-check long-run switch-test \
+  switch-test-netlist project-checks
+project-checks: scan-test reset-check reset-paths flat-timing boundary-check clock-report clock-table partition-check long-run switch-test \
+  switch-test-netlist
 
 # The mode switch bench, which watches the clock at the mux output.
 switch-test:
 	SIMULATE="$(call four_state_sim,$(VERIFY)/switch/rtl/files.f,switch_tb)" \
 	  python3 scripts/switch_test.py --simulator-prefix "$(SIMULATOR_NOTE_PREFIX)" --stage rtl --models $(KIT_MODELS) --folder $(VERIFY)/switch/rtl
+
+# The mode switch bench on a stage's netlists, first without delays, then
+# with the delays of the stage's parasitics at the slow and the fast corner,
+# both corners side by side. The design's clk_pll and clk_fab pins lead the
+# bench's clocks by the corner's mean clk_fab arrival, from which the port
+# budgets count. High and low times are held to the full 4.25 ns.
+.PHONY: switch-test-netlist
+switch-test-netlist:
+	$(call stage_views,corr_slice,$(STAGE))
+	$(call stage_views,cedrela_corr,$(STAGE))
+	SIMULATE="$(call four_state_sim,$(VERIFY)/switch/$(STAGE)/files.f,switch_tb)" \
+	  python3 scripts/switch_test.py --simulator-prefix "$(SIMULATOR_NOTE_PREFIX)" --stage $(STAGE) \
+	  --netlists $(STAGE_NETLISTS) --models $(KIT_MODELS) --timeout 3600 --folder $(VERIFY)/switch/$(STAGE)
+	@status=0; for corner in slow fast; do \
+	  folder=$(VERIFY)/switch/$(STAGE)_$$corner; mkdir -p $$folder; \
+	  $(flat_inputs) FLAT_MODE=f1 FLAT_CORNERS=$$corner SDF_FOLDER=$$folder \
+	    $(call check_script,$(PROJECT)/scripts/write_sdf.tcl) > $$folder/sdf.log 2>&1 || status=1; \
+	  $(call verdict,$$folder/sdf.log,write_sdf:); \
+	done; [ $$status -eq 0 ] || exit 1; \
+	for corner in slow fast; do \
+	  folder=$(VERIFY)/switch/$(STAGE)_$$corner; \
+	  triple=max; [ $$corner = fast ] && triple=min; \
+	  SIMULATE="$(call timed_sim,$$folder/files.f,switch_tb,u_bench.dut,$$triple,$$folder/$$corner.sdf,$$folder/timing_checks.txt)" \
+	    python3 scripts/switch_test.py --simulator-prefix $(SIMULATOR_TIMED_PREFIXES) --stage $(STAGE) \
+	    --netlists $(STAGE_NETLISTS) --models $(KIT_MODELS) --sdf $$folder/$$corner.sdf \
+	    --clock-advance $$(cat $$folder/$$corner.arrival) --timeout 3600 --folder $$folder > $$folder/verdict.log 2>&1 & \
+	done; wait; \
+	for corner in slow fast; do \
+	  echo "$$corner corner:"; cat $(VERIFY)/switch/$(STAGE)_$$corner/verdict.log; \
+	  grep -q '^PASS' $(VERIFY)/switch/$(STAGE)_$$corner/verdict.log && ! grep -q '^FAIL' $(VERIFY)/switch/$(STAGE)_$$corner/verdict.log || status=1; \
+	done; exit $$status
 
 scan-test:
 	$(call stage_views,corr_slice,$(STAGE))
@@ -506,6 +539,19 @@ flat-timing:
 	  $(flat_inputs) $(stage_parasitics) FLAT_MODE=$$mode FLAT_CORNERS="slow fast" FLAT_SDC=$(VERIFY)/sdc/$(STAGE)/cedrela_corr_$$mode.sdc \
 	    $(call check_script,$(PROJECT)/scripts/flat_timing.tcl) > $$log 2>&1 || status=1; \
 	  $(call verdict,$$log,flat_timing:); \
+	done; exit $$status
+
+# Every endpoint of the reset pins' paths in f1 and f2, flat: the proof that
+# the mission constraints' hold exception from the reset pins needs.
+reset-paths:
+	$(call stage_views,corr_slice,$(STAGE))
+	$(call stage_views,cedrela_corr,$(STAGE))
+	@mkdir -p $(VERIFY)/reset_paths/$(STAGE)
+	@status=0; for mode in f1 f2; do \
+	  log=$(VERIFY)/reset_paths/$(STAGE)/$$mode.log; \
+	  $(flat_inputs) $(stage_parasitics) FLAT_MODE=$$mode FLAT_CORNERS=slow \
+	    $(call check_script,$(PROJECT)/scripts/reset_paths.tcl) > $$log 2>&1 || status=1; \
+	  $(call verdict,$$log,reset_paths:); \
 	done; exit $$status
 
 # The slack through every slice pin, flat and through the slices' timing
@@ -649,9 +695,16 @@ project-checks-test:
 	$(call expect_failure,switch_test,SIMULATE="$(call four_state_sim,$(BAD)/switch/files.f,switch_tb)" \
 	  python3 scripts/switch_test.py --simulator-prefix "$(SIMULATOR_NOTE_PREFIX)" --stage rtl --case f2 --models $(KIT_MODELS) --folder $(BAD)/switch,\
 	  tests/cases/switch_test_bad/expected.txt)
+	$(call expect_failure,switch_pins,SIMULATE="$(call four_state_sim,$(BAD)/switch_pins/files.f,switch_tb)" \
+	  python3 scripts/switch_test.py --simulator-prefix "$(SIMULATOR_NOTE_PREFIX)" --stage bad \
+	  --netlists tests/cases/switch_pins_bad/cedrela_corr.v --models $(KIT_MODELS) --folder $(BAD)/switch_pins,\
+	  tests/cases/switch_pins_bad/expected.txt)
 	$(call expect_failure,clock_table,$(flat_inputs) FLAT_MODE=f1 FLAT_CORNERS=slow \
 	  FLAT_SDC=tests/cases/clock_table_bad/cedrela_corr_f1.sdc CLOCK_TABLE_TSV=$(BAD)/clock_table.tsv \
 	  $(call check_script,$(PROJECT)/scripts/clock_table.tcl),tests/cases/clock_table_bad/expected.txt)
+	$(call expect_failure,reset_paths,$(flat_inputs) FLAT_MODE=f1 FLAT_CORNERS=slow \
+	  FLAT_SDC=tests/cases/reset_paths_bad/cedrela_corr_f1.sdc $(call check_script,$(PROJECT)/scripts/reset_paths.tcl),\
+	  tests/cases/reset_paths_bad/expected.txt)
 	$(call expect_failure,boundary_compare,python3 scripts/boundary_compare.py --flat tests/cases/boundary_compare_bad/flat.tsv \
 	  --hier tests/cases/boundary_compare_bad/hier.tsv --margin $(BOUNDARY_MARGIN) --window $(BOUNDARY_WINDOW),\
 	  tests/cases/boundary_compare_bad/expected.txt)

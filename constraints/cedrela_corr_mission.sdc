@@ -55,5 +55,7 @@ set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0.0 -clock clk_smp [get_ports rst_smp_n]
 # Bound each reset by the shortest period, from the pin to every flop it clears.
 set_max_delay 8.5 -ignore_clock_latency -from $resets
-# An asynchronous assertion has no hold requirement.
+# An asynchronous assertion has no hold requirement, and every endpoint of
+# the pins' paths is one where a release too close to the clock does no harm
+# (scripts/reset_paths.tcl, make reset-paths, proves it on the layout).
 set_false_path -hold -from $resets

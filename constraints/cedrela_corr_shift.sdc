@@ -23,14 +23,9 @@ set_output_delay {*}$scan -min 0.0 $timed_outputs
 
 # RESETS
 # In test mode the reset pins drive the flops' clears directly, bypassing
-# their synchronizers.
-set resets [get_ports {rst_fab_n rst_core_n rst_smp_n}]
-# The delay only gives the pins a clock; the bound below replaces their timing.
-set_input_delay 0.0 -clock scan_clk $resets
-# Bound each reset by the shortest period, from the pin to every flop it clears.
-set_max_delay 8.5 -ignore_clock_latency -from $resets
-# An asynchronous assertion has no hold requirement.
-set_false_path -hold -from $resets
+# their synchronizers, and the tester holds all three high through shift
+# (the integration notes' test sequence; the scan test drives them so).
+set_case_analysis 1 [get_ports {rst_fab_n rst_core_n rst_smp_n}]
 
 # CLOCK MUX SYNCHRONIZERS
 # The mux's own request synchronizers stay on clk_pll and clk_fab while the
