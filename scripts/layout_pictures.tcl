@@ -1,0 +1,362 @@
+# Under the GUI an exit status is lost, so a failure ends in a Tcl error.
+proc fail {text} {
+  puts "FAIL $text"
+  puts "layout_pictures: no picture"
+  error "layout_pictures failed"
+}
+
+# INPUTS
+foreach name {PICTURE_KIND PICTURE_DEF PICTURE_LEFS PICTURE_DIR} {
+  if {![info exists ::env($name)]} {
+    fail "$name is not set"
+  }
+}
+set kind $::env(PICTURE_KIND)
+if {$kind ni {placement clock congestion}} {
+  fail "PICTURE_KIND is $kind, not placement, clock or congestion"
+}
+foreach file [concat $::env(PICTURE_LEFS) $::env(PICTURE_DEF)] {
+  if {![file readable $file]} {
+    fail "$file is missing"
+  }
+}
+if {$kind eq "congestion"} {
+  if {![info exists ::env(PICTURE_ROUTE_TCL)] || ![file readable $::env(PICTURE_ROUTE_TCL)]} {
+    fail "the congestion map needs PICTURE_ROUTE_TCL, the level's routing layer settings"
+  }
+}
+if {![gui::enabled]} {
+  fail "the pictures need the GUI: run openroad -gui with QT_QPA_PLATFORM=offscreen"
+}
+file mkdir $::env(PICTURE_DIR)
+set longest_side [expr {[info exists ::env(PICTURE_SIZE)] ? $::env(PICTURE_SIZE) : 1000}]
+set size_limit_kb 300
+
+foreach lef $::env(PICTURE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+set block [ord::get_db_block]
+set level [$block getName]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set picture [file join $::env(PICTURE_DIR) ${level}_$kind.png]
+
+# UNITS
+# Eight highlight groups, so small units share one. A group is its legend
+# text and the RTL instance names, which synthesis keeps as prefixes of the
+# flops and of the cells named after them.
+set unit_groups {
+  corr_slice {
+    {u_channel_state} {u_channel_state}
+    {u_partial_sums} {u_partial_sums}
+    {u_code_fetch} {u_code_fetch}
+    {u_nco_update} {u_nco_update}
+    {u_dump_engine} {u_dump_engine}
+    {u_acc_port} {u_acc_port}
+    {u_tap_line, u_correlator} {u_tap_line u_correlator}
+    {u_reset_sync} {u_reset_sync}
+  }
+  cedrela_corr {
+    {u_result_packer} {u_result_packer}
+    {u_sample_fifo} {u_sample_fifo}
+    {u_result_fifo} {u_result_fifo}
+    {u_axil_regs, u_*_handshake} {u_axil_regs u_command_handshake u_event_handshake u_schedule_handshake
+      u_status_handshake}
+    {u_slot_sequencer, u_sample_capture} {u_slot_sequencer u_sample_capture}
+    {u_phase_estimator} {u_phase_estimator}
+    {u_core_regs, u_epoch_control} {u_core_regs u_epoch_control}
+    {clocks and resets} {u_clock_mux u_fab_test_mux u_smp_test_mux u_fab_reset u_core_reset u_smp_reset
+      u_fab_core_link u_smp_core_link u_fab_smp_link u_core_pin_sync}
+  }
+}
+# The GUI's highlight colours, group 0 to 7, for the legend.
+set group_colors {#00ff00 #ffff00 #00ffff #ff00ff #ff0000 #008000 #800080 #0000ff}
+
+# PICTURE PROCEDURES
+proc clean_name {name} {
+  string map {\\ {}} $name
+}
+
+proc unit_of {inst} {
+  if {[regexp {^([^\\/]+)\\?/} [$inst getName] -> unit]} {
+    return $unit
+  }
+  return ""
+}
+
+# Legend lines go in a strip east of the die, a coloured swatch and then the
+# text. Labels keep their size in pixels, so they are placed anew for each
+# scale.
+set legend {}
+proc legend_line {color text} {
+  lappend ::legend [list $color $text]
+}
+
+proc draw_labels {scale} {
+  global die_width die_height legend dbu
+  gui::clear_labels
+  set x [expr {$die_width + 12 * $scale}]
+  set y [expr {$die_height - 16 * $scale}]
+  foreach line $legend {
+    lassign $line color text
+    add_label -position [list $x $y] -anchor "left center" -color $color "\u25a0"
+    add_label -position [list [expr {$x + 18 * $scale}] $y] -anchor "left center" -color black $text
+    set y [expr {$y - 22 * $scale}]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isBlock]} {
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      add_label -position [list $x $y] -color black [regsub {/u_macro$} [clean_name [$inst getName]] {}]
+    }
+  }
+}
+
+# The die's longer side is drawn at PICTURE_SIZE pixels, with a strip for
+# the legend as wide as its longest line. A dense layout does not compress
+# well, so the picture is written again at each coarser scale in turn until it
+# keeps under the size limit.
+proc scales_from {scale} {
+  global die_width die_height
+  set scales {}
+  while {max($die_width, $die_height) / $scale >= 300} {
+    lappend scales $scale
+    set scale [expr {$scale * 1.25}]
+  }
+  return $scales
+}
+
+proc write_picture {path scales {strip 0}} {
+  global die_width die_height size_limit_kb legend
+  foreach line $legend {
+    set strip [expr {max($strip, 40 + 9 * [string length [lindex $line 1]])}]
+  }
+  foreach scale $scales {
+    draw_labels $scale
+    file delete $path
+    save_image -area [list 0 0 [expr {$die_width + $strip * $scale}] $die_height] -resolution $scale $path
+    if {![file exists $path]} {
+      fail "no picture written to $path"
+    }
+    set kb [expr {[file size $path] / 1024}]
+    if {$kb < $size_limit_kb} {
+      puts [format "INFO %s, %.2f um a pixel, %d kB" $path $scale $kb]
+      return
+    }
+  }
+  fail "$path stays over $size_limit_kb kB at every scale up to [lindex $scales end] um a pixel"
+}
+set first_scale [expr {max($die_width, $die_height) / double($longest_side)}]
+
+# DISPLAY
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/Macro" visible true
+gui::set_display_controls "Misc/Labels" visible true
+gui::set_display_controls "Misc/Background" color white
+gui::clear_highlights -1
+gui::clear_selections
+
+# PLACEMENT
+# Only the cells of the named units are drawn, each group in its colour,
+# with the macros outlined. Routing is hidden.
+if {$kind eq "placement"} {
+  if {![dict exists $unit_groups $level]} {
+    fail "no unit groups for $level"
+  }
+  set cells_of {}
+  set wrappers {}
+  set plain 0
+  foreach inst [$block getInsts] {
+    set unit [unit_of $inst]
+    if {[$inst isBlock]} {
+      lappend wrappers $unit
+    } elseif {[regexp {fill|decap|tap|antenna} [[$inst getMaster] getName]]} {
+      continue
+    } elseif {$unit eq ""} {
+      incr plain
+    } else {
+      dict lappend cells_of $unit [$inst getName]
+    }
+  }
+
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  set group 0
+  set grouped {}
+  foreach {text units} [dict get $unit_groups $level] {
+    set count 0
+    foreach unit $units {
+      if {![dict exists $cells_of $unit]} {
+        fail "unit $unit has no cell in $level"
+      }
+      foreach name [dict get $cells_of $unit] {
+        gui::highlight_inst $name $group
+      }
+      incr count [llength [dict get $cells_of $unit]]
+      lappend grouped $unit
+    }
+    legend_line [lindex $group_colors $group] "$text ($count)"
+    puts "INFO group $group, [join $units {, }]: $count cells"
+    incr group
+  }
+  foreach unit [dict keys $cells_of] {
+    if {$unit ni $grouped && $unit ni $wrappers} {
+      fail "unit $unit has [llength [dict get $cells_of $unit]] cells and no group"
+    }
+  }
+  legend_line #c0c0c0 "not drawn: $plain cells without a unit name"
+  write_picture $picture [scales_from $first_scale]
+}
+
+# CLOCK TREE
+# Clock nets are highlighted on their routing, tree buffers and clock gates
+# in colours of their own, and the sequential cells are left as grey
+# outlines.
+if {$kind eq "clock"} {
+  set nets 0
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    incr nets
+    if {[$net getWire] ne "NULL"} {
+      incr routed
+    }
+    gui::highlight_net [$net getName] 4
+  }
+  if {$nets == 0} {
+    fail "no clock net in $::env(PICTURE_DEF)"
+  }
+  if {$routed == 0} {
+    fail "no clock net is routed in $::env(PICTURE_DEF), the picture needs a routed stage"
+  }
+
+  set buffers 0
+  set gates 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} {
+      gui::highlight_inst [$inst getName] 5
+      incr gates
+      continue
+    }
+    if {![string match sg13g2_buf* $master] && ![string match sg13g2_inv* $master]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        gui::highlight_inst [$inst getName] 7
+        incr buffers
+        break
+      }
+    }
+  }
+  puts "INFO $nets clock nets, $routed routed, $buffers tree buffers and inverters, $gates clock gates"
+
+  gui::set_display_controls "Instances/StdCells/Sequential" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  legend_line [lindex $group_colors 4] "clock nets ($nets)"
+  legend_line [lindex $group_colors 7] "tree buffers and inverters ($buffers)"
+  legend_line [lindex $group_colors 5] "clock gates ($gates)"
+  legend_line #c0c0c0 "sinks and macros, outlined"
+  write_picture $picture [scales_from $first_scale]
+}
+
+# CONGESTION
+# The global router takes a routed net as done and its wires as obstacles,
+# so the signal wires are removed first and the stage's netlist is routed
+# again with the level's layer settings.
+if {$kind eq "congestion"} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  puts "INFO wires of $cleared nets cleared before the global route"
+
+  # This router raises the capacity of a layer where a region adjustment
+  # applies (Metal3 of the top came out at 441% of its tracks), so region
+  # adjustments are left out and counted, and only the layer range and the
+  # layer adjustments are kept.
+  set regions_left_out 0
+  proc set_global_routing_region_adjustment {args} {
+    incr ::regions_left_out
+  }
+  source $::env(PICTURE_ROUTE_TCL)
+  if {$regions_left_out} {
+    puts "INFO $regions_left_out region adjustments of $::env(PICTURE_ROUTE_TCL) left out"
+  }
+  global_route -allow_congestion -congestion_iterations 30
+
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+  gui::set_heatmap Routing ShowLegend 1
+  set table [file join $::env(PICTURE_DIR) ${level}_congestion.csv]
+  gui::dump_heatmap Routing $table
+
+  # Usage of each GCell outside the macros, from the map's own table.
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+    }
+  }
+  set usage {}
+  set stream [open $table]
+  gets $stream
+  while {[gets $stream line] >= 0} {
+    lassign [split $line ,] x0 y0 x1 y1 value
+    if {![string is double -strict $value] || ![string is double -strict $y1]} {
+      close $stream
+      fail "unreadable line in the congestion table: $line"
+    }
+    set inside 0
+    foreach box $macros {
+      lassign $box mx0 my0 mx1 my1
+      if {$x0 >= $mx0 && $x1 <= $mx1 && $y0 >= $my0 && $y1 <= $my1} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      lappend usage $value
+    }
+  }
+  close $stream
+  file delete $table
+  if {![llength $usage]} {
+    fail "the congestion map is empty"
+  }
+  set usage [lsort -real $usage]
+  set over 0
+  foreach value $usage {
+    if {$value > 90.0} {
+      incr over
+    }
+  }
+  puts [format "INFO congestion outside the macros, %d GCells: median %.0f%%, highest %.0f%%, %d over 90%%" \
+    [llength $usage] [lindex $usage [expr {[llength $usage] / 2}]] [lindex $usage end] $over]
+
+  # A GCell drawn on a whole number of pixels keeps the picture far smaller.
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL" || [llength [$grid getGridX]] < 2} {
+    fail "the global route left no GCell grid"
+  }
+  set gcell [expr {([lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]) / double($dbu)}]
+  set scales {}
+  for {set pixels [expr {max(1, int(ceil($gcell / $first_scale)))}]} {$pixels >= 1} {incr pixels -1} {
+    lappend scales [expr {$gcell / $pixels}]
+  }
+  write_picture $picture $scales 120
+}
+
+puts "layout_pictures: $kind picture of $level written to $picture"
