@@ -90,3 +90,13 @@ four_state_sim = $(POPPY) sim -DFUNCTIONAL -nospecify --threads $(VERIFY_THREADS
 
 # Lines that the simulator prints of its own, after the bench's last line.
 SIMULATOR_NOTE_PREFIX := poppy:
+
+# Four-state simulation with the delays of an SDF file on the bench's design
+# instance, at the minimum or maximum of its triples. Times are kept to the
+# picosecond, finer than the 10 ps of the kit's cell models.
+# $(call timed_sim,FILE LIST,TOP,DESIGN SCOPE,min OR max,SDF,CHECK REPORT)
+timed_sim = $(POPPY) sim -DFUNCTIONAL --timescale-override 1ns/1ps --threads $(VERIFY_THREADS) --seed 1 -f $(1) \
+  --top $(2) -sdf $(4):$(2).$(3)=$(5) -tchk_report $(6)
+
+# Lines that the simulator prints of its own when it annotates delays.
+SIMULATOR_TIMED_PREFIXES := "poppy:" "[sdf]" "[tchk]"
