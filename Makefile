@@ -111,11 +111,15 @@ FLOORPLAN_INPUTS = $(BUILD)/$(1)/synth/synth.v $(BUILD)/$(1)/size.mk \
   $(PROJECT)/flow/$(1)/config.mk $(PROJECT)/flow/$(1)/floorplan.tcl \
   $(PROJECT)/flow/$(1)/pdn.tcl $(PROJECT)/flow/$(1)/fastroute.tcl $(wildcard $(PROJECT)/flow/$(1)/south_strip.tcl) \
   $(COMMON)/make_tracks.tcl $(COMMON)/scan_swap.tcl $(FLOW_SDCS_$(1)) $(LEFS_$(1)) $(BLOCK_VIEWS_$(1))
-PLACE_INPUTS = $(BUILD)/$(1)/floorplan/floorplan.odb \
+# Every stage reads the level's settings; placement and routing also read
+# the routing layers' capacities.
+PLACE_INPUTS = $(BUILD)/$(1)/floorplan/floorplan.odb $(PROJECT)/flow/$(1)/config.mk $(PROJECT)/flow/$(1)/fastroute.tcl \
   $(PROJECT)/flow/$(1)/post_global_place.tcl $(COMMON)/scan_stitch.tcl $(COMMON)/flow_checks.tcl
-CTS_INPUTS = $(BUILD)/$(1)/place/place.odb $(COMMON)/post_cts.tcl $(wildcard $(PROJECT)/flow/$(1)/*_cts.tcl) $(FLOW_SDCS_$(1))
-ROUTE_INPUTS = $(BUILD)/$(1)/cts/cts.odb $(wildcard $(PROJECT)/flow/$(1)/pre_global_route.tcl)
-FINAL_INPUTS = $(BUILD)/$(1)/route/route.odb $(call ECO_LISTS,$(1)) $(COMMON)/eco_hold.tcl
+CTS_INPUTS = $(BUILD)/$(1)/place/place.odb $(PROJECT)/flow/$(1)/config.mk $(COMMON)/post_cts.tcl \
+  $(wildcard $(PROJECT)/flow/$(1)/*_cts.tcl) $(FLOW_SDCS_$(1))
+ROUTE_INPUTS = $(BUILD)/$(1)/cts/cts.odb $(PROJECT)/flow/$(1)/config.mk $(PROJECT)/flow/$(1)/fastroute.tcl \
+  $(wildcard $(PROJECT)/flow/$(1)/pre_global_route.tcl)
+FINAL_INPUTS = $(BUILD)/$(1)/route/route.odb $(PROJECT)/flow/$(1)/config.mk $(call ECO_LISTS,$(1)) $(COMMON)/eco_hold.tcl
 LEFS_corr_slice = $(SRAM_LEFS)
 LEFS_cedrela_corr = $(SRAM_LEFS) $(SLICE_VIEWS)/corr_slice.lef
 # The top's layout also reads the slice's timing views and GDS.
@@ -212,6 +216,7 @@ define hold_eco
 	  pass=$$((pass + 1)); \
 	done; cp $(BUILD)/$(1)/eco/pass_$$pass.odb $(call ORFS_RESULTS,$(1))/eco/6_1_fill.odb
 	cp $(call ORFS_RESULTS,$(1))/base/6_final.sdc $(call ORFS_RESULTS,$(1))/eco/6_1_fill.sdc
+	cp $(call ORFS_RESULTS,$(1))/base/6_final.sdc $(call ORFS_RESULTS,$(1))/eco/5_route.sdc
 	$(call flow,$(1),do-6_final.sdc do-6_report do-gds FLOW_VARIANT=eco)
 endef
 ECO_LIBS_slow_cedrela_corr = $(VIEW_LIBS_slow) $(SLICE_VIEWS)/corr_slice_slow.lib
@@ -316,7 +321,8 @@ signoff:
 	status=0; \
 	signoff run signoff/corr_slice.toml -j $(THREADS) --out $(BUILD)/signoff/corr_slice $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/cedrela_corr.toml -j $(THREADS) --out $(BUILD)/signoff/cedrela_corr $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory project-checks STAGE=final || status=1; \
+	$(MAKE) --no-print-directory stage-views STAGE=final || status=1; \
+	$(MAKE) --no-print-directory -j 4 project-checks STAGE=final || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
@@ -441,14 +447,14 @@ flat_inputs = FLAT_STAGE=$(STAGE) FLAT_LIBS_slow="$(VIEW_LIBS_slow)" FLAT_LIBS_f
 # stage's layout, with the slices as their timing views: port budgets then
 # count from the same reference pins as in the top's sign-off and in the
 # hand-off files, whichever view the checks below read.
-# $(call mode_sdcs,STAGE)
+# $(call mode_sdcs,STAGE,FOLDER)
 define mode_sdcs
-	@mkdir -p $(VERIFY)/sdc/$(1)
+	@mkdir -p $(2)
 	@for mode in $(MODES); do \
 	  SDC_ODB=$(BUILD)/cedrela_corr/$(1)/$(1).odb SDC_LIBS="$(SDC_LIBS_cedrela_corr)" SDC_MODE_SDC=constraints/cedrela_corr_$$mode.sdc \
-	    SDC_OUTPUT=$(VERIFY)/sdc/$(1)/cedrela_corr_$$mode.sdc SDC_CLOCK_TREE=$(if $(filter floorplan place,$(1)),0,1) \
-	    $(call check_script,$(PROJECT)/scripts/write_mode_sdc.tcl) > $(VERIFY)/sdc/$(1)/$$mode.log 2>&1 \
-	    || { grep -E '^FAIL|rror' $(VERIFY)/sdc/$(1)/$$mode.log; echo "FAIL no $$mode constraints at stage $(1)"; exit 1; }; \
+	    SDC_OUTPUT=$(2)/cedrela_corr_$$mode.sdc SDC_CLOCK_TREE=$(if $(filter floorplan place,$(1)),0,1) \
+	    $(call check_script,$(PROJECT)/scripts/write_mode_sdc.tcl) > $(2)/$$mode.log 2>&1 \
+	    || { grep -E '^FAIL|rror' $(2)/$$mode.log; echo "FAIL no $$mode constraints at stage $(1)"; exit 1; }; \
 	done
 endef
 
@@ -470,10 +476,17 @@ verdict = grep -E '^(PASS|FAIL|INFO|$(2))' $(1); \
   if grep -E '\[WARNING STA-[0-9]+\] .* not found' $(1); then echo "FAIL constraints match nothing, see $(1)"; status=1; fi; \
   grep -qE '^$(2)' $(1) || { grep -E 'rror' $(1) | head -5; echo "FAIL no verdict in $(1)"; status=1; }
 
+# The stage's netlists and parasitics, written once before checks that run
+# side by side read them.
+.PHONY: stage-views
+stage-views:
+	$(call stage_views,corr_slice,$(STAGE))
+	$(call stage_views,cedrela_corr,$(STAGE))
+
 .PHONY: scan-test reset-check reset-paths flat-timing boundary-check clock-report clock-table partition-check long-run switch-test \
   switch-test-netlist project-checks
 project-checks: scan-test reset-check reset-paths flat-timing boundary-check clock-report clock-table partition-check long-run switch-test \
-  switch-test-netlist
+  switch-test-netlist antenna-check
 
 # The mode switch bench, which watches the clock at the mux output.
 switch-test:
@@ -532,11 +545,11 @@ flat-timing:
 	$(call stage_views,corr_slice,$(STAGE))
 	$(call stage_views,cedrela_corr,$(STAGE))
 	@mkdir -p $(VERIFY)/timing/$(STAGE)
-	$(call mode_sdcs,$(STAGE))
+	$(call mode_sdcs,$(STAGE),$(VERIFY)/timing/$(STAGE)/sdc)
 	@echo "INFO parasitics: $(PARASITICS)"
 	@status=0; for mode in f1 f2 shift; do \
 	  log=$(VERIFY)/timing/$(STAGE)/$$mode.log; \
-	  $(flat_inputs) $(stage_parasitics) FLAT_MODE=$$mode FLAT_CORNERS="slow fast" FLAT_SDC=$(VERIFY)/sdc/$(STAGE)/cedrela_corr_$$mode.sdc \
+	  $(flat_inputs) $(stage_parasitics) FLAT_MODE=$$mode FLAT_CORNERS="slow fast" FLAT_SDC=$(VERIFY)/timing/$(STAGE)/sdc/cedrela_corr_$$mode.sdc \
 	    $(call check_script,$(PROJECT)/scripts/flat_timing.tcl) > $$log 2>&1 || status=1; \
 	  $(call verdict,$$log,flat_timing:); \
 	done; exit $$status
@@ -565,12 +578,12 @@ boundary-check:
 	$(call stage_views,corr_slice,$(STAGE))
 	$(call stage_views,cedrela_corr,$(STAGE))
 	@mkdir -p $(BOUNDARY)
-	$(call mode_sdcs,$(STAGE))
+	$(call mode_sdcs,$(STAGE),$(BOUNDARY)/sdc)
 	@echo "INFO parasitics: $(PARASITICS)"
 	@status=0; for mode in f1 f2 shift; do for view in flat hier; do \
 	  log=$(BOUNDARY)/$${mode}_$$view.log; \
 	  $(flat_inputs) $(stage_parasitics) FLAT_MODE=$$mode FLAT_CORNERS="slow fast" FLAT_VIEW=$$view \
-	    FLAT_SDC=$(VERIFY)/sdc/$(STAGE)/cedrela_corr_$$mode.sdc \
+	    FLAT_SDC=$(BOUNDARY)/sdc/cedrela_corr_$$mode.sdc \
 	    $(foreach corner,slow fast,FLAT_SLICE_LIB_$(corner)=$(SLICE_VIEWS)/corr_slice_$(corner).lib) \
 	    BOUNDARY_TSV=$(BOUNDARY)/$${mode}_$$view.tsv \
 	    $(call check_script,$(PROJECT)/scripts/boundary_timing.tcl) > $$log 2>&1 || status=1; \
@@ -644,6 +657,98 @@ long-run:
 	  $(if $(filter-out rtl,$(LONG_RUN_STAGE)),--netlists $(VERIFY)/corr_slice/$(LONG_RUN_STAGE)/netlist.v \
 	  $(VERIFY)/cedrela_corr/$(LONG_RUN_STAGE)/netlist.v) --folder $(VERIFY)/long_run/$(LONG_RUN_STAGE)
 
+# LAYOUT PICTURES
+# Each level's placement by unit, its routed clock tree and the congestion of
+# a global route of its routed netlist. The GUI draws them off screen, and a
+# failure there only shows as a Tcl error, so the log's last line is checked
+# as well.
+PICTURES ?= $(BUILD)/pictures
+
+# $(call picture,LEVEL,KIND,STAGE)
+define picture
+	QT_QPA_PLATFORM=offscreen PICTURE_KIND=$(2) PICTURE_DEF=$(BUILD)/$(1)/$(3)/$(3).def \
+	  PICTURE_LEFS="$(CHECK_LEFS_$(1))" PICTURE_DIR=$(PICTURES) PICTURE_ROUTE_TCL=$(PROJECT)/flow/$(1)/fastroute.tcl \
+	  openroad -gui -no_init -no_splash -threads $(VERIFY_THREADS) -exit $(PROJECT)/scripts/layout_pictures.tcl \
+	  > $(PICTURES)/$(1)_$(2).log 2>&1 || { grep -E '^FAIL|rror' $(PICTURES)/$(1)_$(2).log; exit 1; }
+	grep -E '^(INFO|layout_pictures:)' $(PICTURES)/$(1)_$(2).log
+	grep -qE '^layout_pictures: .* written' $(PICTURES)/$(1)_$(2).log
+endef
+
+.PHONY: pictures
+pictures:
+	@mkdir -p $(PICTURES)
+	$(call picture,corr_slice,placement,place)
+	$(call picture,corr_slice,clock,final)
+	$(call picture,corr_slice,congestion,route)
+	$(call picture,cedrela_corr,placement,place)
+	$(call picture,cedrela_corr,clock,final)
+	$(call picture,cedrela_corr,congestion,route)
+
+# CELL TABLES
+# Placed cells of each level by kind at STAGE, against the synthesized
+# netlist and the insertions that the flow's logs report.
+# $(call cell_table,LEVEL)
+define cell_table
+	CELL_STAGE=$(STAGE) CELL_DEF=$(BUILD)/$(1)/$(STAGE)/$(STAGE).def CELL_LEFS="$(CHECK_LEFS_$(1))" \
+	  CELL_NETLIST=$(BUILD)/$(1)/synth/synth.v CELL_LOGS=$(BUILD)/$(1)/orfs/logs/ihp-sg13g2/$(1)/base \
+	  openroad -no_init -no_splash -threads $(VERIFY_THREADS) -exit $(PROJECT)/scripts/cell_table.tcl \
+	  > $(VERIFY)/cells/$(1)_$(STAGE).log 2>&1 || { grep -E '^FAIL|rror' $(VERIFY)/cells/$(1)_$(STAGE).log; exit 1; }
+	grep -v '^\[INFO ODB-' $(VERIFY)/cells/$(1)_$(STAGE).log > $(VERIFY)/cells/$(1)_$(STAGE).rst
+	grep -E '^(INFO|cell_table:)' $(VERIFY)/cells/$(1)_$(STAGE).rst
+endef
+
+.PHONY: cell-tables
+cell-tables:
+	@mkdir -p $(VERIFY)/cells
+	$(call cell_table,corr_slice)
+	$(call cell_table,cedrela_corr)
+
+# WORST PATHS
+# The three worst setup and hold paths of every mode and corner of the last
+# sign-off run of each level, placed on the level's final DEF.
+WORST_PATHS = --level signoff/corr_slice.toml $(BUILD)/signoff/corr_slice $(BUILD)/corr_slice/final/final.def \
+  --level signoff/cedrela_corr.toml $(BUILD)/signoff/cedrela_corr $(BUILD)/cedrela_corr/final/final.def
+
+.PHONY: worst-paths worst-paths-test
+worst-paths:
+	@mkdir -p $(VERIFY)
+	python3 scripts/worst_paths.py $(WORST_PATHS) > $(VERIFY)/worst_paths.rst \
+	  || { grep -E '^FAIL' $(VERIFY)/worst_paths.rst; exit 1; }
+	grep -E '^(INFO|worst_paths:)' $(VERIFY)/worst_paths.rst
+
+# The table must fail on a sign-off report that is cut short.
+worst-paths-test:
+	$(call expect_failure,worst_paths,python3 scripts/worst_paths.py --level tests/cases/worst_paths_bad/corr_slice.toml \
+	  tests/cases/worst_paths_bad/out tests/cases/worst_paths_bad/corr_slice.def,tests/cases/worst_paths_bad/expected.txt)
+
+# ANTENNA RATIOS
+# The router's antenna check sees no antenna values in the slice abstract, so
+# the final GDS of each level is checked with a stricter copy of the kit's
+# antenna deck, made in the build folder.
+ANTENNA_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: antenna-check antenna-check-test
+antenna-check:
+	@mkdir -p $(VERIFY)/antenna
+	@status=0; for level in corr_slice cedrela_corr; do \
+	  log=$(VERIFY)/antenna/$$level.log; \
+	  $(ANTENNA_PYTHON) scripts/antenna_check.py --gds $(BUILD)/$$level/final/final.gds --top $$level \
+	    --def $(BUILD)/$$level/final/final.def --def $(BUILD)/corr_slice/final/final.def \
+	    --folder $(VERIFY)/antenna/$$level --threads $(VERIFY_THREADS) \
+	    --stands $(VERIFY)/antenna/$$level/stands.rst > $$log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|INFO stands|antenna_check)' $$log; \
+	  grep -qE '^antenna_check' $$log || { echo "FAIL no verdict in $$log"; status=1; }; \
+	done; exit $$status
+
+# The case GDS holds kit cells, so it is written at run time into the build
+# folder and never kept in the repository.
+antenna-check-test:
+	@mkdir -p $(BAD)/antenna
+	$(ANTENNA_PYTHON) tests/cases/antenna_check_bad/make_case.py $(BAD)/antenna/antenna_check_bad.gds
+	$(call expect_failure,antenna_check,$(ANTENNA_PYTHON) scripts/antenna_check.py \
+	  --gds $(BAD)/antenna/antenna_check_bad.gds --top antenna_check_bad --folder $(BAD)/antenna --threads 1,\
+	  tests/cases/antenna_check_bad/expected.txt)
+
 # BAD INPUTS OF THE PROJECT CHECKS
 # Each check must fail on its case in tests/cases and report what the case's
 # expected.txt lists. The layout checks take the stage's own views with the
@@ -705,6 +810,13 @@ project-checks-test:
 	$(call expect_failure,reset_paths,$(flat_inputs) FLAT_MODE=f1 FLAT_CORNERS=slow \
 	  FLAT_SDC=tests/cases/reset_paths_bad/cedrela_corr_f1.sdc $(call check_script,$(PROJECT)/scripts/reset_paths.tcl),\
 	  tests/cases/reset_paths_bad/expected.txt)
+	$(call expect_failure,worst_paths,python3 scripts/worst_paths.py --level tests/cases/worst_paths_bad/corr_slice.toml \
+	  tests/cases/worst_paths_bad/out tests/cases/worst_paths_bad/corr_slice.def,tests/cases/worst_paths_bad/expected.txt)
+	@mkdir -p $(BAD)/antenna
+	$(ANTENNA_PYTHON) tests/cases/antenna_check_bad/make_case.py $(BAD)/antenna/antenna_check_bad.gds
+	$(call expect_failure,antenna_check,$(ANTENNA_PYTHON) scripts/antenna_check.py \
+	  --gds $(BAD)/antenna/antenna_check_bad.gds --top antenna_check_bad --folder $(BAD)/antenna --threads 1,\
+	  tests/cases/antenna_check_bad/expected.txt)
 	$(call expect_failure,boundary_compare,python3 scripts/boundary_compare.py --flat tests/cases/boundary_compare_bad/flat.tsv \
 	  --hier tests/cases/boundary_compare_bad/hier.tsv --margin $(BOUNDARY_MARGIN) --window $(BOUNDARY_WINDOW),\
 	  tests/cases/boundary_compare_bad/expected.txt)

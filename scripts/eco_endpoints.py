@@ -53,8 +53,11 @@ for block in report.split("Startpoint:")[1:]:
         fail("a path in %s has no endpoint or slack" % paths)
     if slack.group(2) == "VIOLATED":
         value = float(slack.group(1))
-        # A register endpoint is named by its data pin in the list.
+        # The report names a register endpoint by its instance; the port
+        # table may already hold its data pin.
         name = found.group(1)
+        if any(known.startswith(name + "/") for known in endpoints):
+            continue
         endpoints[name] = min(value, endpoints.get(name, value))
 
 os.makedirs(os.path.dirname(os.path.abspath(arguments.output)), exist_ok=True)

@@ -57,9 +57,11 @@ export TNS_END_PERCENT = 100
 # ROUTING AND FILL
 # The wires across the slice row have no buffer on their way; sign-off's
 # maximum RC put two of them 1 to 16% over the slew and load limits that
-# repair had met exactly.
+# repair had met exactly. At a load margin of 20%, a slice output's 900 um
+# wire to the register block still read 309 fF against its 300 fF at
+# sign-off (run r10), so loads keep 35%.
 export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
+export CAP_MARGIN = 35
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/cedrela_corr/pre_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # test_mode selects the clocks ahead of the port budgets' reference pins,
