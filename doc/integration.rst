@@ -3,25 +3,77 @@ Integration notes
 
 These notes are for the chip team that places Cedrela-CORR next to the CPU
 subsystem and the RF front end. The block is delivered as one hardened top
-with four copies of a hardened slice inside it.
+with four copies of a hardened slice inside it. Figures name the run that
+made them; the run records are in ``runs/``.
 
-Views
------
+Hand-off
+--------
 
-``make`` builds both levels to GDS and writes the hand-off views. We deliver,
-for each level:
+``make signoff`` rebuilds both levels from nothing, signs them off, runs the
+project's own checks and writes the hand-off folder, ``build/handoff``, at
+its end; ``make handoff`` writes it again from a build whose sign-off has
+run. Every file is made by ``make`` from the committed sources.
 
-- the routed database as DEF, and the GDS with the slices merged in
-- LEF of the top, and of the slice for reference
-- Liberty views at the slow (1.08 V, 125 C), typical and fast corners, each
-  written from its own session
-- the final netlist and SPEF per corner
-- the constraints of the three modes: ``constraints/cedrela_corr_f1.sdc``,
-  ``cedrela_corr_f2.sdc`` and ``cedrela_corr_shift.sdc``, which source the
-  shared files beside them
+.. list-table::
+   :header-rows: 1
 
-Figures that rest on the SRAMs' Liberty models are estimates until the
-memories are characterized in the chip's own corners.
+   * - file
+     - made by
+     - what chip integration does with it
+   * - ``cedrela_corr/cedrela_corr.gds``
+     - the flow's GDS step, with the slices' and the SRAMs' GDS merged in
+     - streams it in as the block's layout
+   * - ``cedrela_corr/cedrela_corr.odb``, ``.def``
+     - the routed top (after the hold ECO, where one is listed in ``eco/``)
+     - places the block by its DEF, or reads the database in the layout tool
+   * - ``cedrela_corr/cedrela_corr.lef``
+     - ``flow/common/abstract.tcl`` on the routed top
+     - abstract for the chip's floorplan and routing
+   * - ``cedrela_corr/cedrela_corr_{slow,typ,fast}.lib``
+     - the same script, one corner a session, with the slices' views
+     - timing model of the block for chip-level timing
+   * - ``cedrela_corr/cedrela_corr.v``
+     - the routed top's netlist, the slices as instances of ``corr_slice``
+     - chip netlist, LVS and gate-level simulation, with ``corr_slice.v``
+   * - ``cedrela_corr/parasitics/cedrela_corr_CORNER.spef``
+     - sign-off's extraction of the routed top, for each of slow, typical
+       and fast
+     - parasitics for flat chip-level timing, with the slice's files on each
+       of ``u_slice0`` to ``u_slice3``
+   * - ``cedrela_corr/constraints/cedrela_corr_{f1,f2,shift}.sdc``
+     - ``scripts/write_mode_sdc.tcl``: each mode's constraints as the timer
+       resolves them on the routed top, self-contained
+     - the block's constraints in each mode, with the port budgets counted
+       from the named reference pins
+   * - ``corr_slice/``: the same files for the slice, with its LEF and its
+       Liberty at each corner
+     - as above, on the routed slice
+     - needed only for flat timing or checks inside the block
+
+Pins, keep-outs and power
+-------------------------
+
+The north edge carries the resets, AXI4-Lite, AXI4-Stream and ``irq``, west
+to east in the order of the CPU subsystem's port list, on Metal4 at an even
+pitch between the two result memories. The south edge carries ``smp_i``,
+``smp_q``, ``clk_smp``, ``ant_sel``, ``clk_pll`` and ``clk_fab`` within
+150 um of the middle of the edge, next to the clock mux. Scan
+(``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) is on
+the west edge beside the south strip.
+
+The block routes Metal2 to TopMetal1 and keeps TopMetal2 for its power grid,
+whose straps are its supply pins (VDD and VSS, 5 um wide at a 50.4 um
+pitch). The chip's own grid joins them on TopMetal2; nothing of the chip may
+be routed over the block below TopMetal2. Static IR drop is shared out as
+1.0% for the top and 2.0% for each slice in the block's limits, so that the
+chip may take what is left of a 3% budget; the measured figures are in the
+README.
+
+Port budgets are those of the specification: 6.8 ns outside for AXI4-Lite
+and ``irq``, 7.6 ns for the stream, samples 3 to 27 ns after ``clk_smp`` at
+the pin, and ``ant_sel`` 27 ns before the next ``clk_smp`` edge. They count
+from the mean clock arrival at the block's port registers, which the
+hand-off constraints name as a reference pin for each port.
 
 Clocks
 ------
@@ -33,14 +85,67 @@ Clocks
 - ``clk_smp`` comes with the samples and is unrelated to the other two.
 - ``scan_clk`` is used in shift only. ``test_mode`` must be static in
   mission mode, since its muxes in the clock roots are not glitch-free.
-- The core clock is made inside the block by a glitch-free mux. The chip
-  need not balance anything to it. ``clk_fab``'s insertion inside the block
-  is padded at its root and reaches the fabric flops at 2.1 to 2.6 ns at the
-  slow corner, which the fabric side of the chip should allow for at the
-  AXI ports.
+- The core clock is made inside the block by a glitch-free mux; the chip
+  need not balance anything to it.
 
-Resets
-------
+CLOCK_TABLE
+
+Constraints and exceptions
+--------------------------
+
+Each mode's source constraints are in ``constraints/``: f1 and f2 share the
+mission file (ports, resets) and the crossing file, shift has its own. Every
+exception has its reason in a comment beside it; by kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - modes
+     - reason
+   * - ``set_max_delay`` of the faster side's period, without clock latency,
+       and ``set_false_path -hold``, into every synchronizer first stage
+     - f1, f2, shift
+     - control crosses between unrelated clocks only into two-flop
+       synchronizers, which resolve what they sample; the bound keeps the
+       wire short enough to settle within a cycle
+   * - the same from registers that a handshake or a Gray pointer holds
+       still (sample FIFO entries, handshake request words)
+     - f1, f2
+     - the reader loads them only after the synchronized toggle or pointer
+       has moved past them
+   * - the same from ``scan_clk`` into first stages
+     - shift
+     - inside one clock, so it needs its proof: in shift every first stage
+       loads its scan input, and the scan test asserts at every shift edge
+       that all 74 first stages on ``scan_clk`` have their scan enable high
+   * - ``set_max_delay 8.5`` from each reset pin and ``set_false_path -hold``
+     - f1, f2
+     - inside each reset's own clock, so it needs its proof: the resets
+       assert asynchronously and release through their own synchronizers,
+       and ``make reset-paths`` shows that every endpoint of the pins' paths
+       in f1 and f2 is a synchronizer's or link's clear, a first stage's
+       data input, or the unselected input of a test-mode bypass mux
+   * - ``set_case_analysis`` on ``test_mode`` and ``scan_en``
+     - f1, f2, shift
+     - the mode's static test controls
+   * - ``set_case_analysis 1`` on the three reset pins
+     - shift
+     - in test mode the pins reach the flops' clears directly, and the
+       tester holds them high through shift
+   * - ``set_sense -stop_propagation`` of the functional clocks at the test
+       muxes
+     - shift
+     - in test mode only ``scan_clk`` passes the muxes
+
+Chip integration times the slices through their timing views, as the top's
+sign-off does. The project's boundary check (``make boundary-check``) holds
+the slack through every slice pin in the flat design against the slack
+through the views, in f1, f2 and shift at the slow and fast corners, on
+sign-off's parasitics: BOUNDARY_SENTENCE
+
+Resets and test mode
+--------------------
 
 The three resets are active low and may be asserted at any time, in any
 order. Each is released inside the block by its own synchronizer. A reset
@@ -48,23 +153,47 @@ of one domain alone is safe in mid-traffic; the specification's Resets
 section says what each does. After ``rst_core_n`` the channels are disabled
 and must be configured again; codes in the code SRAMs are kept.
 
-Pins
-----
+For scan: set ``test_mode`` and ``scan_en`` high with all three resets high,
+then shift on ``scan_clk`` (the chains are 3,186 flops long through the
+slices, 2,252, 1,050 and 966 in the top's own chains). Keep the resets high
+through shift. Return ``test_mode`` low only while ``scan_clk`` is stopped,
+then assert and release all three resets before mission traffic.
 
-The north edge carries AXI4-Lite, AXI4-Stream, ``irq`` and the resets, in the
-order of the CPU subsystem's port list. The south edge carries ``smp_i``,
-``smp_q``, ``clk_smp``, ``ant_sel``, ``clk_pll`` and ``clk_fab``. Scan is on
-the west edge. Port budgets are those of the specification: 6.8 ns outside
-for AXI4-Lite and ``irq``, 7.6 ns for the stream, samples 3 to 27 ns after
-``clk_smp`` at the pin, and ``ant_sel`` 27 ns before the next ``clk_smp``
-edge at the pin.
+Mode switch
+-----------
 
-Power
------
+SWITCH_RESULT
 
-The block uses TopMetal2 for its power grid and exposes its supply pins
-there. Static IR drop is shared out as 1.0% for the top and 2.0% for each
-slice, so the chip's own grid may take what is left of its budget.
+ECO flow
+--------
+
+A late hold miss is mended on the routed database, not by a new layout. The
+lists ``eco/cedrela_corr_hold_MODE.txt`` (or ``corr_slice_hold_MODE.txt``)
+name endpoints, each with sign-off's hold slack;
+``scripts/eco_endpoints.py`` writes them from a sign-off run's hold report.
+Where a list exists, the final stage of ``make`` runs
+``flow/common/eco_hold.tcl`` on the routed database after the flow's own
+final step:
+
+- it may touch cells only by adding delay cells: a chain in front of each
+  listed endpoint (after the driver, for an output port), long enough by
+  placement estimates to cover the listed shortfall and 0.05 ns more, and
+  never where the endpoint's setup slack at the slow corner would drop
+  below 1 ns;
+- standing cells are locked while the new ones are legalized, so nothing
+  else moves; fillers are taken out and laid again;
+- only the nets whose pins changed lose their wires and are routed again
+  (incremental global route, then detailed route);
+- the flow's report and GDS steps then run on the result in a variant folder
+  of their own, and the stage's database, DEF, GDS, netlist and parasitics
+  come from there.
+
+Afterwards ``make top-equivalence EQ_STAGE=final`` proves the new netlist
+against the RTL, and ``signoff run`` repeats the timing, electrical,
+routing, DRC and LVS checks on it. A metal-only change would keep the cell
+placement and base layers of the routed database: spare cells placed before
+routing would be rewired on metal alone, with every other net's wiring held
+as it is; that has not been needed or tried here.
 
 Software sequence
 -----------------

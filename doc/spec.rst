@@ -116,7 +116,12 @@ The requirements give core insertion at most 5.1 ns, core skew at most 0.8 ns
 across all partitions, ``clk_fab`` insertion at most 2.7 ns, and F2 agreement
 within 0.8 ns at crossing flops. With ``clk_fab`` at most 2.7 ns, core
 crossing flops must arrive by 3.5 ns, and 0.8 ns of skew then caps every core
-sink at about 4.3 ns. We therefore budget:
+sink at about 4.3 ns. Every core sink, flop or SRAM, at both levels, has to
+fit one window of 0.8 ns, and the window is chosen at 2.5 to 3.3 ns from the
+core clock's source pin at the slow corner in f1: the slices' own trees and
+their branch put their sinks at 2.7 to 3.1 ns, the top's core flops are
+padded at their roots into the same range, and the crossing flops then stay
+within 0.8 ns of the fabric flops, which arrive at 2.1 to 2.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -124,17 +129,25 @@ sink at about 4.3 ns. We therefore budget:
    * - stage
      - budget
    * - ``clk_fab`` pin to fabric flops, padded at the root
-     - 2.5 +/- 0.1 ns
-   * - core pin to core crossing flops
+     - mean 2.5 ns, latest 2.7 ns at most
+   * - core pin to any core sink, flop or SRAM, at either level
      - 2.5 to 3.3 ns
+   * - core pin to the top's core flops, padded at the roots
+     - mean 2.9 ns
    * - core pin to slice clock pin
      - 2.1 ns at most
    * - slice clock pin to any slice flop or SRAM
      - 2.0 ns at most
+   * - skew of a level's own tree, SRAMs included (the tree builder's bound)
+     - 0.3 ns
    * - any core sink against any other
      - 0.8 ns at most
 
-The slice's 2.0 ns is checked after its own tree, before the top is built.
+The slice's SRAMs get no more lead over their output registers than that
+bound leaves: 0.39 ns in the routed slice (1.084 to 1.472 ns from the slice
+pin, run r09), where the slice's setup slack at the slow corner stays above
+0.68 ns with the adder of the NCO update as its worst path. The slice's
+2.0 ns is checked after its own tree, before the top is built.
 
 Rounds, blocks and epochs
 -------------------------
