@@ -44,7 +44,9 @@ set kinds {
   clock_gate {Clock gates}
   clock_tree {Clock tree buffers and inverters}
   hold {Hold buffers}
+  eco {Hold delay cells of the ECO}
   repair {Repair buffers}
+  repeater {Repeaters at the slices' outputs}
   port {Port buffers}
   antenna {Antenna diodes}
   tie {Tie cells}
@@ -76,6 +78,12 @@ proc kind_of {name master type drives_clock} {
   if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
     if {[regexp {^hold[0-9]+$} $name]} {
       return hold
+    }
+    if {[regexp {^eco_hold_[0-9]+$} $name]} {
+      return eco
+    }
+    if {[regexp {^slice_output_repeater[0-9]+$} $name]} {
+      return repeater
     }
     if {[regexp {^(clkbuf_|clkload[0-9]|delaybuf_)} $name]} {
       return clock_tree

@@ -11,7 +11,7 @@ CHECK = "eco_endpoints"
 parser = argparse.ArgumentParser()
 parser.add_argument("--run", required=True, help="sign-off output folder of the level")
 parser.add_argument("--mode", required=True)
-parser.add_argument("--corner", default="fast_1p32V_m40C")
+parser.add_argument("--corner", action="append", help="corners to read, fast_1p32V_m40C if none is given")
 parser.add_argument("--output", required=True, help="list to write, eco/LEVEL_hold_MODE.txt")
 parser.add_argument("--commit", default="", help="commit of the layout that the run judged")
 arguments = parser.parse_args()
@@ -22,49 +22,51 @@ def fail(text):
     sys.exit(1)
 
 
-folder = os.path.join(arguments.run, "timing", arguments.mode, arguments.corner)
-table = os.path.join(folder, "sta.tsv")
-paths = os.path.join(folder, "hold.rpt")
-for path in (table, paths):
-    if not os.path.isfile(path):
-        fail("%s is missing" % path)
-
+corners = arguments.corner or ["fast_1p32V_m40C"]
 endpoints = {}
-with open(table) as handle:
-    for line in handle:
-        fields = line.rstrip("\n").split("\t")
-        if fields[0] != "slack" or fields[1] != "min":
-            continue
-        if len(fields) < 6:
-            fail("unreadable slack line in %s: %s" % (table, line.strip()))
-        try:
-            slack = float(fields[4])
-        except ValueError:
-            fail("unreadable slack in %s: %s" % (table, line.strip()))
-        if slack < 0:
-            endpoints[fields[5]] = min(slack, endpoints.get(fields[5], slack))
+for corner in corners:
+    folder = os.path.join(arguments.run, "timing", arguments.mode, corner)
+    table = os.path.join(folder, "sta.tsv")
+    paths = os.path.join(folder, "hold.rpt")
+    for path in (table, paths):
+        if not os.path.isfile(path):
+            fail("%s is missing" % path)
 
-with open(paths) as handle:
-    report = handle.read()
-for block in report.split("Startpoint:")[1:]:
-    found = re.search(r"^Endpoint: (\S+)", block, re.M)
-    slack = re.search(r"^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)", block, re.M)
-    if not found or not slack:
-        fail("a path in %s has no endpoint or slack" % paths)
-    if slack.group(2) == "VIOLATED":
-        value = float(slack.group(1))
-        # The report names a register endpoint by its instance; the port
-        # table may already hold its data pin.
-        name = found.group(1)
-        if any(known.startswith(name + "/") for known in endpoints):
-            continue
-        endpoints[name] = min(value, endpoints.get(name, value))
+    with open(table) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] != "slack" or fields[1] != "min":
+                continue
+            if len(fields) < 6:
+                fail("unreadable slack line in %s: %s" % (table, line.strip()))
+            try:
+                slack = float(fields[4])
+            except ValueError:
+                fail("unreadable slack in %s: %s" % (table, line.strip()))
+            if slack < 0:
+                endpoints[fields[5]] = min(slack, endpoints.get(fields[5], slack))
+
+    with open(paths) as handle:
+        report = handle.read()
+    for block in report.split("Startpoint:")[1:]:
+        found = re.search(r"^Endpoint: (\S+)", block, re.M)
+        slack = re.search(r"^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)", block, re.M)
+        if not found or not slack:
+            fail("a path in %s has no endpoint or slack" % paths)
+        if slack.group(2) == "VIOLATED":
+            value = float(slack.group(1))
+            # The report names a register endpoint by its instance, the port
+            # table a port; a register is listed by its data pin.
+            name = found.group(1)
+            if not re.search(r"/[A-Z][A-Z0-9_]*$", name) and "/" in name:
+                name += "/D"
+            endpoints[name] = min(value, endpoints.get(name, value))
 
 os.makedirs(os.path.dirname(os.path.abspath(arguments.output)), exist_ok=True)
 with open(arguments.output, "w") as handle:
-    handle.write("# Written by scripts/eco_endpoints.py from sign-off's hold report, mode %s, corner %s%s.\n"
-                 % (arguments.mode, arguments.corner, ", layout of commit %s" % arguments.commit if arguments.commit else ""))
+    handle.write("# Written by scripts/eco_endpoints.py from sign-off's hold report, mode %s, corners %s%s.\n"
+                 % (arguments.mode, ", ".join(corners), ", layout of commit %s" % arguments.commit if arguments.commit else ""))
     handle.write("# endpoint, with its hold slack in ns\n")
     for name, slack in sorted(endpoints.items(), key=lambda item: item[1]):
         handle.write("%s # %.4f\n" % (name, slack))
-print("%s: %d endpoints short of hold in %s at %s" % (CHECK, len(endpoints), arguments.mode, arguments.corner))
+print("%s: %d endpoints short of hold in %s at %s" % (CHECK, len(endpoints), arguments.mode, ", ".join(corners)))
