@@ -114,7 +114,8 @@ FLOORPLAN_INPUTS = $(BUILD)/$(1)/synth/synth.v $(BUILD)/$(1)/size.mk \
 # Every stage reads the level's settings; placement and routing also read
 # the routing layers' capacities.
 PLACE_INPUTS = $(BUILD)/$(1)/floorplan/floorplan.odb $(PROJECT)/flow/$(1)/config.mk $(PROJECT)/flow/$(1)/fastroute.tcl \
-  $(PROJECT)/flow/$(1)/post_global_place.tcl $(COMMON)/scan_stitch.tcl $(COMMON)/flow_checks.tcl
+  $(PROJECT)/flow/$(1)/post_global_place.tcl $(wildcard $(PROJECT)/flow/$(1)/slice_repeaters.tcl) \
+  $(COMMON)/scan_stitch.tcl $(COMMON)/flow_checks.tcl
 CTS_INPUTS = $(BUILD)/$(1)/place/place.odb $(PROJECT)/flow/$(1)/config.mk $(COMMON)/post_cts.tcl \
   $(wildcard $(PROJECT)/flow/$(1)/*_cts.tcl) $(FLOW_SDCS_$(1))
 ROUTE_INPUTS = $(BUILD)/$(1)/cts/cts.odb $(PROJECT)/flow/$(1)/config.mk $(PROJECT)/flow/$(1)/fastroute.tcl \
@@ -230,16 +231,22 @@ ECO_LIBS_fast_corr_slice = $(VIEW_LIBS_fast)
 VIEW_LIBS_slow = $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
 VIEW_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 VIEW_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+# Each corner's wires, as sign-off extracts them: capacitance 12% above the
+# nominal extraction at the slow corner and 12% below it at the fast one.
+VIEW_CAP_SCALE_slow := 1.12
+VIEW_CAP_SCALE_typ := 1.0
+VIEW_CAP_SCALE_fast := 0.88
 
 $(SLICE_VIEWS)/keys/%.key: FORCE | $(BUILD)/corr_slice/$(SLICE_VIEW_STAGE)/$(SLICE_VIEW_STAGE).odb
 	$(call content_key,$@,$(BUILD)/corr_slice/$(SLICE_VIEW_STAGE)/$(SLICE_VIEW_STAGE).odb \
 	  $(wildcard $(BUILD)/corr_slice/$(SLICE_VIEW_STAGE)/$(SLICE_VIEW_STAGE).spef) $(COMMON)/abstract.tcl \
-	  $(FLOW_SDCS_corr_slice),$(VIEW_LIBS_$*))
+	  $(FLOW_SDCS_corr_slice),$(VIEW_LIBS_$*) $(VIEW_CAP_SCALE_$*))
 
 $(SLICE_VIEWS)/corr_slice_%.lib: $(SLICE_VIEWS)/keys/%.key
 	mkdir -p $(SLICE_VIEWS)
 	VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_ODB=$(BUILD)/corr_slice/$(SLICE_VIEW_STAGE)/$(SLICE_VIEW_STAGE).odb VIEW_SDC=constraints/corr_slice_flow.sdc VIEW_NAME=corr_slice_$* \
-	  VIEW_SPEF=$(BUILD)/corr_slice/$(SLICE_VIEW_STAGE)/$(SLICE_VIEW_STAGE).spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  VIEW_SPEF=$(BUILD)/corr_slice/$(SLICE_VIEW_STAGE)/$(SLICE_VIEW_STAGE).spef VIEW_CAP_SCALE=$(VIEW_CAP_SCALE_$*) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) \
 	  VIEW_LIB=$@ $(if $(filter slow,$*),VIEW_LEF=$(SLICE_VIEWS)/corr_slice.lef VIEW_OPEN_LAYERS=TopMetal1) \
 	  $(call pnr_script,$(COMMON)/abstract.tcl) > $@.log 2>&1
 
@@ -255,12 +262,13 @@ TOP_VIEWS := $(BUILD)/cedrela_corr/views
 
 $(TOP_VIEWS)/keys/%.key: FORCE | $(BUILD)/cedrela_corr/final/final.odb $(SLICE_VIEWS)/corr_slice_%.lib
 	$(call content_key,$@,$(BUILD)/cedrela_corr/final/final.odb $(BUILD)/cedrela_corr/final/final.spef $(COMMON)/abstract.tcl \
-	  $(FLOW_SDCS_cedrela_corr) $(SLICE_VIEWS)/corr_slice_$*.lib,$(VIEW_LIBS_$*))
+	  $(FLOW_SDCS_cedrela_corr) $(SLICE_VIEWS)/corr_slice_$*.lib,$(VIEW_LIBS_$*) $(VIEW_CAP_SCALE_$*))
 
 $(TOP_VIEWS)/cedrela_corr_%.lib: $(TOP_VIEWS)/keys/%.key
 	mkdir -p $(TOP_VIEWS)
 	VIEW_LIBS="$(VIEW_LIBS_$*) $(SLICE_VIEWS)/corr_slice_$*.lib" VIEW_ODB=$(BUILD)/cedrela_corr/final/final.odb VIEW_SDC=constraints/cedrela_corr_flow.sdc \
-	  VIEW_NAME=cedrela_corr_$* VIEW_SPEF=$(BUILD)/cedrela_corr/final/final.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  VIEW_NAME=cedrela_corr_$* VIEW_SPEF=$(BUILD)/cedrela_corr/final/final.spef VIEW_CAP_SCALE=$(VIEW_CAP_SCALE_$*) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) \
 	  VIEW_LIB=$@ $(if $(filter slow,$*),VIEW_LEF=$(TOP_VIEWS)/cedrela_corr.lef) \
 	  $(call pnr_script,$(COMMON)/abstract.tcl) > $@.log 2>&1
 
@@ -322,7 +330,7 @@ signoff:
 	signoff run signoff/corr_slice.toml -j $(THREADS) --out $(BUILD)/signoff/corr_slice $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/cedrela_corr.toml -j $(THREADS) --out $(BUILD)/signoff/cedrela_corr $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory stage-views STAGE=final || status=1; \
-	$(MAKE) --no-print-directory -j 4 project-checks STAGE=final || status=1; \
+	$(MAKE) --no-print-directory -k -j 4 project-checks STAGE=final || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 

@@ -172,3 +172,80 @@ Second review
        cost 2.3 samples; the mux now moves right after the epoch's last
        round, which brings it to about 1.1.
      - long run with the longest slot and a 500 ppm fast sample clock
+
+Review of the first routed hand-off
+-----------------------------------
+
+The hand-off as first routed (run records r01 to r08, the pending list, the
+constraints, the floorplan and clock scripts and the pictures) was read
+against the requirements, and ten findings were listed. Each is closed by
+the run named beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - id
+     - finding
+     - fix
+     - closed by
+   * - L1
+     - Core skew 1.046 ns (f1) and 1.007 ns (f2) against 0.8 ns; the
+       slices' SRAMs clocked 0.37 to 0.74 ns ahead of their registers.
+     - Both trees bounded at 0.3 ns of skew, SRAMs included; the clock
+       report counts each pin of a two-port SRAM for its own clock; the
+       top's core flops padded to 2.9 ns. Window 2.5 to 3.3 ns in the
+       specification's clock budget.
+     - r09, r10 (clock report of the signed-off layouts)
+   * - L2
+     - Flat and hierarchical timing disagreed at the slice boundary in
+       shift (flat hold -0.319 ns).
+     - The cause was the skew between the trees that the scan paths join,
+       gone with L1. Flat timing now reads sign-off's parasitics by corner
+       and the constraints as the top's sign-off resolves them, and the
+       boundary check holds flat against view slack at every slice pin.
+     - r10 (boundary check and flat timing)
+   * - L3
+     - Hold, f1 fast, -0.021 ns after the flow's repair.
+     - The repair's margin set from the measured flow-to-sign-off
+       correlation of each level; a scripted hold ECO on the routed
+       database for what sign-off still lists.
+     - r09 (correlation), r10 (ECO and sign-off)
+   * - L4
+     - Global route overflow of 12,222 tracks at the slice row's edges.
+     - Pin-access cuts of the routing layers only over the strips' rows;
+       0 tracks over capacity before detailed routing.
+     - r09
+   * - L5
+     - No record of the cells added after synthesis.
+     - Table of placed cells by kind in the specification's size section;
+       the slice's hold margin, which took 2,323 hold buffers for nothing,
+       brought back to 0.1 ns.
+     - r09, r10
+   * - L6
+     - Pictures showed routing only.
+     - Placement by unit with macros outlined, the top's clock tree and the
+       congestion map of each level, in ``doc/images``.
+     - r10
+   * - L7
+     - Run records gave slack figures without paths.
+     - The three worst setup and hold paths of each mode and corner, placed
+       on the die, from the sign-off run (``make worst-paths``).
+     - r10
+   * - L8
+     - A hold exception inside scan_clk in shift had no proof.
+     - The scan test asserts that every first stage on scan_clk has its
+       scan enable high at each shift edge; shift holds the reset pins by
+       case analysis; the mission reset exception is proved by
+       ``make reset-paths``.
+     - r10 (project checks)
+   * - L9
+     - Antennas across the slice edge unseen by sign-off.
+     - The kit's antenna deck made stricter at run time and run on each
+       level's GDS as a project check.
+     - r10
+   * - L10
+     - ``make signoff`` never ran whole; stages keyed to file dates.
+     - Stages keyed to the content of their inputs; ``make signoff`` run
+       whole from a clean checkout.
+     - r11

@@ -13,4 +13,5 @@ foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }
 
+source [file join $::env(PROJECT) flow cedrela_corr slice_repeaters.tcl]
 source [file join $::env(PROJECT) flow common flow_checks.tcl]

@@ -11,8 +11,33 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
+# PARASITICS OF THE CORNER
+# The flow extracts once, at nominal. A corner's view takes that extraction
+# with its capacitance scaled by VIEW_CAP_SCALE, as the corner's own
+# extraction would give it, so that the view times the block's inside as the
+# flat design does at that corner.
 if {[info exists ::env(VIEW_SPEF)] && [file exists $::env(VIEW_SPEF)]} {
-  read_spef $::env(VIEW_SPEF)
+  set spef $::env(VIEW_SPEF)
+  if {[info exists ::env(VIEW_CAP_SCALE)] && $::env(VIEW_CAP_SCALE) != 1.0} {
+    set input [open $spef]
+    set spef [file rootname $::env(VIEW_LIB)].spef
+    set output [open $spef w]
+    set scaled 0
+    while {[gets $input line] >= 0} {
+      if {!$scaled && [regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> unit name]} {
+        set line "*C_UNIT [expr {$unit * $::env(VIEW_CAP_SCALE)}] $name"
+        set scaled 1
+      }
+      puts $output $line
+    }
+    close $input
+    close $output
+    if {!$scaled} {
+      puts "FAIL abstract: $::env(VIEW_SPEF) has no capacitance unit to scale"
+      exit 1
+    }
+  }
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }

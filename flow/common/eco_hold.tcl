@@ -4,7 +4,8 @@
 # endpoint; standing cells stay where they are. Routing: only the nets whose
 # pins changed are routed again. Fillers are taken out and laid again.
 #
-# Each endpoint of the list comes with sign-off's hold slack ("PIN # SLACK").
+# Each endpoint of the list comes with its hold slack ("PIN # SLACK"), from
+# sign-off or from the flat timing of the boundary check.
 # Cells go in until the delay that they add, measured on placement estimates
 # before and after, covers the shortfall plus ECO_HOLD_TARGET.
 #
@@ -135,7 +136,7 @@ foreach {name listed} $endpoints {
       fail [format "%s: %d delay cells add %.3f ns of the %.3f ns needed" $name $cells $added $needed]
     }
   }
-  puts [format "INFO %s: sign-off hold slack %.3f ns, %d cells add %.3f ns by estimate; setup %.3f ns before" \
+  puts [format "INFO %s: listed hold slack %.3f ns, %d cells add %.3f ns by estimate; setup %.3f ns before" \
     $name $listed $cells $added $setup]
 }
 if {!$inserted} {
