@@ -178,8 +178,8 @@ Review of the first routed hand-off
 
 The hand-off as first routed (run records r01 to r08, the pending list, the
 constraints, the floorplan and clock scripts and the pictures) was read
-against the requirements, and ten findings were listed. Each is closed by
-the run named beside it.
+against the requirements, and ten findings were listed. Each names the run
+that closed it, or says what stays open.
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +196,7 @@ the run named beside it.
        report counts each pin of a two-port SRAM for its own clock; the
        top's core flops padded to 2.9 ns. Window 2.5 to 3.3 ns in the
        specification's clock budget.
-     - r09, r10 (clock report of the signed-off layouts)
+     - r09, r11 (clock report of the signed-off layouts)
    * - L2
      - Flat and hierarchical timing disagreed at the slice boundary in
        shift (flat hold -0.319 ns).
@@ -204,7 +204,9 @@ the run named beside it.
        gone with L1. Flat timing now reads sign-off's parasitics by corner
        and the constraints as the top's sign-off resolves them, and the
        boundary check holds flat against view slack at every slice pin.
-     - r10 (boundary check and flat timing)
+     - open: flat timing meets every mode and corner (r11), and the hold ECO
+       covers the slice inputs that the views hid, but the views still read
+       up to 0.09 ns more slack than flat at the slice pins (pending)
    * - L3
      - Hold, f1 fast, -0.021 ns after the flow's repair.
      - The repair's margin set from the measured flow-to-sign-off
@@ -221,29 +223,29 @@ the run named beside it.
      - Table of placed cells by kind in the specification's size section;
        the slice's hold margin, which took 2,323 hold buffers for nothing,
        brought back to 0.1 ns.
-     - r09, r10
+     - r09, r10 (cell table in the specification)
    * - L6
      - Pictures showed routing only.
      - Placement by unit with macros outlined, the top's clock tree and the
        congestion map of each level, in ``doc/images``.
-     - r10
+     - r10 (pictures of the signed-off layouts in ``doc/images``)
    * - L7
      - Run records gave slack figures without paths.
      - The three worst setup and hold paths of each mode and corner, placed
        on the die, from the sign-off run (``make worst-paths``).
-     - r10
+     - r10 (``r10_worst_paths``)
    * - L8
      - A hold exception inside scan_clk in shift had no proof.
      - The scan test asserts that every first stage on scan_clk has its
        scan enable high at each shift edge; shift holds the reset pins by
        case analysis; the mission reset exception is proved by
        ``make reset-paths``.
-     - r10 (project checks)
+     - r11 (project checks)
    * - L9
      - Antennas across the slice edge unseen by sign-off.
      - The kit's antenna deck made stricter at run time and run on each
        level's GDS as a project check.
-     - r10
+     - r11
    * - L10
      - ``make signoff`` never ran whole; stages keyed to file dates.
      - Stages keyed to the content of their inputs; ``make signoff`` run

@@ -45,8 +45,7 @@ synthesized, the parallel packer's answer buffers among them), about
 109,000 placed. The sizes above are the corrected plan.
 
 Placed standard cells by kind on the signed-off layouts (``make cell-tables
-STAGE=final``, run r10), against the synthesized netlists, fill and taps
-aside:
+STAGE=final``, run r10), against the synthesized netlists, fill aside:
 
 .. list-table::
    :header-rows: 1
@@ -56,11 +55,11 @@ aside:
      - slice, synthesized
      - top, placed
      - top, synthesized
-   * - logic (the top's 190 rebuilt by timing repair among it)
+   * - logic (at the top, 196 rebuilt by timing repair among it)
      - 7,083
      - 8,030
-     - 15,140
-     - 16,641
+     - 15,161
+     - 16,672
    * - flip-flops, scan flip-flops after the swap
      - 6,372
      - 6,372
@@ -71,58 +70,59 @@ aside:
      - 88
      - 2
      - 2
-   * - clock tree buffers
+   * - clock tree buffers and inverters
      - 1,148
      -
-     - 886
+     - 815
      -
-   * - repair buffers (timing and slew)
+   * - repair buffers (timing, slew and load)
      - 3,743
      -
-     - 5,199
+     - 5,394
      -
-   * - hold buffers, the ECO's delay cells among them
+   * - hold buffers (at the top, the ECO's 11 delay cells among them)
      - 216
      -
-     - 435
+     - 602
      -
    * - repeaters at the slices' outputs
      -
      -
-     - 211
+     - 161
      -
    * - port buffers
      - 207
      -
-     - 204
+     - 211
      -
    * - antenna diodes
      - 16
      -
-     - 887
+     - 878
      -
    * - tie cells
      - 1,076
      - 2
-     - 1,387
+     - 1,384
      - 2
    * - total
      - 19,949
      - 14,492
-     - 28,629
-     - 20,931
+     - 28,886
+     - 20,962
 
-Most of the growth is repair buffers: about 1,800 a slice and 2,400 at the
-top are kept by timing-driven global placement, the rest inserted by the
-repairs after it. The tie cells hold the reset pins of flip-flops that
-have no reset in the RTL (4,116 a slice, 1,961 at the top) and the SRAMs'
-test and mask inputs; the tie repair writes one for every load and placement
-then removes those whose load a neighbour's serves. The top's antenna diodes
-sit beside the slices' inputs and the gates that the slices drive. The slice
-was once built with a hold margin of 0.15 ns, which took 2,539 hold buffers
-where the 0.1 ns that sign-off needs takes 216 (run r09); that margin was the
-one flow error found among the causes, and is gone. Recovering area and power
-beyond it is left for later.
+Most of the growth is repair buffers. The repairs' logs account for about
+half of them (1,945 inserted in a slice, 3,299 inserted and 3,741 removed
+at the top); the rest are kept by timing-driven global placement, which
+logs no count. The tie cells hold the reset pins of flip-flops that have
+no reset in the RTL (4,116 a slice, 1,960 at the top) and the SRAMs' test
+and mask inputs: the tie repair writes one for every load, and placement
+then removes those whose load a neighbour's serves. The top's antenna
+diodes sit beside the slices' inputs and the gates that the slices drive.
+The slice was once built with a hold margin of 0.15 ns, which took 2,539
+hold buffers where the 0.1 ns that sign-off needs takes 216 (run r09); that
+margin was the one flow error found among the causes, and is gone.
+Recovering area and power beyond it is left for later.
 
 Data flow
 ---------

@@ -91,6 +91,17 @@ Its global route of the top reaches 0 tracks over capacity on every layer,
 before and after the repairs' incremental routes, and detailed routing ends
 with 0 violations.
 
+Congestion maps of the routed top of run r10, global-routed again by
+``make pictures`` (OpenROAD's own global router, which takes the layer cuts
+but not the region cuts, so the maps show the trend rather than the flow's
+figures): first with the stock cuts, then with the flow's.
+
+.. image:: ../doc/images/cedrela_corr_congestion_stock_cuts.png
+   :width: 600
+
+.. image:: ../doc/images/cedrela_corr_congestion.png
+   :width: 600
+
 Hold margin
 -----------
 

@@ -129,3 +129,58 @@ unless the record says otherwise. Each row has a record of its own.
      -
      -
      - r08_project_checks
+   * - r09
+     - 00eb3b1
+     - cedrela_corr
+     - global route
+     - +1.011 (flow)
+     - 0.000
+     - +0.150 (flow)
+     - 0 tracks
+     - 0
+     - 8,469,102 (die)
+     - r09_closure
+   * - r10
+     - 4420944
+     - corr_slice
+     - sign-off
+     - +0.706
+     - 0.000
+     - +0.040
+     - 0 tracks
+     - 0
+     - 1,627,210 (die)
+     - r10_signoff
+   * - r10
+     - 4420944
+     - cedrela_corr
+     - sign-off, after the hold ECO
+     - +0.438
+     - 0.000
+     - +0.075
+     - 0 tracks
+     - 0
+     - 8,469,102 (die)
+     - r10_signoff
+   * - r11
+     - 4420944
+     - both, flat
+     - make signoff, whole
+     - +0.381 (flat)
+     - 0.000
+     - +0.040 (flat)
+     - 0 tracks
+     - 0
+     -
+     - r11_make_signoff
+   * - r12
+     - 4420944
+     - both
+     - release sign-off
+     - +0.438 (top)
+     - 0.000
+     - +0.075 (top)
+     - 0 tracks
+     - 0
+     -
+     - r12_release

@@ -1,28 +1,28 @@
 name,figure,value
 cedrela_corr,bench_channel_msps,470.588
-cedrela_corr,cell_area_um2,496166
+cedrela_corr,cell_area_um2,500856
 cedrela_corr,core_area_um2,8.39011e+06
 cedrela_corr,die_area_um2,8.4691e+06
-cedrela_corr,excepted_endpoints,5990
-cedrela_corr,exceptions,19
-cedrela_corr,hold_slack_ns,-0.021381
+cedrela_corr,excepted_endpoints,1428
+cedrela_corr,exceptions,18
+cedrela_corr,hold_slack_ns,0.075237
 cedrela_corr,max_delays_ns,65.5
 cedrela_corr,period_ns,8.5
-cedrela_corr,power_mw,77.5389
-cedrela_corr,setup_slack_ns,0.191523
-cedrela_corr,synth_cells,20950
-cedrela_corr,timed_endpoints,34477
-cedrela_corr,wire_length_um,3.09047e+06
+cedrela_corr,power_mw,76.9751
+cedrela_corr,setup_slack_ns,0.438067
+cedrela_corr,synth_cells,20962
+cedrela_corr,timed_endpoints,32197
+cedrela_corr,wire_length_um,3.18237e+06
 corr_slice,bench_channel_msps,470.588
-corr_slice,cell_area_um2,546176
+corr_slice,cell_area_um2,546011
 corr_slice,core_area_um2,1.5965e+06
 corr_slice,die_area_um2,1.62721e+06
 corr_slice,excepted_endpoints,0
 corr_slice,exceptions,3
-corr_slice,hold_slack_ns,0.056451
+corr_slice,hold_slack_ns,0.040224
 corr_slice,period_ns,8.5
-corr_slice,power_mw,13.6988
-corr_slice,setup_slack_ns,1.14673
+corr_slice,power_mw,13.5015
+corr_slice,setup_slack_ns,0.705678
 corr_slice,synth_cells,14492
 corr_slice,timed_endpoints,45975
-corr_slice,wire_length_um,1.5034e+06
+corr_slice,wire_length_um,1.50126e+06
