@@ -99,4 +99,9 @@ Report lines::
     FAIL switch_test: BENCH FAIL at 535.494 us, ops.hex line 316: 36752 of 99649 phases under 4.25 ns, the first: mux output low for 4.160 ns at 0.290 us
 
 The two failing checks stay in ``signoff/pending`` with their figures and
-causes.
+causes. A third look at the boundary check, on the same layouts, timed f1
+flat and through the views with the 5% derates set to 1.0 in both: the
+largest difference fell from 0.089 ns to 0.051 ns (hold, fast corner,
+``u_slice1/acc_valid``), and setup agreed within 0.03 ns. Part of the
+difference therefore comes from how the derates reach the slice's inside
+through its view; the rest is not yet explained.
