@@ -1,5 +1,6 @@
 PROJECT := $(CURDIR)
 PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := $(PROJECT)/build
 THREADS := 8
