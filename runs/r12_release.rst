@@ -17,4 +17,5 @@ The project's two open items (the boundary check and the mode switch bench
 with delays) are its own rows in ``signoff/pending``, which sign-off does not
 judge; they are listed in the README and the integration notes. The tag
 ``v1.0`` stands on the commit that adds this record; between 4420944 and it
-only documents and run records changed, so it builds the same layouts.
+only documents, run records and the passing of the kit's path to the flow
+changed, so it builds the same layouts.
