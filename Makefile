@@ -232,21 +232,23 @@ ECO_LIBS_fast_corr_slice = $(VIEW_LIBS_fast)
 VIEW_LIBS_slow = $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
 VIEW_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 VIEW_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
-# Each corner's wires, as sign-off extracts them: capacitance 12% above the
+# Each corner's wires, as sign-off extracts them: the flow's extraction rules
+# with the technology LEF's cut resistances, and capacitance 12% above the
 # nominal extraction at the slow corner and 12% below it at the fast one.
+VIEW_EXTRACTION_FILES = $(TECH_LEF) $(PLATFORM_DIR)/rcx_patterns.rules
+VIEW_EXTRACTION = VIEW_TECH_LEF=$(TECH_LEF) VIEW_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 VIEW_CAP_SCALE_slow := 1.12
 VIEW_CAP_SCALE_typ := 1.0
 VIEW_CAP_SCALE_fast := 0.88
 
 $(SLICE_VIEWS)/keys/%.key: FORCE | $(BUILD)/corr_slice/$(SLICE_VIEW_STAGE)/$(SLICE_VIEW_STAGE).odb
-	$(call content_key,$@,$(BUILD)/corr_slice/$(SLICE_VIEW_STAGE)/$(SLICE_VIEW_STAGE).odb \
-	  $(wildcard $(BUILD)/corr_slice/$(SLICE_VIEW_STAGE)/$(SLICE_VIEW_STAGE).spef) $(COMMON)/abstract.tcl \
-	  $(FLOW_SDCS_corr_slice),$(VIEW_LIBS_$*) $(VIEW_CAP_SCALE_$*))
+	$(call content_key,$@,$(BUILD)/corr_slice/$(SLICE_VIEW_STAGE)/$(SLICE_VIEW_STAGE).odb $(COMMON)/abstract.tcl \
+	  $(FLOW_SDCS_corr_slice) $(VIEW_EXTRACTION_FILES),$(VIEW_LIBS_$*) $(VIEW_CAP_SCALE_$*) $(VIEW_EXTRACTION))
 
 $(SLICE_VIEWS)/corr_slice_%.lib: $(SLICE_VIEWS)/keys/%.key
 	mkdir -p $(SLICE_VIEWS)
 	VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_ODB=$(BUILD)/corr_slice/$(SLICE_VIEW_STAGE)/$(SLICE_VIEW_STAGE).odb VIEW_SDC=constraints/corr_slice_flow.sdc VIEW_NAME=corr_slice_$* \
-	  VIEW_SPEF=$(BUILD)/corr_slice/$(SLICE_VIEW_STAGE)/$(SLICE_VIEW_STAGE).spef VIEW_CAP_SCALE=$(VIEW_CAP_SCALE_$*) \
+	  $(VIEW_EXTRACTION) VIEW_CAP_SCALE=$(VIEW_CAP_SCALE_$*) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) \
 	  VIEW_LIB=$@ $(if $(filter slow,$*),VIEW_LEF=$(SLICE_VIEWS)/corr_slice.lef VIEW_OPEN_LAYERS=TopMetal1) \
 	  $(call pnr_script,$(COMMON)/abstract.tcl) > $@.log 2>&1
@@ -262,13 +264,13 @@ slice-views: $(foreach corner,slow typ fast,$(SLICE_VIEWS)/corr_slice_$(corner).
 TOP_VIEWS := $(BUILD)/cedrela_corr/views
 
 $(TOP_VIEWS)/keys/%.key: FORCE | $(BUILD)/cedrela_corr/final/final.odb $(SLICE_VIEWS)/corr_slice_%.lib
-	$(call content_key,$@,$(BUILD)/cedrela_corr/final/final.odb $(BUILD)/cedrela_corr/final/final.spef $(COMMON)/abstract.tcl \
-	  $(FLOW_SDCS_cedrela_corr) $(SLICE_VIEWS)/corr_slice_$*.lib,$(VIEW_LIBS_$*) $(VIEW_CAP_SCALE_$*))
+	$(call content_key,$@,$(BUILD)/cedrela_corr/final/final.odb $(COMMON)/abstract.tcl \
+	  $(FLOW_SDCS_cedrela_corr) $(SLICE_VIEWS)/corr_slice_$*.lib $(VIEW_EXTRACTION_FILES),$(VIEW_LIBS_$*) $(VIEW_CAP_SCALE_$*) $(VIEW_EXTRACTION))
 
 $(TOP_VIEWS)/cedrela_corr_%.lib: $(TOP_VIEWS)/keys/%.key
 	mkdir -p $(TOP_VIEWS)
 	VIEW_LIBS="$(VIEW_LIBS_$*) $(SLICE_VIEWS)/corr_slice_$*.lib" VIEW_ODB=$(BUILD)/cedrela_corr/final/final.odb VIEW_SDC=constraints/cedrela_corr_flow.sdc \
-	  VIEW_NAME=cedrela_corr_$* VIEW_SPEF=$(BUILD)/cedrela_corr/final/final.spef VIEW_CAP_SCALE=$(VIEW_CAP_SCALE_$*) \
+	  VIEW_NAME=cedrela_corr_$* $(VIEW_EXTRACTION) VIEW_CAP_SCALE=$(VIEW_CAP_SCALE_$*) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) \
 	  VIEW_LIB=$@ $(if $(filter slow,$*),VIEW_LEF=$(TOP_VIEWS)/cedrela_corr.lef) \
 	  $(call pnr_script,$(COMMON)/abstract.tcl) > $@.log 2>&1

@@ -6,41 +6,71 @@ foreach library $::env(VIEW_LIBS) {
   read_liberty $library
 }
 read_db $::env(VIEW_ODB)
+
+# PARASITICS OF THE CORNER
+# Extracted afresh in this session, with the cut resistances of the
+# technology LEF (Via1 to Via4 20 ohm). The platform's RC script, which the
+# flow's stages and its own extraction read, sets a tenth of those, and a
+# view written from that extraction timed the slice's clock tree about
+# 0.09 ns faster than sign-off's extraction does. The corner's capacitance is
+# then the nominal extraction's scaled by VIEW_CAP_SCALE, as sign-off scales
+# it.
+foreach name {VIEW_TECH_LEF VIEW_RCX_RULES VIEW_CAP_SCALE} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "FAIL abstract: $name is not set"
+    exit 1
+  }
+}
+set cuts {}
+set input [open $::env(VIEW_TECH_LEF)]
+set layer ""
+set cut 0
+while {[gets $input line] >= 0} {
+  if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
+    set cut 0
+  } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+    set cut 1
+  } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+    dict set cuts $layer $ohms
+    set cut 0
+  }
+}
+close $input
+if {![dict exists $cuts Via1]} {
+  puts "FAIL abstract: no cut resistance for Via1 in $::env(VIEW_TECH_LEF)"
+  exit 1
+}
+dict for {name ohms} $cuts {
+  [[ord::get_db_tech] findLayer $name] setResistance $ohms
+}
+puts "abstract: cut resistances $cuts"
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
+set spef [file rootname $::env(VIEW_LIB)].spef
+write_spef $spef.nominal
+set input [open $spef.nominal]
+set output [open $spef w]
+set scaled 0
+while {[gets $input line] >= 0} {
+  if {!$scaled && [regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> unit name]} {
+    set line "*C_UNIT [expr {$unit * $::env(VIEW_CAP_SCALE)}] $name"
+    set scaled 1
+  }
+  puts $output $line
+}
+close $input
+close $output
+file delete $spef.nominal
+if {!$scaled} {
+  puts "FAIL abstract: the extraction wrote no capacitance unit to scale"
+  exit 1
+}
+read_spef $spef
+
 set ::env(SDC_FOR_VIEWS) 1
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-# PARASITICS OF THE CORNER
-# The flow extracts once, at nominal. A corner's view takes that extraction
-# with its capacitance scaled by VIEW_CAP_SCALE, as the corner's own
-# extraction would give it, so that the view times the block's inside as the
-# flat design does at that corner.
-if {[info exists ::env(VIEW_SPEF)] && [file exists $::env(VIEW_SPEF)]} {
-  set spef $::env(VIEW_SPEF)
-  if {[info exists ::env(VIEW_CAP_SCALE)] && $::env(VIEW_CAP_SCALE) != 1.0} {
-    set input [open $spef]
-    set spef [file rootname $::env(VIEW_LIB)].spef
-    set output [open $spef w]
-    set scaled 0
-    while {[gets $input line] >= 0} {
-      if {!$scaled && [regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> unit name]} {
-        set line "*C_UNIT [expr {$unit * $::env(VIEW_CAP_SCALE)}] $name"
-        set scaled 1
-      }
-      puts $output $line
-    }
-    close $input
-    close $output
-    if {!$scaled} {
-      puts "FAIL abstract: $::env(VIEW_SPEF) has no capacitance unit to scale"
-      exit 1
-    }
-  }
-  read_spef $spef
-} else {
-  estimate_parasitics -placement
-}
 
 # The model keeps the tree's insertion delay, but not the source latency.
 set_clock_latency -source 0 [all_clocks]
