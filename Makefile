@@ -108,22 +108,24 @@ $(BUILD)/cedrela_corr/synth/synth.v: $(BUILD)/cedrela_corr/keys/synth.key
 # STAGE INPUTS
 # A stage's own scripts, and the result of the stage before it.
 COMMON = $(PROJECT)/flow/common
-FLOORPLAN_INPUTS = $(BUILD)/$(1)/synth/synth.v $(BUILD)/$(1)/size.mk \
+FLOORPLAN_INPUTS = $(BUILD)/$(1)/synth/synth.v $(COMMON)/layer_rc.tcl $(BUILD)/$(1)/size.mk \
   $(PROJECT)/flow/$(1)/config.mk $(PROJECT)/flow/$(1)/floorplan.tcl \
   $(PROJECT)/flow/$(1)/pdn.tcl $(PROJECT)/flow/$(1)/fastroute.tcl $(wildcard $(PROJECT)/flow/$(1)/south_strip.tcl) \
   $(COMMON)/make_tracks.tcl $(COMMON)/scan_swap.tcl $(FLOW_SDCS_$(1)) $(LEFS_$(1)) $(BLOCK_VIEWS_$(1))
 # Every stage reads the level's settings; placement and routing also read
 # the routing layers' capacities.
-PLACE_INPUTS = $(BUILD)/$(1)/floorplan/floorplan.odb $(PROJECT)/flow/$(1)/config.mk $(PROJECT)/flow/$(1)/fastroute.tcl \
+PLACE_INPUTS = $(BUILD)/$(1)/floorplan/floorplan.odb $(COMMON)/layer_rc.tcl $(PROJECT)/flow/$(1)/config.mk $(PROJECT)/flow/$(1)/fastroute.tcl \
   $(PROJECT)/flow/$(1)/post_global_place.tcl $(wildcard $(PROJECT)/flow/$(1)/slice_repeaters.tcl) \
   $(COMMON)/scan_stitch.tcl $(COMMON)/flow_checks.tcl
-CTS_INPUTS = $(BUILD)/$(1)/place/place.odb $(PROJECT)/flow/$(1)/config.mk $(COMMON)/post_cts.tcl \
+CTS_INPUTS = $(BUILD)/$(1)/place/place.odb $(COMMON)/layer_rc.tcl $(PROJECT)/flow/$(1)/config.mk $(COMMON)/post_cts.tcl \
   $(wildcard $(PROJECT)/flow/$(1)/*_cts.tcl) $(FLOW_SDCS_$(1))
-ROUTE_INPUTS = $(BUILD)/$(1)/cts/cts.odb $(PROJECT)/flow/$(1)/config.mk $(PROJECT)/flow/$(1)/fastroute.tcl \
+ROUTE_INPUTS = $(BUILD)/$(1)/cts/cts.odb $(COMMON)/layer_rc.tcl $(PROJECT)/flow/$(1)/config.mk $(PROJECT)/flow/$(1)/fastroute.tcl \
   $(wildcard $(PROJECT)/flow/$(1)/pre_global_route.tcl)
-FINAL_INPUTS = $(BUILD)/$(1)/route/route.odb $(PROJECT)/flow/$(1)/config.mk $(call ECO_LISTS,$(1)) $(COMMON)/eco_hold.tcl
+FINAL_INPUTS = $(BUILD)/$(1)/route/route.odb $(COMMON)/layer_rc.tcl $(PROJECT)/flow/$(1)/config.mk $(call ECO_LISTS,$(1)) $(COMMON)/eco_hold.tcl
 LEFS_corr_slice = $(SRAM_LEFS)
-LEFS_cedrela_corr = $(SRAM_LEFS) $(SLICE_VIEWS)/corr_slice.lef
+# The top routes with the slice LEF's copy whose antenna values are stated as
+# sign-off counts them (flow/common/abstract.tcl).
+LEFS_cedrela_corr = $(SRAM_LEFS) $(SLICE_VIEWS)/corr_slice_router.lef
 # The top's layout also reads the slice's timing views and GDS.
 BLOCK_VIEWS_cedrela_corr = $(foreach corner,slow typ fast,$(SLICE_VIEWS)/corr_slice_$(corner).lib) \
   $(BUILD)/corr_slice/final/final.gds
@@ -233,10 +235,10 @@ VIEW_LIBS_slow = $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
 VIEW_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 VIEW_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 # Each corner's wires, as sign-off extracts them: the flow's extraction rules
-# with the technology LEF's cut resistances, and capacitance 12% above the
+# with the vias at the technology LEF's resistance, and capacitance 12% above the
 # nominal extraction at the slow corner and 12% below it at the fast one.
-VIEW_EXTRACTION_FILES = $(TECH_LEF) $(PLATFORM_DIR)/rcx_patterns.rules
-VIEW_EXTRACTION = VIEW_TECH_LEF=$(TECH_LEF) VIEW_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+VIEW_EXTRACTION_FILES = $(TECH_LEF) $(PLATFORM_DIR)/rcx_patterns.rules $(COMMON)/layer_rc.tcl
+VIEW_EXTRACTION = TECH_LEF=$(TECH_LEF) VIEW_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 VIEW_CAP_SCALE_slow := 1.12
 VIEW_CAP_SCALE_typ := 1.0
 VIEW_CAP_SCALE_fast := 0.88
@@ -250,10 +252,11 @@ $(SLICE_VIEWS)/corr_slice_%.lib: $(SLICE_VIEWS)/keys/%.key
 	VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_ODB=$(BUILD)/corr_slice/$(SLICE_VIEW_STAGE)/$(SLICE_VIEW_STAGE).odb VIEW_SDC=constraints/corr_slice_flow.sdc VIEW_NAME=corr_slice_$* \
 	  $(VIEW_EXTRACTION) VIEW_CAP_SCALE=$(VIEW_CAP_SCALE_$*) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) \
-	  VIEW_LIB=$@ $(if $(filter slow,$*),VIEW_LEF=$(SLICE_VIEWS)/corr_slice.lef VIEW_OPEN_LAYERS=TopMetal1) \
+	  VIEW_LIB=$@ $(if $(filter slow,$*),VIEW_LEF=$(SLICE_VIEWS)/corr_slice.lef VIEW_ROUTER_LEF=$(SLICE_VIEWS)/corr_slice_router.lef \
+	  VIEW_OPEN_LAYERS=TopMetal1) \
 	  $(call pnr_script,$(COMMON)/abstract.tcl) > $@.log 2>&1
 
-$(SLICE_VIEWS)/corr_slice.lef: $(SLICE_VIEWS)/corr_slice_slow.lib
+$(SLICE_VIEWS)/corr_slice.lef $(SLICE_VIEWS)/corr_slice_router.lef: $(SLICE_VIEWS)/corr_slice_slow.lib
 
 .PHONY: slice-views
 slice-views: $(foreach corner,slow typ fast,$(SLICE_VIEWS)/corr_slice_$(corner).lib)
@@ -441,7 +444,7 @@ define stage_views
 	@if [ ! -f $(BUILD)/$(1)/$(2)/$(2).odb ] || [ ! -f $(VERIFY)/$(1)/$(2)/parasitics.spef ] \
 	    || ! sha256sum < $(BUILD)/$(1)/$(2)/$(2).odb | cmp -s - $(VERIFY)/$(1)/$(2)/odb.sha256; then \
 	  rm -f $(VERIFY)/$(1)/$(2)/parasitics.spef $(VERIFY)/$(1)/$(2)/odb.sha256; \
-	  VIEW_ODB=$(BUILD)/$(1)/$(2)/$(2).odb VIEW_STAGE=$(2) VIEW_LIBS="$(VIEW_LIBS_slow)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  VIEW_ODB=$(BUILD)/$(1)/$(2)/$(2).odb VIEW_STAGE=$(2) VIEW_LIBS="$(VIEW_LIBS_slow)" PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
 	  VIEW_NETLIST=$(VERIFY)/$(1)/$(2)/netlist.v VIEW_SPEF=$(VERIFY)/$(1)/$(2)/parasitics.spef \
 	  $(call check_script,$(PROJECT)/scripts/stage_views.tcl) > $(VERIFY)/$(1)/$(2)/views.log 2>&1 \
 	  || { grep -E '^FAIL|rror' $(VERIFY)/$(1)/$(2)/views.log; echo "FAIL no netlist and parasitics of $(1) at stage $(2)"; exit 1; }; \
@@ -474,9 +477,12 @@ endef
 # parasitics as the sign-off of the top.
 SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
+# SIGNOFF_RUN_LEVEL names another run's folder, such as one with --only.
+SIGNOFF_RUN_corr_slice ?= $(BUILD)/signoff/corr_slice
+SIGNOFF_RUN_cedrela_corr ?= $(BUILD)/signoff/cedrela_corr
 signoff_parasitics = $(foreach corner,slow fast,\
-  FLAT_TOP_SPEF_$(corner)=$(BUILD)/signoff/cedrela_corr/parasitics/$(SIGNOFF_CORNER_$(corner)).spef \
-  FLAT_SLICE_SPEF_$(corner)=$(BUILD)/signoff/corr_slice/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
+  FLAT_TOP_SPEF_$(corner)=$(SIGNOFF_RUN_cedrela_corr)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef \
+  FLAT_SLICE_SPEF_$(corner)=$(SIGNOFF_RUN_corr_slice)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
 PARASITICS ?= $(if $(filter final,$(STAGE)),signoff,own)
 stage_parasitics = $(if $(filter signoff,$(PARASITICS)),$(signoff_parasitics))
 
@@ -733,9 +739,9 @@ worst-paths-test:
 	  tests/cases/worst_paths_bad/out tests/cases/worst_paths_bad/corr_slice.def,tests/cases/worst_paths_bad/expected.txt)
 
 # ANTENNA RATIOS
-# The router's antenna check sees no antenna values in the slice abstract, so
-# the final GDS of each level is checked with a stricter copy of the kit's
-# antenna deck, made in the build folder.
+# The router's and sign-off's antenna checks read each slice through its
+# abstract, so the final GDS of each level, read flat, is also checked with a
+# stricter copy of the kit's antenna deck, made in the build folder.
 ANTENNA_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: antenna-check antenna-check-test
@@ -782,7 +788,7 @@ project-checks-test:
 	$(call stage_views,corr_slice,$(STAGE))
 	$(call stage_views,cedrela_corr,$(STAGE))
 	$(call expect_failure,stage_views,VIEW_ODB=tests/cases/partition_check_bad/cedrela_corr.def VIEW_STAGE=$(STAGE) \
-	  VIEW_LIBS="$(VIEW_LIBS_slow)" PLATFORM_DIR=$(PLATFORM_DIR) VIEW_NETLIST=$(BAD)/views/netlist.v \
+	  VIEW_LIBS="$(VIEW_LIBS_slow)" PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) VIEW_NETLIST=$(BAD)/views/netlist.v \
 	  VIEW_SPEF=$(BAD)/views/parasitics.spef $(call check_script,$(PROJECT)/scripts/stage_views.tcl),\
 	  tests/cases/stage_views_bad/expected.txt)
 	$(call expect_failure,scan_test,SIMULATE="$(call four_state_sim,$(BAD)/scan/files.f,scan_shift_tb)" \

@@ -197,11 +197,12 @@ across all partitions, ``clk_fab`` insertion at most 2.7 ns, and F2 agreement
 within 0.8 ns at crossing flops. With ``clk_fab`` at most 2.7 ns, core
 crossing flops must arrive by 3.5 ns, and 0.8 ns of skew then caps every core
 sink at about 4.3 ns. Every core sink, flop or SRAM, at both levels, has to
-fit one window of 0.8 ns, and the window is chosen at 2.5 to 3.3 ns from the
-core clock's source pin at the slow corner in f1: the slices' own trees and
-their branch put their sinks at 2.7 to 3.1 ns, the top's core flops are
-padded at their roots into the same range, and the crossing flops then stay
-within 0.8 ns of the fabric flops, which arrive at 2.1 to 2.5 ns.
+fit one window of 0.8 ns, and the window is chosen at 2.6 to 3.4 ns from the
+core clock's source pin at the slow corner in f1, on sign-off's extraction:
+the slices' own trees and their branch put their sinks at 3.0 to 3.4 ns, the
+top's core flops are padded at their roots to a mean of 3.05 ns, and the
+crossing flops then stay within 0.8 ns of the fabric flops, which arrive at
+2.2 to 2.6 ns.
 
 .. list-table::
    :header-rows: 1
@@ -209,11 +210,11 @@ within 0.8 ns of the fabric flops, which arrive at 2.1 to 2.5 ns.
    * - stage
      - budget
    * - ``clk_fab`` pin to fabric flops, padded at the root
-     - mean 2.5 ns, latest 2.7 ns at most
+     - mean 2.6 ns, latest 2.7 ns at most
    * - core pin to any core sink, flop or SRAM, at either level
-     - 2.5 to 3.3 ns
+     - 2.6 to 3.4 ns
    * - core pin to the top's core flops, padded at the roots
-     - mean 2.9 ns
+     - mean 3.05 ns
    * - core pin to slice clock pin
      - 2.1 ns at most
    * - slice clock pin to any slice flop or SRAM

@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
 """Writes the hold ECO's list of a level and mode from a sign-off run: every
-endpoint whose hold slack is negative at the given corners, by the report's
-port table and its hold paths. With --flat, the list is taken instead from
-the flat tables of the boundary check: every slice input pin whose hold
-slack, flat across the slices, lies under --below, which a hierarchical
-sign-off sees only through the slices' views."""
+endpoint whose hold slack lies under --below (0 unless given) at the given
+corners, by the report's port table and its hold paths. With --flat, the
+list also takes from the flat tables of the boundary check every slice input
+pin whose hold slack, flat across the slices, lies under --below, which a
+hierarchical sign-off sees only through the slices' views. With --keep, the
+entries of an earlier list stay as they are, with the slack measured before
+that ECO, and a run of the ECO's own layout adds only the endpoints that are
+new."""
 import argparse
 import os
 import re
@@ -14,7 +17,8 @@ CHECK = "eco_endpoints"
 parser = argparse.ArgumentParser()
 parser.add_argument("--run", help="sign-off output folder of the level")
 parser.add_argument("--flat", nargs="+", help="flat tables of the boundary check, MODE_flat.tsv")
-parser.add_argument("--below", type=float, default=0.0, help="with --flat: hold slack under which a pin is listed, ns")
+parser.add_argument("--below", type=float, default=0.0, help="hold slack under which an endpoint is listed, ns")
+parser.add_argument("--keep", help="earlier list whose entries stay")
 parser.add_argument("--mode", required=True)
 parser.add_argument("--corner", action="append", help="corners to read, fast_1p32V_m40C if none is given")
 parser.add_argument("--output", required=True, help="list to write, eco/LEVEL_hold_MODE.txt")
@@ -29,8 +33,9 @@ def fail(text):
 
 corners = arguments.corner or ["fast_1p32V_m40C"]
 endpoints = {}
+if not arguments.run and not arguments.flat:
+    fail("neither --run nor --flat is given")
 if arguments.flat:
-    corners = ["slow", "fast"]
     for path in arguments.flat:
         if not os.path.isfile(path):
             fail("%s is missing" % path)
@@ -47,9 +52,7 @@ if arguments.flat:
             slack = float(fields[5])
             if slack < arguments.below:
                 endpoints[fields[2]] = min(slack, endpoints.get(fields[2], slack))
-elif not arguments.run:
-    fail("neither --run nor --flat is given")
-for corner in ([] if arguments.flat else corners):
+for corner in (corners if arguments.run else []):
     folder = os.path.join(arguments.run, "timing", arguments.mode, corner)
     table = os.path.join(folder, "sta.tsv")
     paths = os.path.join(folder, "hold.rpt")
@@ -68,7 +71,7 @@ for corner in ([] if arguments.flat else corners):
                 slack = float(fields[4])
             except ValueError:
                 fail("unreadable slack in %s: %s" % (table, line.strip()))
-            if slack < 0:
+            if slack < arguments.below:
                 endpoints[fields[5]] = min(slack, endpoints.get(fields[5], slack))
 
     with open(paths) as handle:
@@ -87,13 +90,34 @@ for corner in ([] if arguments.flat else corners):
                 name += "/D"
             endpoints[name] = min(value, endpoints.get(name, value))
 
+kept = {}
+if arguments.keep:
+    if not os.path.isfile(arguments.keep):
+        fail("%s is missing" % arguments.keep)
+    with open(arguments.keep) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            found = re.fullmatch(r"(\S+) # (-?[0-9.]+)", line.strip())
+            if not found:
+                fail("unreadable line in %s: %s" % (arguments.keep, line.strip()))
+            kept[found.group(1)] = float(found.group(2))
+    endpoints.update(kept)
+
 os.makedirs(os.path.dirname(os.path.abspath(arguments.output)), exist_ok=True)
 with open(arguments.output, "w") as handle:
-    source = "the boundary check's flat tables, slice inputs under %.3f ns" % arguments.below if arguments.flat \
-        else "sign-off's hold report"
-    handle.write("# Written by scripts/eco_endpoints.py from %s, mode %s, corners %s%s.\n"
-                 % (source, arguments.mode, ", ".join(corners), ", layout of commit %s" % arguments.commit if arguments.commit else ""))
+    sources = []
+    if arguments.run:
+        sources.append("sign-off's hold report, mode %s, corners %s" % (arguments.mode, ", ".join(corners)))
+    if arguments.flat:
+        sources.append("the boundary check's flat tables, slice inputs under %.3f ns, mode %s, corners slow, fast"
+                       % (arguments.below, arguments.mode))
+    if kept:
+        sources.append("the %d entries of the list before" % len(kept))
+    handle.write("# Written by scripts/eco_endpoints.py from %s, endpoints under %.3f ns%s.\n"
+                 % (" and ".join(sources), arguments.below,
+                    ", layout of commit %s" % arguments.commit if arguments.commit else ""))
     handle.write("# endpoint, with its hold slack in ns\n")
     for name, slack in sorted(endpoints.items(), key=lambda item: item[1]):
         handle.write("%s # %.4f\n" % (name, slack))
-print("%s: %d endpoints short of hold in %s at %s" % (CHECK, len(endpoints), arguments.mode, ", ".join(corners)))
+print("%s: %d endpoints short of hold in %s" % (CHECK, len(endpoints), arguments.mode))

@@ -1,4 +1,4 @@
-foreach name {VIEW_ODB VIEW_STAGE VIEW_LIBS VIEW_NETLIST VIEW_SPEF PLATFORM_DIR} {
+foreach name {VIEW_ODB VIEW_STAGE VIEW_LIBS VIEW_NETLIST VIEW_SPEF PLATFORM_DIR TECH_LEF} {
   if {![info exists ::env($name)]} {
     puts "FAIL stage_views: $name is not set"
     exit 1
@@ -26,7 +26,7 @@ write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $::env(VIEW_NETLIST)
 
 # PARASITICS
 # Routed stages are extracted, earlier ones estimated from the placement.
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] .. flow common layer_rc.tcl]
 if {$::env(VIEW_STAGE) in {route final}} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $::env(VIEW_SPEF)

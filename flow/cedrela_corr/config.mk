@@ -10,12 +10,15 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
 SLICE_VIEWS = $(LEVEL_BUILD)/../corr_slice/views
 export LOAD_ADDITIONAL_FILES = 0
-export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(SLICE_VIEWS)/corr_slice.lef
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(SLICE_VIEWS)/corr_slice_router.lef
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(LEVEL_BUILD)/../corr_slice/final/final.gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(SLICE_VIEWS)/corr_slice_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(SLICE_VIEWS)/corr_slice_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(SLICE_VIEWS)/corr_slice_typ.lib
 export CORNERS = slow fast
+# Every stage reads the platform's wire RC with the vias at the technology
+# LEF's resistance, as sign-off extracts them.
+export LAYER_PARASITICS_FILE = $(PROJECT)/flow/common/layer_rc.tcl
 export OR_SEED = 1
 
 # FLOORPLAN

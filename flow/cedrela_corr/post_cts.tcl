@@ -111,16 +111,16 @@ foreach name [lsort -dictionary [lmap inst [$block getInsts] {
   puts [format "slice clock pin %s at %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }
 
-# The fabric flops arrive at 2.5 ns from the clk_fab pin, so that the core
+# The fabric flops arrive at 2.6 ns from the clk_fab pin, so that the core
 # side of every crossing, which comes through the mux, lands near them in f2.
-# The north core flops, which hold the crossings, aim at 2.9 ns, within the
-# 2.5 to 3.3 ns of the budget, inside the slices' window of 2.7 to 3.1 ns
-# behind their branch, and within 0.8 ns of the earliest fabric flops, which
-# clock gates leave up to 0.5 ns ahead of the mean. The south core flops aim
-# at the same mean.
+# The north core flops, which hold the crossings, aim at 3.05 ns, within the
+# 2.6 to 3.4 ns of the budget, just ahead of the slices' 3.0 to 3.35 ns behind
+# their branch, and within 0.8 ns of the earliest fabric flops, which clock
+# gates leave up to 0.5 ns ahead of the mean. The south core flops aim at the
+# same mean.
 set fabric_pins [flops_behind [get_full_name [get_nets -of_objects [get_pins u_fab_test_mux/u_cell/X]]]]
-pad_tree [$block findInst u_fab_test_mux/u_cell] $fabric_pins 2.5 fabric_clock
-set north_mean [pad_tree [$block findInst core_clock_north] [flops_behind core_clock_north_net] 2.9 core_clock_north]
+pad_tree [$block findInst u_fab_test_mux/u_cell] $fabric_pins 2.6 fabric_clock
+set north_mean [pad_tree [$block findInst core_clock_north] [flops_behind core_clock_north_net] 3.05 core_clock_north]
 pad_tree [$block findInst core_clock_south] [flops_behind core_clock_south_net] $north_mean core_clock_south
 
 source [file join $::env(PROJECT) flow common post_cts.tcl]

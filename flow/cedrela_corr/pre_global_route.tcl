@@ -1,8 +1,8 @@
 # ANTENNA CELLS AT THE SLICES
-# The slices' abstract states no antenna values, so the router sees neither
-# the gates behind their inputs nor the drivers of their outputs. A diode goes
-# beside each slice input pin and beside each gate that a slice output drives;
-# pins in the slice row's keep-out get theirs in the nearest strip.
+# A diode goes beside each slice input pin and beside each gate that a slice
+# output drives, so that a long wire across the slice edge can be joined to
+# one near its gate; pins in the slice row's keep-out get theirs in the
+# nearest strip.
 # The flow sources this file inside a procedure, so what the procedure below
 # shares is global.
 set block [ord::get_db_block]

@@ -8,42 +8,17 @@ foreach library $::env(VIEW_LIBS) {
 read_db $::env(VIEW_ODB)
 
 # PARASITICS OF THE CORNER
-# Extracted afresh in this session, with the cut resistances of the
-# technology LEF (Via1 to Via4 20 ohm). The platform's RC script, which the
-# flow's stages and its own extraction read, sets a tenth of those, and a
-# view written from that extraction timed the slice's clock tree about
-# 0.09 ns faster than sign-off's extraction does. The corner's capacitance is
-# then the nominal extraction's scaled by VIEW_CAP_SCALE, as sign-off scales
-# it.
-foreach name {VIEW_TECH_LEF VIEW_RCX_RULES VIEW_CAP_SCALE} {
+# Extracted afresh in this session with the flow's wire RC, whose vias have
+# the technology LEF's resistance, as sign-off extracts. The corner's
+# capacitance is then the nominal extraction's scaled by VIEW_CAP_SCALE, as
+# sign-off scales it.
+foreach name {VIEW_RCX_RULES VIEW_CAP_SCALE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL abstract: $name is not set"
     exit 1
   }
 }
-set cuts {}
-set input [open $::env(VIEW_TECH_LEF)]
-set layer ""
-set cut 0
-while {[gets $input line] >= 0} {
-  if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
-    set cut 0
-  } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-    set cut 1
-  } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-    dict set cuts $layer $ohms
-    set cut 0
-  }
-}
-close $input
-if {![dict exists $cuts Via1]} {
-  puts "FAIL abstract: no cut resistance for Via1 in $::env(VIEW_TECH_LEF)"
-  exit 1
-}
-dict for {name ohms} $cuts {
-  [[ord::get_db_tech] findLayer $name] setResistance $ohms
-}
-puts "abstract: cut resistances $cuts"
+source [file join [file dirname [info script]] layer_rc.tcl]
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
 set spef [file rootname $::env(VIEW_LIB)].spef
@@ -107,4 +82,38 @@ if {[info exists ::env(VIEW_LEF)] && [info exists ::env(VIEW_OPEN_LAYERS)]} {
   set file [open $::env(VIEW_LEF) w]
   puts -nonewline $file [join $kept \n]
   close $file
+}
+
+# ROUTER'S COPY OF THE LEF
+# The abstract gives each pin's gate area for the layer on which the block's
+# own wiring reaches the gate, and that wiring's area by layer. The router's
+# antenna check counts the gate from that layer only and adds the inside
+# wiring, while sign-off counts the gate on every layer against the level
+# above's wiring alone: a long Metal3 wire to a slice pin passed the flow and
+# failed sign-off, and other nets stayed beyond the router's repair. The level
+# above routes with a copy whose pins state the gate as sign-off counts it.
+if {[info exists ::env(VIEW_ROUTER_LEF)]} {
+  set file [open $::env(VIEW_LEF)]
+  set lines [split [read $file] \n]
+  close $file
+  set kept {}
+  set gates 0
+  foreach line $lines {
+    if {[regexp {^\s*ANTENNA(PARTIAL|MAX)} $line]} {
+      continue
+    }
+    if {[regexp {^(\s*ANTENNAGATEAREA\s+[0-9.eE+-]+)\s+LAYER\s+\S+\s*;} $line -> head]} {
+      set line "$head ;"
+      incr gates
+    }
+    lappend kept $line
+  }
+  if {!$gates} {
+    puts "FAIL abstract: $::env(VIEW_LEF) states no gate area on any pin"
+    exit 1
+  }
+  set file [open $::env(VIEW_ROUTER_LEF) w]
+  puts -nonewline $file [join $kept \n]
+  close $file
+  puts "abstract: router's LEF with the gate area of $gates pins on every layer"
 }

@@ -15,6 +15,9 @@ export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_sl
 export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 export CORNERS = slow fast
+# Every stage reads the platform's wire RC with the vias at the technology
+# LEF's resistance, as sign-off extracts them.
+export LAYER_PARASITICS_FILE = $(PROJECT)/flow/common/layer_rc.tcl
 export OR_SEED = 1
 
 # FLOORPLAN
