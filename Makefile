@@ -609,19 +609,22 @@ boundary-check:
 	python3 scripts/boundary_compare.py --flat $(BOUNDARY)/*_flat.tsv --hier $(BOUNDARY)/*_hier.tsv \
 	  --margin $(BOUNDARY_MARGIN) --window $(BOUNDARY_WINDOW) --table $(BOUNDARY)/table.rst
 
-# The slice on its own layout, then the top flat in f1 and f2.
+# The slice on its own layout, then the top flat in each mode, on sign-off's
+# extraction once both levels are signed off.
 clock-report:
 	$(call stage_views,corr_slice,$(STAGE))
 	$(call stage_views,cedrela_corr,$(STAGE))
 	@mkdir -p $(VERIFY)/clock/$(STAGE)
+	@echo "INFO parasitics: $(PARASITICS)"
 	@status=0; log=$(VERIFY)/clock/$(STAGE)/corr_slice.log; \
 	CLOCK_LEVEL=corr_slice CLOCK_STAGE=$(STAGE) CLOCK_NETLIST=$(VERIFY)/corr_slice/$(STAGE)/netlist.v \
-	  CLOCK_SPEF=$(VERIFY)/corr_slice/$(STAGE)/parasitics.spef FLAT_LIBS_slow="$(VIEW_LIBS_slow)" \
+	  CLOCK_SPEF=$(if $(filter signoff,$(PARASITICS)),$(SIGNOFF_RUN_corr_slice)/parasitics/$(SIGNOFF_CORNER_slow).spef,$(VERIFY)/corr_slice/$(STAGE)/parasitics.spef) \
+	  FLAT_LIBS_slow="$(VIEW_LIBS_slow)" \
 	  $(call check_script,$(PROJECT)/scripts/clock_report.tcl) > $$log 2>&1 || status=1; \
 	$(call verdict,$$log,clock_report:); \
-	for mode in f1 f2; do \
+	for mode in f1 f2 shift; do \
 	  log=$(VERIFY)/clock/$(STAGE)/$$mode.log; \
-	  CLOCK_LEVEL=cedrela_corr $(flat_inputs) FLAT_MODE=$$mode \
+	  CLOCK_LEVEL=cedrela_corr $(flat_inputs) $(stage_parasitics) FLAT_MODE=$$mode \
 	    $(call check_script,$(PROJECT)/scripts/clock_report.tcl) > $$log 2>&1 || status=1; \
 	  $(call verdict,$$log,clock_report:); \
 	done; exit $$status

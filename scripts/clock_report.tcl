@@ -107,39 +107,65 @@ if {$level eq "corr_slice"} {
   set ::env(FLAT_CORNERS) slow
   source [file join [file dirname [info script]] flat_design.tcl]
   set_propagated_clock [all_clocks]
-  set source_pin [dict get {f1 clk_pll f2 clk_fab} $mode]
+  if {$mode ni {f1 f2 shift}} {
+    fail "no clock targets for mode $mode"
+  }
+  set source_pin [dict get {f1 clk_pll f2 clk_fab shift scan_clk} $mode]
 
-  # CORE CLOCK SOURCE
-  # clk_core is generated at the mux output, and the timer may start it there
-  # with no latency from the pin. The sinks are therefore moved by the pin's
-  # own arrival at the selected mux input plus the mux delay.
-  set mux_output [get_property [get_clocks clk_core] sources]
-  set mux_input {}
-  foreach pin [get_pins -of_objects [get_property $mux_output instance] -filter "direction == input"] {
-    if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] $source_pin] >= 0} {
-      set mux_input $pin
+  # CORE SINKS IN SHIFT
+  # Shift defines no clk_core: scan_clk passes the core clock mux and its core
+  # sinks are those behind the mux output. The fabric and sample trees, which
+  # scan_clk also reaches in shift, are not part of the core clock.
+  if {$mode eq "shift"} {
+    set root [get_pins -quiet u_clock_mux/u_test_mux/X]
+    if {![llength $root]} {
+      fail "no core clock mux output u_clock_mux/u_test_mux/X"
     }
-  }
-  if {$mux_input eq ""} {
-    fail "$source_pin does not reach the core clock mux"
-  }
-  set mux_edge [get_timing_edges -from $mux_input -to $mux_output]
-  if {[llength $mux_edge] != 1} {
-    fail "no timing arc through the core clock mux"
-  }
-  set mux_latency [expr {[late_rise $mux_input $source_pin] + [get_property $mux_edge delay_max_rise]}]
-  set core_offset [expr {$mux_latency - [late_rise $mux_output clk_core]}]
-  # Where clk_core already starts later than its source at the mux input, the
-  # timer carries the source's latency itself; the arc's delay read above
-  # lacks the derate, so no offset is added then.
-  if {[late_rise $mux_output clk_core] > [late_rise $mux_input $source_pin]} {
+    set behind {}
+    foreach pin [get_fanout -from $root -flat] {
+      dict set behind [get_full_name $pin] 1
+    }
+    set all_sinks [sinks_of scan_clk]
+    set sinks [lmap sink $all_sinks {expr {[dict exists $behind [lindex $sink 1]] ? $sink : [continue]}}]
+    if {![llength $sinks]} {
+      fail "no scan_clk sink behind the core clock mux"
+    }
+    puts [format "INFO shift scan_clk: %d sinks, %d of them behind the core clock mux, all spread over %.3f ns" \
+      [llength $all_sinks] [llength $sinks] [expr {[lindex $all_sinks end 0] - [lindex $all_sinks 0 0]}]]
     set core_offset 0.0
+  } else {
+    # CORE CLOCK SOURCE
+    # clk_core is generated at the mux output, and the timer may start it there
+    # with no latency from the pin. The sinks are therefore moved by the pin's
+    # own arrival at the selected mux input plus the mux delay.
+    set mux_output [get_property [get_clocks clk_core] sources]
+    set mux_input {}
+    foreach pin [get_pins -of_objects [get_property $mux_output instance] -filter "direction == input"] {
+      if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] $source_pin] >= 0} {
+        set mux_input $pin
+      }
+    }
+    if {$mux_input eq ""} {
+      fail "$source_pin does not reach the core clock mux"
+    }
+    set mux_edge [get_timing_edges -from $mux_input -to $mux_output]
+    if {[llength $mux_edge] != 1} {
+      fail "no timing arc through the core clock mux"
+    }
+    set mux_latency [expr {[late_rise $mux_input $source_pin] + [get_property $mux_edge delay_max_rise]}]
+    set core_offset [expr {$mux_latency - [late_rise $mux_output clk_core]}]
+    # Where clk_core already starts later than its source at the mux input, the
+    # timer carries the source's latency itself; the arc's delay read above
+    # lacks the derate, so no offset is added then.
+    if {[late_rise $mux_output clk_core] > [late_rise $mux_input $source_pin]} {
+      set core_offset 0.0
+    }
+    puts [format "INFO %s %s pin to the core clock mux output %.3f ns, of which clk_core counts %.3f ns" $mode \
+      $source_pin $mux_latency [expr {$mux_latency - $core_offset}]]
+    set sinks [lmap sink [sinks_of clk_core] {lreplace $sink 0 0 [expr {[lindex $sink 0] + $core_offset}]}]
   }
-  puts [format "INFO %s %s pin to the core clock mux output %.3f ns, of which clk_core counts %.3f ns" $mode \
-    $source_pin $mux_latency [expr {$mux_latency - $core_offset}]]
 
   # CORE INSERTION AND SKEW
-  set sinks [lmap sink [sinks_of clk_core] {lreplace $sink 0 0 [expr {[lindex $sink 0] + $core_offset}]}]
   lassign [lindex $sinks end] latest latest_pin
   lassign [lindex $sinks 0] earliest earliest_pin
   judge "$mode core insertion from $source_pin, latest at $latest_pin," $latest [dict get $limits core_insertion]
@@ -172,6 +198,11 @@ if {$level eq "corr_slice"} {
   }
 
   # FABRIC INSERTION
+  # Shift stops clk_fab at the test muxes.
+  if {$mode eq "shift"} {
+    puts "clock_report: $level $mode meets its clock targets at stage $stage"
+    exit 0
+  }
   set fabric [sinks_of clk_fab]
   lassign [lindex $fabric end] latest latest_pin
   puts [format "INFO %s clk_fab: %d sinks, %.3f ns at %s to %.3f ns" $mode [llength $fabric] [lindex $fabric 0 0] \
