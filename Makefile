@@ -817,6 +817,9 @@ project-checks-test:
 	$(call expect_failure,long_run,SIMULATE="$(call four_state_sim,$(BAD)/long_run/files.f,long_run_tb)" \
 	  python3 scripts/long_run.py --simulator-prefix "$(SIMULATOR_NOTE_PREFIX)" --stage rtl --case registers --models $(KIT_MODELS) --folder $(BAD)/long_run,\
 	  tests/cases/long_run_bad/expected.txt)
+	$(call expect_failure,bench_case,SIMULATE="$(call four_state_sim,$(BAD)/bench/files.f,cedrela_tb)" \
+	  python3 scripts/bench_case.py --simulator-prefix "$(SIMULATOR_NOTE_PREFIX)" --case code_reads_bad --models $(KIT_MODELS) \
+	  --folder $(BAD)/bench,tests/cases/code_reads_bad/expected.txt)
 	$(call expect_failure,switch_test,SIMULATE="$(call four_state_sim,$(BAD)/switch/files.f,switch_tb)" \
 	  python3 scripts/switch_test.py --simulator-prefix "$(SIMULATOR_NOTE_PREFIX)" --stage rtl --case f2 --models $(KIT_MODELS) --folder $(BAD)/switch,\
 	  tests/cases/switch_test_bad/expected.txt)

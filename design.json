@@ -89,7 +89,8 @@
       "+case=registers",
       "+case=stalls",
       "+case=boc",
-      "+case=saturation"
+      "+case=saturation",
+      "+case=code_reads"
     ]
   },
   "spec": "doc/spec.rst",

@@ -599,6 +599,8 @@ Bench runs:
      - a BOC(1,1) code peaks at the prompt tap
    * - saturation
      - saturated entries and flag
+   * - code_reads
+     - code reads while channels run are held up only by a fetch on their SRAM
 
 A longer run of its own (at least 100 switches, and a sample clock 500 ppm
 fast with the longest slot) shows that the sample FIFO level stays bounded.

@@ -4,7 +4,7 @@ Verification
 Cedrela-CORR is verified at its pins. A bit-exact reference model turns a
 test program (AXI4-Lite accesses placed against the sample stream, DMA
 stalls and resets) into the stream words and the AXI read data that the
-design must give. A committed generator runs the model and writes eight
+design must give. A committed generator runs the model and writes nine
 cases, and the bench replays each case at the pins and compares every word.
 The model follows the specification and the interface note, never the RTL.
 
@@ -25,7 +25,7 @@ library only).
    * - ``core``
      - epoch control: staged channel writes and ``CORE_CTRL`` applied at
        epoch boundaries, priming, active channels in F1 and F2, restart,
-       core reset, frame building
+       core reset, frame building, the log of code word fetches
    * - ``phase``
      - the CORDIC of the phase estimator
    * - ``stream``
@@ -76,6 +76,8 @@ whose outcome depends on timing finer than the window. It refuses:
   write
 - a code word written while its channel is enabled
 - an antenna whose only block in the epoch was a priming block
+- a steady code read (below) within 100 samples of a fetch on its code
+  SRAM, or steady reads in both modes
 - a sequencer start after a sample-domain reset without a restart
 - a wait for a word count after a loss, a stall or a reset
 
@@ -107,7 +109,7 @@ hex, run in order by the bench's AXI master.
    * - ``02``
      - AXI4-Lite read of address A. B is the expected RDATA and C[1:0] the
        expected RRESP. C[4] set skips the data compare, and C[5] set skips
-       the response compare too.
+       the response compare too. C[6] set marks a steady code read.
    * - ``03``
      - wait until sample A of the current run has been presented at the pins
    * - ``04``
@@ -197,7 +199,7 @@ channel peaks at the prompt tap.
      -
      - 2,736
      - 1,920
-     - 1,233
+     - 1,238
    * - ``f2``
      - F2, 16 channels, codes of 1 to 4,096 chips
      -
@@ -224,7 +226,7 @@ channel peaks at the prompt tap.
      -
      - 1,472
      - 90
-     - 762
+     - 784
    * - ``stalls``
      - DMA held off one, two and three epochs, frames of every length
      - R2, R9, R10
@@ -243,6 +245,12 @@ channel peaks at the prompt tap.
      - 4,176
      - 75
      - 80
+   * - ``code_reads``
+     - code reads in a run, never held up away from a fetch
+     -
+     - 1,456
+     - 120
+     - 292
 
 At 68 ns a sample and about 150 ns a core access, the cases come to between
 160 us (``boc``) and 500 us (``switch``, ``stalls``) of simulated time,
@@ -356,6 +364,25 @@ high and Q low, and a fifth channel on another code does not saturate. The
 status words must show the saturated flags, and the missing flag for
 antennas 0 and 3.
 
+code_reads
+~~~~~~~~~~
+
+A code read waits for a cycle in which no channel of its code SRAM fetches.
+Channels fetch when they prime and when the chip moves into another word,
+so a read well away from those samples is never held, and all such reads
+take the same time. We call them steady reads.
+
+Four channels (1, 11, 18 and 27) track C/A codes in F2, and channel 11 is
+the only one enabled on the first code SRAM of slice 1. In the second epoch
+sixteen reads of that SRAM (code words of channels 8 to 11) fall inside one
+code word of channel 11. Pauses of one to three ``clk_fab`` cycles between
+them move each read to another cycle of the four-cycle round. The model
+logs every fetch and refuses the case if one on that SRAM lies within 100
+samples of a read's window. The bench compares the data, and every steady
+read must answer in the same number of ``clk_fab`` cycles as the first. A
+channel that fetched its next word in every round would hold one read in
+four by a cycle.
+
 Bench checks beyond the stream
 ------------------------------
 
@@ -368,6 +395,10 @@ Besides the stream and the read data, the bench checks at the pins:
   reads unless ``SMP_CLEAR`` or ``rst_smp_n`` comes between, and high water
   is at least 1 once samples have passed since the last clear. A read is
   judged only 2.5 us after a clear or a reset, once the copy has caught up.
+- Steady code reads (C[6] set, the code_reads case): the ``clk_fab``
+  cycles from the address handshake to ``rvalid`` are the same for all of
+  them. The case ``code_reads_bad`` marks a ``CORE_CTRL`` read as steady,
+  and ``make project-checks-test`` shows the bench failing on it.
 - A test-mode step where ``expect.txt`` has ``test_mode 1`` (the registers
   case): with the core held in reset and the sequencer on one-block slots,
   ``test_mode`` is set and ``ant_sel`` must change at least four times in
@@ -438,3 +469,7 @@ Not covered here
   read as 0.
 - The cases check the stream and the registers, not the FIFO level during
   catch-up rounds.
+- No case reaches the packer's deadline (still on epoch n at the first
+  round of epoch n + 2). A packing pass takes at most 1,329 core cycles in
+  the cases, and an epoch takes at least 1,920 (F2, blocks of 12 rounds). No
+  case pulses ``rst_fab_n`` while the packer reads either.

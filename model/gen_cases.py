@@ -624,6 +624,51 @@ def saturation():
     return case
 
 
+def code_reads():
+    case = Case("code_reads", 1010)
+    program = case.program
+    case.schedule([(3, 10, 4), (0, 10, 4), (2, 10, 4), (1, 10, 4)], tag_latency=2)
+
+    # Channel 11 is alone on the first code SRAM of slice 1 (channels 8 to 11)
+    active = [1, 11, 18, 27]
+    case.channels(active, [1023] * 4, strong=(11, 18))
+    for channel in (8, 9, 10):
+        case.load_code(channel, [case.random.getrandbits(32) for _ in range(32)])
+    program.write(CORE_CTRL, EPOCH_BLOCKS | 1 << 16, note="F2")
+    case.start()
+
+    # Reads of that SRAM within one code word of channel 11. The pauses of
+    # one to three clk_fab cycles move each read to another cycle of the round.
+    first = quiet_word(case.by_channel[11], EPOCH + 200, 150, 250)
+    program.wait_sample(first)
+    for index in range(16):
+        channel = 11 if index % 2 else 8 + index // 2 % 3
+        program.read(code_address(channel, 7 * index % 32), note="code read in a run", steady=True)
+        program.wait_cycles(1 + index % 3)
+    case.stop(2 * EPOCH + 150)
+    program.wait_words(2 * len(active) * RESULT_WORDS)
+    program.end(END_TIMEOUT_US)
+    case.expect["channels"] = len(active)
+
+    def check(device):
+        assert len(device.steady_reads) == 16
+        assert [len(frame.words) for frame in device.frames] == [len(active) * RESULT_WORDS] * 2
+    case.checks.append(check)
+    return case
+
+
+def quiet_word(signal, after, before, span):
+    """First sample from 'after' on around which a channel tracking the signal from sample 0
+    stays in one code word, 'before' samples back and 'span' samples on."""
+    def word(sample):
+        return (signal.at(sample) >> 32) // signal.subchips // 32
+
+    sample = after
+    while word(sample - before) != word(sample + span):
+        sample += 1
+    return sample
+
+
 def long_run():
     case = Case("long_run", 909)
     program = case.program
@@ -664,7 +709,8 @@ def long_run():
 
 
 CASES = {"workload": workload, "f2": f2, "switch": switch, "resets": resets, "registers": registers,
-         "stalls": stalls, "boc": boc, "saturation": saturation, "long_run": long_run}
+         "stalls": stalls, "boc": boc, "saturation": saturation, "code_reads": code_reads,
+         "long_run": long_run}
 
 
 # OUTPUT

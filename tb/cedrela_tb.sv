@@ -152,6 +152,7 @@ module cedrela_tb;
   logic [31:0] op_c[$];
   int          op_index = -1;
   logic [31:0] irq_enable = '0;          // last IRQ_ENABLE written
+  int          steady_cycles = -1;       // latency of the case's first steady code read
 
   // EXPECT.TXT
   int          min_cut_frames = 0;
@@ -296,6 +297,18 @@ module cedrela_tb;
     if (address == 16'h0100) u_sink.frames.epoch_blocks = data[15:0] < 40 ? 40 : int'(data[15:0]);
   endfunction
 
+  // STEADY CODE READS
+  // The model flags code reads that lie well away from every fetch on their
+  // SRAM. Nothing then holds them up, so all of them take the same time.
+  function automatic void check_steady(int index);
+    if (steady_cycles < 0) begin
+      steady_cycles = u_axil.read_cycles;
+    end else if (u_axil.read_cycles != steady_cycles) begin
+      bench_fail($sformatf("%s: steady read answered %0d clk_fab cycles after its address, the first one after %0d",
+                           op_text(index), u_axil.read_cycles, steady_cycles));
+    end
+  endfunction
+
   // RESETS
   function automatic void note_reset(int domain);
     string name = "rst_smp_n";
@@ -384,6 +397,7 @@ module cedrela_tb;
         if (!c[5] && !c[4] && data !== b)
           bench_fail($sformatf("%s: read returned %08h, expected %08h", op_text(index), data, b));
         if (a[15:0] == 16'h0014 && response == 2'b00) check_status(data);
+        if (c[6]) check_steady(index);
         if (a[15:0] == 16'h0004 && response == 2'b00 && (data & irq_enable) != 0) begin
           // the bits stay set until written, so irq must be up a few cycles on
           repeat (3) @(negedge clk_fab);

@@ -28,6 +28,7 @@ module tb_axil_master (
   localparam int PATIENCE = 20000;       // clk_fab cycles for any handshake
 
   int reads_accepted = 0;
+  int read_cycles = 0;                   // clk_fab cycles from the last read's address handshake to rvalid
   int responses = 0;                     // sets the back-pressure on each response
   int writes = 0;                        // sets the order of AW and W on each write
 
@@ -137,8 +138,10 @@ module tb_axil_master (
     arvalid = 0;
     araddr = ~address;
 
+    read_cycles = 0;
     do begin
       @(negedge clk_fab);
+      read_cycles++;
       if (++waited > PATIENCE) bench_fail($sformatf("AXI read of 0x%04h got no response", address));
     end while (!rvalid);
     data = rdata;

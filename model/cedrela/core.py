@@ -14,6 +14,7 @@ class Core:
         self.code = code
         self.on_frame = on_frame
         self.on_saturation = on_saturation
+        self.fetch_log = []             # (sample, code SRAM) of every code word fetch
         self.reset()
 
     def reset(self):
@@ -140,6 +141,7 @@ class Core:
             if state.enabled and (4 in staged or not was_enabled):
                 self.priming.add(channel)
                 state.line = [0] * TAPS
+                self.fetch_log.append((where, channel // 4))
             self.staged[channel] = {}
 
         self.active = [channel for channel in range(CHANNELS)
@@ -179,7 +181,8 @@ class Core:
             state = self.channels[channel]
             if not blank:
                 state.correlate(i, q)
-            state.step(code[channel], priming and channel in self.priming)
+            if state.step(code[channel], priming and channel in self.priming):
+                self.fetch_log.append((where, channel // 4))
 
         self.block_position += 1
         self.samples_in_epoch += 1

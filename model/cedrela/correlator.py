@@ -79,7 +79,10 @@ class Channel:
         return bit
 
     def step(self, code, priming, count=1):
-        """Advance the NCOs by count samples (2 for a catch-up round)."""
+        """Advance the NCOs by count samples (2 for a catch-up round).
+
+        Returns True when the chip moves into another code word, which the
+        slice then fetches."""
         self.carrier_phase = (self.carrier_phase + count * self.carrier_frequency) & MASK32
         total = self.code_phase + count * self.code_rate
         self.code_phase = total & MASK32
@@ -87,15 +90,18 @@ class Channel:
         if ticks > 1:
             raise ValueError("code rate gives more than one tick in a step")
         if not ticks:
-            return
+            return False
+        crossed = False
         self.subchip += 1
         if self.subchip > (3 if self.quarter else 1):
             self.subchip = 0
+            crossed = self.chip & 31 == 31 or self.chip + 1 >= self.length
             self.chip += 1
             if self.chip == self.length:
                 self.chip = 0
         self.line.pop()
         self.line.insert(0, 0 if priming else self.replica_bit(code))
+        return crossed
 
 
 class Accumulator:

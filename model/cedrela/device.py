@@ -48,6 +48,7 @@ class Device:
         self.core_resets = []
         self.tag_latencies = set()
         self.parity_log = []
+        self.steady_reads = []
         self._fabric_reset()
 
     # FABRIC REGISTERS
@@ -206,6 +207,7 @@ class Device:
             raise AmbiguousCase("program ends with the sequencer running")
         if self.core.pending is not None and not self.core.pending.confirmed:
             raise AmbiguousCase("last frame not dumped")
+        self._check_steady()
 
     # AXI ACCESS
     def _cost(self, name):
@@ -273,7 +275,32 @@ class Device:
 
     def _read(self, op):
         data, response, flags = self._read_value(op.a)
+        if op.steady:
+            self._note_steady(op)
         op.set_read(data, response, flags)
+
+    # STEADY CODE READS
+    # A code read waits only for a cycle in which a channel of its SRAM
+    # fetches. Channels fetch when they prime and when the chip enters
+    # another word, so reads far from those samples all take the same time.
+    def _note_steady(self, op):
+        decoded = decode(op.a)
+        if decoded is None or decoded[0] != "code":
+            raise AmbiguousCase("steady read of a register other than code memory")
+        if not self.running or self.core.waiting or self.settling:
+            raise AmbiguousCase("steady read while no epoch runs")
+        self._require_window("steady read")
+        self.steady_reads.append((self.base + self.low, self.base + self.high, decoded[1] // 4,
+                                  self.core.mode))
+
+    def _check_steady(self):
+        if len({mode for _, _, _, mode in self.steady_reads}) > 1:
+            raise AmbiguousCase("steady reads in both modes")
+        for low, high, memory, _ in self.steady_reads:
+            for sample, fetched in self.core.fetch_log:
+                if fetched == memory and low - MARGIN <= sample <= high + MARGIN:
+                    raise AmbiguousCase("steady read at sample %.0f to %.0f meets a fetch on code SRAM %d at %d"
+                                        % (low, high, memory, sample))
 
     def _read_value(self, address):
         decoded = decode(address)

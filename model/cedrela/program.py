@@ -13,6 +13,7 @@ END = 0x0F
 
 NO_DATA_COMPARE = 1 << 4
 NO_COMPARE = 1 << 5
+STEADY_LATENCY = 1 << 6
 STROBE_GIVEN = 1 << 8
 
 FABRIC_DOMAIN = 0
@@ -21,9 +22,10 @@ SAMPLE_DOMAIN = 2
 
 
 class Op:
-    __slots__ = ("kind", "a", "b", "c", "strobe", "note", "require", "override")
+    __slots__ = ("kind", "a", "b", "c", "strobe", "note", "require", "override", "steady")
 
-    def __init__(self, kind, a=0, b=0, c=0, strobe=0xF, note="", require=False, override=None):
+    def __init__(self, kind, a=0, b=0, c=0, strobe=0xF, note="", require=False, override=None,
+                 steady=False):
         self.kind = kind
         self.a = a
         self.b = b
@@ -32,6 +34,7 @@ class Op:
         self.note = note
         self.require = require
         self.override = override
+        self.steady = steady
 
     def set_write(self, response):
         self.c = response
@@ -45,6 +48,8 @@ class Op:
             raise ValueError("read of %04X at '%s' has no predictable value" % (self.a, self.note))
         self.b = data & 0xFFFFFFFF
         self.c = (response & 3) | flags
+        if self.steady:
+            self.c |= STEADY_LATENCY
 
     def line(self):
         return "%02X %08X %08X %08X" % (self.kind, self.a & 0xFFFFFFFF, self.b & 0xFFFFFFFF,
@@ -65,8 +70,9 @@ class Program:
     def write(self, address, data, strobe=0xF, note=""):
         return self.add(WRITE, address, data, OKAY, strobe=strobe, note=note)
 
-    def read(self, address, note="", require=False, override=None):
-        return self.add(READ, address, note=note, require=require, override=override)
+    def read(self, address, note="", require=False, override=None, steady=False):
+        """steady: a code read that no fetch on its SRAM holds up, answered as fast as the others."""
+        return self.add(READ, address, note=note, require=require, override=override, steady=steady)
 
     def wait_sample(self, sample, note=""):
         return self.add(WAIT_SAMPLE, sample, note=note)
