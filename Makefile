@@ -121,7 +121,8 @@ CTS_INPUTS = $(BUILD)/$(1)/place/place.odb $(COMMON)/layer_rc.tcl $(PROJECT)/flo
   $(wildcard $(PROJECT)/flow/$(1)/*_cts.tcl) $(FLOW_SDCS_$(1))
 ROUTE_INPUTS = $(BUILD)/$(1)/cts/cts.odb $(COMMON)/layer_rc.tcl $(PROJECT)/flow/$(1)/config.mk $(PROJECT)/flow/$(1)/fastroute.tcl \
   $(wildcard $(PROJECT)/flow/$(1)/pre_global_route.tcl)
-FINAL_INPUTS = $(BUILD)/$(1)/route/route.odb $(COMMON)/layer_rc.tcl $(PROJECT)/flow/$(1)/config.mk $(call ECO_LISTS,$(1)) $(COMMON)/eco_hold.tcl
+FINAL_INPUTS = $(BUILD)/$(1)/route/route.odb $(COMMON)/layer_rc.tcl $(PROJECT)/flow/$(1)/config.mk $(call ECO_LISTS,$(1)) $(COMMON)/eco_hold.tcl \
+  $(COMMON)/eco_antenna.tcl
 LEFS_corr_slice = $(SRAM_LEFS)
 # The top routes with the slice LEF's copy whose antenna values are stated as
 # sign-off counts them (flow/common/abstract.tcl).
@@ -185,7 +186,7 @@ $(BUILD)/%/route/route.odb: $(BUILD)/%/keys/route.key
 # and the flow's report and GDS steps run again on the result in a variant
 # folder of their own.
 ORFS_RESULTS = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)
-ECO_LISTS = $(sort $(wildcard $(PROJECT)/eco/$(1)_hold_*.txt))
+ECO_LISTS = $(strip $(sort $(wildcard $(PROJECT)/eco/$(1)_hold_*.txt)) $(wildcard $(PROJECT)/eco/$(1)_antenna.txt))
 $(BUILD)/%/final/final.odb: $(BUILD)/%/keys/final.key
 	$(call flow,$*,do-final do-gds)
 	$(if $(call ECO_LISTS,$*),$(call hold_eco,$*))
@@ -200,8 +201,12 @@ $(BUILD)/%/final/final.odb: $(BUILD)/%/keys/final.key
 # (flow/common/eco_hold.tcl), one list after the other, until placement
 # estimates show the listed shortfall covered with ECO_HOLD_TARGET to spare. It touches only the new cells, the nets that they split and
 # the fillers; the equivalence check (top-equivalence EQ_STAGE=final) and
-# sign-off's timing and routing checks then run on the result.
+# sign-off's timing and routing checks then run on the result. The list
+# eco/LEVEL_antenna.txt, done last, names gate pins (or a slice's pins) that
+# the strict antenna check found over its limit; flow/common/eco_antenna.tcl
+# puts a diode beside each and routes its net again.
 ECO_DELAY_CELL := sg13g2_dlygate4sd1_1
+ECO_DIODE_CELL := sg13g2_antennanp
 ECO_HOLD_TARGET := 0.05
 ECO_SETUP_ROOM := 1.0
 # $(call hold_eco,LEVEL)
@@ -210,13 +215,21 @@ define hold_eco
 	mkdir -p $(call ORFS_RESULTS,$(1))/eco $(BUILD)/$(1)/eco
 	cp $(call ORFS_RESULTS,$(1))/base/6_final.odb $(BUILD)/$(1)/eco/pass_0.odb
 	set -e; pass=0; for list in $(call ECO_LISTS,$(1)); do \
-	  mode=$$(basename $$list .txt | sed 's/^$(1)_hold_//'); \
-	  ECO_ODB=$(BUILD)/$(1)/eco/pass_$$pass.odb ECO_ENDPOINTS=$$list ECO_SDC=constraints/$(1)_$$mode.sdc \
-	    ECO_LIBS_slow="$(ECO_LIBS_slow_$(1))" ECO_LIBS_fast="$(ECO_LIBS_fast_$(1))" \
-	    ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_SETUP_ROOM=$(ECO_SETUP_ROOM) ECO_RESULT=$(BUILD)/$(1)/eco/pass_$$((pass + 1)).odb \
-	    $(call pnr_script,$(COMMON)/eco_hold.tcl) > $(BUILD)/$(1)/eco/pass_$$((pass + 1)).log 2>&1 \
-	    || { grep -E '^(FAIL|INFO)|rror' $(BUILD)/$(1)/eco/pass_$$((pass + 1)).log; exit 1; }; \
-	  grep -E '^(INFO|eco_hold)' $(BUILD)/$(1)/eco/pass_$$((pass + 1)).log; \
+	  case $$list in \
+	  *_antenna.txt) \
+	    ECO_ODB=$(BUILD)/$(1)/eco/pass_$$pass.odb ECO_PINS=$$list ECO_DIODE_CELL=$(ECO_DIODE_CELL) \
+	      ECO_RESULT=$(BUILD)/$(1)/eco/pass_$$((pass + 1)).odb \
+	      $(call pnr_script,$(COMMON)/eco_antenna.tcl) > $(BUILD)/$(1)/eco/pass_$$((pass + 1)).log 2>&1 \
+	      || { grep -E '^(FAIL|INFO)|rror' $(BUILD)/$(1)/eco/pass_$$((pass + 1)).log; exit 1; };; \
+	  *) \
+	    mode=$$(basename $$list .txt | sed 's/^$(1)_hold_//'); \
+	    ECO_ODB=$(BUILD)/$(1)/eco/pass_$$pass.odb ECO_ENDPOINTS=$$list ECO_SDC=constraints/$(1)_$$mode.sdc \
+	      ECO_LIBS_slow="$(ECO_LIBS_slow_$(1))" ECO_LIBS_fast="$(ECO_LIBS_fast_$(1))" \
+	      ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_SETUP_ROOM=$(ECO_SETUP_ROOM) ECO_RESULT=$(BUILD)/$(1)/eco/pass_$$((pass + 1)).odb \
+	      $(call pnr_script,$(COMMON)/eco_hold.tcl) > $(BUILD)/$(1)/eco/pass_$$((pass + 1)).log 2>&1 \
+	      || { grep -E '^(FAIL|INFO)|rror' $(BUILD)/$(1)/eco/pass_$$((pass + 1)).log; exit 1; };; \
+	  esac; \
+	  grep -E '^(INFO|eco_hold|eco_antenna)' $(BUILD)/$(1)/eco/pass_$$((pass + 1)).log; \
 	  pass=$$((pass + 1)); \
 	done; cp $(BUILD)/$(1)/eco/pass_$$pass.odb $(call ORFS_RESULTS,$(1))/eco/6_1_fill.odb
 	cp $(call ORFS_RESULTS,$(1))/base/6_final.sdc $(call ORFS_RESULTS,$(1))/eco/6_1_fill.sdc
