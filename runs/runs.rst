@@ -184,3 +184,25 @@ unless the record says otherwise. Each row has a record of its own.
      - 0
      -
      - r12_release
+   * - r13
+     - 690d91e
+     - both
+     - make signoff, whole; vias at the LEF's resistance
+     - +0.085 (top)
+     - 0.000
+     - +0.050 (top)
+     - 0 tracks
+     - 0
+     - 8,469,102 (die)
+     - r13_via_resistance
+   * - r14
+     - 0d79b0f
+     - both
+     - antenna ECO of the top; release 1.1 sign-off
+     - +0.090 (top)
+     - 0.000
+     - +0.050 (top)
+     - 0 tracks
+     - 0
+     - 8,469,102 (die)
+     - r14_antenna_eco

@@ -1,28 +1,28 @@
 name,figure,value
 cedrela_corr,bench_channel_msps,470.588
-cedrela_corr,cell_area_um2,500856
+cedrela_corr,cell_area_um2,496986
 cedrela_corr,core_area_um2,8.39011e+06
 cedrela_corr,die_area_um2,8.4691e+06
 cedrela_corr,excepted_endpoints,1428
 cedrela_corr,exceptions,18
-cedrela_corr,hold_slack_ns,0.075237
+cedrela_corr,hold_slack_ns,0.050199
 cedrela_corr,max_delays_ns,65.5
 cedrela_corr,period_ns,8.5
-cedrela_corr,power_mw,76.9751
-cedrela_corr,setup_slack_ns,0.438067
-cedrela_corr,synth_cells,20962
+cedrela_corr,power_mw,77.5024
+cedrela_corr,setup_slack_ns,0.085006
+cedrela_corr,synth_cells,20971
 cedrela_corr,timed_endpoints,32197
-cedrela_corr,wire_length_um,3.18237e+06
+cedrela_corr,wire_length_um,3.1856e+06
 corr_slice,bench_channel_msps,470.588
-corr_slice,cell_area_um2,546011
+corr_slice,cell_area_um2,546521
 corr_slice,core_area_um2,1.5965e+06
 corr_slice,die_area_um2,1.62721e+06
 corr_slice,excepted_endpoints,0
 corr_slice,exceptions,3
-corr_slice,hold_slack_ns,0.040224
+corr_slice,hold_slack_ns,0.015986
 corr_slice,period_ns,8.5
-corr_slice,power_mw,13.5015
-corr_slice,setup_slack_ns,0.705678
+corr_slice,power_mw,13.6347
+corr_slice,setup_slack_ns,0.657804
 corr_slice,synth_cells,14492
 corr_slice,timed_endpoints,45975
-corr_slice,wire_length_um,1.50126e+06
+corr_slice,wire_length_um,1.5201e+06
