@@ -193,20 +193,24 @@ that closed it, or says what stays open.
      - Core skew 1.046 ns (f1) and 1.007 ns (f2) against 0.8 ns; the
        slices' SRAMs clocked 0.37 to 0.74 ns ahead of their registers.
      - Both trees bounded at 0.3 ns of skew, SRAMs included; the clock
-       report counts each pin of a two-port SRAM for its own clock; the
-       top's core flops padded to 2.9 ns. Window 2.5 to 3.3 ns in the
-       specification's clock budget.
-     - r09, r11 (clock report of the signed-off layouts)
+       report counts each pin of a two-port SRAM for its own clock, reads
+       sign-off's extraction and judges shift on the core sinks too; the
+       top's core flops padded to 3.05 ns and the fabric flops to 2.6 ns.
+       Window 2.6 to 3.4 ns in the specification's clock budget.
+     - r09, r13 (clock report of the signed-off layouts: 0.750 ns in f1, f2
+       and shift)
    * - L2
      - Flat and hierarchical timing disagreed at the slice boundary in
        shift (flat hold -0.319 ns).
      - The cause was the skew between the trees that the scan paths join,
        gone with L1. Flat timing now reads sign-off's parasitics by corner
        and the constraints as the top's sign-off resolves them, and the
-       boundary check holds flat against view slack at every slice pin.
-     - open: flat timing meets every mode and corner (r11), and the hold ECO
-       covers the slice inputs that the views hid, but the views still read
-       up to 0.09 ns more slack than flat at the slice pins (pending)
+       boundary check holds flat against view slack at every slice pin. The
+       views read 0.09 ns more slack than flat until they were written from
+       an extraction with the technology LEF's via resistance, which the
+       flow's RC script had set at a tenth (r13).
+     - r13 (flat and view slack within 0.022 ns at every slice pin; flat
+       timing meets every mode and corner)
    * - L3
      - Hold, f1 fast, -0.021 ns after the flow's repair.
      - The repair's margin set from the measured flow-to-sign-off
@@ -233,7 +237,8 @@ that closed it, or says what stays open.
      - Run records gave slack figures without paths.
      - The three worst setup and hold paths of each mode and corner, placed
        on the die, from the sign-off run (``make worst-paths``).
-     - r10 (``r10_worst_paths``)
+     - r10 (``r10_worst_paths``), r14 (``r14_worst_paths``, the released
+       layouts)
    * - L8
      - A hold exception inside scan_clk in shift had no proof.
      - The scan test asserts that every first stage on scan_clk has its
@@ -244,8 +249,12 @@ that closed it, or says what stays open.
    * - L9
      - Antennas across the slice edge unseen by sign-off.
      - The kit's antenna deck made stricter at run time and run on each
-       level's GDS as a project check.
-     - r11
+       level's GDS as a project check. The top routes with a copy of the
+       slice LEF whose pins state their gate area on every layer, as
+       sign-off counts it, and a scripted ECO puts a diode beside the gates
+       that the strict deck still finds over its limit.
+     - r11 (0 over 220), r14: open, one net of the top over 220 after the
+       ECO (six before), none in the slice (pending)
    * - L10
      - ``make signoff`` never ran whole; stages keyed to file dates.
      - Stages keyed to the content of their inputs; ``make signoff`` run

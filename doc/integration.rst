@@ -88,220 +88,17 @@ Clocks
 - The core clock is made inside the block by a glitch-free mux; the chip
   need not balance anything to it.
 
-From ``make clock-table STAGE=final`` in run r11: the routed layouts timed flat
-with the sign-off extraction of each level, by corner, one corner a session.
-Times are late arrivals in ns from the block's clock pin, with the constraints'
-on-chip variation derates.
+From ``make clock-table STAGE=final`` in run r14:
 
-Insertion from the clock pin to the earliest and the latest sink:
+.. include:: ../runs/r14_clock_table.rst
 
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Modes
-     - Sinks
-     - Count
-     - slow earliest
-     - slow latest
-     - fast earliest
-     - fast latest
-   * - ``clk_pll``
-     - f1, f2, shift
-     - clock mux flops
-     - 5
-     - 0.410
-     - 0.412
-     - 0.173
-     - 0.175
-   * - ``clk_fab``
-     - f1, f2
-     - flops
-     - 1050
-     - 2.146
-     - 2.551
-     - 0.902
-     - 1.050
-   * - ``clk_fab``
-     - f1, f2
-     - SRAM clock pins
-     - 2
-     - 2.184
-     - 2.192
-     - 0.912
-     - 0.924
-   * - ``clk_fab``
-     - f1, f2, shift
-     - clock mux flops
-     - 5
-     - 0.312
-     - 0.316
-     - 0.123
-     - 0.124
-   * - ``clk_smp``
-     - f1, f2
-     - flops
-     - 966
-     - 1.650
-     - 2.087
-     - 0.681
-     - 0.913
-   * - ``clk_smp``
-     - shift
-     - stopped, no sink
-     - --
-     - --
-     - --
-     - --
-     - --
-   * - ``scan_clk``
-     - shift
-     - flops
-     - 29756
-     - 2.357
-     - 3.299
-     - 0.979
-     - 1.464
-   * - ``scan_clk``
-     - shift
-     - SRAM clock pins
-     - 20
-     - 2.611
-     - 3.040
-     - 1.112
-     - 1.356
-   * - ``scan_clk``
-     - f1, f2
-     - stopped, no sink
-     - --
-     - --
-     - --
-     - --
-     - --
-   * - ``clk_core`` from ``clk_pll``
-     - f1
-     - flops
-     - 27740
-     - 2.618
-     - 3.345
-     - 1.127
-     - 1.473
-   * - ``clk_core`` from ``clk_fab``
-     - f2
-     - flops
-     - 27740
-     - 2.410
-     - 3.136
-     - 1.030
-     - 1.376
-   * - ``clk_core`` from ``clk_pll``
-     - f1
-     - SRAM clock pins
-     - 18
-     - 2.838
-     - 3.085
-     - 1.223
-     - 1.365
-   * - ``clk_core`` from ``clk_fab``
-     - f2
-     - SRAM clock pins
-     - 18
-     - 2.630
-     - 2.877
-     - 1.126
-     - 1.268
-   * - ``clk_core``
-     - shift
-     - not defined
-     - --
-     - --
-     - --
-     - --
-     - --
-
-Skew of the clock that drives the core logic (``clk_core``, and ``scan_clk`` in shift), by partition:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Partition
-     - f1 slow
-     - f1 fast
-     - f2 slow
-     - f2 fast
-     - shift slow
-     - shift fast
-   * - top
-     - 0.458
-     - 0.168
-     - 0.458
-     - 0.168
-     - 0.673
-     - 0.306
-   * - u_slice0
-     - 0.334
-     - 0.158
-     - 0.334
-     - 0.158
-     - 0.333
-     - 0.158
-   * - u_slice1
-     - 0.334
-     - 0.158
-     - 0.334
-     - 0.158
-     - 0.333
-     - 0.158
-   * - u_slice2
-     - 0.334
-     - 0.158
-     - 0.334
-     - 0.158
-     - 0.333
-     - 0.158
-   * - u_slice3
-     - 0.333
-     - 0.158
-     - 0.334
-     - 0.158
-     - 0.334
-     - 0.158
-   * - across all
-     - 0.727
-     - 0.346
-     - 0.727
-     - 0.347
-     - 0.942
-     - 0.485
-
-F2 agreement of ``clk_core`` and ``clk_fab`` at crossing flops, the largest difference over every register pair:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Register pairs
-     - Earlier arrival
-     - Later arrival
-     - Difference
-   * - slow
-     - 2337
-     - 2.158
-     - 2.653
-     - 0.495
-   * - fast
-     - 2337
-     - 0.902
-     - 1.134
-     - 0.232
-
-The core skew target of 0.8 ns holds for the core clock in f1 and f2, where
-the project's clock report judges it at the slow corner (r11: 0.640 ns, core
-insertion at most 3.147 ns, ``clk_fab`` insertion at most 2.503 ns, F2
-agreement 0.469 ns, on the flow's own extraction). In shift ``scan_clk``
-also reaches the fabric and sample domains, whose trees were built for
-their own clocks; its spread over all partitions (0.942 ns at the slow
-corner) is timed by the shift constraints and meets hold.
+The project's clock report judges the targets at the slow corner on
+sign-off's extraction (r14): core skew 0.750 ns in f1, f2 and shift, core
+insertion at most 3.360 ns, ``clk_fab`` insertion at most 2.571 ns and F2
+agreement 0.698 ns. In shift the core sinks are those behind the core clock
+mux; ``scan_clk`` also reaches the fabric and sample trees there, which were
+built for their own clocks, and its spread over all of them (1.36 ns) is
+timed by the shift constraints and meets hold.
 
 Constraints and exceptions
 --------------------------
@@ -352,22 +149,27 @@ exception has its reason in a comment beside it; by kind:
      - in test mode only ``scan_clk`` passes the muxes
 
 Chip integration times the slices through their timing views, as the top's
-sign-off does. The project's boundary check (``make boundary-check``) holds
-the slack through every slice pin in the flat design against the slack
-through the views, in f1, f2 and shift at the slow and fast corners, on
-sign-off's parasitics, and they do not agree within
-the check's 0.03 ns. In run r11 the views read the slice's inside more
-optimistically than the flat design by up to 0.089 ns of hold at the fast
-corner (``u_slice0/cfg_addr[3]``: flat 0.429 ns, view 0.518 ns) and 0.104 ns
-of setup at the slow corner (``u_slice0/cfg_rdata[0]``: flat 0.494 ns, view
-0.598 ns); the worst flat hold slack at a slice pin is +0.059 ns where the
-views read +0.141 ns. Chip integration should therefore take 0.1 ns off the
-views' hold and setup slack at the slice pins, or time the block flat with
-the slices' netlists and parasitics, as ``make flat-timing`` does; flat,
-every mode meets setup and hold at both corners (worst hold +0.040 ns, worst
-setup +0.381 ns). This difference is open in ``signoff/pending``.
+sign-off does. The views are written one corner a session, from an
+extraction with the technology LEF's via resistance, as sign-off extracts,
+scaled to the corner's capacitance. The project's boundary check (``make
+boundary-check``) holds the slack through every slice pin in the flat design
+against the slack through the views, in f1, f2 and shift at the slow and
+fast corners, on sign-off's parasitics. In run r14 they agree within
+0.022 ns at every pin with less than 0.5 ns of slack, against the check's
+0.03 ns. Flat, every mode meets setup and hold at both corners (worst setup
++0.088 ns, worst hold +0.016 ns inside the slice).
 
-.. include:: ../runs/r11_boundary_table.rst
+.. include:: ../runs/r14_boundary_table.rst
+
+The slice LEF states each pin's antenna gate area for the layer on which the
+slice's own wiring reaches the gate, as the layout tool writes it. Sign-off
+counts that gate on every layer of the net, so the top is routed with a
+copy of the LEF that says so (``corr_slice_router.lef`` in the build
+folder); a chip that routes to the slice pins with long wires should do the
+same, or check the pins' nets with the kit's antenna deck on the merged GDS.
+The project's stricter copy of that deck still finds one net of the top
+over 220 (``slice_output_net9135``, ratio 673.4 on Metal2, run r14); it is
+open in ``signoff/pending``.
 
 Resets and test mode
 --------------------
@@ -390,7 +192,7 @@ Mode switch
 The mode switch bench of the requirements (short programmed integrations,
 eight F1/F2 toggles under live samples within 50,000 core cycles, at least
 4.25 ns high and low at the clock mux output, no lost samples, accumulations
-equal to the reference model) ran in run r11 on the RTL, on the routed
+equal to the reference model) ran in run r14 on the RTL, on the routed
 netlists without delays, and on the routed netlists with the delays of the
 final extraction at the slow and the fast corner (``make switch-test`` and
 ``make switch-test-netlist STAGE=final``). With delays the design's
@@ -418,19 +220,19 @@ final extraction at the slow and the fast corner (``make switch-test`` and
    * - routed, slow corner delays
      - 18, 2,935
      - 9 matched, none lost
-     - 4.340 / 4.160 ns
-     - 4.340 / 4.160 ns
+     - 4.333 / 4.167 ns
+     - 4.334 / 4.166 ns
    * - routed, fast corner delays
      - 18, 2,935
      - 9 matched, none lost
-     - 4.283 / 4.217 ns
-     - 4.285 / 4.215 ns
+     - 4.282 / 4.218 ns
+     - 4.286 / 4.214 ns
 
 The accumulations equal the reference model's in every run (a mismatch stops
-the bench). With delays the low phases fall short of 4.25 ns, by 0.090 ns at
-the slow corner and 0.033 ns at the fast one, in every F1 cycle from the
+the bench). With delays the low phases fall short of 4.25 ns, by 0.083 ns at
+the slow corner and 0.032 ns at the fast one, in every F1 cycle from the
 first, 0.29 us into the run and before any switch: the cells of the clock
-path from ``clk_pll`` to the mux output rise more slowly than they fall, so a
+path from ``clk_pll`` to the mux output fall more slowly than they rise, so a
 clock of even duty at the pin arrives with its high phase longer than its
 low one. No switch makes a phase shorter than that. The chip's own clock
 duty cycle at ``clk_pll`` adds to this; the miss is open in
@@ -460,6 +262,13 @@ final step:
 - the flow's report and GDS steps then run on the result in a variant folder
   of their own, and the stage's database, DEF, GDS, netlist and parasitics
   come from there.
+
+A second list, ``eco/cedrela_corr_antenna.txt``, names gate pins (or slice
+pins, whose gate lies inside the slice) on nets that the strict antenna
+check found over its limit. After the hold ECO, ``flow/common/eco_antenna.tcl``
+puts an antenna diode beside each listed pin, with the standing cells
+locked, and routes only those nets again, so that each gate is joined to a
+diffusion on the lowest metal.
 
 Afterwards ``make top-equivalence EQ_STAGE=final`` proves the new netlist
 against the RTL, and ``signoff run`` repeats the timing, electrical,

@@ -45,7 +45,7 @@ synthesized, the parallel packer's answer buffers among them), about
 109,000 placed. The sizes above are the corrected plan.
 
 Placed standard cells by kind on the signed-off layouts (``make cell-tables
-STAGE=final``, run r10), against the synthesized netlists, fill aside:
+STAGE=final``, run r13), against the synthesized netlists, fill aside:
 
 .. list-table::
    :header-rows: 1
@@ -55,11 +55,11 @@ STAGE=final``, run r10), against the synthesized netlists, fill aside:
      - slice, synthesized
      - top, placed
      - top, synthesized
-   * - logic (at the top, 196 rebuilt by timing repair among it)
-     - 7,083
+   * - logic (at the top, 89 rebuilt by timing repair among it)
+     - 7,090
      - 8,030
-     - 15,161
-     - 16,672
+     - 15,146
+     - 16,681
    * - flip-flops, scan flip-flops after the swap
      - 6,372
      - 6,372
@@ -71,57 +71,58 @@ STAGE=final``, run r10), against the synthesized netlists, fill aside:
      - 2
      - 2
    * - clock tree buffers and inverters
-     - 1,148
+     - 1,127
      -
-     - 815
+     - 845
      -
    * - repair buffers (timing, slew and load)
-     - 3,743
+     - 3,943
      -
-     - 5,394
+     - 5,314
      -
-   * - hold buffers (at the top, the ECO's 11 delay cells among them)
-     - 216
+   * - hold buffers (at the top, the ECO's 41 delay cells among them)
+     - 363
      -
-     - 602
+     - 557
      -
    * - repeaters at the slices' outputs
      -
      -
-     - 161
+     - 113
      -
    * - port buffers
-     - 207
+     - 208
      -
      - 211
      -
    * - antenna diodes
-     - 16
+     - 14
      -
-     - 878
+     - 907
      -
    * - tie cells
-     - 1,076
+     - 1,071
      - 2
-     - 1,384
+     - 1,393
      - 2
    * - total
-     - 19,949
+     - 20,276
      - 14,492
-     - 28,886
-     - 20,962
+     - 28,766
+     - 20,971
 
 Most of the growth is repair buffers. The repairs' logs account for about
-half of them (1,945 inserted in a slice, 3,299 inserted and 3,741 removed
-at the top); the rest are kept by timing-driven global placement, which
-logs no count. The tie cells hold the reset pins of flip-flops that have
-no reset in the RTL (4,116 a slice, 1,960 at the top) and the SRAMs' test
+half of them (1,727 inserted and 1,593 removed in a slice, 3,746 inserted
+and 4,081 removed at the top); the rest are kept by timing-driven global
+placement, which logs no count. The tie cells hold the reset pins of flip-flops that have
+no reset in the RTL (4,115 a slice, 1,963 at the top) and the SRAMs' test
 and mask inputs: the tie repair writes one for every load, and placement
 then removes those whose load a neighbour's serves. The top's antenna
 diodes sit beside the slices' inputs and the gates that the slices drive.
 The slice was once built with a hold margin of 0.15 ns, which took 2,539
-hold buffers where the 0.1 ns that sign-off needs takes 216 (run r09); that
-margin was the one flow error found among the causes, and is gone.
+hold buffers where the 0.1 ns that sign-off needs took 216 (run r09); that
+margin was a flow error, and is gone. Since the flow times the vias as
+sign-off does (run r13) the slice takes 363 hold buffers at the same margin.
 Recovering area and power beyond it is left for later.
 
 Data flow
@@ -225,9 +226,9 @@ crossing flops then stay within 0.8 ns of the fabric flops, which arrive at
      - 0.8 ns at most
 
 The slice's SRAMs get no more lead over their output registers than that
-bound leaves: 0.39 ns in the routed slice (1.084 to 1.472 ns from the slice
-pin, run r09), where the slice's setup slack at the slow corner stays above
-0.68 ns with the adder of the NCO update as its worst path. The slice's
+bound leaves: its sinks span 1.232 to 1.581 ns from the slice pin in the
+routed slice (run r13), where the slice's setup slack at the slow corner
+stays at 0.658 ns. The slice's
 2.0 ns is checked after its own tree, before the top is built.
 
 Rounds, blocks and epochs
