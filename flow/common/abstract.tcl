@@ -19,33 +19,47 @@ foreach name {VIEW_RCX_RULES VIEW_CAP_SCALE} {
   }
 }
 source [file join [file dirname [info script]] layer_rc.tcl]
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
-set spef [file rootname $::env(VIEW_LIB)].spef
-write_spef $spef.nominal
-set input [open $spef.nominal]
-set output [open $spef w]
-set scaled 0
-while {[gets $input line] >= 0} {
-  if {!$scaled && [regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> unit name]} {
-    set line "*C_UNIT [expr {$unit * $::env(VIEW_CAP_SCALE)}] $name"
-    set scaled 1
+# A block that is only placed, for an early start of the level above, is
+# timed on placement estimates.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
   }
-  puts $output $line
 }
-close $input
-close $output
-file delete $spef.nominal
-if {!$scaled} {
-  puts "FAIL abstract: the extraction wrote no capacitance unit to scale"
-  exit 1
+if {$routed} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
+  set spef [file rootname $::env(VIEW_LIB)].spef
+  write_spef $spef.nominal
+  set input [open $spef.nominal]
+  set output [open $spef w]
+  set scaled 0
+  while {[gets $input line] >= 0} {
+    if {!$scaled && [regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> unit name]} {
+      set line "*C_UNIT [expr {$unit * $::env(VIEW_CAP_SCALE)}] $name"
+      set scaled 1
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  file delete $spef.nominal
+  if {!$scaled} {
+    puts "FAIL abstract: the extraction wrote no capacitance unit to scale"
+    exit 1
+  }
+  read_spef $spef
 }
-read_spef $spef
 
 set ::env(SDC_FOR_VIEWS) 1
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
+if {!$routed} {
+  estimate_parasitics -placement
+}
 
 # The model keeps the tree's insertion delay, but not the source latency.
 set_clock_latency -source 0 [all_clocks]
