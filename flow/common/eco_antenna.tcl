@@ -80,9 +80,19 @@ foreach iterm $pins {
       default {$diode_term connect $net}
     }
   }
-  # Beside the pin itself, which for a block lies on its edge.
+  # A block's pin lies on its edge, and the diode goes beside it. A cell's
+  # diode goes into the row above the cell with its pin in the column of the
+  # gate's pin, so that the router can join the two on vertical Metal2
+  # rather than by a Metal3 bridge.
   set box [$iterm getBBox]
-  $diode setLocation [$box xMin] [$box yMin]
+  if {[[$iterm getInst] isBlock]} {
+    $diode setLocation [$box xMin] [$box yMin]
+  } else {
+    set diode_pin [[$diode_master findMTerm A] getBBox]
+    set x [expr {([$box xMin] + [$box xMax] - [$diode_pin xMin] - [$diode_pin xMax]) / 2}]
+    set y [expr {[lindex [[$iterm getInst] getLocation] 1] + [[[$iterm getInst] getMaster] getHeight]}]
+    $diode setLocation $x $y
+  }
   $diode setPlacementStatus PLACED
   lappend touched [$net getName]
   puts "INFO [[$iterm getInst] getName]/[[$iterm getMTerm] getName]: diode [$diode getName] on net [$net getName]"
