@@ -122,7 +122,9 @@ if {[info exists ::env(VIEW_ROUTER_LEF)]} {
     }
     lappend kept $line
   }
-  if {!$gates} {
+  # A block that is only placed has no wires from its pins to its gates, so
+  # its abstract states no antenna values at all.
+  if {!$gates && $routed} {
     puts "FAIL abstract: $::env(VIEW_LEF) states no gate area on any pin"
     exit 1
   }
