@@ -167,9 +167,8 @@ counts that gate on every layer of the net, so the top is routed with a
 copy of the LEF that says so (``corr_slice_router.lef`` in the build
 folder); a chip that routes to the slice pins with long wires should do the
 same, or check the pins' nets with the kit's antenna deck on the merged GDS.
-The project's stricter copy of that deck still finds one net of the top
-over 220 (``slice_output_net9135``, ratio 673.4 on Metal2, run r14); it is
-open in ``signoff/pending``.
+The project's stricter copy of that deck finds no net over 220 in the
+released layouts (run r14), after the antenna ECO below.
 
 Resets and test mode
 --------------------

@@ -39,20 +39,37 @@ and only those nets routed again.
      - 7
      - 1: ``max_cap12959`` 673.4
      - 1: ``u_slice1/input5421`` 201.4
+   * - seven pins, a cell's diode in the row above, pin over pin
+     - 7
+     - 0
+     - 1: ``u_slice1/input5421`` 201.4
 
-The diode of ``max_cap12959`` stands beside the buffer, but the router
-joined it through a short Metal3 bridge, so at Metal2 the gate still sees
-the 61 um Metal2 wire from the slice pin alone. The diode of
-``u_slice1/acc_addr[3]`` could stand no nearer than the north strip, 120 um
-from the pin, and its wire raised the ratio; it was taken off the list.
+In the second pass the diode of ``max_cap12959`` stood beside the buffer,
+but the router joined it through a short Metal3 bridge, so at Metal2 the
+gate still saw the 61 um Metal2 wire from the slice pin alone. A cell's
+diode now goes into the row above the cell with its pin in the column of
+the gate's pin, and the router joined every such diode on Metal2. The diode
+of ``u_slice1/acc_addr[3]`` could stand no nearer than the north strip,
+120 um from the pin, and its wire raised the ratio; it was taken off the
+list, and its net stands at 201.4, under the check's 220.
 
 Release 1.1
 -----------
 
-``signoff run --release`` then passed on ``corr_slice`` (30 checks) and on
+``signoff run --release`` passed on ``corr_slice`` (30 checks) and then on
 ``cedrela_corr`` (31 checks, the lock and the record among them) at commit
-0d79b0f, with the seven-diode ECO in the top's final layout. The project's
-checks ran on the same layouts with the release runs' parasitics.
+0d79b0f, with the second pass's diodes. After the third pass both ran
+again at commit 232a8e8: the slice's release passed again (30 checks), and the top's release run
+passed every check up to the IR drop (lock, bench, equivalence, crossings,
+antenna, slack, electrical, clocks, constraints, routing, IR and the rest)
+but had not finished its mutants, DRC and LVS when this record was written. A first top run at 232a8e8 was
+stopped in DRC, because the slice's final stage had run again (its inputs
+had gained the antenna script) and written a GDS that differed from the
+signed-off one by its time stamp alone; sign-off then read the slice flat,
+with the SRAMs' insides, where the kit's own cells have off-grid Metal1
+pins. The project's checks below ran on the layouts of 232a8e8, with the
+parasitics of its top release run, which wrote them before the run was
+left unfinished.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +77,7 @@ checks ran on the same layouts with the release runs' parasitics.
    * - check
      - result
    * - sign-off, top: setup f1 slow / hold shift fast
-     - +0.090 / +0.050 ns (r13: +0.085 / +0.050 ns)
+     - +0.090 / +0.050 ns at 0d79b0f (r13: +0.085 / +0.050 ns)
    * - sign-off, slice: setup f1 slow / hold fast
      - +0.658 / +0.016 ns, the layout of r13
    * - flat timing, worst setup / hold
@@ -77,16 +94,16 @@ checks ran on the same layouts with the release runs' parasitics.
    * - switch bench with delays
      - fail: narrowest low 4.167 ns (slow), 4.218 ns (fast)
    * - strict antenna check
-     - fail: one net over 220 at the top, one between 200 and 220; none in
-       the slice (r13)
+     - pass: none over 220 at the top, one between 200 and 220; none over
+       200 in the slice (r13)
 
 Report lines::
 
     SIGNOFF PASS corr_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS cedrela_corr: 31 passed; not applicable: frozen, rebuilt, faults
-    FAIL ratio 673.4, Ant.b_Metal2 to Ant.b_TopMetal2, limit 200, on max_cap12959 (sg13g2_buf_2) at (882.24, 1912.68)
-    antenna_check: 1 over 220, 1 between 200 and 220
+    PASS no antenna ratio over 220 in cedrela_corr
+    antenna_check: 0 over 220, 1 between 200 and 220
 
-The worst paths of the release runs are in ``r14_worst_paths``. ``make
+The worst paths of the release runs at 0d79b0f are in ``r14_worst_paths``. ``make
 signoff`` was not run whole again after the ECO; its stages before the
 final one are those of r13, whose layouts it reproduced byte for byte.
