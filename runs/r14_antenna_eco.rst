@@ -59,17 +59,14 @@ Release 1.1
 ``signoff run --release`` passed on ``corr_slice`` (30 checks) and then on
 ``cedrela_corr`` (31 checks, the lock and the record among them) at commit
 0d79b0f, with the second pass's diodes. After the third pass both ran
-again at commit 232a8e8: the slice's release passed again (30 checks), and the top's release run
-passed every check up to the IR drop (lock, bench, equivalence, crossings,
-antenna, slack, electrical, clocks, constraints, routing, IR and the rest)
-but had not finished its mutants, DRC and LVS when this record was written. A first top run at 232a8e8 was
+again at commit 232a8e8: the slice's release passed again (30 checks), and so did the top's (31
+checks, setup +0.090 ns at f1 slow, hold +0.050 ns at shift fast). A first top run at 232a8e8 was
 stopped in DRC, because the slice's final stage had run again (its inputs
 had gained the antenna script) and written a GDS that differed from the
 signed-off one by its time stamp alone; sign-off then read the slice flat,
 with the SRAMs' insides, where the kit's own cells have off-grid Metal1
 pins. The project's checks below ran on the layouts of 232a8e8, with the
-parasitics of its top release run, which wrote them before the run was
-left unfinished.
+parasitics of the first top run there (the same extraction).
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +74,7 @@ left unfinished.
    * - check
      - result
    * - sign-off, top: setup f1 slow / hold shift fast
-     - +0.090 / +0.050 ns at 0d79b0f (r13: +0.085 / +0.050 ns)
+     - +0.090 / +0.050 ns (r13: +0.085 / +0.050 ns)
    * - sign-off, slice: setup f1 slow / hold fast
      - +0.658 / +0.016 ns, the layout of r13
    * - flat timing, worst setup / hold
@@ -104,6 +101,6 @@ Report lines::
     PASS no antenna ratio over 220 in cedrela_corr
     antenna_check: 0 over 220, 1 between 200 and 220
 
-The worst paths of the release runs at 0d79b0f are in ``r14_worst_paths``. ``make
+The worst paths of the release runs at 232a8e8 are in ``r14_worst_paths``. ``make
 signoff`` was not run whole again after the ECO; its stages before the
 final one are those of r13, whose layouts it reproduced byte for byte.

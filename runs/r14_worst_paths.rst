@@ -2,7 +2,7 @@ r14: worst paths of the released layouts
 =======================================
 
 Written by ``make worst-paths`` (scripts/worst_paths.py) from the release sign-off runs of
-run r14 (commit 0d79b0f): the three worst setup and hold paths of every mode
+run r14 (commit 232a8e8): the three worst setup and hold paths of every mode
 and corner of each level, with the places of their start and end cells on the
 level's die (a port at its pin).
 

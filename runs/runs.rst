@@ -196,7 +196,7 @@ unless the record says otherwise. Each row has a record of its own.
      - 8,469,102 (die)
      - r13_via_resistance
    * - r14
-     - 0d79b0f
+     - 232a8e8
      - both
      - antenna ECO of the top; release 1.1 sign-off
      - +0.090 (top)
