@@ -554,6 +554,32 @@ switch-test-netlist:
 	  grep -q '^PASS' $(VERIFY)/switch/$(STAGE)_$$corner/verdict.log && ! grep -q '^FAIL' $(VERIFY)/switch/$(STAGE)_$$corner/verdict.log || status=1; \
 	done; exit $$status
 
+# Duty of the mux output: each arc's rise and fall on the clk_pll path, from
+# the delay files of switch-test-netlist, and the same path with other cells.
+.PHONY: duty-path duty-study
+duty-path:
+	@status=0; for corner in slow fast; do \
+	  triple=max; [ $$corner = fast ] && triple=min; \
+	  echo "$$corner corner:"; \
+	  python3 scripts/duty_path.py --netlist $(VERIFY)/cedrela_corr/$(STAGE)/netlist.v \
+	    --sdf $(VERIFY)/switch/$(STAGE)_$$corner/$$corner.sdf --triple $$triple || status=1; \
+	done; exit $$status
+
+# The wire load is that of the layout's mux output (r14, sign-off's slow
+# extraction), the slew that of the clk_pll root buffer.
+DUTY_LIB_slow := $(STDCELL_SLOW_LIB)
+DUTY_LIB_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+duty-study:
+	python3 scripts/duty_study.py --folder $(VERIFY)/duty
+	@status=0; for corner in slow fast; do \
+	  lib=$(DUTY_LIB_slow); [ $$corner = fast ] && lib=$(DUTY_LIB_fast); \
+	  DUTY_FOLDER=$(VERIFY)/duty DUTY_LIB=$$lib DUTY_CORNER=$$corner DUTY_SLEW=0.1 DUTY_WIRE=0.018 \
+	    $(call check_script,$(PROJECT)/scripts/duty_study.tcl) > $(VERIFY)/duty/$$corner.log 2>&1 || status=1; \
+	  $(call verdict,$(VERIFY)/duty/$$corner.log,duty_study:); \
+	done; [ $$status -eq 0 ] || exit 1; \
+	paste $(VERIFY)/duty/slow.tsv $(VERIFY)/duty/fast.tsv | \
+	  awk -F'\t' 'NR == 1 {print "merge\tmux\tload\tslow: mux, root\tfast: mux, root"; next} {print $$2 "\t" $$3 "\t" $$4 "\t" $$5 ", " $$6 "\t" $$11 ", " $$12}'
+
 scan-test:
 	$(call stage_views,corr_slice,$(STAGE))
 	$(call stage_views,cedrela_corr,$(STAGE))
@@ -840,6 +866,8 @@ project-checks-test:
 	  python3 scripts/switch_test.py --simulator-prefix "$(SIMULATOR_NOTE_PREFIX)" --stage bad \
 	  --netlists tests/cases/switch_pins_bad/cedrela_corr.v --models $(KIT_MODELS) --folder $(BAD)/switch_pins,\
 	  tests/cases/switch_pins_bad/expected.txt)
+	$(call expect_failure,duty_path,python3 scripts/duty_path.py --netlist tests/cases/duty_path_bad/cedrela_corr.v \
+	  --sdf tests/cases/duty_path_bad/cedrela_corr.sdf --triple max,tests/cases/duty_path_bad/expected.txt)
 	$(call expect_failure,clock_table,$(flat_inputs) FLAT_MODE=f1 FLAT_CORNERS=slow \
 	  FLAT_SDC=tests/cases/clock_table_bad/cedrela_corr_f1.sdc CLOCK_TABLE_TSV=$(BAD)/clock_table.tsv \
 	  $(call check_script,$(PROJECT)/scripts/clock_table.tcl),tests/cases/clock_table_bad/expected.txt)
