@@ -90,7 +90,8 @@
       "+case=stalls",
       "+case=boc",
       "+case=saturation",
-      "+case=code_reads"
+      "+case=code_reads",
+      "+case=deadline"
     ]
   },
   "spec": "doc/spec.rst",

@@ -7,6 +7,8 @@ stalls and resets) into the stream words and the AXI read data that the
 design must give. A committed generator runs the model and writes nine
 cases, and the bench replays each case at the pins and compares every word.
 The model follows the specification and the interface note, never the RTL.
+A tenth case, ``deadline``, lies outside the specification and the model's
+range, and the bench checks only the frame structure there.
 
 Reference model
 ---------------
@@ -144,7 +146,8 @@ registers). Slot 0 never uses antenna 0, so the bench sees every start.
 ``stream.hex`` holds one 64-bit word a line, ``F DDDDDDDDDDDDDDDD`` with
 ``tlast`` in F. The model writes every frame in full, with the lost, reset
 and overrun bits at 0. Received frames are matched in order by the channel
-and epoch fields of their status words.
+and epoch fields of their status words. For the deadline case the generator
+writes the frames itself, with zero correlation words and offsets.
 
 ``expect.txt`` holds ``key value`` lines.
 
@@ -160,7 +163,8 @@ and epoch fields of their status words.
    * - ``frames``, ``words``, ``runs``, ``samples``
      - counts of the other files, a guard against a case written in part
    * - ``smp_ppm``
-     - sample clock offset, 0 in every case here
+     - sample clock offset, 0 in every case here but ``deadline``
+       (15,000,000, a clock 16 times too fast)
    * - ``optional_frame``
      - one line per frame (numbered from 0 in ``stream.hex``) that a reset
        in the program may drop or cut
@@ -176,6 +180,11 @@ and epoch fields of their status words.
    * - ``figure_first_frame``, ``figure_last_frame``,
        ``figure_channel_samples``
      - the throughput figure, below
+   * - ``status_only``
+     - 1 to compare only the channel, epoch, mode, saturated, reset and
+       overrun fields of status words, and no throughput figure
+   * - ``deadline_cuts``
+     - 1 when an overrun word may close a frame without a DMA stall
 
 Cases
 -----
@@ -251,11 +260,18 @@ channel peaks at the prompt tap.
      - 1,456
      - 120
      - 292
+   * - ``deadline``
+     - the packer's deadline with reads in flight, outside the
+       specification
+     -
+     - 30,720
+     - 300
+     - 20
 
-At 68 ns a sample and about 150 ns a core access, the cases come to between
-160 us (``boc``) and 500 us (``switch``, ``stalls``) of simulated time,
-about 2.6 ms together. Code loads take most of the workload's time
-(1,024 words).
+At 68 ns a sample and about 150 ns a core access, the model's cases come to
+between 160 us (``boc``) and 500 us (``switch``, ``stalls``) of simulated
+time, about 2.6 ms together. The deadline case takes 120 us. Code loads
+take most of the workload's time (1,024 words).
 
 workload
 ~~~~~~~~
@@ -383,6 +399,35 @@ read must answer in the same number of ``clk_fab`` cycles as the first. A
 channel that fetched its next word in every round would hold one read in
 four by a cycle.
 
+deadline
+~~~~~~~~
+
+Within the specification the packer never reaches its deadline (Not
+covered here), so this case leaves it. The sample clock runs 16 times too
+fast, the sample FIFO stays full and drops samples, and on one-block slots
+with 8 blanks every F2 round then takes two blanked samples. An F2 epoch
+takes 1,280 core cycles, and the dumps leave the packer 4 read cycles in 32
+on each slice. Only channels 24 to 31 are enabled, all in slice 3. Epoch 0
+runs in F1, epoch 1 in F2 and epoch 2 in F1 again.
+
+The packer is still on epoch 0 when epoch 2 opens, so that frame is closed
+by an overrun word with ``tlast`` and the packer moves on to epoch 1. The
+request for F1 reaches the core after the last round of epoch 1, and the
+mode switch delays the first round of epoch 2. Slice 3 then still has reads
+queued behind the last dump of epoch 1 at the deadline, and they return in
+the same cycles as that dump's done pulses. The packer must let them return
+before it reads the flags of epoch 1. We took the request's sample number
+(15,569, the middle of a 16-sample window) from a simulation of the RTL,
+because the model has no clock. A change in the core's timing can move the
+window, and the case then still shows the deadline but no longer the queued
+reads.
+
+The model cannot tell which samples are dropped. With ``status_only`` the
+bench compares the status words' channel, epoch, mode, saturated, reset and
+overrun fields, and ``deadline_cuts`` lets the overrun word close a frame
+without a DMA stall. The bench expects epoch 0 cut, then epoch 1 (channels
+24 to 27) and epoch 2 (channels 24 to 31) whole, with no lost flag.
+
 Bench checks beyond the stream
 ------------------------------
 
@@ -465,11 +510,13 @@ angle changed by 1 it fails on the table and on the golden values.
 Not covered here
 ----------------
 
-- No case fills the sample FIFO, so drops and the overflow flag are only
-  read as 0.
+- Only the deadline case fills the sample FIFO, and it reads no status, so
+  drops and the overflow flag are only read as 0.
 - The cases check the stream and the registers, not the FIFO level during
   catch-up rounds.
-- No case reaches the packer's deadline (still on epoch n at the first
-  round of epoch n + 2). A packing pass takes at most 1,329 core cycles in
-  the cases, and an epoch takes at least 1,920 (F2, blocks of 12 rounds). No
-  case pulses ``rst_fab_n`` while the packer reads either.
+- Within the specification the packer's deadline (still on epoch n at the
+  first round of epoch n + 2) cannot be reached. A packing pass takes at
+  most 1,329 core cycles in the model's cases, and an epoch takes at least
+  1,920 (F2, blocks of 12 rounds). Only the deadline case reaches it, with a
+  sample clock 16 times too fast, and checks the frames' status fields
+  only. No case pulses ``rst_fab_n`` while the packer reads.

@@ -10,7 +10,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from cedrela import TAPS, PROMPT_TAP, BLOCK_SAMPLES, RESULT_WORDS
 from cedrela.device import Device, SETTLE_CYCLES
 from cedrela.program import Program, FABRIC_DOMAIN, CORE_DOMAIN, SAMPLE_DOMAIN
-from cedrela.sequencer import slot_value, control_value
+from cedrela.sequencer import Schedule, slot_value, control_value
+from cedrela.stream import Frame, STATUS_MODE
 from cedrela.signal import (Scene, Signal, ca_code, random_code, code_words, carrier_step,
                             code_step, sine, PI, MASK32, SAMPLE_RATE)
 from cedrela.registers import (ID, IRQ_STATUS, IRQ_ENABLE, STREAM_STATUS, SMP_CTRL, SMP_STATUS,
@@ -38,6 +39,7 @@ class Case:
         self.control = 0
         self.checks = []
         self.by_channel = {}
+        self.outside = None               # frames and runs of a case that the model cannot run
 
     # SETUP HELPERS
     def schedule(self, slots, tag_latency):
@@ -708,19 +710,64 @@ def long_run():
     return case
 
 
+def deadline():
+    case = Case("deadline", 1111)
+    program = case.program
+    slots = [(1, 1, 8), (2, 1, 8), (3, 1, 8), (0, 1, 8)]
+    case.schedule(slots, tag_latency=0)
+    channels = list(range(24, 32))
+    for channel in channels:
+        case.channel(channel, enable=1)
+    program.write(CORE_CTRL, EPOCH_BLOCKS, note="F1")
+    case.start()
+    program.wait_sample(3000)
+    program.write(CORE_CTRL, EPOCH_BLOCKS | 1 << 16, note="F2 from epoch 1")
+
+    # The request for F1 must reach the core between the last round of epoch 1
+    # and the first of epoch 2. Sample 15,569 is the middle of that 16-sample
+    # window, found by simulating the RTL, since the model has no clock.
+    program.wait_sample(15569)
+    program.write(CORE_CTRL, EPOCH_BLOCKS, note="F1 after the last round of epoch 1")
+    program.end(END_TIMEOUT_US)
+    case.expect.update({"channels": 8, "smp_ppm": 15000000, "status_only": 1, "deadline_cuts": 1,
+                        "min_cut_frames": 1, "max_cut_frames": 1, "min_lost": 0, "max_lost": 0})
+
+    # Dropped samples leave the correlation words and offsets open, so the
+    # frames give only the status fields that the bench compares.
+    def outside():
+        frames = []
+        for epoch, mode in ((0, 0), (1, 1), (2, 0)):
+            active = [channel for channel in channels if mode == 0 or channel % 8 < 4]
+            words = []
+            for channel in active:
+                words += [0] * (RESULT_WORDS - 1)
+                words.append(channel << 11 | epoch << 6 | (STATUS_MODE if mode else 0))
+            frames.append(Frame(epoch, mode, active, words))
+        schedule = Schedule(case.control, [slot_value(*slot) for slot in slots])
+        run = [schedule.tag(sample)[0] << 4 | 0x5 for sample in range(1920 * BLOCK_SAMPLES)]
+        return frames, [run]
+    case.outside = outside
+    return case
+
+
 CASES = {"workload": workload, "f2": f2, "switch": switch, "resets": resets, "registers": registers,
          "stalls": stalls, "boc": boc, "saturation": saturation, "code_reads": code_reads,
-         "long_run": long_run}
+         "long_run": long_run, "deadline": deadline}
 
 
 # OUTPUT
 def build(name):
     case = CASES[name]()
-    scene = Scene(case.seed * 7919, case.signals, fixed=case.fixed)
-    device = Device(scene)
-    device.execute(case.program)
-    for check in case.checks:
-        check(device)
+    if case.outside:
+        frames, runs = case.outside()
+        latencies = {case.expect["tag_latency"]}
+    else:
+        scene = Scene(case.seed * 7919, case.signals, fixed=case.fixed)
+        device = Device(scene)
+        device.execute(case.program)
+        for check in case.checks:
+            check(device)
+        frames, runs, latencies = device.frames, device.runs, device.tag_latencies
 
     folder = os.path.join(ROOT, "tests", "cases", name)
     os.makedirs(folder, exist_ok=True)
@@ -728,37 +775,37 @@ def build(name):
         handle.write("\n".join(case.program.lines()) + "\n")
     with open(os.path.join(folder, "samples.hex"), "w") as handle:
         lines = []
-        for index, run in enumerate(device.runs):
+        for index, run in enumerate(runs):
             if index:
                 lines.append("100")
             lines.extend("%02X" % value for value in run)
         handle.write("\n".join(lines) + "\n")
     with open(os.path.join(folder, "stream.hex"), "w") as handle:
-        for frame in device.frames:
+        for frame in frames:
             handle.write("\n".join(frame.lines()) + "\n")
 
     expect = dict(case.expect)
-    expect["frames"] = len(device.frames)
-    expect["words"] = sum(len(frame.words) for frame in device.frames)
-    expect["runs"] = len(device.runs)
-    expect["samples"] = sum(len(run) for run in device.runs)
+    expect["frames"] = len(frames)
+    expect["words"] = sum(len(frame.words) for frame in frames)
+    expect["runs"] = len(runs)
+    expect["samples"] = sum(len(run) for run in runs)
     expect["smp_ppm"] = case.expect.get("smp_ppm", 0)
-    if len(device.tag_latencies) > 1:
+    if len(latencies) > 1:
         raise ValueError("tag latency changes between runs")
     with open(os.path.join(folder, "expect.txt"), "w") as handle:
         for key, value in expect.items():
             handle.write("%s %s\n" % (key, value))
-        for number, frame in enumerate(device.frames):
+        for number, frame in enumerate(frames):
             if frame.optional:
                 handle.write("optional_frame %d\n" % number)
-    return case, device, expect
+    return case, expect
 
 
 def main():
     names = sys.argv[1:] or list(CASES)
     for name in names:
         begin = time.time()
-        case, device, expect = build(name)
+        case, expect = build(name)
         print("%-11s %6d samples %5d words %3d frames %5d ops  %.1f s  %s"
               % (name, expect["samples"], expect["words"], expect["frames"], len(case.program.ops),
                  time.time() - begin, getattr(case, "report", "")))

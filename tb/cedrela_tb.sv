@@ -222,6 +222,8 @@ module cedrela_tb;
         "epoch_blocks":   u_sink.frames.epoch_blocks = value.atoi();
         "max_us":         watchdog_us = value.atoreal();
         "test_mode":      test_mode_run = value.atoi() != 0;
+        "status_only":    u_sink.frames.status_only = value.atoi() != 0;
+        "deadline_cuts":  u_sink.frames.deadline_cuts = value.atoi() != 0;
         "figure_first_frame":     figure_first = value.atoi();
         "figure_last_frame":      figure_last = value.atoi();
         "figure_channel_samples": ;     // the frame pairs give their own
@@ -524,8 +526,9 @@ module cedrela_tb;
     while (failed) @(negedge clk_fab);
     if (epochs >= 0 && epochs != u_sink.frames.frame_first.size())
       $display("note: expect.txt gives %0d epochs, stream.hex holds %0d frames", epochs, u_sink.frames.frame_first.size());
+    // Dropped samples make the channel-sample count of a status-only case meaningless
     msps = u_sink.frames.channel_msps(figure_first, figure_last);
-    if (msps > 0) $display("FIGURE channel_msps %.3f", msps);
+    if (msps > 0 && !u_sink.frames.status_only) $display("FIGURE channel_msps %.3f", msps);
 
     program_judged = 1;
     while (judges_pending != 0 || failed) @(negedge clk_fab);

@@ -18,6 +18,11 @@ class frame_checker;
   // EXCUSES
   bit          reset_since_frame = 0;
   bit          stalls_used = 0;
+  bit          deadline_cuts = 0;          // the packer's deadline may close a frame by overrun
+
+  // A case outside the model's range compares only the status fields that
+  // its stimulus fixes: channel, epoch, mode, saturated, reset and overrun.
+  bit          status_only = 0;
 
   // TALLIES
   int          matched = 0;
@@ -117,7 +122,7 @@ class frame_checker;
       bench_fail($sformatf("received frame of %0d words ends without overrun or reset (last word %016h)", count, closing));
       return;
     end
-    if (cut && closing[0] && !stalls_used) begin
+    if (cut && closing[0] && !stalls_used && !deadline_cuts) begin
       bench_fail($sformatf("received frame of %0d words is closed by overrun, but the DMA never stalled (last word %016h)",
                            count, closing));
       return;
@@ -185,15 +190,12 @@ class frame_checker;
     for (int index = 0; index < compared; index++) begin
       logic [63:0] want = expected[first + index];
       logic [63:0] got = received[index];
-      if (index % CHANNEL_WORDS == STATUS_SLOT) begin
-        if (index != STATUS_SLOT && got[2]) begin
-          bench_fail($sformatf("%s: status word %0d has lost set (%016h)", frame_text(found), index, got));
-          return;
-        end
-        want[2] = 1'b0;
-        got[2] = 1'b0;
+      logic [63:0] mask = word_mask(index);
+      if (index % CHANNEL_WORDS == STATUS_SLOT && index != STATUS_SLOT && got[2]) begin
+        bench_fail($sformatf("%s: status word %0d has lost set (%016h)", frame_text(found), index, got));
+        return;
       end
-      if (got !== want) begin
+      if ((got & mask) !== (want & mask)) begin
         bench_fail({"stream mismatch in ", describe(found, index, expected[first + index], received[index])});
         return;
       end
@@ -243,15 +245,17 @@ class frame_checker;
   function int first_difference(int frame);
     if (received.size() - 1 >= frame_length[frame]) return 0;
     for (int index = 0; index < received.size() - 1; index++) begin
-      logic [63:0] want = expected[frame_first[frame] + index];
-      logic [63:0] got = received[index];
-      if (index % CHANNEL_WORDS == STATUS_SLOT) begin
-        want[2] = 1'b0;
-        got[2] = 1'b0;
-      end
-      if (got !== want) return index;
+      logic [63:0] mask = word_mask(index);
+      if ((received[index] & mask) !== (expected[frame_first[frame] + index] & mask)) return index;
     end
     return -1;
+  endfunction
+
+  // Bits of word 'index' of a frame that are compared. The lost bit of a
+  // status word is judged on its own.
+  function logic [63:0] word_mask(int index);
+    if (index % CHANNEL_WORDS == STATUS_SLOT) return status_only ? 64'h0000_0000_0000_FFF3 : ~64'h4;
+    return status_only ? 64'h0 : ~64'h0;
   endfunction
 
   // Channel-samples correlated per microsecond. For each pair of consecutive
