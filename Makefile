@@ -580,6 +580,30 @@ duty-study:
 	paste $(VERIFY)/duty/slow.tsv $(VERIFY)/duty/fast.tsv | \
 	  awk -F'\t' 'NR == 1 {print "merge\tmux\tload\tslow: mux, root\tfast: mux, root"; next} {print $$2 "\t" $$3 "\t" $$4 "\t" $$5 ", " $$6 "\t" $$11 ", " $$12}'
 
+# Hold slack of the final layouts at the fast corner on the flow's extraction
+# and on sign-off's, endpoint by endpoint, which the flow's hold margins are
+# set from. The top reads the slice by its fast view, as its sign-off does.
+HOLD_LIBS_corr_slice = $(VIEW_LIBS_fast)
+HOLD_LIBS_cedrela_corr = $(VIEW_LIBS_fast) $(SLICE_VIEWS)/corr_slice_fast.lib
+.PHONY: hold-correlation
+hold-correlation:
+	@mkdir -p $(VERIFY)/hold_correlation
+	@status=0; for level in corr_slice cedrela_corr; do for mode in f1 shift; do \
+	  libs="$(HOLD_LIBS_corr_slice)"; spef=$(SIGNOFF_RUN_corr_slice)/parasitics/$(SIGNOFF_CORNER_fast).spef; \
+	  if [ $$level = cedrela_corr ]; then libs="$(HOLD_LIBS_cedrela_corr)"; spef=$(SIGNOFF_RUN_cedrela_corr)/parasitics/$(SIGNOFF_CORNER_fast).spef; fi; \
+	  for source in flow signoff; do \
+	    table=$(VERIFY)/hold_correlation/$${level}_$${mode}_$$source; \
+	    ENDPOINT_ODB=$(BUILD)/$$level/final/final.odb ENDPOINT_LIBS="$$libs" ENDPOINT_SDC=constraints/$${level}_$$mode.sdc \
+	      ENDPOINT_SPEF=$$([ $$source = flow ] && echo $(BUILD)/$$level/final/final.spef || echo $$spef) \
+	      ENDPOINT_TSV=$$table.tsv ENDPOINT_SLACK_MAX=0.5 \
+	      $(call check_script,$(PROJECT)/scripts/endpoint_slacks.tcl) > $$table.log 2>&1 || status=1; \
+	    $(call verdict,$$table.log,endpoint_slacks:); \
+	  done; \
+	  echo "$$level, $$mode:"; \
+	  python3 scripts/hold_correlation.py --flow $(VERIFY)/hold_correlation/$${level}_$${mode}_flow.tsv \
+	    --signoff $(VERIFY)/hold_correlation/$${level}_$${mode}_signoff.tsv || status=1; \
+	done; done; exit $$status
+
 scan-test:
 	$(call stage_views,corr_slice,$(STAGE))
 	$(call stage_views,cedrela_corr,$(STAGE))
@@ -868,6 +892,8 @@ project-checks-test:
 	  tests/cases/switch_pins_bad/expected.txt)
 	$(call expect_failure,duty_path,python3 scripts/duty_path.py --netlist tests/cases/duty_path_bad/cedrela_corr.v \
 	  --sdf tests/cases/duty_path_bad/cedrela_corr.sdf --triple max,tests/cases/duty_path_bad/expected.txt)
+	$(call expect_failure,hold_correlation,python3 scripts/hold_correlation.py --flow tests/cases/hold_correlation_bad/flow.tsv \
+	  --signoff tests/cases/hold_correlation_bad/signoff.tsv,tests/cases/hold_correlation_bad/expected.txt)
 	$(call expect_failure,clock_table,$(flat_inputs) FLAT_MODE=f1 FLAT_CORNERS=slow \
 	  FLAT_SDC=tests/cases/clock_table_bad/cedrela_corr_f1.sdc CLOCK_TABLE_TSV=$(BAD)/clock_table.tsv \
 	  $(call check_script,$(PROJECT)/scripts/clock_table.tcl),tests/cases/clock_table_bad/expected.txt)
