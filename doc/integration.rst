@@ -233,7 +233,10 @@ the slow corner and 0.032 ns at the fast one, in every F1 cycle from the
 first, 0.29 us into the run and before any switch: the cells of the clock
 path from ``clk_pll`` to the mux output fall more slowly than they rise, so a
 clock of even duty at the pin arrives with its high phase longer than its
-low one. No switch makes a phase shorter than that. The chip's own clock
+low one. ``make duty-path`` lists the arcs: the merge OR gate and the
+test mux fall 74 and 58 ps later than they rise at the slow corner, and the
+buffers and the clock gate take back 49 ps (run r15). No switch makes a
+phase shorter than that. The chip's own clock
 duty cycle at ``clk_pll`` adds to this; the miss is open in
 ``signoff/pending``. The minimum pulse width checks of the mux output and of
 every register clock pin are part of the sign-off's timing and pass.
