@@ -1,6 +1,6 @@
 name,figure,value
 cedrela_corr,bench_channel_msps,470.588
-cedrela_corr,cell_area_um2,496986
+cedrela_corr,cell_area_um2,497024
 cedrela_corr,core_area_um2,8.39011e+06
 cedrela_corr,die_area_um2,8.4691e+06
 cedrela_corr,excepted_endpoints,1428
@@ -8,11 +8,11 @@ cedrela_corr,exceptions,18
 cedrela_corr,hold_slack_ns,0.050199
 cedrela_corr,max_delays_ns,65.5
 cedrela_corr,period_ns,8.5
-cedrela_corr,power_mw,77.5024
-cedrela_corr,setup_slack_ns,0.085006
+cedrela_corr,power_mw,77.5027
+cedrela_corr,setup_slack_ns,0.089626
 cedrela_corr,synth_cells,20971
 cedrela_corr,timed_endpoints,32197
-cedrela_corr,wire_length_um,3.1856e+06
+cedrela_corr,wire_length_um,3.18566e+06
 corr_slice,bench_channel_msps,470.588
 corr_slice,cell_area_um2,546521
 corr_slice,core_area_um2,1.5965e+06
