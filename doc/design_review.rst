@@ -216,7 +216,9 @@ that closed it, or says what stays open.
      - The repair's margin set from the measured flow-to-sign-off
        correlation of each level; a scripted hold ECO on the routed
        database for what sign-off still lists.
-     - r09 (correlation), r10 (ECO and sign-off)
+     - r09 (correlation), r10 (ECO and sign-off), r15 (correlation again
+       with the corrected vias: sign-off at most 0.044 ns below the flow in
+       the slice and 0.069 ns in the top)
    * - L4
      - Global route overflow of 12,222 tracks at the slice row's edges.
      - Pin-access cuts of the routing layers only over the strips' rows;
@@ -259,4 +261,5 @@ that closed it, or says what stays open.
      - ``make signoff`` never ran whole; stages keyed to file dates.
      - Stages keyed to the content of their inputs; ``make signoff`` run
        whole from a clean checkout.
-     - r11
+     - r11, r13, r15 (after the antenna ECO, layouts byte for byte those of
+       the working build)

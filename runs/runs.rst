@@ -206,3 +206,14 @@ unless the record says otherwise. Each row has a record of its own.
      - 0
      - 8,469,102 (die)
      - r14_antenna_eco
+   * - r15
+     - 8eea872
+     - both
+     - make signoff, whole, after the antenna ECO; release 1.2 sign-off
+     - +0.090 (top)
+     - 0.000
+     - +0.050 (top)
+     - 0 tracks
+     - 0
+     - 8,469,102 (die)
+     - r15_make_signoff
