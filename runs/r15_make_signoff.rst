@@ -175,11 +175,46 @@ A clock whose high and low phases must each be at least half its period
 has to have equal rise and fall delays along its whole path. A variant
 balanced at one corner drifts by a few picoseconds at the other, because
 rise and fall scale differently between corners, so none of the 24 meets
-the bench's limit at both. The check therefore stays in
-``signoff/pending``. A NAND merge would need an RTL change in
-``core_clock_mux`` and a new layout of the top; it was not built, since
-the study shows it would still miss, and this record is a study on the
-cells' models, not a layout of any variant.
+the bench's limit at both.
+
+The second variant of the table was then laid out in a scratch clone of
+commit 397b704: in ``core_clock_mux`` each gated clock drives an
+``sg13g2_inv_2``, ``u_merge`` is an ``sg13g2_nand2_2`` of the two inverted
+clocks, and ``u_test_mux`` an ``sg13g2_mux2_1``. ``make all`` built both
+levels; the antenna ECO list was left out, since its pins belong to the
+released layout (the ECO stopped on its first pin, which no longer
+existed). ``make switch-test-netlist STAGE=final PARASITICS=own`` ran the
+bench on that layout with the flow's own extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - mux output, narrowest high / low, slow
+     - fast
+     - slice 0 clock pin, narrowest high / low, slow
+     - fast
+   * - released (OR merge, ``mux2_2``)
+     - 4.333 / 4.167 ns
+     - 4.282 / 4.218 ns
+     - 4.334 / 4.166 ns
+     - 4.286 / 4.214 ns
+   * - NAND merge, ``mux2_1`` (scratch)
+     - 4.227 / 4.273 ns
+     - 4.240 / 4.260 ns
+     - 4.217 / 4.283 ns
+     - 4.239 / 4.261 ns
+
+The shortest phase came from 83 ps under 4.25 ns to 23 ps, now in the high
+phase. ``make duty-path`` on that layout shows the clock gate rising 30 ps
+more slowly than it falls (26 ps in the released layout), the NAND merge
+and the smaller mux falling only 17 and 12 ps later than they rise, and the
+path's fall 19 ps ahead of its rise at the slow corner. The bench failed at both corners as before. A
+third variant chosen to cancel these figures would be tuned to one layout's
+loads and would drift with the next. The NAND merge was not taken into the
+design: it still misses, and it would need a new layout of the top with a
+new antenna ECO and a new release. The check stays in
+``signoff/pending``.
 
 Packer deadline
 ---------------
@@ -233,4 +268,5 @@ Not checked
 -----------
 
 - The duty study uses the Liberty models with an estimated wire load and
-  input slew, not a layout of each variant.
+  input slew; only one variant was laid out, and that layout was timed
+  with the flow's extraction, not sign-off's, and was not signed off.
