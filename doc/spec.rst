@@ -463,7 +463,10 @@ end-of-frame FIFO has a free entry. If not, a frame that is already open is
 closed by an overrun status word and ``tlast``, and an epoch with no open
 frame is skipped whole. The next status word written carries the lost flag.
 If the packer is still on epoch n at the first round of epoch n + 2, it
-closes the frame the same way and starts on epoch n + 1. The entry kept free
+closes the frame the same way and starts on epoch n + 1. Within this
+specification's limits that does not happen, since a packing pass takes
+fewer core cycles than the shortest epoch. It guards against a sample clock
+far out of range. The entry kept free
 for the closing word is checked before each channel, so a third stalled
 epoch finds no room, writes nothing, and is counted as lost.
 

@@ -520,3 +520,8 @@ Not covered here
   1,920 (F2, blocks of 12 rounds). Only the deadline case reaches it, with a
   sample clock 16 times too fast, and checks the frames' status fields
   only. No case pulses ``rst_fab_n`` while the packer reads.
+- In the deadline case the stale answers of slice 3 show only because the
+  first one has its lowest bit at 0 and so drops a channel from the frame.
+  Stale answers whose bits were all 1 would shift only correlation words,
+  which that case does not compare. The packer tells stale answers from
+  new ones by its count of reads in flight alone; answers carry no tag.
