@@ -894,6 +894,9 @@ project-checks-test:
 	  --sdf tests/cases/duty_path_bad/cedrela_corr.sdf --triple max,tests/cases/duty_path_bad/expected.txt)
 	$(call expect_failure,hold_correlation,python3 scripts/hold_correlation.py --flow tests/cases/hold_correlation_bad/flow.tsv \
 	  --signoff tests/cases/hold_correlation_bad/signoff.tsv,tests/cases/hold_correlation_bad/expected.txt)
+	@mkdir -p $(BAD)/duty_study && cp tests/cases/duty_study_bad/variants.v tests/cases/duty_study_bad/variants.txt $(BAD)/duty_study
+	$(call expect_failure,duty_study,DUTY_FOLDER=$(BAD)/duty_study DUTY_LIB=$(DUTY_LIB_slow) DUTY_CORNER=slow DUTY_SLEW=0.1 DUTY_WIRE=0.018 \
+	  $(call check_script,$(PROJECT)/scripts/duty_study.tcl),tests/cases/duty_study_bad/expected.txt)
 	$(call expect_failure,clock_table,$(flat_inputs) FLAT_MODE=f1 FLAT_CORNERS=slow \
 	  FLAT_SDC=tests/cases/clock_table_bad/cedrela_corr_f1.sdc CLOCK_TABLE_TSV=$(BAD)/clock_table.tsv \
 	  $(call check_script,$(PROJECT)/scripts/clock_table.tcl),tests/cases/clock_table_bad/expected.txt)
