@@ -565,20 +565,19 @@ duty-path:
 	    --sdf $(VERIFY)/switch/$(STAGE)_$$corner/$$corner.sdf --triple $$triple || status=1; \
 	done; exit $$status
 
-# The wire load is that of the layout's mux output (r14, sign-off's slow
-# extraction), the slew that of the clk_pll root buffer.
+# Each family's net loads are in scripts/duty_study.py; the slew is that of
+# the clk_pll root buffer.
 DUTY_LIB_slow := $(STDCELL_SLOW_LIB)
 DUTY_LIB_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 duty-study:
 	python3 scripts/duty_study.py --folder $(VERIFY)/duty
 	@status=0; for corner in slow fast; do \
 	  lib=$(DUTY_LIB_slow); [ $$corner = fast ] && lib=$(DUTY_LIB_fast); \
-	  DUTY_FOLDER=$(VERIFY)/duty DUTY_LIB=$$lib DUTY_CORNER=$$corner DUTY_SLEW=0.1 DUTY_WIRE=0.018 \
+	  DUTY_FOLDER=$(VERIFY)/duty DUTY_LIB=$$lib DUTY_CORNER=$$corner DUTY_SLEW=0.1 \
 	    $(call check_script,$(PROJECT)/scripts/duty_study.tcl) > $(VERIFY)/duty/$$corner.log 2>&1 || status=1; \
 	  $(call verdict,$(VERIFY)/duty/$$corner.log,duty_study:); \
 	done; [ $$status -eq 0 ] || exit 1; \
-	paste $(VERIFY)/duty/slow.tsv $(VERIFY)/duty/fast.tsv | \
-	  awk -F'\t' 'NR == 1 {print "merge\tmux\tload\tslow: mux, root\tfast: mux, root"; next} {print $$2 "\t" $$3 "\t" $$4 "\t" $$5 ", " $$6 "\t" $$11 ", " $$12}'
+	python3 scripts/duty_study.py --folder $(VERIFY)/duty --summary
 
 # Hold slack of the final layouts at the fast corner on the flow's extraction
 # and on sign-off's, endpoint by endpoint, which the flow's hold margins are
@@ -894,9 +893,12 @@ project-checks-test:
 	  --sdf tests/cases/duty_path_bad/cedrela_corr.sdf --triple max,tests/cases/duty_path_bad/expected.txt)
 	$(call expect_failure,hold_correlation,python3 scripts/hold_correlation.py --flow tests/cases/hold_correlation_bad/flow.tsv \
 	  --signoff tests/cases/hold_correlation_bad/signoff.tsv,tests/cases/hold_correlation_bad/expected.txt)
-	@mkdir -p $(BAD)/duty_study && cp tests/cases/duty_study_bad/variants.v tests/cases/duty_study_bad/variants.txt $(BAD)/duty_study
-	$(call expect_failure,duty_study,DUTY_FOLDER=$(BAD)/duty_study DUTY_LIB=$(DUTY_LIB_slow) DUTY_CORNER=slow DUTY_SLEW=0.1 DUTY_WIRE=0.018 \
+	@mkdir -p $(BAD)/duty_study && cp tests/cases/duty_study_bad/variants.v tests/cases/duty_study_bad/variants.txt \
+	  tests/cases/duty_study_bad/loads.txt $(BAD)/duty_study
+	$(call expect_failure,duty_study,DUTY_FOLDER=$(BAD)/duty_study DUTY_LIB=$(DUTY_LIB_slow) DUTY_CORNER=slow DUTY_SLEW=0.1 \
 	  $(call check_script,$(PROJECT)/scripts/duty_study.tcl),tests/cases/duty_study_bad/expected.txt)
+	$(call expect_failure,duty_summary,python3 scripts/duty_study.py --folder tests/cases/duty_summary_bad --summary,\
+	  tests/cases/duty_summary_bad/expected.txt)
 	$(call expect_failure,clock_table,$(flat_inputs) FLAT_MODE=f1 FLAT_CORNERS=slow \
 	  FLAT_SDC=tests/cases/clock_table_bad/cedrela_corr_f1.sdc CLOCK_TABLE_TSV=$(BAD)/clock_table.tsv \
 	  $(call check_script,$(PROJECT)/scripts/clock_table.tcl),tests/cases/clock_table_bad/expected.txt)

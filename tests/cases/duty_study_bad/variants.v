@@ -1,4 +1,4 @@
-module variant_00 (input clk, input enable, output tree);
+module variant_000 (input clk, input enable, output tree);
   wire leaf, gated, mission, out;
   sg13g2_buf_1 leaf_buffer (.A(clk), .X(leaf));
   sg13g2_lgcp_1 gate (.CLK(leaf), .GATE(enable), .GCLK(gated));
