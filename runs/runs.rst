@@ -217,3 +217,14 @@ unless the record says otherwise. Each row has a record of its own.
      - 0
      - 8,469,102 (die)
      - r15_make_signoff
+   * - r16
+     - 55ab9fb
+     - top
+     - duty study of a clock path in inverting pairs (Liberty models, no layout)
+     -
+     -
+     -
+     -
+     -
+     -
+     - r16_duty_pairs
