@@ -891,6 +891,8 @@ project-checks-test:
 	  tests/cases/switch_pins_bad/expected.txt)
 	$(call expect_failure,duty_path,python3 scripts/duty_path.py --netlist tests/cases/duty_path_bad/cedrela_corr.v \
 	  --sdf tests/cases/duty_path_bad/cedrela_corr.sdf --triple max,tests/cases/duty_path_bad/expected.txt)
+	$(call expect_failure,duty_path_sense,python3 scripts/duty_path.py --netlist tests/cases/duty_path_sense_bad/cedrela_corr.v \
+	  --sdf tests/cases/duty_path_sense_bad/cedrela_corr.sdf --triple max,tests/cases/duty_path_sense_bad/expected.txt)
 	$(call expect_failure,hold_correlation,python3 scripts/hold_correlation.py --flow tests/cases/hold_correlation_bad/flow.tsv \
 	  --signoff tests/cases/hold_correlation_bad/signoff.tsv,tests/cases/hold_correlation_bad/expected.txt)
 	@mkdir -p $(BAD)/duty_study && cp tests/cases/duty_study_bad/variants.v tests/cases/duty_study_bad/variants.txt \

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
-"""Rise and fall delay of each arc on the clock path from a port to a pin,
-from the delay file that the mode switch bench annotates."""
+"""Delay of each arc on the clock path from a port to a pin, for the port's
+rising and for its falling edge, from the delay file that the mode switch
+bench annotates. An inverting cell turns the edge, so the delay taken at each
+arc is that of the edge that arrives there."""
 import argparse
 import re
 import sys
@@ -93,18 +95,45 @@ def interconnect(source, sink):
     return pick(wire.group(1)), pick(wire.group(2))
 
 
+# SENSE OF EACH CELL
+# The kit's cells that a clock path may pass, by family; any other fails.
+NONINVERTING = ("buf", "dlygate4sd1", "dlygate4sd2", "dlygate4sd3", "lgcp", "slgcp", "or2", "and2", "mux2")
+INVERTING = ("inv", "nand2", "nor2")
+
+
+def inverts(cell):
+    family = re.sub(r"^sg13g2_|_\d+$", "", cell)
+    if family in NONINVERTING:
+        return False
+    if family in INVERTING:
+        return True
+    fail("the sense of %s is not known" % cell)
+
+
+# Each row holds the delay of the arc for the port's rising edge and for its
+# falling edge; at each point rising tells whether the port's rising edge
+# arrives there as a rising one.
 rows = []
 source = arguments.port
+rising = True
 for instance, cell, entry, output in path:
-    rows.append(("wire to %s/%s" % (instance, entry),) + interconnect(source, sdf_pin(instance, entry)))
-    rows.append(("%s (%s) %s to %s" % (instance, cell, entry, output),) + iopath(instance, entry, output))
+    invert = inverts(cell)
+    wire_rise, wire_fall = interconnect(source, sdf_pin(instance, entry))
+    rows.append(("wire to %s/%s" % (instance, entry),) + ((wire_rise, wire_fall) if rising else (wire_fall, wire_rise)))
+    arc_rise, arc_fall = iopath(instance, entry, output)
+    rising = rising != invert
+    rows.append(("%s (%s) %s to %s" % (instance, cell, entry, output),) + ((arc_rise, arc_fall) if rising else (arc_fall, arc_rise)))
     source = sdf_pin(instance, output)
 
-print("%-58s %8s %8s %9s" % ("arc", "rise", "fall", "fall-rise"))
+print("%-58s %10s %10s %10s" % ("arc", "port rise", "port fall", "fall-rise"))
 for name, rise, fall in rows:
-    print("%-58s %8.4f %8.4f %+9.4f" % (name, rise, fall, fall - rise))
+    print("%-58s %10.4f %10.4f %+10.4f" % (name, rise, fall, fall - rise))
 rise = sum(row[1] for row in rows)
 fall = sum(row[2] for row in rows)
-print("%-58s %8.4f %8.4f %+9.4f" % ("total", rise, fall, fall - rise))
-print("%s: %s to %s output, rise %.4f ns, fall %.4f ns, the high phase %.4f ns longer than the low phase"
-      % (CHECK, arguments.port, arguments.end, rise, fall, 2 * (fall - rise)))
+print("%-58s %10.4f %10.4f %+10.4f" % ("total", rise, fall, fall - rise))
+# The output's high phase runs from the port's rising edge to its falling
+# one, or the other way round when the path inverts.
+longer = 2 * (fall - rise) if rising else 2 * (rise - fall)
+print("%s: %s to %s output (%s), the port's rising edge after %.4f ns, its falling edge after %.4f ns, "
+      "the high phase %.4f ns longer than the low phase"
+      % (CHECK, arguments.port, arguments.end, "not inverted" if rising else "inverted", rise, fall, longer))
