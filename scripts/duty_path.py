@@ -135,5 +135,6 @@ print("%-58s %10.4f %10.4f %+10.4f" % ("total", rise, fall, fall - rise))
 # one, or the other way round when the path inverts.
 longer = 2 * (fall - rise) if rising else 2 * (rise - fall)
 print("%s: %s to %s output (%s), the port's rising edge after %.4f ns, its falling edge after %.4f ns, "
-      "the high phase %.4f ns longer than the low phase"
-      % (CHECK, arguments.port, arguments.end, "not inverted" if rising else "inverted", rise, fall, longer))
+      "the high phase %.4f ns %s than the low phase"
+      % (CHECK, arguments.port, arguments.end, "not inverted" if rising else "inverted", rise, fall, abs(longer),
+         "longer" if longer >= 0 else "shorter"))
