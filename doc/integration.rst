@@ -238,7 +238,7 @@ test mux fall 74 and 58 ps later than they rise at the slow corner, and the
 buffers and the clock gate take back 49 ps (run r15). No switch makes a
 phase shorter than that. Other cells for the merge and the mux, laid out,
 left 23 ps at slow (r15), and a path built from inverting stages in pairs
-left at least 4 ps on the cell models (r16). The chip's own clock
+left 35 ps in a scratch layout (r16). The chip's own clock
 duty cycle at ``clk_pll`` adds to this; the miss is open in
 ``signoff/pending``. The minimum pulse width checks of the mux output and of
 every register clock pin are part of the sign-off's timing and pass.

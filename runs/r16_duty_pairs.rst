@@ -77,8 +77,8 @@ The best variants by their largest difference, fall less rise (ns):
      - +0.0002, -0.0101
      - -0.0038, -0.0085
 
-Result
-------
+Study result
+------------
 
 No variant brings both points within 1 ps at both corners, even on the
 Liberty models with the layout's capacitances and without wire resistance.
@@ -89,23 +89,99 @@ Where the mux output comes within 1 ps (8 variants), the path behind it to
 the slice pin adds 8 to 28 ps of its own at the slow corner (4 to 11 ps at
 fast), so the mux output and the slice pin are not both met by any choice
 of cells; at the ten best the two points differ in sign at both corners.
+A layout of the best shows how far the models are from the layout.
 
-The figures move with the layout: in r15 the chosen variant's mux output
-went from +0.0002 ns in the first study to a 23 ps short high phase in the
-layout, in part from the pin's two buffers, which this family now includes.
-A variant that misses by 4 ps on the models gives no reason to expect the
-layout within 1 ps, so none was laid out, and the clock path of the
-released layouts stays as it is.
+Layout of the best variant
+--------------------------
+
+The first variant of the table (the whole clock mux changed; the slice
+branch stays in buffers) was laid out in a scratch build, as in r15:
+a clone of commit e856826 with ``runs/r16_duty_pairs.patch`` applied (the
+clock mux, the three mode constraints' clock source pin, the floorplan's
+row of root cells, the clock structure's root, the bench's pin name, and
+the antenna ECO list left out, since its nets are those of the released
+layout), the released slice layout, the top flow from synthesis, and ``make
+switch-test-netlist STAGE=final PARASITICS=own``. The netlist without
+delays passed the bench (18 switches, 9 frames, no loss); the RTL bench
+with the new mux passed too. With delays:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - mux output, narrowest high / low, slow
+     - fast
+     - slice 0 clock pin, narrowest high / low, slow
+     - fast
+   * - released (OR merge, ``mux2_2``)
+     - 4.333 / 4.167 ns
+     - 4.282 / 4.218 ns
+     - 4.334 / 4.166 ns
+     - 4.286 / 4.214 ns
+   * - NAND merge, ``mux2_1`` (r15 scratch)
+     - 4.227 / 4.273 ns
+     - 4.240 / 4.260 ns
+     - 4.217 / 4.283 ns
+     - 4.239 / 4.261 ns
+   * - inverting pairs (this scratch)
+     - 4.215 / 4.285 ns
+     - 4.237 / 4.263 ns
+     - 4.222 / 4.278 ns
+     - 4.244 / 4.256 ns
+
+``make duty-path`` (now following the edge through inverting cells) on the
+scratch layout's delay files, slow corner, the port's rising edge against
+its falling one at each pair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - rising, falling edge (ns)
+     - difference
+   * - pin stages ``inv_2``, ``inv_4`` (with their wires)
+     - 0.2247, 0.2057
+     - 19 ps
+   * - gate and merge, ``nand2_1``, ``nand2_1``
+     - 0.2206, 0.2064
+     - 14 ps
+   * - mission leg and mux, ``nand2_2``, ``nand2_2``
+     - 0.1225, 0.1217
+     - 1 ps
+   * - total to the mux output
+     - 0.5678, 0.5338
+     - 34 ps, the high phase 68 ps shorter than the low one
+
+Only the last pair cancels. The second pin stage rises 18 ps more slowly
+than it falls, with the mux's flops, the gate's latch and the gate on its
+net; the gate's NAND falls 30 ps more slowly than it rises, and the merge
+gives back only 16 ps. On the models with 0.1 ns at the pin the same
+variant left 4 ps. The layout's pin edge and the loads of these two nets
+are not those of the study, and its figures differ from the study's by
+30 ps, as the r15 scratch layout's did by 23 ps in the other direction.
+
+Result
+------
+
+The shortest phase of this layout, 4.215 ns at slow and 4.237 ns at fast,
+misses by about as much as the r15 scratch layout's (4.217 and 4.239 ns),
+and from the other side of the rise and fall balance at the mux output. A
+variant picked to cancel this layout's 34 ps would be fitted to one
+layout's loads, which the next layout changes by as much as the study's
+whole error; that is tuning, not a design that holds at 1 ps. The released
+clock path stays as it is.
 
 This is the third attempt at the mode switch bench with delays. The check
-stays in ``signoff/pending`` with the best layout figure, 4.227 ns at slow
-and 4.240 ns at fast (r15, scratch layout), against 4.167 and 4.218 ns for
-the released layouts.
+stays in ``signoff/pending``. The best figure stays that of the r15 scratch
+layout, 4.227 ns at slow and 4.240 ns at fast at the mux output (4.217 and
+4.239 ns at the slice clock pin), against 4.167 and 4.218 ns for the
+released layouts.
 
 Not checked
 -----------
 
 - The study times Liberty models with lumped net capacitances; it does not
   include wire resistance, coupling or the slices' internal trees.
-- No variant of this family was placed, routed or simulated with the
-  switch bench.
+- The scratch layout was timed with the flow's extraction, not sign-off's,
+  and was neither checked by the strict antenna deck nor signed off; its
+  static timing was not read.

@@ -220,7 +220,7 @@ unless the record says otherwise. Each row has a record of its own.
    * - r16
      - 55ab9fb
      - top
-     - duty study of a clock path in inverting pairs (Liberty models, no layout)
+     - duty study of a clock path in inverting pairs; scratch layout of the best and switch bench with delays
      -
      -
      -
