@@ -241,6 +241,52 @@ ECO_LIBS_fast_cedrela_corr = $(VIEW_LIBS_fast) $(SLICE_VIEWS)/corr_slice_fast.li
 ECO_LIBS_slow_corr_slice = $(VIEW_LIBS_slow)
 ECO_LIBS_fast_corr_slice = $(VIEW_LIBS_fast)
 
+# CLOCK MUX ECO
+# Release 1.3 is the released top with the core clock merge of
+# eco/core_clock_mux.patch, done on the final database by
+# flow/cedrela_corr/eco_clock_mux.tcl. The flow's report and GDS steps then
+# run on the result in a variant folder of their own. The RTL stays as
+# released: the patch goes into a copy of core_clock_mux.sv, which the ECO's
+# design description, benches and sign-off read.
+MUX_ECO := $(BUILD)/cedrela_corr/mux_eco
+MUX_ECO_PATCH := $(PROJECT)/eco/core_clock_mux.patch
+MUX_ECO_DESIGN := $(BUILD)/mux_eco/design.json
+MUX_ECO_INPUTS = $(BUILD)/cedrela_corr/final/final.odb $(PROJECT)/flow/cedrela_corr/eco_clock_mux.tcl \
+  $(PROJECT)/flow/cedrela_corr/fastroute.tcl $(PROJECT)/flow/cedrela_corr/config.mk $(COMMON)/layer_rc.tcl $(MUX_ECO_PATCH)
+
+.PHONY: mux-eco mux-eco-rtl
+mux-eco: $(MUX_ECO)/mux_eco.odb
+mux-eco-rtl: $(MUX_ECO_DESIGN)
+
+$(MUX_ECO_DESIGN): design.json $(MUX_ECO_PATCH) $(RTL_DIR)/core_clock_mux.sv
+	rm -rf $(BUILD)/mux_eco/rtl
+	mkdir -p $(BUILD)/mux_eco/rtl
+	cp $(RTL_DIR)/core_clock_mux.sv $(BUILD)/mux_eco/rtl/
+	patch -d $(BUILD)/mux_eco -p1 --no-backup-if-mismatch --forward < $(MUX_ECO_PATCH)
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	  design["files"] = [name.replace("rtl/core_clock_mux.sv", "build/mux_eco/rtl/core_clock_mux.sv") for name in design["files"]]; \
+	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $@.new
+	grep -q 'build/mux_eco/rtl/core_clock_mux.sv' $@.new
+	mv $@.new $@
+
+$(BUILD)/cedrela_corr/keys/mux_eco.key: FORCE | $(BUILD)/cedrela_corr/final/final.odb
+	$(call content_key,$@,$(MUX_ECO_INPUTS),$(THREADS))
+
+$(MUX_ECO)/mux_eco.odb: $(BUILD)/cedrela_corr/keys/mux_eco.key
+	rm -rf $(call ORFS_RESULTS,cedrela_corr)/mux_eco $(MUX_ECO)
+	mkdir -p $(call ORFS_RESULTS,cedrela_corr)/mux_eco $(MUX_ECO)
+	ECO_ODB=$(BUILD)/cedrela_corr/final/final.odb ECO_RESULT=$(MUX_ECO)/edit.odb \
+	  ECO_ROUTE_TCL=$(PROJECT)/flow/cedrela_corr/fastroute.tcl ECO_MIN_LAYER=Metal2 ECO_MAX_LAYER=TopMetal1 \
+	  $(call pnr_script,$(PROJECT)/flow/cedrela_corr/eco_clock_mux.tcl) > $(MUX_ECO)/edit.log 2>&1 \
+	  || { grep -E '^(FAIL|INFO)|rror' $(MUX_ECO)/edit.log; exit 1; }
+	grep -E '^(INFO|eco_clock_mux)' $(MUX_ECO)/edit.log
+	cp $(MUX_ECO)/edit.odb $(call ORFS_RESULTS,cedrela_corr)/mux_eco/6_1_fill.odb
+	cp $(BUILD)/cedrela_corr/final/final.sdc $(call ORFS_RESULTS,cedrela_corr)/mux_eco/6_1_fill.sdc
+	cp $(BUILD)/cedrela_corr/final/final.sdc $(call ORFS_RESULTS,cedrela_corr)/mux_eco/5_route.sdc
+	$(call flow,cedrela_corr,do-6_final.sdc do-6_report do-gds FLOW_VARIANT=mux_eco)
+	for kind in gds v spef; do cp $(call ORFS_RESULTS,cedrela_corr)/mux_eco/6_final.$$kind $(MUX_ECO)/mux_eco.$$kind; done
+	$(call keep_stage,cedrela_corr,6_final,mux_eco,mux_eco)
+
 # SLICE VIEWS
 # Each corner's view is written in a session of its own; the LEF comes with
 # the slow one.
@@ -440,6 +486,11 @@ early-check: $(BUILD)/corr_slice/place/place.odb
 # targets read the layouts that the stage targets left and never rebuild
 # them, so a stage that is missing fails. STAGE picks the stage.
 STAGE ?= place
+# STAGE=mux_eco takes the top's clock mux ECO with the slice's final layout,
+# and the design description with the ECO's patch.
+SLICE_STAGE = $(if $(filter mux_eco,$(STAGE)),final,$(STAGE))
+DESIGN_JSON = $(if $(filter mux_eco,$(STAGE)),$(MUX_ECO_DESIGN),$(PROJECT)/design.json)
+RTL_CASE = $(if $(filter mux_eco,$(STAGE)),rtl_mux_eco,rtl)
 LONG_RUN_STAGE ?= rtl
 VERIFY_THREADS := 4
 VERIFY := $(BUILD)/verify
@@ -447,7 +498,7 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdc
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(SRAM_DIR)/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(SRAM_DIR)/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-STAGE_NETLISTS = $(VERIFY)/corr_slice/$(STAGE)/netlist.v $(VERIFY)/cedrela_corr/$(STAGE)/netlist.v
+STAGE_NETLISTS = $(VERIFY)/corr_slice/$(SLICE_STAGE)/netlist.v $(VERIFY)/cedrela_corr/$(STAGE)/netlist.v
 
 # Netlist and parasitics of a level's stage, written again when the stage's
 # database has changed since, by its checksum.
@@ -468,7 +519,7 @@ endef
 # The top with its slices at one stage, for flat_design.tcl.
 flat_inputs = FLAT_STAGE=$(STAGE) FLAT_LIBS_slow="$(VIEW_LIBS_slow)" FLAT_LIBS_fast="$(VIEW_LIBS_fast)" \
   FLAT_TOP_NETLIST=$(VERIFY)/cedrela_corr/$(STAGE)/netlist.v FLAT_TOP_SPEF=$(VERIFY)/cedrela_corr/$(STAGE)/parasitics.spef \
-  FLAT_SLICE_NETLIST=$(VERIFY)/corr_slice/$(STAGE)/netlist.v FLAT_SLICE_SPEF=$(VERIFY)/corr_slice/$(STAGE)/parasitics.spef
+  FLAT_SLICE_NETLIST=$(VERIFY)/corr_slice/$(SLICE_STAGE)/netlist.v FLAT_SLICE_SPEF=$(VERIFY)/corr_slice/$(SLICE_STAGE)/parasitics.spef
 
 # The top's constraints of each mode as the timer resolves them on the
 # stage's layout, with the slices as their timing views: port budgets then
@@ -492,11 +543,11 @@ SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 # SIGNOFF_RUN_LEVEL names another run's folder, such as one with --only.
 SIGNOFF_RUN_corr_slice ?= $(BUILD)/signoff/corr_slice
-SIGNOFF_RUN_cedrela_corr ?= $(BUILD)/signoff/cedrela_corr
+SIGNOFF_RUN_cedrela_corr ?= $(BUILD)/signoff/cedrela_corr$(if $(filter mux_eco,$(STAGE)),_eco)
 signoff_parasitics = $(foreach corner,slow fast,\
   FLAT_TOP_SPEF_$(corner)=$(SIGNOFF_RUN_cedrela_corr)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef \
   FLAT_SLICE_SPEF_$(corner)=$(SIGNOFF_RUN_corr_slice)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
-PARASITICS ?= $(if $(filter final,$(STAGE)),signoff,own)
+PARASITICS ?= $(if $(filter final mux_eco,$(STAGE)),signoff,own)
 stage_parasitics = $(if $(filter signoff,$(PARASITICS)),$(signoff_parasitics))
 
 # A layout script's verdict: its PASS, FAIL and INFO lines, a constraint that
@@ -510,7 +561,7 @@ verdict = grep -E '^(PASS|FAIL|INFO|$(2))' $(1); \
 # side by side read them.
 .PHONY: stage-views
 stage-views:
-	$(call stage_views,corr_slice,$(STAGE))
+	$(call stage_views,corr_slice,$(SLICE_STAGE))
 	$(call stage_views,cedrela_corr,$(STAGE))
 
 .PHONY: scan-test reset-check reset-paths flat-timing boundary-check clock-report clock-table partition-check long-run switch-test \
@@ -519,9 +570,10 @@ project-checks: scan-test reset-check reset-paths flat-timing boundary-check clo
   switch-test-netlist antenna-check
 
 # The mode switch bench, which watches the clock at the mux output.
-switch-test:
-	SIMULATE="$(call four_state_sim,$(VERIFY)/switch/rtl/files.f,switch_tb)" \
-	  python3 scripts/switch_test.py --simulator-prefix "$(SIMULATOR_NOTE_PREFIX)" --stage rtl --models $(KIT_MODELS) --folder $(VERIFY)/switch/rtl
+switch-test: $(DESIGN_JSON)
+	DESIGN_JSON=$(DESIGN_JSON) SIMULATE="$(call four_state_sim,$(VERIFY)/switch/$(RTL_CASE)/files.f,switch_tb)" \
+	  python3 scripts/switch_test.py --simulator-prefix "$(SIMULATOR_NOTE_PREFIX)" --stage rtl --models $(KIT_MODELS) \
+	  --folder $(VERIFY)/switch/$(RTL_CASE)
 
 # The mode switch bench on a stage's netlists, first without delays, then
 # with the delays of the stage's parasitics at the slow and the fast corner,
@@ -530,7 +582,7 @@ switch-test:
 # budgets count. High and low times are held to the full 4.25 ns.
 .PHONY: switch-test-netlist
 switch-test-netlist:
-	$(call stage_views,corr_slice,$(STAGE))
+	$(call stage_views,corr_slice,$(SLICE_STAGE))
 	$(call stage_views,cedrela_corr,$(STAGE))
 	SIMULATE="$(call four_state_sim,$(VERIFY)/switch/$(STAGE)/files.f,switch_tb)" \
 	  python3 scripts/switch_test.py --simulator-prefix "$(SIMULATOR_NOTE_PREFIX)" --stage $(STAGE) \
@@ -604,24 +656,24 @@ hold-correlation:
 	done; done; exit $$status
 
 scan-test:
-	$(call stage_views,corr_slice,$(STAGE))
+	$(call stage_views,corr_slice,$(SLICE_STAGE))
 	$(call stage_views,cedrela_corr,$(STAGE))
 	SIMULATE="$(call four_state_sim,$(VERIFY)/scan/$(STAGE)/files.f,scan_shift_tb)" \
 	  python3 scripts/scan_test.py --stage $(STAGE) --top $(VERIFY)/cedrela_corr/$(STAGE)/netlist.v \
-	  --slice $(VERIFY)/corr_slice/$(STAGE)/netlist.v --models $(KIT_MODELS) --folder $(VERIFY)/scan/$(STAGE)
+	  --slice $(VERIFY)/corr_slice/$(SLICE_STAGE)/netlist.v --models $(KIT_MODELS) --folder $(VERIFY)/scan/$(STAGE)
 
 # The RTL, and the stage's netlists unless the stage is rtl, both from X.
-reset-check:
-	SIMULATE="$(call four_state_sim,$(VERIFY)/reset/rtl/files.f,reset_check_tb)" \
-	  python3 scripts/reset_check.py --stage rtl --models $(KIT_MODELS) --folder $(VERIFY)/reset/rtl
-	$(if $(filter-out rtl,$(STAGE)),$(call stage_views,corr_slice,$(STAGE)))
+reset-check: $(DESIGN_JSON)
+	DESIGN_JSON=$(DESIGN_JSON) SIMULATE="$(call four_state_sim,$(VERIFY)/reset/$(RTL_CASE)/files.f,reset_check_tb)" \
+	  python3 scripts/reset_check.py --stage rtl --models $(KIT_MODELS) --folder $(VERIFY)/reset/$(RTL_CASE)
+	$(if $(filter-out rtl,$(STAGE)),$(call stage_views,corr_slice,$(SLICE_STAGE)))
 	$(if $(filter-out rtl,$(STAGE)),$(call stage_views,cedrela_corr,$(STAGE)))
 	$(if $(filter-out rtl,$(STAGE)),SIMULATE="$(call four_state_sim,$(VERIFY)/reset/$(STAGE)/files.f,reset_check_tb)" \
 	  python3 scripts/reset_check.py --stage $(STAGE) --netlists $(STAGE_NETLISTS) --models $(KIT_MODELS) \
 	  --folder $(VERIFY)/reset/$(STAGE))
 
 flat-timing:
-	$(call stage_views,corr_slice,$(STAGE))
+	$(call stage_views,corr_slice,$(SLICE_STAGE))
 	$(call stage_views,cedrela_corr,$(STAGE))
 	@mkdir -p $(VERIFY)/timing/$(STAGE)
 	$(call mode_sdcs,$(STAGE),$(VERIFY)/timing/$(STAGE)/sdc)
@@ -636,7 +688,7 @@ flat-timing:
 # Every endpoint of the reset pins' paths in f1 and f2, flat: the proof that
 # the mission constraints' hold exception from the reset pins needs.
 reset-paths:
-	$(call stage_views,corr_slice,$(STAGE))
+	$(call stage_views,corr_slice,$(SLICE_STAGE))
 	$(call stage_views,cedrela_corr,$(STAGE))
 	@mkdir -p $(VERIFY)/reset_paths/$(STAGE)
 	@status=0; for mode in f1 f2; do \
@@ -654,7 +706,7 @@ BOUNDARY_MARGIN := 0.03
 BOUNDARY_WINDOW := 0.5
 BOUNDARY := $(VERIFY)/boundary/$(STAGE)
 boundary-check:
-	$(call stage_views,corr_slice,$(STAGE))
+	$(call stage_views,corr_slice,$(SLICE_STAGE))
 	$(call stage_views,cedrela_corr,$(STAGE))
 	@mkdir -p $(BOUNDARY)
 	$(call mode_sdcs,$(STAGE),$(BOUNDARY)/sdc)
@@ -674,13 +726,13 @@ boundary-check:
 # The slice on its own layout, then the top flat in each mode, on sign-off's
 # extraction once both levels are signed off.
 clock-report:
-	$(call stage_views,corr_slice,$(STAGE))
+	$(call stage_views,corr_slice,$(SLICE_STAGE))
 	$(call stage_views,cedrela_corr,$(STAGE))
 	@mkdir -p $(VERIFY)/clock/$(STAGE)
 	@echo "INFO parasitics: $(PARASITICS)"
 	@status=0; log=$(VERIFY)/clock/$(STAGE)/corr_slice.log; \
-	CLOCK_LEVEL=corr_slice CLOCK_STAGE=$(STAGE) CLOCK_NETLIST=$(VERIFY)/corr_slice/$(STAGE)/netlist.v \
-	  CLOCK_SPEF=$(if $(filter signoff,$(PARASITICS)),$(SIGNOFF_RUN_corr_slice)/parasitics/$(SIGNOFF_CORNER_slow).spef,$(VERIFY)/corr_slice/$(STAGE)/parasitics.spef) \
+	CLOCK_LEVEL=corr_slice CLOCK_STAGE=$(SLICE_STAGE) CLOCK_NETLIST=$(VERIFY)/corr_slice/$(SLICE_STAGE)/netlist.v \
+	  CLOCK_SPEF=$(if $(filter signoff,$(PARASITICS)),$(SIGNOFF_RUN_corr_slice)/parasitics/$(SIGNOFF_CORNER_slow).spef,$(VERIFY)/corr_slice/$(SLICE_STAGE)/parasitics.spef) \
 	  FLAT_LIBS_slow="$(VIEW_LIBS_slow)" \
 	  $(call check_script,$(PROJECT)/scripts/clock_report.tcl) > $$log 2>&1 || status=1; \
 	$(call verdict,$$log,clock_report:); \
@@ -696,7 +748,7 @@ clock-report:
 # delay reads back as the worst over all corners loaded.
 CLOCK_TABLE := $(VERIFY)/clock_table/$(STAGE)
 clock-table:
-	$(call stage_views,corr_slice,$(STAGE))
+	$(call stage_views,corr_slice,$(SLICE_STAGE))
 	$(call stage_views,cedrela_corr,$(STAGE))
 	@mkdir -p $(CLOCK_TABLE)
 	@rm -f $(CLOCK_TABLE)/*.tsv $(CLOCK_TABLE)/table.rst
@@ -808,16 +860,21 @@ worst-paths-test:
 # abstract, so the final GDS of each level, read flat, is also checked with a
 # stricter copy of the kit's antenna deck, made in the build folder.
 ANTENNA_PYTHON ?= $(or $(PYTHON_EXE),python3)
+# The clock mux ECO changes only the top.
+ANTENNA_LEVELS = $(if $(filter mux_eco,$(STAGE)),cedrela_corr,corr_slice cedrela_corr)
+ANTENNA_TOP = $(if $(filter mux_eco,$(STAGE)),$(MUX_ECO)/mux_eco,$(BUILD)/cedrela_corr/final/final)
+ANTENNA_SUFFIX = $(if $(filter mux_eco,$(STAGE)),_mux_eco)
 
 .PHONY: antenna-check antenna-check-test
 antenna-check:
 	@mkdir -p $(VERIFY)/antenna
-	@status=0; for level in corr_slice cedrela_corr; do \
-	  log=$(VERIFY)/antenna/$$level.log; \
-	  $(ANTENNA_PYTHON) scripts/antenna_check.py --gds $(BUILD)/$$level/final/final.gds --top $$level \
-	    --def $(BUILD)/$$level/final/final.def --def $(BUILD)/corr_slice/final/final.def \
-	    --folder $(VERIFY)/antenna/$$level --threads $(VERIFY_THREADS) \
-	    --stands $(VERIFY)/antenna/$$level/stands.rst > $$log 2>&1 || status=1; \
+	@status=0; for level in $(ANTENNA_LEVELS); do \
+	  layout=$(BUILD)/$$level/final/final; [ $$level = cedrela_corr ] && layout=$(ANTENNA_TOP); \
+	  log=$(VERIFY)/antenna/$$level$(ANTENNA_SUFFIX).log; \
+	  $(ANTENNA_PYTHON) scripts/antenna_check.py --gds $$layout.gds --top $$level \
+	    --def $$layout.def --def $(BUILD)/corr_slice/final/final.def \
+	    --folder $(VERIFY)/antenna/$$level$(ANTENNA_SUFFIX) --threads $(VERIFY_THREADS) \
+	    --stands $(VERIFY)/antenna/$$level$(ANTENNA_SUFFIX)/stands.rst > $$log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|INFO stands|antenna_check)' $$log; \
 	  grep -qE '^antenna_check' $$log || { echo "FAIL no verdict in $$log"; status=1; }; \
 	done; exit $$status
@@ -850,7 +907,7 @@ endef
 
 .PHONY: project-checks-test
 project-checks-test:
-	$(call stage_views,corr_slice,$(STAGE))
+	$(call stage_views,corr_slice,$(SLICE_STAGE))
 	$(call stage_views,cedrela_corr,$(STAGE))
 	$(call expect_failure,stage_views,VIEW_ODB=tests/cases/partition_check_bad/cedrela_corr.def VIEW_STAGE=$(STAGE) \
 	  VIEW_LIBS="$(VIEW_LIBS_slow)" PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) VIEW_NETLIST=$(BAD)/views/netlist.v \

@@ -18,14 +18,19 @@ def need_files(check, paths):
 
 
 def design_files(check, stage, netlists):
-    """The RTL of design.json for stage rtl, else the given netlists."""
+    """The RTL of the design description for stage rtl (design.json, or the
+    file that DESIGN_JSON names), else the given netlists."""
     if stage != "rtl":
         if not netlists:
             fail(check, "no netlists given for stage %s" % stage)
         return netlists
     root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
-    with open(os.path.join(root, "design.json")) as handle:
-        return [os.path.normpath(os.path.join(root, path)) for path in json.load(handle)["files"]]
+    design = os.environ.get("DESIGN_JSON") or os.path.join(root, "design.json")
+    need_files(check, [design])
+    with open(design) as handle:
+        files = [os.path.normpath(os.path.join(root, path)) for path in json.load(handle)["files"]]
+    need_files(check, files)
+    return files
 
 
 def scan_cells(models):

@@ -1,0 +1,42 @@
+--- a/rtl/core_clock_mux.sv
++++ b/rtl/core_clock_mux.sv
+@@ -63,6 +63,8 @@
+   // constraints name.
+   logic pll_gated;
+   logic fab_gated;
++  logic pll_gated_n;
++  logic fab_gated_n;
+   logic mission_clk;
+ 
+   sg13g2_lgcp_1 u_pll_gate (
+@@ -77,13 +79,26 @@
+     .GCLK (fab_gated)
+   );
+ 
+-  sg13g2_or2_2 u_merge (
++  // The merge is a NAND of the inverted gated clocks rather than an OR,
++  // because the OR and the larger mux fall later than they rise and cut the
++  // low phase of the core clock short.
++  sg13g2_inv_2 u_pll_invert (
+     .A (pll_gated),
+-    .B (fab_gated),
+-    .X (mission_clk)
++    .Y (pll_gated_n)
+   );
+ 
+-  sg13g2_mux2_2 u_test_mux (
++  sg13g2_inv_2 u_fab_invert (
++    .A (fab_gated),
++    .Y (fab_gated_n)
++  );
++
++  sg13g2_nand2_2 u_merge (
++    .A (pll_gated_n),
++    .B (fab_gated_n),
++    .Y (mission_clk)
++  );
++
++  sg13g2_mux2_1 u_test_mux (
+     .A0 (mission_clk),
+     .A1 (scan_clk),
+     .S  (test_mode),

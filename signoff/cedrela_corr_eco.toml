@@ -1,0 +1,42 @@
+include = ["signoff/cedrela_corr.limits.toml", "signoff/cedrela_corr_common.toml"]
+design = "build/mux_eco/design.json"
+
+# The ECO changes no function, so the released synthesis still stands for
+# equivalence. The design's RTL is the released one with
+# eco/core_clock_mux.patch applied.
+[files]
+synth = "build/cedrela_corr/synth/synth.v"
+def = "build/cedrela_corr/mux_eco/mux_eco.def"
+gds = "build/cedrela_corr/mux_eco/mux_eco.gds"
+
+# RELEASED TOP AS THE START
+[frozen]
+start = "build/cedrela_corr/final/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_clock_mux/u_merge", "u_clock_mux/u_test_mux", "u_clock_mux/u_pll_invert", "u_clock_mux/u_fab_invert"]
+reason = "the patch replaces the OR merge u_merge by a NAND of the same width in its place, adds the inverters u_pll_invert and u_fab_invert after the clock gates, and swaps u_test_mux for the next smaller mux in its place; every other cell and the clock tree below the mux stay"
+
+# SIZE OF THE CHANGE
+# The two inverters are added; the merge, which keeps its name and place, and
+# the test mux count as resized. The nets are the two gated clocks, the two
+# new inverted ones, the merged clock, and the test mux's scan clock, select
+# and output.
+[[goal]]
+figure = "cells_added"
+max = 2
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 2
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 8
