@@ -88,8 +88,8 @@ proc unit_of {inst} {
 }
 
 # Legend lines go in a strip east of the die, a coloured swatch and then the
-# text. Labels keep their size in pixels, so they are placed anew for each
-# scale.
+# text, and a line without a colour has no swatch. Labels keep their size in
+# pixels, so they are placed anew for each scale.
 set legend {}
 proc legend_line {color text} {
   lappend ::legend [list $color $text]
@@ -102,7 +102,9 @@ proc draw_labels {scale} {
   set y [expr {$die_height - 16 * $scale}]
   foreach line $legend {
     lassign $line color text
-    add_label -position [list $x $y] -anchor "left center" -color $color "\u25a0"
+    if {$color ne ""} {
+      add_label -position [list $x $y] -anchor "left center" -color $color "\u25a0"
+    }
     add_label -position [list [expr {$x + 18 * $scale}] $y] -anchor "left center" -color black $text
     set y [expr {$y - 22 * $scale}]
   }
@@ -161,53 +163,177 @@ gui::clear_highlights -1
 gui::clear_selections
 
 # PLACEMENT
-# Only the cells of the named units are drawn, each group in its colour,
-# with the macros outlined. Routing is hidden.
+# Every placed standard cell is drawn. A cell that the flow named (buffers,
+# repair and tie cells) takes the unit that most of its neighbours on signal
+# nets have, pass by pass. The GUI has only the eight highlight groups, so a
+# cell still left without a unit is drawn in the plain instance outline.
 if {$kind eq "placement"} {
   if {![dict exists $unit_groups $level]} {
     fail "no unit groups for $level"
   }
-  set cells_of {}
+  set group_of {}
+  set group 0
+  foreach {text units} [dict get $unit_groups $level] {
+    foreach unit $units {
+      dict set group_of $unit $group
+    }
+    incr group
+  }
+
+  # Cells by unit
   set wrappers {}
-  set plain 0
   foreach inst [$block getInsts] {
-    set unit [unit_of $inst]
     if {[$inst isBlock]} {
-      lappend wrappers $unit
-    } elseif {[regexp {fill|decap|tap|antenna} [[$inst getMaster] getName]]} {
+      lappend wrappers [unit_of $inst]
+    }
+  }
+  set named {}
+  set ungrouped {}
+  set unnamed {}
+  set physical 0
+  set unplaced 0
+  set placed 0
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
       continue
-    } elseif {$unit eq ""} {
-      incr plain
+    }
+    if {[regexp {fill|decap|tap|antenna} [[$inst getMaster] getName]]} {
+      incr physical
+      continue
+    }
+    if {![$inst isPlaced]} {
+      incr unplaced
+      continue
+    }
+    incr placed
+    set name [$inst getName]
+    set unit [unit_of $inst]
+    if {[dict exists $group_of $unit]} {
+      set unit_of_cell($name) $unit
+      dict incr named $unit
+    } elseif {$unit eq "" || $unit in $wrappers} {
+      lappend unnamed $name
     } else {
-      dict lappend cells_of $unit [$inst getName]
+      dict incr ungrouped $unit
+    }
+  }
+  dict for {unit count} $ungrouped {
+    fail "unit $unit has $count cells and no group"
+  }
+  if {$unplaced} {
+    fail "$unplaced standard cells of $::env(PICTURE_DEF) are not placed"
+  }
+  foreach unit [dict keys $group_of] {
+    if {![dict exists $named $unit]} {
+      fail "unit $unit has no cell in $level"
     }
   }
 
-  gui::set_display_controls "Instances/StdCells/*" visible false
-  set group 0
-  set grouped {}
-  foreach {text units} [dict get $unit_groups $level] {
-    set count 0
-    foreach unit $units {
-      if {![dict exists $cells_of $unit]} {
-        fail "unit $unit has no cell in $level"
-      }
-      foreach name [dict get $cells_of $unit] {
-        gui::highlight_inst $name $group
-      }
-      incr count [llength [dict get $cells_of $unit]]
-      lappend grouped $unit
+  # Neighbours of the unnamed cells
+  # Clock nets are known by a CLK pin, because nets are not marked as clocks
+  # before clock tree synthesis. Nets over the fanout limit (resets, enables
+  # and selects) would pull a buffer towards whichever unit has most loads.
+  set fanout_limit 32
+  foreach name $unnamed {
+    set neighbours($name) {}
+  }
+  set nets_used 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
     }
+    set iterms [$net getITerms]
+    if {[llength $iterms] < 2 || [llength $iterms] > $fanout_limit} {
+      continue
+    }
+    set names {}
+    foreach iterm $iterms {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        set names {}
+        break
+      }
+      lappend names [[$iterm getInst] getName]
+    }
+    if {![llength $names]} {
+      continue
+    }
+    incr nets_used
+    foreach name $names {
+      if {[info exists neighbours($name)]} {
+        foreach other $names {
+          if {$other ne $name} {
+            lappend neighbours($name) $other
+          }
+        }
+      }
+    }
+  }
+
+  # Units by connectivity
+  # A pass sees only the units known before it, so the result does not
+  # depend on the order of the cells. A tie goes to the first unit by name.
+  set passes 10
+  set connected 0
+  set left $unnamed
+  for {set pass 1} {$pass <= $passes && [llength $left]} {incr pass} {
+    set found {}
+    set still_left {}
+    foreach name $left {
+      set votes {}
+      foreach other $neighbours($name) {
+        if {[info exists unit_of_cell($other)]} {
+          dict incr votes $unit_of_cell($other)
+        }
+      }
+      if {[dict size $votes]} {
+        lappend found $name [lindex [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 $votes]] 0]
+      } else {
+        lappend still_left $name
+      }
+    }
+    if {![llength $found]} {
+      break
+    }
+    foreach {name unit} $found {
+      set unit_of_cell($name) $unit
+    }
+    incr connected [expr {[llength $found] / 2}]
+    set left $still_left
+    puts "INFO pass $pass: [expr {[llength $found] / 2}] cells take their neighbours' unit, [llength $left] left"
+  }
+  puts "INFO [llength $unnamed] cells without a unit name, $connected placed in a unit by connectivity over\
+    $nets_used signal nets of 2 to $fanout_limit pins, [llength $left] left in outline"
+  set left_masters {}
+  foreach name $left {
+    dict incr left_masters [[[$block findInst $name] getMaster] getName]
+  }
+  if {[llength $left]} {
+    puts "INFO left in outline: [join [lmap {master count} $left_masters {list $master $count}] {, }]"
+  }
+
+  # Drawing
+  gui::set_display_controls "Instances/StdCells/*" visible true
+  set counts {}
+  foreach name [array names unit_of_cell] {
+    set group [dict get $group_of $unit_of_cell($name)]
+    gui::highlight_inst $name $group
+    dict incr counts $group
+  }
+  set group 0
+  set drawn 0
+  foreach {text units} [dict get $unit_groups $level] {
+    set count [dict get $counts $group]
+    incr drawn $count
     legend_line [lindex $group_colors $group] "$text ($count)"
     puts "INFO group $group, [join $units {, }]: $count cells"
     incr group
   }
-  foreach unit [dict keys $cells_of] {
-    if {$unit ni $grouped && $unit ni $wrappers} {
-      fail "unit $unit has [llength [dict get $cells_of $unit]] cells and no group"
-    }
+  if {$drawn + [llength $left] != $placed} {
+    fail "$placed placed standard cells, but [expr {$drawn + [llength $left]}] drawn in a unit or in outline"
   }
-  legend_line #c0c0c0 "not drawn: $plain cells without a unit name"
+  legend_line "" "unit found by connectivity ($connected)"
+  legend_line #a8a8ac "no unit, grey outline ([llength $left])"
+  legend_line "" "physical-only cells, not drawn ($physical)"
   write_picture $picture [scales_from $first_scale]
 }
 
