@@ -746,15 +746,18 @@ long-run:
 # as well.
 PICTURES ?= $(BUILD)/pictures
 
-# $(call picture,LEVEL,KIND,STAGE)
-define picture
-	QT_QPA_PLATFORM=offscreen PICTURE_KIND=$(2) PICTURE_DEF=$(BUILD)/$(1)/$(3)/$(3).def \
+# $(call picture_of,LEVEL,KIND,DEF,NAME)
+define picture_of
+	QT_QPA_PLATFORM=offscreen PICTURE_KIND=$(2) PICTURE_DEF=$(3) PICTURE_NAME=$(4) \
 	  PICTURE_LEFS="$(CHECK_LEFS_$(1))" PICTURE_DIR=$(PICTURES) PICTURE_ROUTE_TCL=$(PROJECT)/flow/$(1)/fastroute.tcl \
 	  openroad -gui -no_init -no_splash -threads $(VERIFY_THREADS) -exit $(PROJECT)/scripts/layout_pictures.tcl \
-	  > $(PICTURES)/$(1)_$(2).log 2>&1 || { grep -E '^FAIL|rror' $(PICTURES)/$(1)_$(2).log; exit 1; }
-	grep -E '^(INFO|layout_pictures:)' $(PICTURES)/$(1)_$(2).log
-	grep -qE '^layout_pictures: .* written' $(PICTURES)/$(1)_$(2).log
+	  > $(PICTURES)/$(4).log 2>&1 || { grep -E '^FAIL|rror' $(PICTURES)/$(4).log; exit 1; }
+	grep -E '^(INFO|layout_pictures:)' $(PICTURES)/$(4).log
+	grep -qE '^layout_pictures: .* written' $(PICTURES)/$(4).log
 endef
+
+# $(call picture,LEVEL,KIND,STAGE)
+picture = $(call picture_of,$(1),$(2),$(BUILD)/$(1)/$(3)/$(3).def,$(1)_$(2))
 
 .PHONY: pictures
 pictures:
@@ -765,6 +768,16 @@ pictures:
 	$(call picture,cedrela_corr,placement,place)
 	$(call picture,cedrela_corr,clock,final)
 	$(call picture,cedrela_corr,congestion,route)
+
+# The top's clock mux and test muxes close up, with their routing. Another
+# DEF and name give a picture to set beside the released one.
+MUX_PICTURE_DEF ?= $(BUILD)/cedrela_corr/final/final.def
+MUX_PICTURE_NAME ?= cedrela_corr_mux_region
+
+.PHONY: mux-pictures
+mux-pictures:
+	@mkdir -p $(PICTURES)
+	$(call picture_of,cedrela_corr,mux_region,$(MUX_PICTURE_DEF),$(MUX_PICTURE_NAME))
 
 # CELL TABLES
 # Placed cells of each level by kind at STAGE, against the synthesized

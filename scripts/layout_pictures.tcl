@@ -12,8 +12,8 @@ foreach name {PICTURE_KIND PICTURE_DEF PICTURE_LEFS PICTURE_DIR} {
   }
 }
 set kind $::env(PICTURE_KIND)
-if {$kind ni {placement clock congestion}} {
-  fail "PICTURE_KIND is $kind, not placement, clock or congestion"
+if {$kind ni {placement clock congestion mux_region}} {
+  fail "PICTURE_KIND is $kind, not placement, clock, congestion or mux_region"
 }
 foreach file [concat $::env(PICTURE_LEFS) $::env(PICTURE_DEF)] {
   if {![file readable $file]} {
@@ -42,7 +42,9 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
-set picture [file join $::env(PICTURE_DIR) ${level}_$kind.png]
+set view [list 0 0 $die_width $die_height]
+set picture_name [expr {[info exists ::env(PICTURE_NAME)] ? $::env(PICTURE_NAME) : "${level}_$kind"}]
+set picture [file join $::env(PICTURE_DIR) $picture_name.png]
 
 # UNITS
 # Eight highlight groups, so small units share one. A group is its legend
@@ -87,19 +89,28 @@ proc unit_of {inst} {
   return ""
 }
 
-# Legend lines go in a strip east of the die, a coloured swatch and then the
-# text, and a line without a colour has no swatch. Labels keep their size in
-# pixels, so they are placed anew for each scale.
+# Legend lines go in a strip east of the view, or south of it for a view on
+# the die's south edge, a coloured swatch and then the text. A line without a
+# colour has no swatch. Cell labels go on the middle of their cells. Labels
+# keep their size in pixels, so they are placed anew for each scale.
 set legend {}
+set legend_side east
 proc legend_line {color text} {
   lappend ::legend [list $color $text]
 }
+set cell_labels {}
 
 proc draw_labels {scale} {
-  global die_width die_height legend dbu
+  global view legend legend_side cell_labels dbu
+  lassign $view view_x0 view_y0 view_x1 view_y1
   gui::clear_labels
-  set x [expr {$die_width + 12 * $scale}]
-  set y [expr {$die_height - 16 * $scale}]
+  if {$legend_side eq "south"} {
+    set x [expr {$view_x0 + 12 * $scale}]
+    set y [expr {$view_y0 - 16 * $scale}]
+  } else {
+    set x [expr {$view_x1 + 12 * $scale}]
+    set y [expr {$view_y1 - 16 * $scale}]
+  }
   foreach line $legend {
     lassign $line color text
     if {$color ne ""} {
@@ -116,16 +127,22 @@ proc draw_labels {scale} {
       add_label -position [list $x $y] -color black [regsub {/u_macro$} [clean_name [$inst getName]] {}]
     }
   }
+  foreach {name text} $cell_labels {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    add_label -position [list $x $y] -color black $text
+  }
 }
 
-# The die's longer side is drawn at PICTURE_SIZE pixels, with a strip for
+# The view's longer side is drawn at PICTURE_SIZE pixels, with a strip for
 # the legend as wide as its longest line. A dense layout does not compress
 # well, so the picture is written again at each coarser scale in turn until it
 # keeps under the size limit.
 proc scales_from {scale} {
-  global die_width die_height
+  lassign $::view view_x0 view_y0 view_x1 view_y1
   set scales {}
-  while {max($die_width, $die_height) / $scale >= 300} {
+  while {max($view_x1 - $view_x0, $view_y1 - $view_y0) / $scale >= 300} {
     lappend scales $scale
     set scale [expr {$scale * 1.25}]
   }
@@ -133,14 +150,22 @@ proc scales_from {scale} {
 }
 
 proc write_picture {path scales {strip 0}} {
-  global die_width die_height size_limit_kb legend
+  global view size_limit_kb legend legend_side
+  lassign $view view_x0 view_y0 view_x1 view_y1
   foreach line $legend {
     set strip [expr {max($strip, 40 + 9 * [string length [lindex $line 1]])}]
   }
+  set lines_height [expr {16 + 22 * [llength $legend]}]
   foreach scale $scales {
     draw_labels $scale
     file delete $path
-    save_image -area [list 0 0 [expr {$die_width + $strip * $scale}] $die_height] -resolution $scale $path
+    if {$legend_side eq "south"} {
+      set area [list $view_x0 [expr {$view_y0 - $lines_height * $scale}] \
+        [expr {max($view_x1, $view_x0 + $strip * $scale)}] $view_y1]
+    } else {
+      set area [list $view_x0 $view_y0 [expr {$view_x1 + $strip * $scale}] $view_y1]
+    }
+    save_image -area $area -resolution $scale $path
     if {![file exists $path]} {
       fail "no picture written to $path"
     }
@@ -483,6 +508,141 @@ if {$kind eq "congestion"} {
     lappend scales [expr {$gcell / $pixels}]
   }
   write_picture $picture $scales 120
+}
+
+# CLOCK MUX REGION
+# A window around the clock mux's own cells (u_clock_mux/u_*) and the two
+# test muxes in the same row, with every cell, the clock routing and the
+# wires of these cells. The loads of their outputs are the clock roots. The
+# mux's synchronizer flops are placed elsewhere, so they are counted but not
+# framed.
+proc in_view {inst} {
+  lassign $::view view_x0 view_y0 view_x1 view_y1
+  set box [$inst getBBox]
+  set dbu $::dbu
+  expr {[$box xMax] / $dbu > $view_x0 && [$box xMin] / $dbu < $view_x1
+    && [$box yMax] / $dbu > $view_y0 && [$box yMin] / $dbu < $view_y1}
+}
+
+if {$kind eq "mux_region"} {
+  set margin 80
+  set mux_cells {}
+  set mux_gates 0
+  set framed {}
+  foreach inst [$block getInsts] {
+    set name [clean_name [$inst getName]]
+    if {[string match u_clock_mux/* $name]} {
+      lappend mux_cells $inst
+    }
+    if {[string match u_clock_mux/u_* $name]} {
+      incr mux_gates
+    }
+    if {[string match u_clock_mux/u_* $name] || [string match u_fab_test_mux/* $name]
+        || [string match u_smp_test_mux/* $name]} {
+      lappend framed [list [[$inst getBBox] xMin] $inst]
+    }
+  }
+  set framed [lmap pair [lsort -integer -index 0 $framed] {lindex $pair 1}]
+  if {!$mux_gates} {
+    fail "no u_clock_mux/u_* cell in $::env(PICTURE_DEF)"
+  }
+
+  # The view reaches down to the die's south edge, where the mux row sits,
+  # so the legend can go below the die, where nothing is drawn.
+  set x0 Inf
+  set y0 Inf
+  set x1 -Inf
+  set y1 -Inf
+  foreach inst $framed {
+    if {![$inst isPlaced]} {
+      fail "[clean_name [$inst getName]] is not placed"
+    }
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [$box xMin] / double($dbu))}]
+    set y0 [expr {min($y0, [$box yMin] / double($dbu))}]
+    set x1 [expr {max($x1, [$box xMax] / double($dbu))}]
+    set y1 [expr {max($y1, [$box yMax] / double($dbu))}]
+  }
+  if {$y0 > $margin} {
+    fail [format "the mux row lies %.1f um from the south edge, more than the %d um margin" $y0 $margin]
+  }
+  set view [list [expr {max(0, $x0 - $margin)}] 0 [expr {min($die_width, $x1 + $margin)}] \
+    [expr {min($die_height, $y1 + $margin)}]]
+  set legend_side south
+  puts [format "INFO view %.1f %.1f %.1f %.1f um around %d cells" {*}$view [llength $framed]]
+
+  # Nets and output loads of the framed cells
+  set nets {}
+  set loads {}
+  foreach inst $framed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$net getName] ni $nets} {
+        lappend nets [$net getName]
+      }
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set cell [$load getInst]
+        if {[$load isInputSignal] && $cell ni $framed && $cell ni $loads} {
+          lappend loads $cell
+        }
+      }
+    }
+  }
+
+  foreach inst $mux_cells {
+    gui::highlight_inst [$inst getName] 4
+  }
+  foreach inst $framed {
+    if {$inst ni $mux_cells} {
+      gui::highlight_inst [$inst getName] 3
+    }
+  }
+  foreach inst $loads {
+    gui::highlight_inst [$inst getName] 7
+  }
+  foreach net $nets {
+    gui::highlight_net $net 2
+  }
+
+  set outside 0
+  foreach inst $mux_cells {
+    if {![in_view $inst]} {
+      incr outside
+    }
+  }
+  set last [llength $framed]
+  legend_line [lindex $group_colors 4] "u_clock_mux ([llength $mux_cells] cells, $outside of them outside this view)"
+  legend_line [lindex $group_colors 3] "u_fab_test_mux, u_smp_test_mux"
+  legend_line [lindex $group_colors 7] "loads of cells 1 to $last ([llength $loads])"
+  legend_line [lindex $group_colors 2] "nets of cells 1 to $last ([llength $nets])"
+  legend_line "" "other clock nets in their layer colours"
+  set number 0
+  foreach inst [concat $framed $loads] {
+    if {![in_view $inst]} {
+      continue
+    }
+    incr number
+    set name [clean_name [$inst getName]]
+    set master [[$inst getMaster] getName]
+    lappend cell_labels [$inst getName] $number
+    legend_line "" "$number $name ($master)"
+    set box [$inst getBBox]
+    puts [format "INFO %d %s %s at %.2f %.2f um" $number $name $master \
+      [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  }
+
+  gui::set_display_controls "Instances/StdCells/*" visible true
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  lassign $view view_x0 view_y0 view_x1 view_y1
+  write_picture $picture [scales_from [expr {max($view_x1 - $view_x0, $view_y1 - $view_y0) / double($longest_side)}]]
 }
 
 puts "layout_pictures: $kind picture of $level written to $picture"
