@@ -930,3 +930,9 @@ project-checks-test:
 	$(call expect_failure,boundary_compare,python3 scripts/boundary_compare.py --flat tests/cases/boundary_compare_bad/flat.tsv \
 	  --hier tests/cases/boundary_compare_bad/hier.tsv --margin $(BOUNDARY_MARGIN) --window $(BOUNDARY_WINDOW),\
 	  tests/cases/boundary_compare_bad/expected.txt)
+	@mkdir -p $(BAD)/pictures
+	$(call expect_failure,layout_pictures,{ status=0; for kind in floorplan mux_region placement; do \
+	  QT_QPA_PLATFORM=offscreen PICTURE_KIND=$$kind PICTURE_DEF=tests/cases/layout_pictures_bad/cedrela_corr.def \
+	  PICTURE_LEFS="$(TECH_LEF) $(STDCELL_LEF)" PICTURE_DIR=$(BAD)/pictures openroad -gui -no_init -no_splash \
+	  -threads $(VERIFY_THREADS) -exit $(PROJECT)/scripts/layout_pictures.tcl || status=1; done; [ $$status -eq 0 ]; },\
+	  tests/cases/layout_pictures_bad/expected.txt)

@@ -246,7 +246,7 @@ if {$kind eq "placement"} {
     fail "unit $unit has $count cells and no group"
   }
   if {$unplaced} {
-    fail "$unplaced standard cells of $::env(PICTURE_DEF) are not placed"
+    fail "standard cells not placed in $::env(PICTURE_DEF): $unplaced"
   }
   foreach unit [dict keys $group_of] {
     if {![dict exists $named $unit]} {
