@@ -1,14 +1,14 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. They worked concrete
-cases through it and recomputed its budgets. A second review of the plan
-followed. Each fault that was shown is listed below with the fix in the
+The first review, before design work, consisted of independent readings of
+the plan, each given only the requirements and the plan. The readings worked
+concrete cases through it and recomputed its budgets. A second review of the
+plan followed. Each fault that was shown is listed below with the fix in the
 specification and the bench run or check that covers it. The run names are
 those of the verification plan.
 
-They checked and found sound: the dump schedule at an F1-to-F2 switch, the
+The readings found sound: the dump schedule at an F1-to-F2 switch, the
 accumulator size, the 9-bit partial sums, slice and die area at 52%, the
 north-edge pin count, the IR-drop split, the SRAM read path at 8.5 ns, and
 the AXI, stream and sample port budgets.
