@@ -322,16 +322,16 @@ slice-views: $(foreach corner,slow typ fast,$(SLICE_VIEWS)/corr_slice_$(corner).
 
 # TOP VIEWS
 # As the slice's, for chip integration, with the slices' views of the same
-# corner.
+# corner, from the layout of release 1.3: the top with its clock mux ECO.
 TOP_VIEWS := $(BUILD)/cedrela_corr/views
 
-$(TOP_VIEWS)/keys/%.key: FORCE | $(BUILD)/cedrela_corr/final/final.odb $(SLICE_VIEWS)/corr_slice_%.lib
-	$(call content_key,$@,$(BUILD)/cedrela_corr/final/final.odb $(COMMON)/abstract.tcl \
+$(TOP_VIEWS)/keys/%.key: FORCE | $(MUX_ECO)/mux_eco.odb $(SLICE_VIEWS)/corr_slice_%.lib
+	$(call content_key,$@,$(MUX_ECO)/mux_eco.odb $(COMMON)/abstract.tcl \
 	  $(FLOW_SDCS_cedrela_corr) $(SLICE_VIEWS)/corr_slice_$*.lib $(VIEW_EXTRACTION_FILES),$(VIEW_LIBS_$*) $(VIEW_CAP_SCALE_$*) $(VIEW_EXTRACTION))
 
 $(TOP_VIEWS)/cedrela_corr_%.lib: $(TOP_VIEWS)/keys/%.key
 	mkdir -p $(TOP_VIEWS)
-	VIEW_LIBS="$(VIEW_LIBS_$*) $(SLICE_VIEWS)/corr_slice_$*.lib" VIEW_ODB=$(BUILD)/cedrela_corr/final/final.odb VIEW_SDC=constraints/cedrela_corr_flow.sdc \
+	VIEW_LIBS="$(VIEW_LIBS_$*) $(SLICE_VIEWS)/corr_slice_$*.lib" VIEW_ODB=$(MUX_ECO)/mux_eco.odb VIEW_SDC=constraints/cedrela_corr_flow.sdc \
 	  VIEW_NAME=cedrela_corr_$* $(VIEW_EXTRACTION) VIEW_CAP_SCALE=$(VIEW_CAP_SCALE_$*) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) \
 	  VIEW_LIB=$@ $(if $(filter slow,$*),VIEW_LEF=$(TOP_VIEWS)/cedrela_corr.lef) \
@@ -343,7 +343,8 @@ $(TOP_VIEWS)/cedrela_corr.lef: $(TOP_VIEWS)/cedrela_corr_slow.lib
 top-views: $(foreach corner,slow typ fast,$(TOP_VIEWS)/cedrela_corr_$(corner).lib)
 
 # HAND-OFF
-# What chip integration takes, in $(HANDOFF)/LEVEL: the routed database, DEF,
+# What chip integration takes, in $(HANDOFF)/LEVEL, the top from its clock
+# mux ECO (release 1.3): the routed database, DEF,
 # GDS and netlist of each level, the slice's LEF and Liberty for each corner,
 # sign-off's parasitics for each corner, and the constraints of each mode,
 # written from the routed layout so that each file stands alone. The
@@ -355,19 +356,19 @@ HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 SDC_LIBS_corr_slice = $(VIEW_LIBS_slow)
 SDC_LIBS_cedrela_corr = $(VIEW_LIBS_slow) $(SLICE_VIEWS)/corr_slice_slow.lib
 
-# $(call handoff_level,LEVEL)
+# $(call handoff_level,LEVEL,LAYOUT,SIGNOFF RUN)
 define handoff_level
 	rm -rf $(HANDOFF)/$(1)
 	mkdir -p $(HANDOFF)/$(1)/constraints $(HANDOFF)/$(1)/parasitics
-	for kind in odb def gds v; do cp $(BUILD)/$(1)/final/final.$$kind $(HANDOFF)/$(1)/$(1).$$kind; done
+	for kind in odb def gds v; do cp $(2).$$kind $(HANDOFF)/$(1)/$(1).$$kind; done
 	for corner in $(HANDOFF_CORNERS); do \
-	  spef=$(BUILD)/signoff/$(1)/parasitics/$$corner.spef; \
+	  spef=$(3)/parasitics/$$corner.spef; \
 	  [ -f $$spef ] || { echo "FAIL handoff: $$spef is missing; run the level's sign-off first"; exit 1; }; \
-	  [ $$spef -nt $(BUILD)/$(1)/final/final.odb ] || { echo "FAIL handoff: $$spef is older than the layout"; exit 1; }; \
+	  [ $$spef -nt $(2).odb ] || { echo "FAIL handoff: $$spef is older than the layout"; exit 1; }; \
 	  cp $$spef $(HANDOFF)/$(1)/parasitics/$(1)_$$corner.spef; \
 	done
 	for mode in $(MODES); do \
-	  SDC_ODB=$(BUILD)/$(1)/final/final.odb SDC_LIBS="$(SDC_LIBS_$(1))" SDC_MODE_SDC=constraints/$(1)_$$mode.sdc \
+	  SDC_ODB=$(2).odb SDC_LIBS="$(SDC_LIBS_$(1))" SDC_MODE_SDC=constraints/$(1)_$$mode.sdc \
 	    SDC_OUTPUT=$(HANDOFF)/$(1)/constraints/$(1)_$$mode.sdc \
 	    $(call pnr_script,$(PROJECT)/scripts/write_mode_sdc.tcl) > $(HANDOFF)/$(1)/constraints/$(1)_$$mode.log 2>&1 \
 	    || { grep -E '^FAIL|rror' $(HANDOFF)/$(1)/constraints/$(1)_$$mode.log; exit 1; }; \
@@ -377,25 +378,31 @@ endef
 
 .PHONY: handoff
 handoff: slice-views top-views
-	$(call handoff_level,corr_slice)
-	$(call handoff_level,cedrela_corr)
+	$(call handoff_level,corr_slice,$(BUILD)/corr_slice/final/final,$(BUILD)/signoff/corr_slice)
+	$(call handoff_level,cedrela_corr,$(MUX_ECO)/mux_eco,$(BUILD)/signoff/cedrela_corr_eco)
 	cp $(SLICE_VIEWS)/corr_slice.lef $(SLICE_VIEWS)/corr_slice_*.lib $(HANDOFF)/corr_slice
 	cp $(TOP_VIEWS)/cedrela_corr.lef $(TOP_VIEWS)/cedrela_corr_*.lib $(HANDOFF)/cedrela_corr
 	find $(HANDOFF) -type f | sort
 
 # SIGN-OFF
 # Both levels are rebuilt from nothing and signed off, the slice first,
-# because the top's sign-off reads the slice's report. The project's own
-# checks then run on the final layouts.
+# because the top's sign-off reads the slice's report, and then the top's
+# clock mux ECO on the released top. The project's own checks run on the
+# final layouts and on the ECO's, side by side.
 .PHONY: signoff
 signoff:
-	rm -rf $(BUILD)/corr_slice $(BUILD)/cedrela_corr $(BUILD)/verify $(HANDOFF)
-	$(MAKE) --no-print-directory slice-views top-views
+	rm -rf $(BUILD)/corr_slice $(BUILD)/cedrela_corr $(BUILD)/mux_eco $(BUILD)/verify $(HANDOFF)
+	$(MAKE) --no-print-directory slice-views top-views mux-eco-rtl
 	status=0; \
 	signoff run signoff/corr_slice.toml -j $(THREADS) --out $(BUILD)/signoff/corr_slice $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/cedrela_corr.toml -j $(THREADS) --out $(BUILD)/signoff/cedrela_corr $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/cedrela_corr_eco.toml -j $(THREADS) --out $(BUILD)/signoff/cedrela_corr_eco $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory stage-views STAGE=final || status=1; \
-	$(MAKE) --no-print-directory -k -j 4 project-checks STAGE=final || status=1; \
+	$(MAKE) --no-print-directory stage-views STAGE=mux_eco || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 project-checks STAGE=final > $(BUILD)/signoff/project_checks_final.log 2>&1 & final=$$!; \
+	$(MAKE) --no-print-directory -k -j 2 project-checks STAGE=mux_eco > $(BUILD)/signoff/project_checks_mux_eco.log 2>&1 & eco=$$!; \
+	wait $$final || status=1; wait $$eco || status=1; \
+	cat $(BUILD)/signoff/project_checks_final.log $(BUILD)/signoff/project_checks_mux_eco.log; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
@@ -462,17 +469,19 @@ top-equivalence: $(BUILD)/cedrela_corr/$(EQ_STAGE)/$(EQ_STAGE).odb
 ci-place: slice-check check-floorplan-test
 	$(MAKE) --no-print-directory slice-equivalence EQ_STAGE=place
 
-# Sign-off of the sources and the bench, the reference model's self-test,
-# and early sign-off of each level: the slice on its placed DEF, the top on
-# its synthesized netlist with slice views from placement.
+# Sign-off of the sources and the bench, also with the clock mux ECO's patch,
+# the reference model's self-test, and early sign-off of each level: the
+# slice on its placed DEF, the top on its synthesized netlist with slice
+# views from placement.
 .PHONY: ci model-test bench-check early-check
 ci: model-test bench-check switch-test ci-place early-check
 
 model-test:
 	python3 model/selftest.py
 
-bench-check:
+bench-check: $(MUX_ECO_DESIGN)
 	signoff run signoff/cedrela_corr.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_top_bench
+	signoff run signoff/cedrela_corr_eco.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_eco_bench
 	signoff run signoff/corr_slice.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_slice_bench
 
 early-check: $(BUILD)/corr_slice/place/place.odb
@@ -566,8 +575,9 @@ stage-views:
 
 .PHONY: scan-test reset-check reset-paths flat-timing boundary-check clock-report clock-table partition-check long-run switch-test \
   switch-test-netlist project-checks
-project-checks: scan-test reset-check reset-paths flat-timing boundary-check clock-report clock-table partition-check long-run switch-test \
-  switch-test-netlist antenna-check
+# The long run reads only the RTL, so the ECO's checks leave it out.
+project-checks: scan-test reset-check reset-paths flat-timing boundary-check clock-report clock-table partition-check \
+  $(if $(filter mux_eco,$(STAGE)),,long-run) switch-test switch-test-netlist antenna-check
 
 # The mode switch bench, which watches the clock at the mux output.
 switch-test: $(DESIGN_JSON)
@@ -616,6 +626,21 @@ duty-path:
 	  python3 scripts/duty_path.py --netlist $(VERIFY)/cedrela_corr/$(STAGE)/netlist.v \
 	    --sdf $(VERIFY)/switch/$(STAGE)_$$corner/$$corner.sdf --triple $$triple || status=1; \
 	done; exit $$status
+
+# The clock merge's cells in each size on the stage's own extracted loads,
+# with the layout left as it is: the sizes of the clock mux ECO.
+DUTY_SIZES := $(VERIFY)/duty_sizes/$(STAGE)
+.PHONY: duty-sizes
+duty-sizes:
+	$(call stage_views,corr_slice,$(SLICE_STAGE))
+	$(call stage_views,cedrela_corr,$(STAGE))
+	@mkdir -p $(DUTY_SIZES)
+	@status=0; for corner in slow fast; do \
+	  $(flat_inputs) FLAT_MODE=f1 FLAT_CORNERS=$$corner DUTY_SIZES_TSV=$(DUTY_SIZES)/$$corner.tsv \
+	    $(call check_script,$(PROJECT)/scripts/duty_sizes.tcl) > $(DUTY_SIZES)/$$corner.log 2>&1 || status=1; \
+	  $(call verdict,$(DUTY_SIZES)/$$corner.log,duty_sizes:); \
+	done; [ $$status -eq 0 ] || exit 1; \
+	python3 scripts/duty_sizes.py --folder $(DUTY_SIZES)
 
 # Each family's net loads are in scripts/duty_study.py; the slew is that of
 # the clk_pll root buffer.
@@ -971,6 +996,12 @@ project-checks-test:
 	  $(call check_script,$(PROJECT)/scripts/duty_study.tcl),tests/cases/duty_study_bad/expected.txt)
 	$(call expect_failure,duty_summary,python3 scripts/duty_study.py --folder tests/cases/duty_summary_bad --summary,\
 	  tests/cases/duty_summary_bad/expected.txt)
+	$(call expect_failure,duty_sizes,python3 scripts/duty_sizes.py --folder tests/cases/duty_sizes_bad,\
+	  tests/cases/duty_sizes_bad/expected.txt)
+	$(call stage_views,cedrela_corr,final)
+	$(call expect_failure,duty_sizes_netlist,$(flat_inputs) FLAT_STAGE=final FLAT_TOP_NETLIST=$(VERIFY)/cedrela_corr/final/netlist.v \
+	  FLAT_TOP_SPEF=$(VERIFY)/cedrela_corr/final/parasitics.spef FLAT_MODE=f1 FLAT_CORNERS=slow DUTY_SIZES_TSV=$(BAD)/duty_sizes.tsv \
+	  $(call check_script,$(PROJECT)/scripts/duty_sizes.tcl),tests/cases/duty_sizes_bad/expected_netlist.txt)
 	$(call expect_failure,clock_table,$(flat_inputs) FLAT_MODE=f1 FLAT_CORNERS=slow \
 	  FLAT_SDC=tests/cases/clock_table_bad/cedrela_corr_f1.sdc CLOCK_TABLE_TSV=$(BAD)/clock_table.tsv \
 	  $(call check_script,$(PROJECT)/scripts/clock_table.tcl),tests/cases/clock_table_bad/expected.txt)
