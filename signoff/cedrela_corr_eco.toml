@@ -13,14 +13,13 @@ gds = "build/cedrela_corr/mux_eco/mux_eco.gds"
 [frozen]
 start = "build/cedrela_corr/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_clock_mux/u_merge", "u_clock_mux/u_test_mux", "u_clock_mux/u_pll_invert", "u_clock_mux/u_fab_invert"]
-reason = "the patch replaces the OR merge u_merge by a NAND of the same width in its place, adds the inverters u_pll_invert and u_fab_invert after the clock gates, and swaps u_test_mux for the next smaller mux in its place; every other cell and the clock tree below the mux stay"
+except = ["u_clock_mux/u_merge", "u_clock_mux/u_pll_invert", "u_clock_mux/u_fab_invert"]
+reason = "the patch replaces the OR merge u_merge in the clock tree's root by a NAND of the same width in the same place, and adds the inverters u_pll_invert and u_fab_invert between the clock gates and the NAND; every other cell, and the clock tree from the test mux on, stay"
 
 # SIZE OF THE CHANGE
-# The two inverters are added; the merge, which keeps its name and place, and
-# the test mux count as resized. The nets are the two gated clocks, the two
-# new inverted ones, the merged clock, and the test mux's scan clock, select
-# and output.
+# The two inverters are added, and the merge, which keeps its name and place,
+# counts as resized. The nets are the two gated clocks, the two inverted
+# ones and the merged clock.
 [[goal]]
 figure = "cells_added"
 max = 2
@@ -31,7 +30,7 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 2
+max = 1
 
 [[goal]]
 figure = "cells_moved"
@@ -39,4 +38,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 8
+max = 5

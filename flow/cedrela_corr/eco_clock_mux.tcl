@@ -1,7 +1,7 @@
 # The core clock merge of eco/core_clock_mux.patch on the routed top: an
-# inverter after each clock gate, a NAND in place of the OR, and the test mux
-# one size down. Standing cells keep their places, and only the nets of the
-# changed cells are routed again.
+# inverter after each clock gate and a NAND in place of the OR. Standing
+# cells keep their places, and only the nets of the changed cells are routed
+# again.
 proc fail {text} {
   puts "FAIL eco_clock_mux: $text"
   exit 1
@@ -65,9 +65,6 @@ if {[pin_net $test_mux A0] ne $mission_clk} {
   fail "u_clock_mux/u_test_mux does not take the merged clock on A0"
 }
 set touched [list $pll_gated $fab_gated $mission_clk]
-foreach pin {A1 S X} {
-  lappend touched [pin_net $test_mux $pin]
-}
 
 remove_fillers
 source $::env(ECO_ROUTE_TCL)
@@ -121,7 +118,7 @@ foreach row [$block getRows] {
 if {$row_above eq ""} {
   fail "no row above the clock gates"
 }
-set inverter_master [find_master sg13g2_inv_2]
+set inverter_master [find_master sg13g2_inv_8]
 foreach {name gate gated gated_n} [list u_clock_mux/u_pll_invert $pll_gate $pll_gated $pll_gated_n \
     u_clock_mux/u_fab_invert $fab_gate $fab_gated $fab_gated_n] {
   set inverter [odb::dbInst_create $block $inverter_master $name]
@@ -132,11 +129,6 @@ foreach {name gate gated gated_n} [list u_clock_mux/u_pll_invert $pll_gate $pll_
   $inverter setLocation [expr {[$gclk xMax] - [$inverter_master getWidth]}] [lindex [$row_above getOrigin] 1]
   $inverter setPlacementStatus PLACED
 }
-
-# TEST MUX
-# mux2_1 has the same pins as mux2_2 and is one site narrower, so it stays in
-# place.
-$test_mux swapMaster [find_master sg13g2_mux2_1]
 
 # SUPPLIES OF THE NEW CELLS
 foreach name {u_clock_mux/u_pll_invert u_clock_mux/u_fab_invert u_clock_mux/u_merge} {
@@ -173,4 +165,4 @@ filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
 check_placement -verbose
 write_db $::env(ECO_RESULT)
-puts "eco_clock_mux: 3 cells added, 1 replaced, 1 resized, [llength [lsort -unique $touched]] nets routed again"
+puts "eco_clock_mux: 2 inverters added, the merge replaced, [llength [lsort -unique $touched]] nets routed again"
