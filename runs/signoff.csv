@@ -13,6 +13,20 @@ cedrela_corr,setup_slack_ns,0.089626
 cedrela_corr,synth_cells,20971
 cedrela_corr,timed_endpoints,32197
 cedrela_corr,wire_length_um,3.18566e+06
+cedrela_corr_eco,bench_channel_msps,470.588
+cedrela_corr_eco,cell_area_um2,497060
+cedrela_corr_eco,core_area_um2,8.39011e+06
+cedrela_corr_eco,die_area_um2,8.4691e+06
+cedrela_corr_eco,excepted_endpoints,1428
+cedrela_corr_eco,exceptions,18
+cedrela_corr_eco,hold_slack_ns,0.050199
+cedrela_corr_eco,max_delays_ns,65.5
+cedrela_corr_eco,period_ns,8.5
+cedrela_corr_eco,power_mw,77.5083
+cedrela_corr_eco,setup_slack_ns,0.089626
+cedrela_corr_eco,synth_cells,20971
+cedrela_corr_eco,timed_endpoints,32197
+cedrela_corr_eco,wire_length_um,3.18569e+06
 corr_slice,bench_channel_msps,470.588
 corr_slice,cell_area_um2,546521
 corr_slice,core_area_um2,1.5965e+06

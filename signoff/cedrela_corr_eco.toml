@@ -13,8 +13,8 @@ gds = "build/cedrela_corr/mux_eco/mux_eco.gds"
 [frozen]
 start = "build/cedrela_corr/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_clock_mux/u_merge", "u_clock_mux/u_pll_invert", "u_clock_mux/u_fab_invert"]
-reason = "the patch replaces the OR merge u_merge in the clock tree's root by a NAND of the same width in the same place, and adds the inverters u_pll_invert and u_fab_invert between the clock gates and the NAND; every other cell, and the clock tree from the test mux on, stay"
+except = ["u_clock_mux/u_merge", "u_clock_mux/u_pll_invert", "u_clock_mux/u_fab_invert", "u_clock_mux/u_test_mux"]
+reason = "the patch replaces the OR merge u_merge in the clock tree's root by a NAND of the same width in the same place, and adds the inverters u_pll_invert and u_fab_invert between the clock gates and the NAND; the test mux u_test_mux keeps its cell and place but now takes the merged clock from the NAND's output pin Y instead of the OR's X; every other cell, and the clock tree below the test mux, stay"
 
 # SIZE OF THE CHANGE
 # The two inverters are added, and the merge, which keeps its name and place,
