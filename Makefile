@@ -908,11 +908,11 @@ antenna-check:
 	@mkdir -p $(VERIFY)/antenna
 	@status=0; for level in $(ANTENNA_LEVELS); do \
 	  layout=$(BUILD)/$$level/final/final; [ $$level = cedrela_corr ] && layout=$(ANTENNA_TOP); \
-	  log=$(VERIFY)/antenna/$$level$(ANTENNA_SUFFIX).log; \
+	  log=$(VERIFY)/antenna/$${level}$(ANTENNA_SUFFIX).log; \
 	  $(ANTENNA_PYTHON) scripts/antenna_check.py --gds $$layout.gds --top $$level \
 	    --def $$layout.def --def $(BUILD)/corr_slice/final/final.def \
-	    --folder $(VERIFY)/antenna/$$level$(ANTENNA_SUFFIX) --threads $(VERIFY_THREADS) \
-	    --stands $(VERIFY)/antenna/$$level$(ANTENNA_SUFFIX)/stands.rst > $$log 2>&1 || status=1; \
+	    --folder $(VERIFY)/antenna/$${level}$(ANTENNA_SUFFIX) --threads $(VERIFY_THREADS) \
+	    --stands $(VERIFY)/antenna/$${level}$(ANTENNA_SUFFIX)/stands.rst > $$log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|INFO stands|antenna_check)' $$log; \
 	  grep -qE '^antenna_check' $$log || { echo "FAIL no verdict in $$log"; status=1; }; \
 	done; exit $$status
