@@ -263,3 +263,39 @@ that closed it, or says what stays open.
        whole from a clean checkout.
      - r11, r13, r15 (after the antenna ECO, layouts byte for byte those of
        the working build)
+
+Review of release 1.2
+---------------------
+
+Release 1.2 at commit 1f3e405 was rebuilt with ``make signoff`` from a
+clean checkout and read against the requirements, and three findings were
+listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - id
+     - finding
+     - fix
+     - closed by
+   * - M1
+     - The README opened with "Both levels sign off" while a project check
+       failed.
+     - The status says that sign-off passes at both levels and that the
+       design is not signed off, because the mode switch bench with delays
+       fails.
+     - r17 (README of release 1.3)
+   * - M2
+     - This document described the first review as the work of reviewers.
+     - It is described as what it was: independent readings of the plan,
+       each given only the requirements and the plan.
+     - r17
+   * - M3
+     - The placement pictures left out every cell without a unit name,
+       more than half of the placed cells.
+     - Such a cell takes the unit that most of the cells on its signal
+       nets have; the rest are drawn in grey, and the legend counts both.
+       The script fails if any placed cell is left out, and on a bad DEF in
+       ``make project-checks-test``.
+     - r17 (pictures of the release layouts)

@@ -9,10 +9,17 @@ made them; the run records are in ``runs/``.
 Hand-off
 --------
 
-``make signoff`` rebuilds both levels from nothing, signs them off, runs the
-project's own checks and writes the hand-off folder, ``build/handoff``, at
-its end; ``make handoff`` writes it again from a build whose sign-off has
-run. Every file is made by ``make`` from the committed sources.
+``make signoff`` rebuilds both levels from nothing, signs them off, applies
+the clock mux ECO to the top and signs it off, runs the project's own checks
+and writes the hand-off folder, ``build/handoff``, at its end; ``make
+handoff`` writes it again from a build whose sign-off has run. Every file is
+made by ``make`` from the committed sources.
+
+The top's hand-off views are those of release 1.3: the routed top of
+release 1.2 with the clock mux ECO below (``signoff/cedrela_corr_eco.toml``,
+run r17). The slice's are those of release 1.2. The RTL in ``rtl/`` is the
+released one, without the ECO's patch; the next layout of the top from RTL
+takes ``eco/core_clock_mux.patch`` into ``rtl/core_clock_mux.sv``.
 
 .. list-table::
    :header-rows: 1
@@ -24,10 +31,10 @@ run. Every file is made by ``make`` from the committed sources.
      - the flow's GDS step, with the slices' and the SRAMs' GDS merged in
      - streams it in as the block's layout
    * - ``cedrela_corr/cedrela_corr.odb``, ``.def``
-     - the routed top (after the hold ECO, where one is listed in ``eco/``)
+     - the routed top after the hold and antenna ECOs and the clock mux ECO
      - places the block by its DEF, or reads the database in the layout tool
    * - ``cedrela_corr/cedrela_corr.lef``
-     - ``flow/common/abstract.tcl`` on the routed top
+     - ``flow/common/abstract.tcl`` on the top after the clock mux ECO
      - abstract for the chip's floorplan and routing
    * - ``cedrela_corr/cedrela_corr_{slow,typ,fast}.lib``
      - the same script, one corner a session, with the slices' views
@@ -88,14 +95,17 @@ Clocks
 - The core clock is made inside the block by a glitch-free mux; the chip
   need not balance anything to it.
 
-From ``make clock-table STAGE=final`` in run r14:
+From ``make clock-table STAGE=mux_eco`` in run r17, on the top of release
+1.3:
 
-.. include:: ../runs/r14_clock_table.rst
+.. include:: ../runs/r17_clock_table.rst
 
 The project's clock report judges the targets at the slow corner on
-sign-off's extraction (r14): core skew 0.750 ns in f1, f2 and shift, core
-insertion at most 3.360 ns, ``clk_fab`` insertion at most 2.571 ns and F2
-agreement 0.698 ns. In shift the core sinks are those behind the core clock
+sign-off's extraction (r17): core skew 0.750 ns in f1, f2 and shift, core
+insertion at most 3.429 ns, ``clk_fab`` insertion at most 2.571 ns and F2
+agreement 0.788 ns against 0.8 ns. The clock mux ECO made the core clock
+69 ps (f1) and 91 ps (f2) later than in release 1.2, whose figures were
+3.360 ns and 0.698 ns (r14). In shift the core sinks are those behind the core clock
 mux; ``scan_clk`` also reaches the fabric and sample trees there, which were
 built for their own clocks, and its spread over all of them (1.36 ns) is
 timed by the shift constraints and meets hold.
@@ -154,9 +164,9 @@ extraction with the technology LEF's via resistance, as sign-off extracts,
 scaled to the corner's capacitance. The project's boundary check (``make
 boundary-check``) holds the slack through every slice pin in the flat design
 against the slack through the views, in f1, f2 and shift at the slow and
-fast corners, on sign-off's parasitics. In run r14 they agree within
-0.022 ns at every pin with less than 0.5 ns of slack, against the check's
-0.03 ns. Flat, every mode meets setup and hold at both corners (worst setup
+fast corners, on sign-off's parasitics. In run r17, on the layouts of
+release 1.3, they agree within 0.022 ns at every pin with less than 0.5 ns
+of slack, against the check's 0.03 ns, as in r14. Flat, every mode meets setup and hold at both corners (worst setup
 +0.088 ns, worst hold +0.016 ns inside the slice).
 
 .. include:: ../runs/r14_boundary_table.rst
@@ -191,12 +201,13 @@ Mode switch
 The mode switch bench of the requirements (short programmed integrations,
 eight F1/F2 toggles under live samples within 50,000 core cycles, at least
 4.25 ns high and low at the clock mux output, no lost samples, accumulations
-equal to the reference model) ran in run r14 on the RTL, on the routed
-netlists without delays, and on the routed netlists with the delays of the
-final extraction at the slow and the fast corner (``make switch-test`` and
-``make switch-test-netlist STAGE=final``). With delays the design's
-``clk_pll`` and ``clk_fab`` pins lead the bench's clocks by the corner's mean
-``clk_fab`` arrival, from which the port budgets count.
+equal to the reference model) ran in run r17 on the RTL with the clock mux
+ECO's patch, on the routed netlists of release 1.3 without delays, and on
+them with the delays of each level's extraction at the slow and the fast
+corner (``make switch-test STAGE=mux_eco`` and ``make switch-test-netlist
+STAGE=mux_eco``). With delays the design's ``clk_pll`` and ``clk_fab`` pins
+lead the bench's clocks by the corner's mean ``clk_fab`` arrival, from
+which the port budgets count.
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +217,7 @@ final extraction at the slow and the fast corner (``make switch-test`` and
      - frames, lost
      - mux output, narrowest high / low
      - slice 0 clock pin, narrowest high / low
-   * - RTL
+   * - RTL with the patch
      - 18, 2,935 core cycles
      - 9 matched, none lost
      - 4.250 / 4.250 ns
@@ -219,29 +230,28 @@ final extraction at the slow and the fast corner (``make switch-test`` and
    * - routed, slow corner delays
      - 18, 2,935
      - 9 matched, none lost
-     - 4.333 / 4.167 ns
-     - 4.334 / 4.166 ns
+     - 4.252 / 4.248 ns
+     - 4.258 / 4.242 ns
    * - routed, fast corner delays
      - 18, 2,935
      - 9 matched, none lost
-     - 4.282 / 4.218 ns
-     - 4.286 / 4.214 ns
+     - 4.248 / 4.252 ns
+     - 4.253 / 4.247 ns
 
 The accumulations equal the reference model's in every run (a mismatch stops
-the bench). With delays the low phases fall short of 4.25 ns, by 0.083 ns at
-the slow corner and 0.032 ns at the fast one, in every F1 cycle from the
-first, 0.29 us into the run and before any switch: the cells of the clock
-path from ``clk_pll`` to the mux output fall more slowly than they rise, so a
-clock of even duty at the pin arrives with its high phase longer than its
-low one. ``make duty-path`` lists the arcs: the merge OR gate and the
-test mux fall 74 and 58 ps later than they rise at the slow corner, and the
-buffers and the clock gate take back 49 ps (run r15). No switch makes a
-phase shorter than that. Other cells for the merge and the mux, laid out,
-left 23 ps at slow (r15), and a path built from inverting stages in pairs
-left 35 ps in a scratch layout (r16). The chip's own clock
-duty cycle at ``clk_pll`` adds to this; the miss is open in
-``signoff/pending``. The minimum pulse width checks of the mux output and of
-every register clock pin are part of the sign-off's timing and pass.
+the bench). With delays a phase falls up to 8 ps short of 4.25 ns at the
+slow corner and 3 ps at the fast one, in every F1 cycle and not only at
+switches, so the bench fails. The limit is exactly half the F1 period, and
+the bench's ``clk_pll`` has exactly even duty, so the rise and fall delays of
+the whole path from the pin must agree within the bench's 1 ps. In release
+1.2 the OR merge and the test mux fell 74 and 58 ps later than they rose,
+which left a low phase of 4.167 ns (slow) and 4.218 ns (fast) (r15). The
+ECO's NAND merge and inverters bring the mux output within 2 ps, and the
+core tree between the mux and the slice pins, which the ECO keeps as it is,
+adds 5 to 6 ps (r17). The chip's own clock duty cycle at ``clk_pll`` adds
+to this; the miss is open in ``signoff/pending``. The minimum pulse width
+checks of the mux output and of every register clock pin are part of the
+sign-off's timing and pass.
 
 ECO flow
 --------
@@ -276,7 +286,31 @@ diffusion on the lowest metal.
 
 Afterwards ``make top-equivalence EQ_STAGE=final`` proves the new netlist
 against the RTL, and ``signoff run`` repeats the timing, electrical,
-routing, DRC and LVS checks on it. A metal-only change would keep the cell
+routing, DRC and LVS checks on it.
+
+A change of function or structure after a release goes the same way, as an
+ECO on the released final database with its own sign-off configuration.
+Release 1.3 is one: the clock mux ECO (``make mux-eco``).
+
+- Its RTL change is ``eco/core_clock_mux.patch``, which ``make`` applies to
+  a copy of ``rtl/core_clock_mux.sv`` in the build folder; the ECO's design
+  description, benches and sign-off read the copy, and ``rtl/`` stays as
+  released.
+- ``flow/cedrela_corr/eco_clock_mux.tcl`` edits the top's final database:
+  the OR merge gives way to a NAND of the same width in its place, and an
+  inverter goes after each clock gate, legalized into the row above with
+  every standing cell locked. Only the five nets of the changed cells are
+  routed again (incremental global route, then detailed route), and fill is
+  laid again. The flow's report and GDS steps then write the database, DEF,
+  GDS, netlist and parasitics in a variant folder of their own.
+- The cell sizes come from ``make duty-sizes``, which times each size of
+  the merge's cells on the layout's own extracted loads without changing
+  the layout.
+- ``signoff/cedrela_corr_eco.toml`` includes the top's locked limits and
+  its shared settings, starts ``[frozen]`` at the released final DEF, keeps
+  ports, pins, pin order, outline, placement and the clock tree except the
+  named mux cells, and bounds the change: at most 2 cells added, none
+  removed, 1 resized, none moved, 5 nets rerouted. A metal-only change would keep the cell
 placement and base layers of the routed database: spare cells placed before
 routing would be rewired on metal alone, with every other net's wiring held
 as it is; that has not been needed or tried here.

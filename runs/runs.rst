@@ -228,3 +228,14 @@ unless the record says otherwise. Each row has a record of its own.
      -
      -
      - r16_duty_pairs
+   * - r17
+     - cdf5a46
+     - top
+     - clock mux ECO on the released top; sizes from make duty-sizes; ECO sign-off and project checks; release 1.3
+     - +0.090 (top)
+     - 0.000
+     - +0.050 (top)
+     - 0 tracks
+     - 0
+     - 8,469,102 (die)
+     - r17_mux_eco
