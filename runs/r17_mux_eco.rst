@@ -248,11 +248,11 @@ Report lines::
 77.5 mW, as before. Mutants: 29 of 30 caught (20 of 20 in the control
 logic). The survivor, ``u_result_packer.active[23]`` inverted
 (``rtl/result_packer.sv:390``), stayed unproved because its equivalence
-proof reached its time limit, here and in the release run below. A
-sign-off run of the top on the released RTL in the working build had proved
-the same mutant equivalent in under a second, so no bench case can catch
-it. The mutant lies in the packer, which the patch does not touch; the
-proof's model of the whole design differs, and with it the proof's course.
+proof reached its time limit, here and in the release run below. The
+proof of the same mutant finished in a sign-off run of the top on the
+released RTL, and in the ECO's sign-off within ``make signoff`` below,
+both times as equivalent, so no bench case can catch it. The mutant lies in
+the packer, which the patch does not touch.
 
 Project checks on the ECO's layout, ``STAGE=mux_eco``:
 
@@ -298,6 +298,52 @@ the NAND (5) in the OR's place. The placement pictures of both levels now
 draw every placed cell: those without a unit name take the unit of most of
 the cells that they share signal nets with, and the rest, the SRAMs' tie
 cells and the top's scan buffers, are drawn in grey.
+
+make signoff
+------------
+
+``make signoff`` ran whole from a fresh clone of commit 3eaee18 into an
+empty build folder, with an empty environment, and took 2 hours 26 minutes.
+It rebuilt both levels of release 1.2 and the ECO: the final DEFs of the
+slice and the top begin ``bf50e83c80a67960`` and ``aa93b030819dc887``, as
+from a clean checkout of 1f3e405, and the ECO's DEF has the same checksum
+(``6315a6f429bd6fbf...``) as in the working build. It ended with status 2,
+for the mode switch bench with delays alone, on both layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.2 layouts (``STAGE=final``)
+     - release 1.3 top (``STAGE=mux_eco``)
+   * - sign-off
+     - SIGNOFF PASS ``corr_slice`` (29 checks) and ``cedrela_corr`` (30
+       checks), record included
+     - SIGNOFF PASS ``cedrela_corr_eco`` (31 checks), frozen, goals and
+       record included
+   * - flat timing, boundary check, clock report and table, reset paths
+     - pass
+     - pass
+   * - scan shift, reset check, partitions and channels
+     - pass
+     - pass
+   * - long run
+     - pass
+     - not run (reads only the RTL)
+   * - mode switch bench, RTL and netlists without delays
+     - pass
+     - pass
+   * - mode switch bench with delays, narrowest phase, slow / fast
+     - fail: 4.167 / 4.218 ns
+     - fail: 4.242 / 4.247 ns
+   * - strict antenna check
+     - pass (slice none over 200, top one net at 201.4)
+     - pass (top one net at 201.4)
+
+The lock check had nothing to compare in the fresh clone and was not
+applicable there. In this run the ECO's mutants were 30 of 30: the proof
+of the packer's mutant finished within its limit and counts it equivalent.
+The hand-off folder holds the ECO's top.
 
 Release 1.3
 -----------
