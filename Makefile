@@ -241,52 +241,6 @@ ECO_LIBS_fast_cedrela_corr = $(VIEW_LIBS_fast) $(SLICE_VIEWS)/corr_slice_fast.li
 ECO_LIBS_slow_corr_slice = $(VIEW_LIBS_slow)
 ECO_LIBS_fast_corr_slice = $(VIEW_LIBS_fast)
 
-# CLOCK MUX ECO
-# Release 1.3 is the released top with the core clock merge of
-# eco/core_clock_mux.patch, done on the final database by
-# flow/cedrela_corr/eco_clock_mux.tcl. The flow's report and GDS steps then
-# run on the result in a variant folder of their own. The RTL stays as
-# released: the patch goes into a copy of core_clock_mux.sv, which the ECO's
-# design description, benches and sign-off read.
-MUX_ECO := $(BUILD)/cedrela_corr/mux_eco
-MUX_ECO_PATCH := $(PROJECT)/eco/core_clock_mux.patch
-MUX_ECO_DESIGN := $(BUILD)/mux_eco/design.json
-MUX_ECO_INPUTS = $(BUILD)/cedrela_corr/final/final.odb $(PROJECT)/flow/cedrela_corr/eco_clock_mux.tcl \
-  $(PROJECT)/flow/cedrela_corr/fastroute.tcl $(PROJECT)/flow/cedrela_corr/config.mk $(COMMON)/layer_rc.tcl $(MUX_ECO_PATCH)
-
-.PHONY: mux-eco mux-eco-rtl
-mux-eco: $(MUX_ECO)/mux_eco.odb
-mux-eco-rtl: $(MUX_ECO_DESIGN)
-
-$(MUX_ECO_DESIGN): design.json $(MUX_ECO_PATCH) $(RTL_DIR)/core_clock_mux.sv
-	rm -rf $(BUILD)/mux_eco/rtl
-	mkdir -p $(BUILD)/mux_eco/rtl
-	cp $(RTL_DIR)/core_clock_mux.sv $(BUILD)/mux_eco/rtl/
-	patch -d $(BUILD)/mux_eco -p1 --no-backup-if-mismatch --forward < $(MUX_ECO_PATCH)
-	python3 -c 'import json, sys; design = json.load(open("design.json")); \
-	  design["files"] = [name.replace("rtl/core_clock_mux.sv", "build/mux_eco/rtl/core_clock_mux.sv") for name in design["files"]]; \
-	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $@.new
-	grep -q 'build/mux_eco/rtl/core_clock_mux.sv' $@.new
-	mv $@.new $@
-
-$(BUILD)/cedrela_corr/keys/mux_eco.key: FORCE | $(BUILD)/cedrela_corr/final/final.odb
-	$(call content_key,$@,$(MUX_ECO_INPUTS),$(THREADS))
-
-$(MUX_ECO)/mux_eco.odb: $(BUILD)/cedrela_corr/keys/mux_eco.key
-	rm -rf $(call ORFS_RESULTS,cedrela_corr)/mux_eco $(MUX_ECO)
-	mkdir -p $(call ORFS_RESULTS,cedrela_corr)/mux_eco $(MUX_ECO)
-	ECO_ODB=$(BUILD)/cedrela_corr/final/final.odb ECO_RESULT=$(MUX_ECO)/edit.odb \
-	  ECO_ROUTE_TCL=$(PROJECT)/flow/cedrela_corr/fastroute.tcl ECO_MIN_LAYER=Metal2 ECO_MAX_LAYER=TopMetal1 \
-	  $(call pnr_script,$(PROJECT)/flow/cedrela_corr/eco_clock_mux.tcl) > $(MUX_ECO)/edit.log 2>&1 \
-	  || { grep -E '^(FAIL|INFO)|rror' $(MUX_ECO)/edit.log; exit 1; }
-	grep -E '^(INFO|eco_clock_mux)' $(MUX_ECO)/edit.log
-	cp $(MUX_ECO)/edit.odb $(call ORFS_RESULTS,cedrela_corr)/mux_eco/6_1_fill.odb
-	cp $(BUILD)/cedrela_corr/final/final.sdc $(call ORFS_RESULTS,cedrela_corr)/mux_eco/6_1_fill.sdc
-	cp $(BUILD)/cedrela_corr/final/final.sdc $(call ORFS_RESULTS,cedrela_corr)/mux_eco/5_route.sdc
-	$(call flow,cedrela_corr,do-6_final.sdc do-6_report do-gds FLOW_VARIANT=mux_eco)
-	for kind in gds v spef; do cp $(call ORFS_RESULTS,cedrela_corr)/mux_eco/6_final.$$kind $(MUX_ECO)/mux_eco.$$kind; done
-	$(call keep_stage,cedrela_corr,6_final,mux_eco,mux_eco)
-
 # SLICE VIEWS
 # Each corner's view is written in a session of its own; the LEF comes with
 # the slow one.
@@ -322,16 +276,16 @@ slice-views: $(foreach corner,slow typ fast,$(SLICE_VIEWS)/corr_slice_$(corner).
 
 # TOP VIEWS
 # As the slice's, for chip integration, with the slices' views of the same
-# corner, from the layout of release 1.3: the top with its clock mux ECO.
+# corner.
 TOP_VIEWS := $(BUILD)/cedrela_corr/views
 
-$(TOP_VIEWS)/keys/%.key: FORCE | $(MUX_ECO)/mux_eco.odb $(SLICE_VIEWS)/corr_slice_%.lib
-	$(call content_key,$@,$(MUX_ECO)/mux_eco.odb $(COMMON)/abstract.tcl \
+$(TOP_VIEWS)/keys/%.key: FORCE | $(BUILD)/cedrela_corr/final/final.odb $(SLICE_VIEWS)/corr_slice_%.lib
+	$(call content_key,$@,$(BUILD)/cedrela_corr/final/final.odb $(COMMON)/abstract.tcl \
 	  $(FLOW_SDCS_cedrela_corr) $(SLICE_VIEWS)/corr_slice_$*.lib $(VIEW_EXTRACTION_FILES),$(VIEW_LIBS_$*) $(VIEW_CAP_SCALE_$*) $(VIEW_EXTRACTION))
 
 $(TOP_VIEWS)/cedrela_corr_%.lib: $(TOP_VIEWS)/keys/%.key
 	mkdir -p $(TOP_VIEWS)
-	VIEW_LIBS="$(VIEW_LIBS_$*) $(SLICE_VIEWS)/corr_slice_$*.lib" VIEW_ODB=$(MUX_ECO)/mux_eco.odb VIEW_SDC=constraints/cedrela_corr_flow.sdc \
+	VIEW_LIBS="$(VIEW_LIBS_$*) $(SLICE_VIEWS)/corr_slice_$*.lib" VIEW_ODB=$(BUILD)/cedrela_corr/final/final.odb VIEW_SDC=constraints/cedrela_corr_flow.sdc \
 	  VIEW_NAME=cedrela_corr_$* $(VIEW_EXTRACTION) VIEW_CAP_SCALE=$(VIEW_CAP_SCALE_$*) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) \
 	  VIEW_LIB=$@ $(if $(filter slow,$*),VIEW_LEF=$(TOP_VIEWS)/cedrela_corr.lef) \
@@ -343,8 +297,7 @@ $(TOP_VIEWS)/cedrela_corr.lef: $(TOP_VIEWS)/cedrela_corr_slow.lib
 top-views: $(foreach corner,slow typ fast,$(TOP_VIEWS)/cedrela_corr_$(corner).lib)
 
 # HAND-OFF
-# What chip integration takes, in $(HANDOFF)/LEVEL, the top from its clock
-# mux ECO (release 1.3): the routed database, DEF,
+# What chip integration takes, in $(HANDOFF)/LEVEL: the routed database, DEF,
 # GDS and netlist of each level, the slice's LEF and Liberty for each corner,
 # sign-off's parasitics for each corner, and the constraints of each mode,
 # written from the routed layout so that each file stands alone. The
@@ -379,30 +332,25 @@ endef
 .PHONY: handoff
 handoff: slice-views top-views
 	$(call handoff_level,corr_slice,$(BUILD)/corr_slice/final/final,$(BUILD)/signoff/corr_slice)
-	$(call handoff_level,cedrela_corr,$(MUX_ECO)/mux_eco,$(BUILD)/signoff/cedrela_corr_eco)
+	$(call handoff_level,cedrela_corr,$(BUILD)/cedrela_corr/final/final,$(BUILD)/signoff/cedrela_corr)
 	cp $(SLICE_VIEWS)/corr_slice.lef $(SLICE_VIEWS)/corr_slice_*.lib $(HANDOFF)/corr_slice
 	cp $(TOP_VIEWS)/cedrela_corr.lef $(TOP_VIEWS)/cedrela_corr_*.lib $(HANDOFF)/cedrela_corr
 	find $(HANDOFF) -type f | sort
 
 # SIGN-OFF
 # Both levels are rebuilt from nothing and signed off, the slice first,
-# because the top's sign-off reads the slice's report, and then the top's
-# clock mux ECO on the released top. The project's own checks run on the
-# final layouts and on the ECO's, side by side.
+# because the top's sign-off reads the slice's report. The project's own
+# checks then run on the final layouts.
 .PHONY: signoff
 signoff:
-	rm -rf $(BUILD)/corr_slice $(BUILD)/cedrela_corr $(BUILD)/mux_eco $(BUILD)/verify $(HANDOFF)
-	$(MAKE) --no-print-directory slice-views top-views mux-eco-rtl
+	rm -rf $(BUILD)/corr_slice $(BUILD)/cedrela_corr $(BUILD)/verify $(HANDOFF)
+	$(MAKE) --no-print-directory slice-views top-views
 	status=0; \
 	signoff run signoff/corr_slice.toml -j $(THREADS) --out $(BUILD)/signoff/corr_slice $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/cedrela_corr.toml -j $(THREADS) --out $(BUILD)/signoff/cedrela_corr $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/cedrela_corr_eco.toml -j $(THREADS) --out $(BUILD)/signoff/cedrela_corr_eco $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory stage-views STAGE=final || status=1; \
-	$(MAKE) --no-print-directory stage-views STAGE=mux_eco || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 project-checks STAGE=final > $(BUILD)/signoff/project_checks_final.log 2>&1 & final=$$!; \
-	$(MAKE) --no-print-directory -k -j 2 project-checks STAGE=mux_eco > $(BUILD)/signoff/project_checks_mux_eco.log 2>&1 & eco=$$!; \
-	wait $$final || status=1; wait $$eco || status=1; \
-	cat $(BUILD)/signoff/project_checks_final.log $(BUILD)/signoff/project_checks_mux_eco.log; \
+	$(MAKE) --no-print-directory -k -j 4 project-checks STAGE=final > $(BUILD)/signoff/project_checks_final.log 2>&1 || status=1; \
+	cat $(BUILD)/signoff/project_checks_final.log; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
@@ -479,9 +427,8 @@ ci: model-test bench-check switch-test ci-place early-check
 model-test:
 	python3 model/selftest.py
 
-bench-check: $(MUX_ECO_DESIGN)
+bench-check:
 	signoff run signoff/cedrela_corr.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_top_bench
-	signoff run signoff/cedrela_corr_eco.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_eco_bench
 	signoff run signoff/corr_slice.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_slice_bench
 
 early-check: $(BUILD)/corr_slice/place/place.odb
@@ -495,11 +442,9 @@ early-check: $(BUILD)/corr_slice/place/place.odb
 # targets read the layouts that the stage targets left and never rebuild
 # them, so a stage that is missing fails. STAGE picks the stage.
 STAGE ?= place
-# STAGE=mux_eco takes the top's clock mux ECO with the slice's final layout,
-# and the design description with the ECO's patch.
-SLICE_STAGE = $(if $(filter mux_eco,$(STAGE)),final,$(STAGE))
-DESIGN_JSON = $(if $(filter mux_eco,$(STAGE)),$(MUX_ECO_DESIGN),$(PROJECT)/design.json)
-RTL_CASE = $(if $(filter mux_eco,$(STAGE)),rtl_mux_eco,rtl)
+SLICE_STAGE = $(STAGE)
+DESIGN_JSON = $(PROJECT)/design.json
+RTL_CASE = rtl
 LONG_RUN_STAGE ?= rtl
 VERIFY_THREADS := 4
 VERIFY := $(BUILD)/verify
@@ -552,11 +497,11 @@ SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 # SIGNOFF_RUN_LEVEL names another run's folder, such as one with --only.
 SIGNOFF_RUN_corr_slice ?= $(BUILD)/signoff/corr_slice
-SIGNOFF_RUN_cedrela_corr ?= $(BUILD)/signoff/cedrela_corr$(if $(filter mux_eco,$(STAGE)),_eco)
+SIGNOFF_RUN_cedrela_corr ?= $(BUILD)/signoff/cedrela_corr
 signoff_parasitics = $(foreach corner,slow fast,\
   FLAT_TOP_SPEF_$(corner)=$(SIGNOFF_RUN_cedrela_corr)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef \
   FLAT_SLICE_SPEF_$(corner)=$(SIGNOFF_RUN_corr_slice)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
-PARASITICS ?= $(if $(filter final mux_eco,$(STAGE)),signoff,own)
+PARASITICS ?= $(if $(filter final,$(STAGE)),signoff,own)
 stage_parasitics = $(if $(filter signoff,$(PARASITICS)),$(signoff_parasitics))
 
 # A layout script's verdict: its PASS, FAIL and INFO lines, a constraint that
@@ -575,9 +520,8 @@ stage-views:
 
 .PHONY: scan-test reset-check reset-paths flat-timing boundary-check clock-report clock-table partition-check long-run switch-test \
   switch-test-netlist project-checks
-# The long run reads only the RTL, so the ECO's checks leave it out.
 project-checks: scan-test reset-check reset-paths flat-timing boundary-check clock-report clock-table partition-check \
-  $(if $(filter mux_eco,$(STAGE)),,long-run) switch-test switch-test-netlist antenna-check
+  long-run switch-test switch-test-netlist antenna-check
 
 # The mode switch bench, which watches the clock at the mux output.
 switch-test: $(DESIGN_JSON)
@@ -898,21 +842,18 @@ worst-paths-test:
 # abstract, so the final GDS of each level, read flat, is also checked with a
 # stricter copy of the kit's antenna deck, made in the build folder.
 ANTENNA_PYTHON ?= $(or $(PYTHON_EXE),python3)
-# The clock mux ECO changes only the top.
-ANTENNA_LEVELS = $(if $(filter mux_eco,$(STAGE)),cedrela_corr,corr_slice cedrela_corr)
-ANTENNA_TOP = $(if $(filter mux_eco,$(STAGE)),$(MUX_ECO)/mux_eco,$(BUILD)/cedrela_corr/final/final)
-ANTENNA_SUFFIX = $(if $(filter mux_eco,$(STAGE)),_mux_eco)
+ANTENNA_LEVELS = corr_slice cedrela_corr
 
 .PHONY: antenna-check antenna-check-test
 antenna-check:
 	@mkdir -p $(VERIFY)/antenna
 	@status=0; for level in $(ANTENNA_LEVELS); do \
-	  layout=$(BUILD)/$$level/final/final; [ $$level = cedrela_corr ] && layout=$(ANTENNA_TOP); \
-	  log=$(VERIFY)/antenna/$${level}$(ANTENNA_SUFFIX).log; \
+	  layout=$(BUILD)/$$level/final/final; \
+	  log=$(VERIFY)/antenna/$${level}.log; \
 	  $(ANTENNA_PYTHON) scripts/antenna_check.py --gds $$layout.gds --top $$level \
 	    --def $$layout.def --def $(BUILD)/corr_slice/final/final.def \
-	    --folder $(VERIFY)/antenna/$${level}$(ANTENNA_SUFFIX) --threads $(VERIFY_THREADS) \
-	    --stands $(VERIFY)/antenna/$${level}$(ANTENNA_SUFFIX)/stands.rst > $$log 2>&1 || status=1; \
+	    --folder $(VERIFY)/antenna/$${level} --threads $(VERIFY_THREADS) \
+	    --stands $(VERIFY)/antenna/$${level}/stands.rst > $$log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|INFO stands|antenna_check)' $$log; \
 	  grep -qE '^antenna_check' $$log || { echo "FAIL no verdict in $$log"; status=1; }; \
 	done; exit $$status

@@ -22,6 +22,10 @@ export LAYER_PARASITICS_FILE = $(PROJECT)/flow/common/layer_rc.tcl
 export OR_SEED = 1
 
 # FLOORPLAN
+# Synthesis's buffers go at the floorplan. The stock timing repair there runs
+# on wire-load estimates, which showed 1,339 failing endpoints and put in 785
+# buffers, most of which placement took out again (1,106 removed).
+export REMOVE_ABC_BUFFERS = 1
 # The die, core and strips come from size.tcl on the synthesized netlist.
 include $(LEVEL_BUILD)/size.mk
 export FOOTPRINT_TCL = $(PROJECT)/flow/cedrela_corr/floorplan.tcl

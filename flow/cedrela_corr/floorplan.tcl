@@ -118,7 +118,8 @@ place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -corner_avoid
 # first row at the middle of the south edge, between the clock pins and the
 # root of every tree.
 set root_cells {
-  u_clock_mux/u_pll_gate u_clock_mux/u_fab_gate u_clock_mux/u_merge u_clock_mux/u_test_mux
+  u_clock_mux/u_pll_gate u_clock_mux/u_pll_invert u_clock_mux/u_fab_gate u_clock_mux/u_fab_invert
+  u_clock_mux/u_merge u_clock_mux/u_test_mux
   u_fab_test_mux/u_cell u_smp_test_mux/u_cell
 }
 set root_width 0

@@ -21,6 +21,11 @@ export LAYER_PARASITICS_FILE = $(PROJECT)/flow/common/layer_rc.tcl
 export OR_SEED = 1
 
 # FLOORPLAN
+# Synthesis's buffers go at the floorplan. The stock timing repair there runs
+# on wire-load estimates, which showed 2,249 failing endpoints in the slice
+# and put in 813 buffers, most of which placement took out again (558
+# removed).
+export REMOVE_ABC_BUFFERS = 1
 # The die and core come from size.tcl on the synthesized netlist.
 include $(LEVEL_BUILD)/size.mk
 export FOOTPRINT_TCL = $(PROJECT)/flow/corr_slice/floorplan.tcl
