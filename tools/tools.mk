@@ -84,6 +84,10 @@ endef
 # $(call check_script,SCRIPT)
 check_script = $(LAYPNR) -no_init -threads $(VERIFY_THREADS) -exit $(1)
 
+# The router's own log messages, beside OpenROAD's, that the power and cell
+# breakdown sets against the cells of each step.
+BREAKDOWN_MESSAGES := $(PROJECT)/tools/breakdown_messages.tsv
+
 # Four-state simulation from X, with the kit's models taken as functional.
 # $(call four_state_sim,FILE LIST,TOP)
 four_state_sim = $(POPPY) sim -DFUNCTIONAL -nospecify --threads $(VERIFY_THREADS) --seed 1 -f $(1) --top $(2)
