@@ -819,6 +819,64 @@ cell-tables:
 	$(call cell_table,corr_slice)
 	$(call cell_table,cedrela_corr)
 
+# POWER AND CELL BREAKDOWN
+# Sign-off's power of a level on its workload by group of cells, with the
+# placed cells by kind and the repair buffers by cause, from a list of the
+# cells of every database that the layout went through. LEVEL picks the
+# final layout, and SIGNOFF_RUN the folder in build/signoff of the run that
+# read it.
+LEVEL ?= corr_slice
+SIGNOFF_RUN ?= $(LEVEL)
+BREAKDOWN = $(BUILD)/breakdown/$(LEVEL)
+FLOW_STEPS := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+  3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_2_route \
+  5_3_fillcell 6_final
+
+# $(call cell_causes,DATABASE,STEP)
+cell_causes = CAUSES_ODB=$(1) CAUSES_LIST=$(BREAKDOWN)/lists/$(2).tsv \
+  $(call check_script,$(PROJECT)/scripts/cell_causes.tcl) > $(BREAKDOWN)/lists/$(2).log 2>&1 \
+  || { grep -E '^FAIL|rror' $(BREAKDOWN)/lists/$(2).log; echo "FAIL breakdown: no list of $(1)"; exit 1; }
+
+# The flow's last database is written by its report step. The hold and
+# antenna ECO passes follow in the order of their lists, then the stage's
+# own database.
+.PHONY: breakdown breakdown-test
+breakdown:
+	@case $(LEVEL) in corr_slice|cedrela_corr) ;; \
+	  *) echo "FAIL breakdown: no level $(LEVEL)"; exit 1;; esac
+	@rm -rf $(BREAKDOWN)
+	@mkdir -p $(BREAKDOWN)/lists
+	@set -e; steps=; \
+	for step in $(FLOW_STEPS); do \
+	  log=$$step; [ $$step != 6_final ] || log=6_report; \
+	  $(call cell_causes,$(call ORFS_RESULTS,$(LEVEL))/base/$$step.odb,$$step); \
+	  steps="$$steps --step $$step $(BREAKDOWN)/lists/$$step.tsv $(BUILD)/$(LEVEL)/orfs/logs/ihp-sg13g2/$(LEVEL)/base/$$log.log"; \
+	done; \
+	pass=0; for list in $(call ECO_LISTS,$(LEVEL)); do \
+	  pass=$$((pass + 1)); step=eco_$$(basename $$list .txt | sed 's/^$(LEVEL)_//'); \
+	  $(call cell_causes,$(BUILD)/$(LEVEL)/eco/pass_$$pass.odb,$$step); \
+	  steps="$$steps --step $$step $(BREAKDOWN)/lists/$$step.tsv $(BUILD)/$(LEVEL)/eco/pass_$$pass.log"; \
+	done; \
+	$(call cell_causes,$(BUILD)/$(LEVEL)/final/final.odb,final); \
+	steps="$$steps --step final $(BREAKDOWN)/lists/final.tsv none"; \
+	python3 $(PROJECT)/scripts/power_breakdown.py --level $(LEVEL) --stage final --run $(BUILD)/signoff/$(SIGNOFF_RUN) \
+	  $(if $(filter cedrela_corr,$(LEVEL)),--slice-report $(SIGNOFF_RUN_corr_slice)/report.json) \
+	  --def $(BUILD)/$(LEVEL)/final/final.def $$steps --messages $(BREAKDOWN_MESSAGES) --out $(BREAKDOWN) \
+	  > $(BREAKDOWN)/breakdown.log 2>&1 \
+	  || { grep -E '^FAIL' $(BREAKDOWN)/breakdown.log; exit 1; }
+	@grep -E '^(INFO|power_breakdown:)' $(BREAKDOWN)/breakdown.log
+	@ls $(BREAKDOWN)/*.rst
+
+# The breakdown must fail on a power table that is cut short and holds a
+# cell of another layout.
+BAD_BREAKDOWN := $(PROJECT)/tests/cases/power_breakdown_bad
+BAD_BREAKDOWN_RUN = python3 $(PROJECT)/scripts/power_breakdown.py --level corr_slice --stage bad \
+  --run $(BAD_BREAKDOWN)/run --def $(BAD_BREAKDOWN)/corr_slice.def --step 1_synth $(BAD_BREAKDOWN)/1_synth.tsv none \
+  --step 3_4_place_resized $(BAD_BREAKDOWN)/3_4_place_resized.tsv $(BAD_BREAKDOWN)/3_4_place_resized.log \
+  --out $(BAD)/breakdown
+breakdown-test:
+	$(call expect_failure,power_breakdown,$(BAD_BREAKDOWN_RUN),$(BAD_BREAKDOWN)/expected.txt)
+
 # WORST PATHS
 # The three worst setup and hold paths of every mode and corner of the last
 # sign-off run of each level, placed on the level's final DEF.
@@ -951,6 +1009,7 @@ project-checks-test:
 	  tests/cases/reset_paths_bad/expected.txt)
 	$(call expect_failure,worst_paths,python3 scripts/worst_paths.py --level tests/cases/worst_paths_bad/corr_slice.toml \
 	  tests/cases/worst_paths_bad/out tests/cases/worst_paths_bad/corr_slice.def,tests/cases/worst_paths_bad/expected.txt)
+	$(call expect_failure,power_breakdown,$(BAD_BREAKDOWN_RUN),$(BAD_BREAKDOWN)/expected.txt)
 	@mkdir -p $(BAD)/antenna
 	$(ANTENNA_PYTHON) tests/cases/antenna_check_bad/make_case.py $(BAD)/antenna/antenna_check_bad.gds
 	$(call expect_failure,antenna_check,$(ANTENNA_PYTHON) scripts/antenna_check.py \
