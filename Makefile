@@ -116,7 +116,7 @@ FLOORPLAN_INPUTS = $(BUILD)/$(1)/synth/synth.v $(COMMON)/layer_rc.tcl $(BUILD)/$
 # the routing layers' capacities.
 PLACE_INPUTS = $(BUILD)/$(1)/floorplan/floorplan.odb $(COMMON)/layer_rc.tcl $(PROJECT)/flow/$(1)/config.mk $(PROJECT)/flow/$(1)/fastroute.tcl \
   $(PROJECT)/flow/$(1)/post_global_place.tcl $(wildcard $(PROJECT)/flow/$(1)/slice_repeaters.tcl) \
-  $(COMMON)/scan_stitch.tcl $(COMMON)/flow_checks.tcl
+  $(COMMON)/scan_stitch.tcl $(COMMON)/spare_cells.tcl $(COMMON)/flow_checks.tcl
 CTS_INPUTS = $(BUILD)/$(1)/place/place.odb $(COMMON)/layer_rc.tcl $(PROJECT)/flow/$(1)/config.mk $(COMMON)/post_cts.tcl \
   $(wildcard $(PROJECT)/flow/$(1)/*_cts.tcl) $(FLOW_SDCS_$(1))
 ROUTE_INPUTS = $(BUILD)/$(1)/cts/cts.odb $(COMMON)/layer_rc.tcl $(PROJECT)/flow/$(1)/config.mk $(PROJECT)/flow/$(1)/fastroute.tcl \
@@ -521,7 +521,7 @@ stage-views:
 .PHONY: scan-test reset-check reset-paths flat-timing boundary-check clock-report clock-table partition-check long-run switch-test \
   switch-test-netlist project-checks
 project-checks: scan-test reset-check reset-paths flat-timing boundary-check clock-report clock-table partition-check \
-  long-run switch-test switch-test-netlist antenna-check
+  long-run switch-test switch-test-netlist antenna-check spare-check
 
 # The mode switch bench, which watches the clock at the mux output.
 switch-test: $(DESIGN_JSON)
@@ -876,6 +876,46 @@ BAD_BREAKDOWN_RUN = python3 $(PROJECT)/scripts/power_breakdown.py --level corr_s
   --out $(BAD)/breakdown
 breakdown-test:
 	$(call expect_failure,power_breakdown,$(BAD_BREAKDOWN_RUN),$(BAD_BREAKDOWN)/expected.txt)
+# SPARE CELLS
+# Placement lists the spare cells that it puts on each level's grid
+# (flow/common/spare_cells.tcl) in the level's spares.tsv. At STAGE every
+# listed cell must stand on the rows with its inputs tied in its own group,
+# its outputs open and, for a flop, its scan inputs tied. The table of the
+# groups' places is written for the integration notes.
+SPARE_TIE_CELLS := sg13g2_tielo sg13g2_tiehi
+SPARE_STAGE_corr_slice = $(SLICE_STAGE)
+SPARE_STAGE_cedrela_corr = $(STAGE)
+spare_def = $(BUILD)/$(1)/$(SPARE_STAGE_$(1))/$(SPARE_STAGE_$(1)).def
+
+# $(call spare_check,LEVEL,DEF,LIST,LEFS)
+spare_check = CHECK_LEVEL=$(1) CHECK_DEF=$(2) SPARE_LIST=$(3) CHECK_LEFS="$(4)" SPARE_TIE_CELLS="$(SPARE_TIE_CELLS)" \
+  openroad -no_init -exit $(PROJECT)/scripts/spare_check.tcl
+
+# $(call spare_check_level,LEVEL)
+define spare_check_level
+	log=$(VERIFY)/spares/$(1)_$(SPARE_STAGE_$(1)).log; \
+	$(call spare_check,$(1),$(call spare_def,$(1)),$(BUILD)/$(1)/spares.tsv,$(CHECK_LEFS_$(1))) > $$log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|spare_check)' $$log; \
+	grep -qE '^spare_check' $$log || { echo "FAIL no verdict in $$log"; status=1; };
+endef
+
+.PHONY: spare-check spare-check-test spare-table
+spare-check:
+	@mkdir -p $(VERIFY)/spares
+	@status=0; $(call spare_check_level,corr_slice) $(call spare_check_level,cedrela_corr) exit $$status
+
+# The case's layout and list are written at run time into the build folder.
+SPARE_BAD = $(BAD)/spares
+spare-check-test:
+	@mkdir -p $(SPARE_BAD)
+	python3 tests/cases/spare_check_bad/make_case.py $(SPARE_BAD)
+	$(call expect_failure,spare_check,$(call spare_check,spare_check_bad,$(SPARE_BAD)/spare_check_bad.def,$(SPARE_BAD)/spares.tsv,\
+	  $(TECH_LEF) $(STDCELL_LEF)),tests/cases/spare_check_bad/expected.txt)
+
+spare-table:
+	@mkdir -p $(VERIFY)/spares
+	python3 scripts/spare_table.py --level corr_slice $(call spare_def,corr_slice) \
+	  --level cedrela_corr $(call spare_def,cedrela_corr) --output $(VERIFY)/spares/table_$(STAGE).rst
 
 # WORST PATHS
 # The three worst setup and hold paths of every mode and corner of the last
@@ -1015,6 +1055,10 @@ project-checks-test:
 	$(call expect_failure,antenna_check,$(ANTENNA_PYTHON) scripts/antenna_check.py \
 	  --gds $(BAD)/antenna/antenna_check_bad.gds --top antenna_check_bad --folder $(BAD)/antenna --threads 1,\
 	  tests/cases/antenna_check_bad/expected.txt)
+	@mkdir -p $(SPARE_BAD)
+	python3 tests/cases/spare_check_bad/make_case.py $(SPARE_BAD)
+	$(call expect_failure,spare_check,$(call spare_check,spare_check_bad,$(SPARE_BAD)/spare_check_bad.def,$(SPARE_BAD)/spares.tsv,\
+	  $(TECH_LEF) $(STDCELL_LEF)),tests/cases/spare_check_bad/expected.txt)
 	$(call expect_failure,boundary_compare,python3 scripts/boundary_compare.py --flat tests/cases/boundary_compare_bad/flat.tsv \
 	  --hier tests/cases/boundary_compare_bad/hier.tsv --margin $(BOUNDARY_MARGIN) --window $(BOUNDARY_WINDOW),\
 	  tests/cases/boundary_compare_bad/expected.txt)

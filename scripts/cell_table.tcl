@@ -50,6 +50,7 @@ set kinds {
   port {Port buffers}
   antenna {Antenna diodes}
   tie {Tie cells}
+  spare {Spare cells and their ties}
 }
 set physical_kinds {fill {Fill cells} decap {Decoupling capacitors} tap {Tap and end cells}}
 
@@ -60,6 +61,9 @@ proc synthesized {name} {
 proc kind_of {name master type drives_clock} {
   if {$type eq "BLOCK"} {
     return macro
+  }
+  if {[regexp {^spare_[0-9]+_} $name]} {
+    return spare
   }
   switch -glob -- $master {
     sg13g2_fill* {return fill}

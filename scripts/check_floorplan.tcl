@@ -351,9 +351,10 @@ if {$stage eq "place"} {
     }
     puts "INFO chain $index: $length flops"
   }
+  # Spare flops stay off the chains, as scripts/spare_check.tcl checks.
   set unchained 0
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL" && ![dict exists $chained [$inst getName]]} {
+    if {[$inst findITerm SCD] ne "NULL" && ![dict exists $chained [$inst getName]] && ![string match spare_* [$inst getName]]} {
       incr unchained
     }
   }

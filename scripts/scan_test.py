@@ -22,15 +22,16 @@ netlists = [arguments.top] + ([arguments.slice] if arguments.slice else [])
 need_files(CHECK, netlists + [bench] + arguments.models)
 
 # SCAN FLOPS IN THE NETLISTS
+# Spare flops stay off the chains.
 scan = scan_cells(arguments.models)
 if not scan:
     fail(CHECK, "no cell model has a scan input")
-top_cells = instances(arguments.top)
+top_cells = instances(arguments.top, skip="spare_")
 slices = top_cells.count("corr_slice")
 top_flops = sum(cell in scan for cell in top_cells)
 if slices and not arguments.slice:
     fail(CHECK, "the top holds %d slices and no slice netlist is given" % slices)
-slice_flops = sum(cell in scan for cell in instances(arguments.slice)) if slices else 0
+slice_flops = sum(cell in scan for cell in instances(arguments.slice, skip="spare_")) if slices else 0
 expected = top_flops + slices * slice_flops
 with open(arguments.top) as handle:
     width = re.search(r"input\s+\[(\d+):0\]\s+scan_in\s*;", handle.read())

@@ -45,10 +45,12 @@ def scan_cells(models):
     return cells
 
 
-def instances(netlist):
-    """Cell name of every instance in a netlist written by the layout tool."""
+def instances(netlist, skip=None):
+    """Cell name of every instance in a netlist written by the layout tool,
+    less those whose name starts with skip."""
     with open(netlist) as handle:
-        return re.findall(r"^\s*(\w+)\s+\S+\s*\(", handle.read(), re.M)
+        found = re.findall(r"^\s*(\w+)\s+(\S+)\s*\(", handle.read(), re.M)
+    return [cell for cell, name in found if not (skip and name.lstrip("\\").startswith(skip))]
 
 
 def run(check, files, folder, plusargs, timeout):

@@ -48,6 +48,14 @@ export SCAN_BLOCK_CHAINS = corr_slice 0
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/cedrela_corr/post_global_place.tcl
 
+# SPARE CELLS
+# A group on every 200 um of free core for changes in metal alone, of the
+# kinds that the netlist uses most. Synthesis builds its muxes from a22oi_1
+# and uses almost no mux2_1, so the group takes the a22oi_1 instead.
+export SPARE_CELLS = sg13g2_inv_2 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 \
+  sg13g2_a22oi_1 1 sg13g2_xor2_1 1 sg13g2_buf_2 1 sg13g2_sdfrbpq_1 1
+export SPARE_PITCH = 200
+
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree's leaves too.
 export CTS_CLUSTER_SIZE = 8

@@ -14,4 +14,5 @@ foreach region [[ord::get_db_block] getRegions] {
 }
 
 source [file join $::env(PROJECT) flow cedrela_corr slice_repeaters.tcl]
+source [file join $::env(PROJECT) flow common spare_cells.tcl]
 source [file join $::env(PROJECT) flow common flow_checks.tcl]
