@@ -48,8 +48,19 @@ if {[llength $kit_cells]} {
 }
 puts "kit cells kept: [llength $kit_cells]"
 
+# CLOCK GATES
+# Enables shared by enough flops become gates of the named cell. Their test
+# enable is left tied off here and joined to scan_en after the floorplan.
+set clock_gate $::env(SYNTH_CLOCK_GATE)
+if {$clock_gate ne ""} {
+  set_clock_gating -cells $clock_gate -min_bits $::env(SYNTH_CLOCK_GATE_BITS)
+}
+
 # SYNTHESIS
 synthesize -effort $::env(SYNTH_EFFORT) -stages $result_dir/stages
+if {$clock_gate ne ""} {
+  write_hints $result_dir/hints
+}
 
 # RESULTS
 report_results > $result_dir/synth_results.rpt

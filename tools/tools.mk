@@ -12,7 +12,9 @@ define synthesize
 	SYNTH_TOP=$(1) SYNTH_SDC=$(2) SYNTH_RTL_FILES="$(RTL_FILES)" \
 	SYNTH_MACRO_LIBS="$(3)" SYNTH_MACRO_LEFS="$(4)" SYNTH_BLACKBOXES="$(5)" SYNTH_RESETS="$(6)" \
 	SYNTH_STDCELL_LIB=$(STDCELL_SLOW_LIB) SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_STDCELL_LEF=$(STDCELL_LEF) \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_DONT_USE="$(if $(CLOCK_GATE_BITS_$(1)),$(filter-out $(CLOCK_GATE_CELL),$(SYNTH_DONT_USE)),$(SYNTH_DONT_USE))" \
+	SYNTH_CLOCK_GATE=$(if $(CLOCK_GATE_BITS_$(1)),$(CLOCK_GATE_CELL)) SYNTH_CLOCK_GATE_BITS=$(CLOCK_GATE_BITS_$(1)) \
+	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_RESULT_DIR=$(BUILD)/$(1)/synth SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	$(GATESYN) --run-record $(BUILD)/$(1)/synth/run.json $(PROJECT)/tools/synth.tcl \
 	  > $(BUILD)/$(1)/synth/synth.log 2>&1 || { tail -30 $(BUILD)/$(1)/synth/synth.log; exit 1; }
@@ -62,7 +64,8 @@ endef
 # EQUIVALENCE
 # The netlist of a stage against the RTL, with scan held off. The checker
 # refuses paths through links and inputs in its own folder, so it runs in the
-# real folder with its inputs one level below.
+# real folder with its inputs one level below. A level with inferred clock
+# gates is guided by the hints that synthesis wrote for them.
 # $(call equivalence,LEVEL,STAGE,LIBERTY,BLACK BOXES)
 define equivalence
 	rm -rf $(BUILD)/$(1)/eqcheck
@@ -70,10 +73,10 @@ define equivalence
 	$(GATESYN) ref --top $(1) $(foreach lib,$(3),--lib $(lib)) $(foreach box,$(4),--blackbox $(box)) \
 	  --remove-port scan_out --findings $(BUILD)/$(1)/eqcheck/in/findings.txt \
 	  -o $(BUILD)/$(1)/eqcheck/in/ref.v $(RTL_FILES) > $(BUILD)/$(1)/eqcheck/ref.log 2>&1
-	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/eqcheck/in/stages
+	cp -r $(BUILD)/$(1)/synth/$(if $(CLOCK_GATE_BITS_$(1)),hints,stages) $(BUILD)/$(1)/eqcheck/in/stages
 	EQ_ODB=$(BUILD)/$(1)/$(2)/$(2).odb EQ_NETLIST=$(BUILD)/$(1)/eqcheck/in/net.v \
 	  $(call pnr_script,$(PROJECT)/tools/eqcheck_netlist.tcl) > $(BUILD)/$(1)/eqcheck/netlist.log 2>&1
-	sed 's|@LIBERTY@|$(foreach lib,$(3),'"'"'$(lib)'"'"',)|; s|,\]|]|' $(PROJECT)/tools/eqcheck_$(1).yaml \
+	sed 's|@LIBERTY@|$(foreach lib,$(3),'"'"'$(lib)'"'"',)|; s|,\]|]|; s|@THREADS@|$(THREADS)|' $(PROJECT)/tools/eqcheck_$(1).yaml \
 	  > $(BUILD)/$(1)/eqcheck/job.yaml
 	cd $$(realpath $(BUILD)/$(1)/eqcheck) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; exit $$status
