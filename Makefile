@@ -34,10 +34,16 @@ SLICE_RTL_FILES := $(addprefix $(RTL_DIR)/,$(notdir $(shell python3 -c \
   "import json; print(' '.join(json.load(open('designs/corr_slice.json'))['files']))")))
 
 # SYNTHESIS
-# Scan flops come in after the floorplan, and clock gate cells are only
-# instantiated, never inferred.
+# Scan flops come in after the floorplan. Besides the clock gates of the RTL,
+# synthesis makes gates of CLOCK_GATE_CELL from register enables that at
+# least the level's CLOCK_GATE_BITS flops share, and the floorplan joins
+# their test enable to scan_en. The top infers none: every clock of its
+# flops passes a test mux, through which synthesis takes no enable.
 SYNTH_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 SYNTH_EFFORT := 2
+CLOCK_GATE_CELL := sg13g2_slgcp_1
+CLOCK_GATE_BITS_corr_slice := 8
+CLOCK_GATE_BITS_cedrela_corr :=
 
 include tools/tools.mk
 
@@ -87,14 +93,15 @@ FLOW_SDCS_cedrela_corr = constraints/cedrela_corr_flow.sdc constraints/cedrela_c
 SYNTH_INPUTS_corr_slice = $(SLICE_RTL_FILES) $(FLOW_SDCS_corr_slice) tools/synth.tcl tools/tools.mk
 SYNTH_INPUTS_cedrela_corr = $(RTL_FILES) $(FLOW_SDCS_cedrela_corr) tools/synth.tcl tools/tools.mk \
   $(SLICE_VIEWS)/corr_slice_slow.lib $(SLICE_VIEWS)/corr_slice.lef
-SYNTH_SETTINGS = $(SYNTH_DONT_USE) $(SYNTH_EFFORT)
+# $(call synth_settings,LEVEL)
+synth_settings = $(SYNTH_DONT_USE) $(SYNTH_EFFORT)$(if $(CLOCK_GATE_BITS_$(1)), gating $(CLOCK_GATE_CELL) $(CLOCK_GATE_BITS_$(1)))
 
 $(BUILD)/corr_slice/keys/synth.key: RTL_FILES = $(SLICE_RTL_FILES)
 $(BUILD)/corr_slice/keys/synth.key: FORCE
-	$(call content_key,$@,$(SYNTH_INPUTS_corr_slice),$(SYNTH_SETTINGS))
+	$(call content_key,$@,$(SYNTH_INPUTS_corr_slice),$(call synth_settings,corr_slice))
 
 $(BUILD)/cedrela_corr/keys/synth.key: FORCE | $(foreach corner,slow typ fast,$(SLICE_VIEWS)/corr_slice_$(corner).lib)
-	$(call content_key,$@,$(SYNTH_INPUTS_cedrela_corr),$(SYNTH_SETTINGS))
+	$(call content_key,$@,$(SYNTH_INPUTS_cedrela_corr),$(call synth_settings,cedrela_corr))
 
 $(BUILD)/corr_slice/synth/synth.v: RTL_FILES = $(SLICE_RTL_FILES)
 $(BUILD)/corr_slice/synth/synth.v: $(BUILD)/corr_slice/keys/synth.key
@@ -964,6 +971,41 @@ antenna-check-test:
 	$(call expect_failure,antenna_check,$(ANTENNA_PYTHON) scripts/antenna_check.py \
 	  --gds $(BAD)/antenna/antenna_check_bad.gds --top antenna_check_bad --folder $(BAD)/antenna --threads 1,\
 	  tests/cases/antenna_check_bad/expected.txt)
+
+# POWER ESTIMATE
+# The bench's workload case runs on the RTL with the ports of the design and
+# of its first slice dumped, and each level's layout at STAGE is priced on
+# that dump in F1 at the typical corner, with placement parasitics. The
+# first slice stands for all four. The top's figure leaves the slices out,
+# because their timing views carry no power.
+POWER = $(VERIFY)/power/$(STAGE)
+POWER_LIBS_corr_slice = $(VIEW_LIBS_typ)
+POWER_LIBS_cedrela_corr = $(VIEW_LIBS_typ) $(SLICE_VIEWS)/corr_slice_typ.lib
+POWER_SCOPE_corr_slice := cedrela_tb/dut/u_slice0
+POWER_SCOPE_cedrela_corr := cedrela_tb/dut
+
+# $(call power_level,LEVEL,STAGE)
+define power_level
+	POWER_ODB=$(BUILD)/$(1)/$(2)/$(2).odb POWER_SDC=constraints/$(1)_f1.sdc POWER_LIBS="$(POWER_LIBS_$(1))" \
+	  POWER_VCD=$(POWER)/workload.vcd POWER_SCOPE=$(POWER_SCOPE_$(1)) POWER_REGISTERS=$(POWER)/$(1)_registers.tsv \
+	  PROJECT=$(PROJECT) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
+	  $(call check_script,$(PROJECT)/tools/power_profile.tcl) > $(POWER)/$(1).log 2>&1 \
+	  || { grep -E 'rror' $(POWER)/$(1).log | head -5; echo "FAIL power of $(1) at stage $(2)"; exit 1; }
+	grep -qE '^power_profile: done' $(POWER)/$(1).log || { echo "FAIL no power of $(1) in $(POWER)/$(1).log"; exit 1; }
+	grep -E '^(Toggle coverage:|Played|Sequential|Combinational|Clock|Macro|Total) ' $(POWER)/$(1).log
+endef
+
+.PHONY: power-estimate
+power-estimate: $(DESIGN_JSON)
+	@mkdir -p $(POWER)
+	python3 -c 'import json, sys; files = json.load(open(sys.argv[1]))["files"]; \
+	  print("\n".join(sys.argv[2:] + files + ["+incdir+tb", "tb/cedrela_tb.sv", "scripts/power_dump.sv"]))' \
+	  $(DESIGN_JSON) $(KIT_MODELS) > $(POWER)/files.f
+	$(call four_state_sim,$(POWER)/files.f,cedrela_tb --top power_dump) +case=workload +period_ns=8.5 \
+	  +dump=$(POWER)/workload.vcd > $(POWER)/workload.log 2>&1 || { tail -5 $(POWER)/workload.log; exit 1; }
+	grep -qx 'BENCH PASS' $(POWER)/workload.log || { echo "FAIL the workload case did not pass, see $(POWER)/workload.log"; exit 1; }
+	$(call power_level,corr_slice,$(SLICE_STAGE))
+	$(call power_level,cedrela_corr,$(STAGE))
 
 # BAD INPUTS OF THE PROJECT CHECKS
 # Each check must fail on its case in tests/cases and report what the case's

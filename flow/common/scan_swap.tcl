@@ -44,6 +44,44 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: $swapped"
 
+# INFERRED CLOCK GATES
+# Synthesis ties the test enable of the gates that it infers low. Each is
+# joined to scan_en here, so that every gate is open in shift. Gates of the
+# RTL already have their test enable wired and are left alone.
+set joined 0
+set tie_nets {}
+foreach inst [$block getInsts] {
+  set test_enable [$inst findITerm SCE]
+  if {$test_enable eq "NULL" || ![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set tie_net [$test_enable getNet]
+  if {$tie_net eq "NULL" || [$tie_net getSigType] eq "GROUND"} {
+    set tied 1
+  } else {
+    set tied [expr {[llength [lmap iterm [$tie_net getITerms] {
+      expr {[$iterm isOutputSignal] && [string match sg13g2_tielo* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}]] > 0}]
+  }
+  if {!$tied} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  if {$tie_net ne "NULL"} {
+    dict set tie_nets [$tie_net getName] $tie_net
+  }
+  incr joined
+}
+
+# A tie cell left without loads goes with its net.
+foreach tie_net [dict values $tie_nets] {
+  if {[llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
+    odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbNet_destroy $tie_net
+  }
+}
+puts "clock gates joined to scan_en: $joined"
+
 # The constraints named the plain flops' pins, so they are read again onto
 # the scan flops.
 source $::env(FLOW_SDC)
