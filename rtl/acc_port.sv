@@ -84,13 +84,26 @@ module acc_port
   always_ff @(posedge clk) begin
     if (dump_read) begin
       ram_addr <= dump_address;
-    end else begin
+    end else if (issue) begin
       ram_addr <= head;
     end
   end
 
+  // The output register takes the SRAM only in the cycle after a read.
+  logic ram_output;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_output <= 1'b0;
+    end else begin
+      ram_output <= ram_enable;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    read_data <= ram_rdata;
+    if (ram_output) begin
+      read_data <= ram_rdata;
+    end
   end
 
   // ANSWER PIPELINE

@@ -85,18 +85,32 @@ module code_fetch
     always_ff @(posedge clk) begin
       if (fetch_here[s]) begin
         ram_addr[s] <= {fetch_channel[1:0], fetch_word};
-      end else begin
+      end else if (request_served[s]) begin
         ram_addr[s] <= request_addr[8:0];
       end
     end
   end
 
   // SRAM OUTPUT REGISTERS
+  // Each takes its SRAM only in the cycle after an access.
+  logic [1:0]  ram_output;
   logic [31:0] ram_data [2];
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_output <= '0;
+    end else begin
+      ram_output <= ram_enable;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    ram_data[0] <= ram_rdata[0];
-    ram_data[1] <= ram_rdata[1];
+    if (ram_output[0]) begin
+      ram_data[0] <= ram_rdata[0];
+    end
+    if (ram_output[1]) begin
+      ram_data[1] <= ram_rdata[1];
+    end
   end
 
   // RETURN TRACKING

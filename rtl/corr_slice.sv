@@ -198,17 +198,25 @@ module corr_slice
     end
   end
 
+  // Stage registers load only for a valid slot and hold between rounds, so
+  // every use of them below is qualified by the valid of its stage.
   always_ff @(posedge clk_core) begin
-    add_channel <= read_channel;
-    step_channel <= add_channel;
-    write_channel <= step_channel;
-    add_first <= round_first;
-    step_first <= add_first;
-    add_contribute <= round_contribute;
-    step_contribute <= add_contribute;
-    add_tags <= {round_mode, round_epoch_end, round_epoch_first, round_antenna, round_bank, read_last, round_block_end, round_epoch_start};
-    step_tags <= add_tags;
-    write_tags <= step_tags;
+    if (read_valid) begin
+      add_channel <= read_channel;
+      add_first <= round_first;
+      add_contribute <= round_contribute;
+      add_tags <= {round_mode, round_epoch_end, round_epoch_first, round_antenna, round_bank, read_last, round_block_end, round_epoch_start};
+    end
+    if (add_valid) begin
+      step_channel <= add_channel;
+      step_first <= add_first;
+      step_contribute <= add_contribute;
+      step_tags <= add_tags;
+    end
+    if (step_valid) begin
+      write_channel <= step_channel;
+      write_tags <= step_tags;
+    end
   end
 
   logic       write_epoch_start;
@@ -317,6 +325,8 @@ module corr_slice
 
   nco_update u_nco_update (
     .clk                    (clk_core),
+    .scan_en                (scan_en),
+    .read_valid             (read_valid),
     .read_double            (round_double),
     .read_carrier_phase     (read_carrier_phase),
     .read_carrier_frequency (read_carrier_frequency),
@@ -338,6 +348,7 @@ module corr_slice
     .fetch_buffer           (fetch_buffer),
     .add_chip_bit           (add_chip_bit),
     .add_buffer_select      (add_buffer_select),
+    .step_valid             (step_valid),
     .step_tick              (step_tick),
     .step_advance           (step_advance),
     .step_crossing          (step_crossing),
@@ -419,10 +430,13 @@ module corr_slice
 
   tap_line u_tap_line (
     .clk             (clk_core),
+    .read_valid      (read_valid),
     .read_line       (read_line),
+    .add_valid       (add_valid),
     .candidate_stay  (candidate_stay),
     .candidate_step  (candidate_step),
     .candidate_cross (candidate_cross),
+    .step_valid      (step_valid),
     .step_tick       (step_tick),
     .step_advance    (step_advance),
     .step_crossing   (step_crossing),
@@ -435,9 +449,11 @@ module corr_slice
 
   correlator u_correlator (
     .clk             (clk_core),
+    .read_valid      (read_valid),
     .read_i          (round_i),
     .read_q          (round_q),
     .read_sector     (read_carrier_phase[31:29]),
+    .add_valid       (add_valid),
     .step_contribute (step_contribute),
     .step_line       (step_line),
     .term_i          (term_i),
@@ -453,6 +469,7 @@ module corr_slice
   partial_sums u_partial_sums (
     .clk             (clk_core),
     .scan_en         (scan_en),
+    .step_valid      (step_valid),
     .step_channel    (step_channel),
     .step_first      (step_first),
     .term_i          (term_i),

@@ -5,9 +5,13 @@ module correlator
   input  logic                   clk,
 
   // READ STAGE
+  input  logic                   read_valid,
   input  logic [1:0]             read_i,
   input  logic [1:0]             read_q,
   input  logic [2:0]             read_sector,       // carrier phase bits 31:29
+
+  // ADD STAGE
+  input  logic                   add_valid,
 
   // STEP STAGE
   input  logic                   step_contribute,
@@ -22,9 +26,11 @@ module correlator
   logic [2:0] add_sector;
 
   always_ff @(posedge clk) begin
-    add_i <= read_i;
-    add_q <= read_q;
-    add_sector <= read_sector;
+    if (read_valid) begin
+      add_i <= read_i;
+      add_q <= read_q;
+      add_sector <= read_sector;
+    end
   end
 
   // SAMPLE VALUES
@@ -94,8 +100,10 @@ module correlator
   assign wiped_q = wide_q * wide_cosine - wide_i * wide_sine;
 
   always_ff @(posedge clk) begin
-    step_wiped_i <= wiped_i;
-    step_wiped_q <= wiped_q;
+    if (add_valid) begin
+      step_wiped_i <= wiped_i;
+      step_wiped_q <= wiped_q;
+    end
   end
 
   // TAP TERMS

@@ -220,16 +220,36 @@ module dump_engine
     end
   end
 
+  // A stage loads for a dump, and also for the last slot of a job that ends
+  // an epoch, because the epoch's status takes its bank from that address.
+  logic read_load;
+  logic output_load;
+  logic add_load;
+
+  assign read_load = job_active & (slot_dump | (slot_last & job_epoch_end));
+  assign output_load = read_valid | read_epoch_done;
+  assign add_load = output_valid | output_epoch_done;
+
   always_ff @(posedge clk) begin
-    read_first <= first_now;
-    output_first <= read_first;
-    add_first <= output_first;
-    read_address <= dump_address;
-    output_address <= read_address;
-    add_address <= output_address;
-    add_sum_i <= dump_sum_i;
-    add_sum_q <= dump_sum_q;
-    write_bank <= add_address[8];
+    if (read_load) begin
+      read_first <= first_now;
+      read_address <= dump_address;
+    end
+    if (output_load) begin
+      output_first <= read_first;
+      output_address <= read_address;
+    end
+    if (add_load) begin
+      add_first <= output_first;
+      add_address <= output_address;
+    end
+    if (output_valid) begin
+      add_sum_i <= dump_sum_i;
+      add_sum_q <= dump_sum_q;
+    end
+    if (add_epoch_done) begin
+      write_bank <= add_address[8];
+    end
   end
 
   assign dump_channel = output_address[7:5];
@@ -255,8 +275,10 @@ module dump_engine
   assign result_q = overflow_q ? {total_q[ACC_BITS], {(ACC_BITS - 1){~total_q[ACC_BITS]}}} : total_q[ACC_BITS-1:0];
 
   always_ff @(posedge clk) begin
-    write_address <= add_address;
-    write_data <= {result_i, result_q};
+    if (add_valid) begin
+      write_address <= add_address;
+      write_data <= {result_i, result_q};
+    end
   end
 
   // FLAG UPDATES

@@ -3,8 +3,10 @@ module nco_update
   import cedrela_pkg::*;
 (
   input  logic        clk,
+  input  logic        scan_en,
 
   // STATE READ
+  input  logic        read_valid,
   input  logic        read_double,          // catch-up round
   input  logic [31:0] read_carrier_phase,
   input  logic [31:0] read_carrier_frequency,
@@ -30,6 +32,7 @@ module nco_update
   output logic        add_buffer_select,
 
   // STEP STAGE
+  input  logic        step_valid,
   output logic        step_tick,
   output logic        step_advance,
   output logic        step_crossing,
@@ -48,6 +51,33 @@ module nco_update
   output logic        write_enable,
   output logic        write_priming
 );
+
+  // STAGE CLOCKS
+  // Stage registers load only for a valid slot and hold in between.
+  logic add_clk;
+  logic step_clk;
+  logic write_clk;
+
+  clock_gate u_add_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (add_clk)
+  );
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (add_valid),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (step_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
 
   // READ TO ADD
   logic [31:0] add_carrier_phase;
@@ -84,7 +114,7 @@ module nco_update
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge add_clk) begin
     add_carrier_phase <= read_carrier_phase;
     add_carrier_step <= carrier_step;
     add_code_phase <= read_code_phase;
@@ -159,7 +189,7 @@ module nco_update
   logic        step_need_current;
   logic        step_need_next;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     step_carrier_phase <= carrier_sum;
     step_code_phase <= code_sum;
     step_tick <= tick;
@@ -191,7 +221,7 @@ module nco_update
   assign step_half_phase = step_spacing ? subchip_new[1] : subchip_new[0];
 
   // STEP TO WRITE
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     write_carrier_phase <= step_carrier_phase;
     write_code_phase <= step_code_phase;
     write_subchip <= subchip_new;

@@ -6,6 +6,7 @@ module partial_sums
   input  logic                        scan_en,
 
   // STEP STAGE
+  input  logic                        step_valid,
   input  logic [2:0]                  step_channel,
   input  logic                        step_first,        // first round of a block
   input  logic signed [4:0]           term_i [TAPS],
@@ -40,8 +41,10 @@ module partial_sums
     assign base_q = step_first ? '0 : working_q[step_channel][t];
 
     always_ff @(posedge clk) begin
-      sum_i[t] <= base_i + PSUM_BITS'(term_i[t]);
-      sum_q[t] <= base_q + PSUM_BITS'(term_q[t]);
+      if (step_valid) begin
+        sum_i[t] <= base_i + PSUM_BITS'(term_i[t]);
+        sum_q[t] <= base_q + PSUM_BITS'(term_q[t]);
+      end
     end
   end
 

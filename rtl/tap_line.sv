@@ -4,14 +4,17 @@ module tap_line
 (
   input  logic            clk,
 
+  input  logic            read_valid,
   input  logic [TAPS-1:0] read_line,
 
   // CODE BITS AT THE ADD STAGE
+  input  logic            add_valid,
   input  logic            candidate_stay,     // chip unchanged
   input  logic            candidate_step,     // next chip in the same word
   input  logic            candidate_cross,    // first chip of the next word
 
   // STEP STAGE
+  input  logic            step_valid,
   input  logic            step_tick,
   input  logic            step_advance,
   input  logic            step_crossing,
@@ -30,11 +33,15 @@ module tap_line
   logic            step_candidate_cross;
 
   always_ff @(posedge clk) begin
-    add_line <= read_line;
-    step_line <= add_line;
-    step_candidate_stay <= candidate_stay;
-    step_candidate_step <= candidate_step;
-    step_candidate_cross <= candidate_cross;
+    if (read_valid) begin
+      add_line <= read_line;
+    end
+    if (add_valid) begin
+      step_line <= add_line;
+      step_candidate_stay <= candidate_stay;
+      step_candidate_step <= candidate_step;
+      step_candidate_cross <= candidate_cross;
+    end
   end
 
   // REPLICA BIT
@@ -58,10 +65,12 @@ module tap_line
 
   // SHIFT
   always_ff @(posedge clk) begin
-    if (step_tick) begin
-      write_line <= {step_line[TAPS-2:0], line_input};
-    end else begin
-      write_line <= step_line;
+    if (step_valid) begin
+      if (step_tick) begin
+        write_line <= {step_line[TAPS-2:0], line_input};
+      end else begin
+        write_line <= step_line;
+      end
     end
   end
 
