@@ -205,6 +205,12 @@ top's core flops are padded at their roots to a mean of 3.05 ns, and the
 crossing flops then stay within 0.8 ns of the fabric flops, which arrive at
 2.2 to 2.6 ns.
 
+Clock gates in the top's RTL stop the flops of the packer, the phase
+estimator, epoch control and the core side of the register path between
+their loads. The gates take the clock from drivers of their own beside the
+north and south drivers, ahead of the flops' trees, and their nets are padded
+to the same mean as the flops.
+
 .. list-table::
    :header-rows: 1
 

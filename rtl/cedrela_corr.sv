@@ -434,6 +434,7 @@ module cedrela_corr
   core_regs u_core_regs (
     .clk_core          (clk_core),
     .rst_core_n        (core_rst_n),
+    .scan_en           (scan_en),
     .request           (core_request),
     .request_data      (core_request_data),
     .answer            (core_answer),
@@ -485,6 +486,7 @@ module cedrela_corr
   epoch_control u_epoch_control (
     .clk_core           (clk_core),
     .rst_core_n         (core_rst_n),
+    .scan_en            (scan_en),
     .fifo_level         (fifo_level),
     .fifo_head          (fifo_head),
     .fifo_second        (fifo_second),
@@ -702,6 +704,7 @@ module cedrela_corr
   result_packer u_result_packer (
     .clk_core           (clk_core),
     .rst_core_n         (core_rst_n),
+    .scan_en            (scan_en),
     .epoch_done         (epoch_done),
     .epoch_done_bank    (epoch_done_bank),
     .epoch_started      (epoch_started),
@@ -746,6 +749,7 @@ module cedrela_corr
   phase_estimator u_phase_estimator (
     .clk_core      (clk_core),
     .rst_core_n    (core_rst_n),
+    .scan_en       (scan_en),
     .clear         (estimator_clear),
     .entry_valid   (entry_valid),
     .entry         (entry),

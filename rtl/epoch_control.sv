@@ -2,6 +2,7 @@
 module epoch_control (
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        scan_en,
 
   // SAMPLE FIFO
   input  logic [6:0]  fifo_level,
@@ -73,6 +74,8 @@ module epoch_control (
   logic        epoch_end;
   logic [15:0] requested_blocks;
   logic        next_bank;
+  logic        slot_clk;
+  logic        record_clk;
 
   assign head_blank = fifo_head[1];
   assign head_block_start = fifo_head[0];
@@ -101,8 +104,27 @@ module epoch_control (
   assign pop_one = discard || (issue && !double);
   assign pop_two = issue && double;
 
+  // GATED CLOCKS
+  // Rounds and epoch records change only at an open slot, or at a restart.
+  // Both gates are also open in reset, because a two-state simulator that
+  // starts with the reset low sees no falling edge and resets the flops only
+  // on a clock edge.
+  clock_gate u_slot_gate (
+    .clk         (clk_core),
+    .enable      (slot_open || restart || !rst_core_n),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  clock_gate u_record_gate (
+    .clk         (clk_core),
+    .enable      ((slot_open && opening) || !rst_core_n),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
   // EPOCH STATE
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge slot_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       waiting <= 1'b1;
       boundary <= 1'b0;
@@ -164,6 +186,13 @@ module epoch_control (
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       round_valid <= 1'b0;
+    end else begin
+      round_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge slot_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       round_i <= 2'd0;
       round_q <= 2'd0;
       round_antenna <= 2'd0;
@@ -174,20 +203,17 @@ module epoch_control (
       round_epoch_end <= 1'b0;
       round_bank <= 1'b0;
       round_mode <= 1'b0;
-    end else begin
-      round_valid <= issue;
-      if (issue) begin
-        round_i <= fifo_head[7:6];
-        round_q <= fifo_head[5:4];
-        round_antenna <= fifo_head[3:2];
-        round_blank <= head_blank;
-        round_double <= double;
-        round_epoch_start <= opening;
-        round_block_end <= block_end;
-        round_epoch_end <= epoch_end;
-        round_bank <= opening ? next_bank : bank;
-        round_mode <= opening ? select_fab : mode;
-      end
+    end else if (issue) begin
+      round_i <= fifo_head[7:6];
+      round_q <= fifo_head[5:4];
+      round_antenna <= fifo_head[3:2];
+      round_blank <= head_blank;
+      round_double <= double;
+      round_epoch_start <= opening;
+      round_block_end <= block_end;
+      round_epoch_end <= epoch_end;
+      round_bank <= opening ? next_bank : bank;
+      round_mode <= opening ? select_fab : mode;
     end
   end
 
@@ -195,6 +221,13 @@ module epoch_control (
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       epoch_started <= 1'b0;
+    end else begin
+      epoch_started <= issue && opening;
+    end
+  end
+
+  always_ff @(posedge record_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       epoch_started_bank <= 1'b0;
       bank_epoch[0] <= 5'd0;
       bank_epoch[1] <= 5'd0;
@@ -202,14 +235,11 @@ module epoch_control (
       bank_mode[1] <= 1'b0;
       bank_ref_antenna[0] <= 2'd0;
       bank_ref_antenna[1] <= 2'd0;
-    end else begin
-      epoch_started <= issue && opening;
-      if (issue && opening) begin
-        epoch_started_bank <= next_bank;
-        bank_epoch[next_bank] <= waiting ? 5'd0 : epoch[4:0] + 5'd1;
-        bank_mode[next_bank] <= select_fab;
-        bank_ref_antenna[next_bank] <= ctrl_ref_antenna;
-      end
+    end else if (issue && opening) begin
+      epoch_started_bank <= next_bank;
+      bank_epoch[next_bank] <= waiting ? 5'd0 : epoch[4:0] + 5'd1;
+      bank_mode[next_bank] <= select_fab;
+      bank_ref_antenna[next_bank] <= ctrl_ref_antenna;
     end
   end
 

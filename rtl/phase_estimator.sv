@@ -2,6 +2,7 @@
 module phase_estimator (
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        scan_en,
   input  logic        clear,              // drops the channel in progress
 
   // PROMPT ENTRIES, ANTENNA 3 LAST
@@ -55,6 +56,9 @@ module phase_estimator (
   logic [15:0] reference_phase;
   logic [15:0] rotated_phase [1:3];
   logic [3:1]  rotated_present;
+  logic [3:0]  phase_clk;
+  logic        rotate_clk;
+  logic        offset_clk;
 
   function automatic logic [15:0] angle(input logic [3:0] index);
     case (index)
@@ -154,36 +158,75 @@ module phase_estimator (
   // PHASES
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      for (int antenna = 0; antenna < 4; antenna++) begin
-        phase[antenna] <= 16'd0;
-      end
       finish <= 1'b0;
     end else begin
       finish <= odd_final && odd_tag[2] && !clear;
-      if (odd_final) begin
-        phase[odd_tag[1:0]] <= odd_z_next;
+    end
+  end
+
+  for (genvar antenna = 0; antenna < 4; antenna++) begin : g_phase
+    logic        phase_load;
+    logic [15:0] phase_value;
+
+    assign phase_load = odd_final && (odd_tag[1:0] == 2'(antenna));
+
+    // Open in reset too, because a two-state simulator that starts with the
+    // reset low sees no falling edge and resets the flops only on a clock
+    // edge.
+    clock_gate u_phase_gate (
+      .clk         (clk_core),
+      .enable      (phase_load || !rst_core_n),
+      .test_enable (scan_en),
+      .gated_clk   (phase_clk[antenna])
+    );
+
+    always_ff @(posedge phase_clk[antenna] or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        phase_value <= 16'd0;
+      end else begin
+        phase_value <= odd_z_next;
       end
     end
+
+    assign phase[antenna] = phase_value;
   end
 
   // OFFSETS
   // Rotated to the reference first, then subtracted, for timing
+  clock_gate u_rotate_gate (
+    .clk         (clk_core),
+    .enable      (finish || !rst_core_n),
+    .test_enable (scan_en),
+    .gated_clk   (rotate_clk)
+  );
+
+  clock_gate u_offset_gate (
+    .clk         (clk_core),
+    .enable      ((rotate_valid && !clear) || !rst_core_n),
+    .test_enable (scan_en),
+    .gated_clk   (offset_clk)
+  );
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       rotate_valid <= 1'b0;
+    end else begin
+      rotate_valid <= finish && !clear;
+    end
+  end
+
+  always_ff @(posedge rotate_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       reference_phase <= 16'd0;
       for (int step = 1; step < 4; step++) begin
         rotated_phase[step] <= 16'd0;
       end
       rotated_present <= 3'd0;
     end else begin
-      rotate_valid <= finish && !clear;
-      if (finish) begin
-        reference_phase <= phase[ref_antenna];
-        for (int step = 1; step < 4; step++) begin
-          rotated_phase[step] <= phase[ref_antenna + 2'(step)];
-          rotated_present[step] <= written[ref_antenna + 2'(step)] && written[ref_antenna];
-        end
+      reference_phase <= phase[ref_antenna];
+      for (int step = 1; step < 4; step++) begin
+        rotated_phase[step] <= phase[ref_antenna + 2'(step)];
+        rotated_present[step] <= written[ref_antenna + 2'(step)] && written[ref_antenna];
       end
     end
   end
@@ -191,20 +234,26 @@ module phase_estimator (
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       offsets_valid <= 1'b0;
-      offset1 <= 16'd0;
-      offset2 <= 16'd0;
-      offset3 <= 16'd0;
     end else begin
       if (clear) begin
         offsets_valid <= 1'b0;
       end else if (rotate_valid) begin
         offsets_valid <= 1'b1;
-        offset1 <= rotated_present[1] ? rotated_phase[1] - reference_phase : 16'd0;
-        offset2 <= rotated_present[2] ? rotated_phase[2] - reference_phase : 16'd0;
-        offset3 <= rotated_present[3] ? rotated_phase[3] - reference_phase : 16'd0;
       end else if (offsets_taken) begin
         offsets_valid <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge offset_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      offset1 <= 16'd0;
+      offset2 <= 16'd0;
+      offset3 <= 16'd0;
+    end else begin
+      offset1 <= rotated_present[1] ? rotated_phase[1] - reference_phase : 16'd0;
+      offset2 <= rotated_present[2] ? rotated_phase[2] - reference_phase : 16'd0;
+      offset3 <= rotated_present[3] ? rotated_phase[3] - reference_phase : 16'd0;
     end
   end
 

@@ -2,6 +2,7 @@
 module result_packer (
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        scan_en,
 
   // SLICE STATUS
   input  logic [3:0]  epoch_done,
@@ -164,6 +165,19 @@ module result_packer (
   logic [1:0]  low_slice;
   logic [3:0]  pop;
   logic [3:0]  stream_answer;
+  logic        stepping;
+  logic [1:0]  prompt_tail;
+
+  // GATED CLOCKS
+  logic [3:0]  buffer_clk [0:3];
+  logic [3:0]  prompt_clk;
+  logic [3:0]  flag_clk;
+  logic [3:0]  issue_clk;
+  logic [3:0]  consume_clk;
+  logic        fetch_clk;
+  logic        entry_clk;
+  logic        status_clk;
+  logic        store_clk;
 
   // Entry e of a channel is antenna e / 7, tap e mod 7, and goes to word
   // e / 2 of the channel, in the high half when e is even.
@@ -377,11 +391,6 @@ module result_packer (
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      active <= 32'd0;
-      saturated <= 32'd0;
-      for (int index = 0; index < 32; index++) begin
-        written[index] <= 4'd0;
-      end
       for (int index = 0; index < 4; index++) begin
         flag_issued[index] <= 4'd0;
         flag_received[index] <= 4'd0;
@@ -398,26 +407,133 @@ module result_packer (
         end
         if (acc_rvalid[index] && flag_received[index] != 4'd8) begin
           flag_received[index] <= flag_received[index] + 4'd1;
-          active[{index[1:0], flag_received[index][2:0]}] <= acc_rdata[index][0] && !(mode && flag_received[index][2]);
-          saturated[{index[1:0], flag_received[index][2:0]}] <= acc_rdata[index][1];
-          written[{index[1:0], flag_received[index][2:0]}] <= acc_rdata[index][7:4];
         end
       end
+    end
+  end
+
+  // Each slice's flags, on a clock that runs only while its answers arrive.
+  // Where a gate's enable is the load condition itself, the flops behind it
+  // load on every edge of their clock.
+  for (genvar slice = 0; slice < 4; slice++) begin : g_flags
+    logic       flag_load;
+    logic [7:0] slice_active;
+    logic [7:0] slice_saturated;
+    logic [3:0] slice_written [0:7];
+
+    assign flag_load = (state == FLAGS) && acc_rvalid[slice] && (flag_received[slice] != 4'd8);
+
+    // Gates of flops with a reset are also open in reset, because a
+    // two-state simulator that starts with the reset low sees no falling
+    // edge and resets such flops only on a clock edge.
+    clock_gate u_flag_gate (
+      .clk         (clk_core),
+      .enable      (flag_load || !rst_core_n),
+      .test_enable (scan_en),
+      .gated_clk   (flag_clk[slice])
+    );
+
+    always_ff @(posedge flag_clk[slice] or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        slice_active <= 8'd0;
+        slice_saturated <= 8'd0;
+        for (int index = 0; index < 8; index++) begin
+          slice_written[index] <= 4'd0;
+        end
+      end else begin
+        slice_active[flag_received[slice][2:0]] <= acc_rdata[slice][0] && !(mode && flag_received[slice][2]);
+        slice_saturated[flag_received[slice][2:0]] <= acc_rdata[slice][1];
+        slice_written[flag_received[slice][2:0]] <= acc_rdata[slice][7:4];
+      end
+    end
+
+    assign active[8 * slice +: 8] = slice_active;
+    assign saturated[8 * slice +: 8] = slice_saturated;
+    for (genvar index = 0; index < 8; index++) begin : g_written
+      assign written[8 * slice + index] = slice_written[index];
     end
   end
 
   // SLICE CURSORS
   // Issue and consume walk the same channels. The consume side stores each
   // entry at its final position in the frame.
+  assign stepping = (state == CHECK) || (state == WAIT) || (state == COMMIT);
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_cursors
+    logic [7:0] slice_issue_pending;
+    logic [4:0] slice_issue_entry;
+    logic [9:0] slice_issue_base;
+    logic [7:0] slice_consume_pending;
+    logic [4:0] slice_consume_entry;
+    logic [9:0] slice_consume_base;
+
+    // A read is issued and an entry consumed only while running, with a
+    // channel left to read or an entry buffered.
+    clock_gate u_issue_gate (
+      .clk         (clk_core),
+      .enable      ((state == PLAN) || (stepping && (issue_pending[slice] != 8'd0)) || !rst_core_n),
+      .test_enable (scan_en),
+      .gated_clk   (issue_clk[slice])
+    );
+
+    clock_gate u_consume_gate (
+      .clk         (clk_core),
+      .enable      ((state == PLAN) || (stepping && (buffer_level[slice] != 3'd0)) || !rst_core_n),
+      .test_enable (scan_en),
+      .gated_clk   (consume_clk[slice])
+    );
+
+    always_ff @(posedge issue_clk[slice] or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        slice_issue_pending <= 8'd0;
+        slice_issue_entry <= 5'd0;
+        slice_issue_base <= 10'd0;
+      end else if (state == PLAN) begin
+        slice_issue_pending <= active[8 * slice +: 8];
+        slice_issue_entry <= 5'd0;
+        slice_issue_base <= write_pointer + {1'b0, rank[slice], 4'd0} - {5'd0, rank[slice]};
+      end else if (stream_issue[slice]) begin
+        if (slice_issue_entry == 5'd27) begin
+          slice_issue_entry <= 5'd0;
+          slice_issue_pending <= slice_issue_pending & (slice_issue_pending - 8'd1);
+          slice_issue_base <= slice_issue_base + 10'd15;
+        end else begin
+          slice_issue_entry <= slice_issue_entry + 5'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge consume_clk[slice] or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        slice_consume_pending <= 8'd0;
+        slice_consume_entry <= 5'd0;
+        slice_consume_base <= 10'd0;
+      end else if (state == PLAN) begin
+        slice_consume_pending <= active[8 * slice +: 8];
+        slice_consume_entry <= 5'd0;
+        slice_consume_base <= write_pointer + {1'b0, rank[slice], 4'd0} - {5'd0, rank[slice]};
+      end else if (pop[slice]) begin
+        if (slice_consume_entry == 5'd27) begin
+          slice_consume_entry <= 5'd0;
+          slice_consume_pending <= slice_consume_pending & (slice_consume_pending - 8'd1);
+          slice_consume_base <= slice_consume_base + 10'd15;
+        end else begin
+          slice_consume_entry <= slice_consume_entry + 5'd1;
+        end
+      end
+    end
+
+    assign issue_pending[slice] = slice_issue_pending;
+    assign issue_entry[slice] = slice_issue_entry;
+    assign issue_base[slice] = slice_issue_base;
+    assign consume_pending[slice] = slice_consume_pending;
+    assign consume_entry[slice] = slice_consume_entry;
+    assign consume_base[slice] = slice_consume_base;
+  end
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       for (int slice = 0; slice < 4; slice++) begin
-        issue_pending[slice] <= 8'd0;
-        issue_entry[slice] <= 5'd0;
-        issue_base[slice] <= 10'd0;
-        consume_pending[slice] <= 8'd0;
-        consume_entry[slice] <= 5'd0;
-        consume_base[slice] <= 10'd0;
         buffer_head[slice] <= 2'd0;
         buffer_tail[slice] <= 2'd0;
         buffer_level[slice] <= 3'd0;
@@ -425,35 +541,12 @@ module result_packer (
       end
     end else if (state == PLAN) begin
       for (int slice = 0; slice < 4; slice++) begin
-        issue_pending[slice] <= active[8 * slice +: 8];
-        issue_entry[slice] <= 5'd0;
-        issue_base[slice] <= write_pointer + {1'b0, rank[slice], 4'd0} - {5'd0, rank[slice]};
-        consume_pending[slice] <= active[8 * slice +: 8];
-        consume_entry[slice] <= 5'd0;
-        consume_base[slice] <= write_pointer + {1'b0, rank[slice], 4'd0} - {5'd0, rank[slice]};
         stored_ahead[slice] <= 4'd0;
       end
     end else begin
       for (int slice = 0; slice < 4; slice++) begin
-        if (stream_issue[slice]) begin
-          if (issue_entry[slice] == 5'd27) begin
-            issue_entry[slice] <= 5'd0;
-            issue_pending[slice] <= issue_pending[slice] & (issue_pending[slice] - 8'd1);
-            issue_base[slice] <= issue_base[slice] + 10'd15;
-          end else begin
-            issue_entry[slice] <= issue_entry[slice] + 5'd1;
-          end
-        end
-
         if (pop[slice]) begin
           buffer_head[slice] <= buffer_head[slice] + 2'd1;
-          if (consume_entry[slice] == 5'd27) begin
-            consume_entry[slice] <= 5'd0;
-            consume_pending[slice] <= consume_pending[slice] & (consume_pending[slice] - 8'd1);
-            consume_base[slice] <= consume_base[slice] + 10'd15;
-          end else begin
-            consume_entry[slice] <= consume_entry[slice] + 5'd1;
-          end
         end
 
         if (!running) begin
@@ -472,11 +565,26 @@ module result_packer (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    for (int slice = 0; slice < 4; slice++) begin
-      if (stream_answer[slice]) begin
-        buffer[slice][buffer_tail[slice]] <= acc_rdata[slice];
+  // One clock for each buffer place
+  for (genvar slice = 0; slice < 4; slice++) begin : g_buffer
+    for (genvar place = 0; place < 4; place++) begin : g_place
+      logic        buffer_load;
+      logic [31:0] buffer_word;
+
+      assign buffer_load = stream_answer[slice] && (buffer_tail[slice] == 2'(place));
+
+      clock_gate u_buffer_gate (
+        .clk         (clk_core),
+        .enable      (buffer_load),
+        .test_enable (scan_en),
+        .gated_clk   (buffer_clk[slice][place])
+      );
+
+      always_ff @(posedge buffer_clk[slice][place]) begin
+        buffer_word <= acc_rdata[slice];
       end
+
+      assign buffer[slice][place] = buffer_word;
     end
   end
 
@@ -487,35 +595,53 @@ module result_packer (
   assign entry_ref_antenna = ref_antenna;
   assign entry_written = written[status_channel];
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  // A prompt is fetched only while running with channels left.
+  clock_gate u_fetch_gate (
+    .clk         (clk_core),
+    .enable      ((state == PLAN) || (stepping && (fetch_pending != 32'd0)) || !rst_core_n),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  clock_gate u_entry_gate (
+    .clk         (clk_core),
+    .enable      (feed || !rst_core_n),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       fetch_pending <= 32'd0;
       fetch_antenna <= 2'd0;
       fetch_base <= 10'd0;
       fetch_slice <= 2'd0;
+    end else if (state == PLAN) begin
+      fetch_pending <= active;
+      fetch_antenna <= 2'd0;
+      fetch_base <= write_pointer;
+    end else if (fetch_issue != 4'd0) begin
+      fetch_slice <= fetch_channel[4:3];
+      fetch_antenna <= fetch_antenna + 2'd1;
+      if (fetch_antenna == 2'd3) begin
+        fetch_pending <= fetch_pending & (fetch_pending - 32'd1);
+        fetch_base <= fetch_base + 10'd15;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       fetch_flight <= 3'd0;
       prompt_head <= 2'd0;
       prompt_level <= 3'd0;
       feed_antenna <= 2'd0;
       entry_valid <= 1'b0;
-      entry <= 32'd0;
-      entry_antenna <= 2'd0;
-      entry_last <= 1'b0;
     end else begin
       entry_valid <= feed;
       fetch_flight <= fetch_flight + {2'd0, fetch_issue != 4'd0} - {2'd0, prompt_arrives};
       if (state == PLAN) begin
-        fetch_pending <= active;
-        fetch_antenna <= 2'd0;
-        fetch_base <= write_pointer;
         feed_antenna <= 2'd0;
-      end else if (fetch_issue != 4'd0) begin
-        fetch_slice <= fetch_channel[4:3];
-        fetch_antenna <= fetch_antenna + 2'd1;
-        if (fetch_antenna == 2'd3) begin
-          fetch_pending <= fetch_pending & (fetch_pending - 32'd1);
-          fetch_base <= fetch_base + 10'd15;
-        end
       end
 
       if (!running) begin
@@ -528,40 +654,117 @@ module result_packer (
         end
         prompt_level <= prompt_level + {2'd0, prompt_arrives} - {2'd0, feed};
       end
-
-      if (feed) begin
-        entry <= prompt[prompt_head];
-        entry_antenna <= feed_antenna;
-        entry_last <= (feed_antenna == 2'd3);
-      end
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (prompt_arrives) begin
-      prompt[prompt_head + prompt_level[1:0]] <= prompt_data;
+  always_ff @(posedge entry_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      entry <= 32'd0;
+      entry_antenna <= 2'd0;
+      entry_last <= 1'b0;
+    end else begin
+      entry <= prompt[prompt_head];
+      entry_antenna <= feed_antenna;
+      entry_last <= (feed_antenna == 2'd3);
     end
+  end
+
+  assign prompt_tail = prompt_head + prompt_level[1:0];
+
+  for (genvar place = 0; place < 4; place++) begin : g_prompt
+    logic        prompt_load;
+    logic [31:0] prompt_word;
+
+    assign prompt_load = prompt_arrives && (prompt_tail == 2'(place));
+
+    clock_gate u_prompt_gate (
+      .clk         (clk_core),
+      .enable      (prompt_load),
+      .test_enable (scan_en),
+      .gated_clk   (prompt_clk[place])
+    );
+
+    always_ff @(posedge prompt_clk[place]) begin
+      prompt_word <= prompt_data;
+    end
+
+    assign prompt[place] = prompt_word;
   end
 
   // STATUS CURSOR
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  clock_gate u_status_gate (
+    .clk         (clk_core),
+    .enable      ((state == PLAN) || status_store || !rst_core_n),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       status_pending <= 32'd0;
       status_addr <= 9'd0;
       status_first <= 1'b0;
-      status_ahead <= 6'd0;
     end else if (state == PLAN) begin
       status_pending <= active;
       status_addr <= write_pointer[8:0] + 9'd14;
       status_first <= 1'b1;
+    end else begin
+      status_pending <= status_pending & (status_pending - 32'd1);
+      status_addr <= status_addr + 9'd15;
+      status_first <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      status_ahead <= 6'd0;
+    end else if (state == PLAN) begin
       status_ahead <= 6'd0;
     end else begin
-      if (status_store) begin
-        status_pending <= status_pending & (status_pending - 32'd1);
-        status_addr <= status_addr + 9'd15;
-        status_first <= 1'b0;
-      end
       status_ahead <= status_ahead + {5'd0, status_store} - {5'd0, commit_start};
+    end
+  end
+
+  // STORE WORDS
+  // Words are stored from a status, from a buffered entry or as the overrun
+  // word of CLOSE.
+  clock_gate u_store_gate (
+    .clk         (clk_core),
+    .enable      (offsets_valid || (state == CLOSE) || (buffer_level[0] != 3'd0) || (buffer_level[1] != 3'd0) ||
+                  (buffer_level[2] != 3'd0) || (buffer_level[3] != 3'd0) || !rst_core_n),
+    .test_enable (scan_en),
+    .gated_clk   (store_clk)
+  );
+
+  always_ff @(posedge store_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      store_high_addr <= 9'd0;
+      store_high_data <= 32'd0;
+      store_low_addr <= 9'd0;
+      store_low_data <= 32'd0;
+    end else begin
+      if (status_store) begin
+        store_high_addr <= status_addr;
+        store_high_data <= {offset1, offset2};
+        store_low_addr <= status_addr;
+        store_low_data <= {offset3, status_channel, epoch, mode, saturated[status_channel], ~&written[status_channel], lost && status_first, 1'b0, 1'b0};
+      end else begin
+        if (high_found) begin
+          store_high_addr <= consume_base[high_slice][8:0] + {5'd0, consume_entry[high_slice][4:1]};
+          store_high_data <= head_data[high_slice];
+        end
+        if (low_found) begin
+          store_low_addr <= consume_base[low_slice][8:0] + {5'd0, consume_entry[low_slice][4:1]};
+          store_low_data <= head_data[low_slice];
+        end
+      end
+
+      if (!abandon && !deadline && (state == CLOSE) && frame_open) begin
+        store_high_addr <= commit_addr;
+        store_high_data <= 32'd0;
+        store_low_addr <= commit_addr;
+        store_low_data <= {16'd0, channel, epoch, mode, 1'b0, 1'b0, lost, 1'b0, 1'b1};
+      end
     end
   end
 
@@ -583,11 +786,7 @@ module result_packer (
       settle <= 2'd0;
       room_ahead <= 1'b0;
       store_high <= 1'b0;
-      store_high_addr <= 9'd0;
-      store_high_data <= 32'd0;
       store_low <= 1'b0;
-      store_low_addr <= 9'd0;
-      store_low_data <= 32'd0;
       commit <= 1'b0;
       commit_last <= 1'b0;
       overrun_event <= 1'b0;
@@ -603,21 +802,13 @@ module result_packer (
       // Status words and entries
       if (status_store) begin
         store_high <= 1'b1;
-        store_high_addr <= status_addr;
-        store_high_data <= {offset1, offset2};
         store_low <= 1'b1;
-        store_low_addr <= status_addr;
-        store_low_data <= {offset3, status_channel, epoch, mode, saturated[status_channel], ~&written[status_channel], lost && status_first, 1'b0, 1'b0};
       end else begin
         if (high_found) begin
           store_high <= 1'b1;
-          store_high_addr <= consume_base[high_slice][8:0] + {5'd0, consume_entry[high_slice][4:1]};
-          store_high_data <= head_data[high_slice];
         end
         if (low_found) begin
           store_low <= 1'b1;
-          store_low_addr <= consume_base[low_slice][8:0] + {5'd0, consume_entry[low_slice][4:1]};
-          store_low_data <= head_data[low_slice];
         end
       end
 
@@ -715,11 +906,7 @@ module result_packer (
             // Overrun word, also used at the deadline with the frame still open
             if (frame_open) begin
               store_high <= 1'b1;
-              store_high_addr <= commit_addr;
-              store_high_data <= 32'd0;
               store_low <= 1'b1;
-              store_low_addr <= commit_addr;
-              store_low_data <= {16'd0, channel, epoch, mode, 1'b0, 1'b0, lost, 1'b0, 1'b1};
               commit <= 1'b1;
               commit_last <= 1'b1;
               lost <= 1'b0;

@@ -123,4 +123,12 @@ pad_tree [$block findInst u_fab_test_mux/u_cell] $fabric_pins 2.6 fabric_clock
 set north_mean [pad_tree [$block findInst core_clock_north] [flops_behind core_clock_north_net] 3.05 core_clock_north]
 pad_tree [$block findInst core_clock_south] [flops_behind core_clock_south_net] $north_mean core_clock_south
 
+# The clock gates' nets aim at the same mean as the flops beside them.
+foreach side {north south} {
+  if {[$block findNet core_clock_${side}_gates_net] ne "NULL"} {
+    pad_tree [$block findInst core_clock_${side}_gates] [flops_behind core_clock_${side}_gates_net] $north_mean \
+      core_clock_${side}_gates
+  }
+}
+
 source [file join $::env(PROJECT) flow common post_cts.tcl]

@@ -98,6 +98,28 @@ foreach iterm $loads {
   }
 }
 
+# CLOCK GATES
+# The clock gates on the north and south nets move to drivers of their own
+# beside the north and south drivers. Each gate's own tree then stands in
+# for the flops' tree that it skips, and post_cts.tcl pads the gates' nets to
+# the same mean arrival.
+set gate_nets {}
+foreach side {north south} input [list $trunk_net $root_net] \
+    x [list [expr {$trunk_x + round(8.0 * $dbu)}] [expr {$root_x + round(12.0 * $dbu)}]] y [list $north_y $strip_y] {
+  set gates [lmap iterm [[set ${side}_net] getITerms] {
+    expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1" ? $iterm : [continue]}}]
+  if {![llength $gates]} {
+    continue
+  }
+  set gate_net [new_net core_clock_${side}_gates]
+  lappend fixed_cells [add_buffer $clock_cell core_clock_${side}_gates $x $y $input $gate_net]
+  foreach iterm $gates {
+    $iterm disconnect
+    $iterm connect $gate_net
+  }
+  lappend gate_nets $gate_net
+}
+
 foreach inst $fixed_cells {
   set_dont_touch [get_cells [$inst getName]]
 }
@@ -113,4 +135,19 @@ proc net_of {pin} {
 }
 set clock_nets [list clk_pll clk_fab clk_smp scan_clk [net_of u_fab_test_mux/u_cell/X] [net_of u_smp_test_mux/u_cell/X] \
   [$south_net getName] [$north_net getName]]
+
+# The gates' nets and every net behind a gate get trees too, because the
+# builder makes none behind a gate that is not listed.
+set gated_nets {}
+foreach net $gate_nets {
+  lappend clock_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend gated_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+    }
+  }
+}
+puts "clock gates: [llength $gated_nets] gated nets"
+lappend clock_nets {*}$gated_nets
+
 set ::env(CTS_ARGS) [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -clk_nets $clock_nets {*}$::env(CTS_TOOL_ARGS)]
