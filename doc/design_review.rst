@@ -299,3 +299,49 @@ listed.
        The script fails if any placed cell is left out, and on a bad DEF in
        ``make project-checks-test``.
      - r17 (pictures of the release layouts)
+
+Review of release 1.3
+---------------------
+
+Release 1.3 was read against the requirements and its run records before
+base 2, and four findings were listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - id
+     - finding
+     - fix
+     - closed by
+   * - N1
+     - F2 agreement was 0.788 ns against 0.8 ns, and hold in f1 at the fast
+       corner +0.066 ns, because the clock mux ECO loaded the clock gates
+       with its inverters inside a frozen tree.
+     - Base 2 builds the core tree with the NAND merge in the RTL, so the
+       tree and its padding are laid out around it. The clock report
+       checks agreement against its limit, and the goal of 0.75 ns stands
+       in the run record.
+     - r19 (clock report of base 2)
+   * - N2
+     - The README's size row gave the first estimate (77,000) as a limit
+       beside 109,872 measured, with no word on the miss.
+     - The row gives the planned size from the synthesized and placed
+       counts beside the first estimate, and base 2's count against both,
+       with the cause of the difference.
+     - r19 (README of base 2)
+   * - N3
+     - Neither level had spare cells, so no metal-only change was possible.
+     - Groups of spare gates and a flop on a 200 um grid over each level's
+       free core, tied, unloaded and under dont_touch, listed in the
+       integration notes; ``make spare-check`` proves them on the final
+       layouts, with a bad case.
+     - r19 (spare check on both levels)
+   * - N4
+     - The top had 2 clock gates for 4,278 flops, whose clock took 78% of
+       the top's own power (r18).
+     - Clock gates written into the top's RTL for the core units whose
+       registers load on an enable, each open in shift through
+       ``scan_en``; the slice's stage registers load only for a valid
+       slot.
+     - r18, r19 (power by group before and after)

@@ -91,3 +91,19 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # they run on one core for over an hour on this die.
 [decks]
 extra_rules = false
+
+# GOALS OF BASE 2
+# Release 1.3 less 10% of power on the same workload and period (77.51 mW,
+# slices included), less 15% of placed standard cells (28,768) with the 384
+# spare cells and their ties on top, and a smaller die (8,469,102 um2).
+[[goal]]
+figure = "power_mw"
+max = 69.76
+
+[[goal]]
+figure = "placed_cells"
+max = 24836
+
+[[goal]]
+figure = "die_area_um2"
+max = 8469000

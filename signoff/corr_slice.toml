@@ -54,3 +54,19 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # they run on one core for over an hour on this die.
 [decks]
 extra_rules = false
+
+# GOALS OF BASE 2
+# Release 1.3 less 10% of power on the same workload and period (13.635 mW),
+# less 15% of placed standard cells (20,276) with the 512 spare cells and
+# their ties on top, and a smaller die (1,627,210 um2).
+[[goal]]
+figure = "power_mw"
+max = 12.27
+
+[[goal]]
+figure = "placed_cells"
+max = 17746
+
+[[goal]]
+figure = "die_area_um2"
+max = 1627000

@@ -40,14 +40,14 @@ proc mean_arrival {pins} {
 # PADDING
 # Buffers go in one at a time at the root of a tree, behind its driver,
 # until the mean arrival at its flops reaches the target.
-proc pad_tree {driver pins target name} {
+proc pad_tree {driver pins target name {output X}} {
   set block [ord::get_db_block]
   lassign [$driver getLocation] x y
   set mean [mean_arrival $pins]
   set pads {}
   puts [format "%s: mean arrival %.3f ns before padding, target %.3f ns" $name $mean $target]
   for {set index 0} {$index < 16 && $mean < $target - 0.05} {incr index} {
-    set root_net [[$driver findITerm X] getNet]
+    set root_net [[$driver findITerm $output] getNet]
     set pad_net [new_net ${name}_pad_$index]
     set loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     foreach iterm $loads {
@@ -104,6 +104,30 @@ proc flops_behind {net_name} {
   return $pins
 }
 
+# Clock gates behind a structure net, through the tree that the builder
+# made on it.
+proc gates_behind {net_name} {
+  set gates {}
+  set nets [list [get_nets $net_name]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] eq "sg13g2_slgcp_1"} {
+          lappend gates [[ord::get_db_block] findInst [get_full_name $cell]]
+        } elseif {![get_property $pin is_register_clock]} {
+          foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+            lappend next [get_nets -of_objects $output]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $gates
+}
+
 estimate_parasitics -placement
 foreach name [lsort -dictionary [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] getName] eq "corr_slice" ? [$inst getName] : [continue]}}]] {
@@ -123,11 +147,22 @@ pad_tree [$block findInst u_fab_test_mux/u_cell] $fabric_pins 2.6 fabric_clock
 set north_mean [pad_tree [$block findInst core_clock_north] [flops_behind core_clock_north_net] 3.05 core_clock_north]
 pad_tree [$block findInst core_clock_south] [flops_behind core_clock_south_net] $north_mean core_clock_south
 
-# The clock gates' nets aim at the same mean as the flops beside them.
+# The clock gates' nets aim at the same mean as the flops beside them, and
+# then each gate's own tree does. A gate of a few flops has a short tree, and
+# its flops would otherwise stand up to 0.5 ns ahead of the rest.
 foreach side {north south} {
-  if {[$block findNet core_clock_${side}_gates_net] ne "NULL"} {
-    pad_tree [$block findInst core_clock_${side}_gates] [flops_behind core_clock_${side}_gates_net] $north_mean \
-      core_clock_${side}_gates
+  set gate_net [$block findNet core_clock_${side}_gates_net]
+  if {$gate_net eq "NULL"} {
+    continue
+  }
+  set gates [gates_behind [$gate_net getName]]
+  puts "core_clock_${side}_gates: [llength $gates] clock gates"
+  pad_tree [$block findInst core_clock_${side}_gates] [flops_behind [$gate_net getName]] $north_mean core_clock_${side}_gates
+  foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
+    set pins [flops_behind [[[$gate findITerm GCLK] getNet] getName]]
+    if {[llength $pins]} {
+      pad_tree $gate $pins $north_mean [regsub -all {[^A-Za-z0-9_]} [$gate getName] _] GCLK
+    }
   }
 }
 
