@@ -9,17 +9,15 @@ made them; the run records are in ``runs/``.
 Hand-off
 --------
 
-``make signoff`` rebuilds both levels from nothing, signs them off, applies
-the clock mux ECO to the top and signs it off, runs the project's own checks
-and writes the hand-off folder, ``build/handoff``, at its end; ``make
-handoff`` writes it again from a build whose sign-off has run. Every file is
-made by ``make`` from the committed sources.
+``make signoff`` rebuilds both levels from nothing, signs them off, runs the
+project's own checks and writes the hand-off folder, ``build/handoff``, at
+its end; ``make handoff`` writes it again from a build whose sign-off has
+run. Every file is made by ``make`` from the committed sources.
 
-The top's hand-off views are those of release 1.3: the routed top of
-release 1.2 with the clock mux ECO below (``signoff/cedrela_corr_eco.toml``,
-run r17). The slice's are those of release 1.2. The RTL in ``rtl/`` is the
-released one, without the ECO's patch; the next layout of the top from RTL
-takes ``eco/core_clock_mux.patch`` into ``rtl/core_clock_mux.sv``.
+The hand-off views are those of base 2, both levels laid out again from the
+RTL with the clock mux's NAND merge, clock gates and spare cells (run r19).
+Release 1.3 (the top of release 1.2 with the clock mux ECO on its routed
+database) is rebuilt from its tag, ``v1.3``, with ``make signoff`` there.
 
 .. list-table::
    :header-rows: 1
@@ -31,10 +29,11 @@ takes ``eco/core_clock_mux.patch`` into ``rtl/core_clock_mux.sv``.
      - the flow's GDS step, with the slices' and the SRAMs' GDS merged in
      - streams it in as the block's layout
    * - ``cedrela_corr/cedrela_corr.odb``, ``.def``
-     - the routed top after the hold and antenna ECOs and the clock mux ECO
+     - the routed top, after the hold and antenna ECOs where their lists
+       exist
      - places the block by its DEF, or reads the database in the layout tool
    * - ``cedrela_corr/cedrela_corr.lef``
-     - ``flow/common/abstract.tcl`` on the top after the clock mux ECO
+     - ``flow/common/abstract.tcl`` on the routed top
      - abstract for the chip's floorplan and routing
    * - ``cedrela_corr/cedrela_corr_{slow,typ,fast}.lib``
      - the same script, one corner a session, with the slices' views
@@ -289,31 +288,31 @@ against the RTL, and ``signoff run`` repeats the timing, electrical,
 routing, DRC and LVS checks on it.
 
 A change of function or structure after a release goes the same way, as an
-ECO on the released final database with its own sign-off configuration.
-Release 1.3 is one: the clock mux ECO (``make mux-eco``).
+ECO on the released final database with its own sign-off configuration, a
+``[frozen]`` table against the released DEF and goals on the frozen figures.
+Release 1.3 was one: its clock mux ECO (tag ``v1.3``, run r17) replaced the
+OR merge of the core clock by a NAND of inverted gated clocks on the routed
+top of release 1.2. Base 2 has that change in its RTL.
 
-- Its RTL change is ``eco/core_clock_mux.patch``, which ``make`` applies to
-  a copy of ``rtl/core_clock_mux.sv`` in the build folder; the ECO's design
-  description, benches and sign-off read the copy, and ``rtl/`` stays as
-  released.
-- ``flow/cedrela_corr/eco_clock_mux.tcl`` edits the top's final database:
-  the OR merge gives way to a NAND of the same width in its place, and an
-  inverter goes after each clock gate, legalized into the row above with
-  every standing cell locked. Only the five nets of the changed cells are
-  routed again (incremental global route, then detailed route), and fill is
-  laid again. The flow's report and GDS steps then write the database, DEF,
-  GDS, netlist and parasitics in a variant folder of their own.
-- The cell sizes come from ``make duty-sizes``, which times each size of
-  the merge's cells on the layout's own extracted loads without changing
-  the layout.
-- ``signoff/cedrela_corr_eco.toml`` includes the top's locked limits and
-  its shared settings, starts ``[frozen]`` at the released final DEF, keeps
-  ports, pins, pin order, outline, placement and the clock tree except the
-  named mux cells, and bounds the change: at most 2 cells added, none
-  removed, 1 resized, none moved, 5 nets rerouted. A metal-only change would keep the cell
-placement and base layers of the routed database: spare cells placed before
-routing would be rewired on metal alone, with every other net's wiring held
-as it is; that has not been needed or tried here.
+Spare cells
+~~~~~~~~~~~
+
+Each level carries groups of spare cells for changes in metal alone, placed
+after global placement on a 200 um grid over the free core: two each of
+``inv_2``, ``nand2_1`` and ``nor2_1``, one each of ``a21oi_1``,
+``o21ai_1``, ``a22oi_1``, ``xor2_1`` and ``buf_2``, and one scan flop
+(``sdfrbpq_1``), with four ``tielo`` cells that hold every input low, the
+flop's clock, reset and scan pins included. Outputs are open, and cells,
+ties and tie nets are under dont_touch, so no later step sizes, moves or
+removes them. The flop is on no scan chain. ``make spare-check STAGE=final``
+proves each of these on the final layouts, and ``make spare-table
+STAGE=final`` lists the groups with their places. The table for base 2 is
+``doc/spare_cells.rst``.
+
+To use a spare, the ECO disconnects its inputs from the group's tie net,
+joins them and its output to the nets of the change, and routes only those
+nets again, with every other net's wiring held as it is. Base 2 has not
+needed one, and the metal-only route has not been tried here.
 
 Software sequence
 -----------------

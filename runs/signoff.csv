@@ -28,15 +28,15 @@ cedrela_corr_eco,synth_cells,20971
 cedrela_corr_eco,timed_endpoints,32197
 cedrela_corr_eco,wire_length_um,3.18569e+06
 corr_slice,bench_channel_msps,470.588
-corr_slice,cell_area_um2,546521
-corr_slice,core_area_um2,1.5965e+06
-corr_slice,die_area_um2,1.62721e+06
+corr_slice,cell_area_um2,552550
+corr_slice,core_area_um2,1.54432e+06
+corr_slice,die_area_um2,1.57449e+06
 corr_slice,excepted_endpoints,0
 corr_slice,exceptions,3
-corr_slice,hold_slack_ns,0.015986
+corr_slice,hold_slack_ns,0.049614
 corr_slice,period_ns,8.5
-corr_slice,power_mw,13.6347
-corr_slice,setup_slack_ns,0.657804
-corr_slice,synth_cells,14492
-corr_slice,timed_endpoints,45975
-corr_slice,wire_length_um,1.5201e+06
+corr_slice,power_mw,9.53732
+corr_slice,setup_slack_ns,0.913833
+corr_slice,synth_cells,14103
+corr_slice,timed_endpoints,46305
+corr_slice,wire_length_um,1.47366e+06
