@@ -35,22 +35,10 @@ foreach inst [$block getInsts] {
   set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set area [expr {$area + $cell_area}]
 
-  # The floorplan gives every tied pin a tie cell of its own, and placement
-  # merges those of neighbouring cells up to the fanout limit of 8. A macro
-  # pin keeps its own.
+  # The floorplan gives every tied pin a tie cell of its own.
   if {[$master getName] in {sg13g2_tiehi sg13g2_tielo}} {
-    set cell_loads 0
-    set macro_loads 0
-    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      if {[[$iterm getInst] isBlock]} {
-        incr macro_loads
-      } else {
-        incr cell_loads
-      }
-    }
-    set ties [expr {$macro_loads + int(ceil($cell_loads / 8.0))}]
-    set area [expr {$area + ($ties - 1) * $cell_area}]
+    set loads [llength [[[$inst getFirstOutput] getNet] getITerms]]
+    set area [expr {$area + ($loads - 2) * $cell_area}]
   }
 }
 
