@@ -416,8 +416,8 @@ request for F1 reaches the core after the last round of epoch 1, and the
 mode switch delays the first round of epoch 2. Slice 3 then still has reads
 queued behind the last dump of epoch 1 at the deadline, and they return in
 the same cycles as that dump's done pulses. The packer must let them return
-before it reads the flags of epoch 1. We took the request's sample number
-(15,569, the middle of a 16-sample window) from a simulation of the RTL,
+before it reads the flags of epoch 1. The request's sample number (15,569,
+the middle of a 16-sample window) comes from a simulation of the RTL,
 because the model has no clock. A change in the core's timing can move the
 window, and the case then still shows the deadline but no longer the queued
 reads.

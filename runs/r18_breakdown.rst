@@ -1,10 +1,10 @@
 r18: power and cells of release 1.3 by group and by cause
 ==========================================================
 
-Before base 2 changes anything, we split the power of release 1.3 on the
-sign-off workload (bench run ``workload``, f1, typical corner, 8.5 ns) into
-groups of cells, and counted the placed cells by kind and the repair buffers
-by what put them in. ``make breakdown`` does this from sign-off's power
+Before base 2 changes anything, this run splits the power of release 1.3 on
+the sign-off workload (bench run ``workload``, f1, typical corner, 8.5 ns)
+into groups of cells, and counts the placed cells by kind and the repair
+buffers by what put them in. ``make breakdown`` does this from sign-off's power
 table (``power/instances.tsv`` of the run) and from a list of the cells of
 every database that the layout went through, taking each cell's cause from
 the step where it first appears and from its name. The runs read were

@@ -239,3 +239,14 @@ unless the record says otherwise. Each row has a record of its own.
      - 0
      - 8,469,102 (die)
      - r17_mux_eco
+   * - r18
+     - b839284
+     - both
+     - power by group and placed cells by kind and cause, release 1.3 (make breakdown)
+     -
+     -
+     -
+     -
+     -
+     -
+     - r18_breakdown
