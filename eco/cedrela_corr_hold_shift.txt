@@ -1,4 +1,4 @@
-# Written by scripts/eco_endpoints.py from sign-off's hold report, mode shift, corners fast_1p32V_m40C, typ_1p20V_25C, slow_1p08V_125C, endpoints under 0.050 ns, layout of commit 99875eb.
+# Written by scripts/eco_endpoints.py from sign-off's hold report, mode shift, corners fast_1p32V_m40C, typ_1p20V_25C, slow_1p08V_125C and the 21 entries of the list before, endpoints under 0.050 ns, layout of commit 21c3f12.
 # endpoint, with its hold slack in ns
 u_axil_regs/drops[12]$_DFFE_PP0P_/D # -0.0193
 u_axil_regs/drops[11]$_DFFE_PP0P_/D # -0.0181
@@ -19,5 +19,6 @@ u_axil_regs/high_water[6]$_DFFE_PP0P_/D # 0.0279
 u_axil_regs/overflow$_DFFE_PP0P_/D # 0.0390
 u_axil_regs/drops[0]$_DFFE_PP0P_/D # 0.0392
 u_sample_capture/sample_i[1]$_DFF_PP0_/D # 0.0429
+u_axil_regs/high_water[3]$_DFFE_PP0P_/D # 0.0452
 u_sample_capture/sample_q[1]$_DFF_PP0_/D # 0.0452
 u_sample_capture/sample_q[0]$_DFF_PP0_/D # 0.0495
