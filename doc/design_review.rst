@@ -320,9 +320,9 @@ base 2, and four findings were listed.
        with its inverters inside a frozen tree.
      - Base 2 builds the core tree with the NAND merge in the RTL, so the
        tree and its padding are laid out around it. The clock report
-       checks agreement against its limit, and the goal of 0.75 ns stands
-       in the run record.
-     - r19 (clock report of base 2)
+       checks agreement against its limit: 0.590 ns against 0.8 ns (goal
+       0.75 ns), and hold in f1 at the fast corner is +0.099 ns.
+     - r19 (clock report and sign-off of base 2)
    * - N2
      - The README's size row gave the first estimate (77,000) as a limit
        beside 109,872 measured, with no word on the miss.
@@ -333,9 +333,9 @@ base 2, and four findings were listed.
    * - N3
      - Neither level had spare cells, so no metal-only change was possible.
      - Groups of spare gates and a flop on a 200 um grid over each level's
-       free core, tied, unloaded and under dont_touch, listed in the
-       integration notes; ``make spare-check`` proves them on the final
-       layouts, with a bad case.
+       free core (34 groups in the slice, 31 at the top), tied, unloaded
+       and under dont_touch, listed in ``doc/spare_cells.rst``; ``make
+       spare-check`` proves them on the final layouts, with a bad case.
      - r19 (spare check on both levels)
    * - N4
      - The top had 2 clock gates for 4,278 flops, whose clock took 78% of
@@ -343,5 +343,6 @@ base 2, and four findings were listed.
      - Clock gates written into the top's RTL for the core units whose
        registers load on an enable, each open in shift through
        ``scan_en``; the slice's stage registers load only for a valid
-       slot.
+       slot. The top's own cells fall from 22.97 to 12.01 mW, the slice
+       from 13.64 to 9.69 mW.
      - r18, r19 (power by group before and after)

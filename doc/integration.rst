@@ -94,17 +94,18 @@ Clocks
 - The core clock is made inside the block by a glitch-free mux; the chip
   need not balance anything to it.
 
-From ``make clock-table STAGE=mux_eco`` in run r17, on the top of release
-1.3:
+From ``make clock-table STAGE=final`` in run r19, on the layouts of base 2:
 
-.. include:: ../runs/r17_clock_table.rst
+.. include:: ../runs/r19_clock_table.rst
 
 The project's clock report judges the targets at the slow corner on
-sign-off's extraction (r17): core skew 0.750 ns in f1, f2 and shift, core
-insertion at most 3.429 ns, ``clk_fab`` insertion at most 2.571 ns and F2
-agreement 0.788 ns against 0.8 ns. The clock mux ECO made the core clock
-69 ps (f1) and 91 ps (f2) later than in release 1.2, whose figures were
-3.360 ns and 0.698 ns (r14). In shift the core sinks are those behind the core clock
+sign-off's extraction (r19): core skew 0.640 ns in f1, f2 and shift, core
+insertion at most 3.388 ns, ``clk_fab`` insertion at most 2.659 ns and F2
+agreement 0.590 ns against 0.8 ns (base 2's goal 0.75 ns). Release 1.3 had
+0.750 ns, 3.429 ns, 2.571 ns and 0.788 ns (r17): base 2's core tree is
+built around the NAND merge, and the fabric flops are padded towards the
+core tree's arrival, which costs ``clk_fab`` 88 ps of its insertion.
+In shift the core sinks are those behind the core clock
 mux; ``scan_clk`` also reaches the fabric and sample trees there, which were
 built for their own clocks, and its spread over all of them (1.36 ns) is
 timed by the shift constraints and meets hold.
@@ -163,12 +164,15 @@ extraction with the technology LEF's via resistance, as sign-off extracts,
 scaled to the corner's capacitance. The project's boundary check (``make
 boundary-check``) holds the slack through every slice pin in the flat design
 against the slack through the views, in f1, f2 and shift at the slow and
-fast corners, on sign-off's parasitics. In run r17, on the layouts of
-release 1.3, they agree within 0.022 ns at every pin with less than 0.5 ns
-of slack, against the check's 0.03 ns, as in r14. Flat, every mode meets setup and hold at both corners (worst setup
-+0.088 ns, worst hold +0.016 ns inside the slice).
+fast corners, on sign-off's parasitics. In run r19, on the layouts of
+base 2, they agree within 0.026 ns at every pin with less than 0.5 ns of
+slack, against the check's 0.03 ns (the largest, hold at the fast corner
+through ``u_slice0/code_wdata[4]``, flat 0.432 ns and view 0.458 ns).
+Flat, every mode meets setup and hold at both corners (worst setup
++0.830 ns; worst hold +0.012 ns, the output ``s_axil_bresp[0]`` against
+its budget in shift, and +0.03 ns inside the slices).
 
-.. include:: ../runs/r14_boundary_table.rst
+.. include:: ../runs/r19_boundary_table.rst
 
 The slice LEF states each pin's antenna gate area for the layer on which the
 slice's own wiring reaches the gate, as the layout tool writes it. Sign-off
@@ -176,8 +180,8 @@ counts that gate on every layer of the net, so the top is routed with a
 copy of the LEF that says so (``corr_slice_router.lef`` in the build
 folder); a chip that routes to the slice pins with long wires should do the
 same, or check the pins' nets with the kit's antenna deck on the merged GDS.
-The project's stricter copy of that deck finds no net over 220 in the
-released layouts (run r14), after the antenna ECO below.
+The project's stricter copy of that deck finds no net over 220 in base 2's
+layouts (run r19), after the antenna ECO below.
 
 Resets and test mode
 --------------------
@@ -189,8 +193,8 @@ section says what each does. After ``rst_core_n`` the channels are disabled
 and must be configured again; codes in the code SRAMs are kept.
 
 For scan: set ``test_mode`` and ``scan_en`` high with all three resets high,
-then shift on ``scan_clk`` (the chains are 3,186 flops long through the
-slices, 2,252, 1,050 and 966 in the top's own chains). Keep the resets high
+then shift on ``scan_clk`` (the chains are 3,187 or 3,188 flops long through
+the slices, 2,252, 1,050 and 966 in the top's own chains; r19). Keep the resets high
 through shift. Return ``test_mode`` low only while ``scan_clk`` is stopped,
 then assert and release all three resets before mission traffic.
 
@@ -200,13 +204,12 @@ Mode switch
 The mode switch bench of the requirements (short programmed integrations,
 eight F1/F2 toggles under live samples within 50,000 core cycles, at least
 4.25 ns high and low at the clock mux output, no lost samples, accumulations
-equal to the reference model) ran in run r17 on the RTL with the clock mux
-ECO's patch, on the routed netlists of release 1.3 without delays, and on
-them with the delays of each level's extraction at the slow and the fast
-corner (``make switch-test STAGE=mux_eco`` and ``make switch-test-netlist
-STAGE=mux_eco``). With delays the design's ``clk_pll`` and ``clk_fab`` pins
-lead the bench's clocks by the corner's mean ``clk_fab`` arrival, from
-which the port budgets count.
+equal to the reference model) ran in run r19 on the RTL of base 2, on its
+routed netlists without delays, and on them with the delays of each level's
+extraction at the slow and the fast corner (``make switch-test`` and
+``make switch-test-netlist STAGE=final``). With delays the design's
+``clk_pll`` and ``clk_fab`` pins lead the bench's clocks by the corner's
+mean ``clk_fab`` arrival, from which the port budgets count.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +219,7 @@ which the port budgets count.
      - frames, lost
      - mux output, narrowest high / low
      - slice 0 clock pin, narrowest high / low
-   * - RTL with the patch
+   * - RTL
      - 18, 2,935 core cycles
      - 9 matched, none lost
      - 4.250 / 4.250 ns
@@ -229,28 +232,31 @@ which the port budgets count.
    * - routed, slow corner delays
      - 18, 2,935
      - 9 matched, none lost
-     - 4.252 / 4.248 ns
-     - 4.258 / 4.242 ns
+     - 4.242 / 4.258 ns
+     - 4.238 / 4.262 ns
    * - routed, fast corner delays
      - 18, 2,935
      - 9 matched, none lost
-     - 4.248 / 4.252 ns
-     - 4.253 / 4.247 ns
+     - 4.243 / 4.257 ns
+     - 4.244 / 4.256 ns
 
 The accumulations equal the reference model's in every run (a mismatch stops
-the bench). With delays a phase falls up to 8 ps short of 4.25 ns at the
-slow corner and 3 ps at the fast one, in every F1 cycle and not only at
-switches, so the bench fails. The limit is exactly half the F1 period, and
-the bench's ``clk_pll`` has exactly even duty, so the rise and fall delays of
-the whole path from the pin must agree within the bench's 1 ps. In release
-1.2 the OR merge and the test mux fell 74 and 58 ps later than they rose,
-which left a low phase of 4.167 ns (slow) and 4.218 ns (fast) (r15). The
-ECO's NAND merge and inverters bring the mux output within 2 ps, and the
-core tree between the mux and the slice pins, which the ECO keeps as it is,
-adds 5 to 6 ps (r17). The chip's own clock duty cycle at ``clk_pll`` adds
-to this; the miss is open in ``signoff/pending``. The minimum pulse width
-checks of the mux output and of every register clock pin are part of the
-sign-off's timing and pass.
+the bench). With delays the high phase falls up to 8 ps short of 4.25 ns at
+the mux output and 12 ps at the slice pin, in every F1 cycle and not only
+at switches, so the bench fails. The limit is exactly half the F1 period,
+and the bench's ``clk_pll`` has exactly even duty, so the rise and fall
+delays of the whole path from the pin must agree within the bench's 1 ps.
+In release 1.2 the OR merge and the test mux fell 74 and 58 ps later than
+they rose (r15); release 1.3's ECO, a NAND merge behind inverters sized on
+that layout's loads, came within 2 ps at the mux output and 8 ps at the
+slice pin (r17). Base 2 has that merge in its RTL, and its new tree puts a
+leaf buffer ahead of the ``clk_pll`` gate that falls earlier than it rises
+(``make duty-path STAGE=final``). Sizing the merge on base 2's loads and
+laying the top out again moved the balance by about 14 ps the other way,
+so no size holds from one layout to the next (r19). The chip's own clock
+duty cycle at ``clk_pll`` adds to this; the miss is open in
+``signoff/pending``. The minimum pulse width checks of the mux output and
+of every register clock pin are part of the sign-off's timing and pass.
 
 ECO flow
 --------

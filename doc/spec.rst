@@ -123,7 +123,16 @@ The slice was once built with a hold margin of 0.15 ns, which took 2,539
 hold buffers where the 0.1 ns that sign-off needs took 216 (run r09); that
 margin was a flow error, and is gone. Since the flow times the vias as
 sign-off does (run r13) the slice takes 363 hold buffers at the same margin.
-Recovering area and power beyond it is left for later.
+
+Base 2 (run r19, table by kind in its record) places 20,253 cells a slice
+and 27,876 at the top, spares aside, 108,888 in all. Its clock gates (189 a
+slice, 47 at the top) took out the enable multiplexers of the gated flops,
+synthesis's buffers go at the floorplan, and the repair buffers are 4,439
+a slice and 5,649 at the top, most of them fanout trees that placement
+builds under Liberty's fanout limit of 8. Each level also carries spare
+cells with their ties (544 a slice, 496 at the top). Power on the
+workload fell by 29% in the slice and 34% at the top; the cell count by
+0.1% and 3.1%.
 
 Data flow
 ---------

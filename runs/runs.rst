@@ -250,3 +250,14 @@ unless the record says otherwise. Each row has a record of its own.
      -
      -
      - r18_breakdown
+   * - r19
+     - ba9f1f2
+     - both
+     - base 2: both levels from the RTL with clock gates, the clock mux in the RTL and spare cells; make signoff from clean checkouts of 21c3f12 and ba9f1f2; sign-off (slow corner, f1)
+     - +0.838 (slice), +1.029 (top)
+     - 0.000
+     - +0.033 (slice), +0.070 (top)
+     - 0 tracks
+     - 0
+     - 1,613,152 (slice die), 8,382,240 (top die)
+     - r19_base2

@@ -1,18 +1,18 @@
 name,figure,value
 cedrela_corr,bench_channel_msps,470.588
-cedrela_corr,cell_area_um2,497024
-cedrela_corr,core_area_um2,8.39011e+06
-cedrela_corr,die_area_um2,8.4691e+06
+cedrela_corr,cell_area_um2,503298
+cedrela_corr,core_area_um2,8.30347e+06
+cedrela_corr,die_area_um2,8.38224e+06
 cedrela_corr,excepted_endpoints,1428
 cedrela_corr,exceptions,18
-cedrela_corr,hold_slack_ns,0.050199
+cedrela_corr,hold_slack_ns,0.070214
 cedrela_corr,max_delays_ns,65.5
 cedrela_corr,period_ns,8.5
-cedrela_corr,power_mw,77.5027
-cedrela_corr,setup_slack_ns,0.089626
-cedrela_corr,synth_cells,20971
-cedrela_corr,timed_endpoints,32197
-cedrela_corr,wire_length_um,3.18566e+06
+cedrela_corr,power_mw,50.808
+cedrela_corr,setup_slack_ns,1.02902
+cedrela_corr,synth_cells,19212
+cedrela_corr,timed_endpoints,32332
+cedrela_corr,wire_length_um,3.1677e+06
 cedrela_corr_eco,bench_channel_msps,470.588
 cedrela_corr_eco,cell_area_um2,497060
 cedrela_corr_eco,core_area_um2,8.39011e+06
@@ -28,15 +28,15 @@ cedrela_corr_eco,synth_cells,20971
 cedrela_corr_eco,timed_endpoints,32197
 cedrela_corr_eco,wire_length_um,3.18569e+06
 corr_slice,bench_channel_msps,470.588
-corr_slice,cell_area_um2,552550
-corr_slice,core_area_um2,1.54432e+06
-corr_slice,die_area_um2,1.57449e+06
+corr_slice,cell_area_um2,554738
+corr_slice,core_area_um2,1.58258e+06
+corr_slice,die_area_um2,1.61315e+06
 corr_slice,excepted_endpoints,0
 corr_slice,exceptions,3
-corr_slice,hold_slack_ns,0.049614
+corr_slice,hold_slack_ns,0.032743
 corr_slice,period_ns,8.5
-corr_slice,power_mw,9.53732
-corr_slice,setup_slack_ns,0.913833
+corr_slice,power_mw,9.69103
+corr_slice,setup_slack_ns,0.837966
 corr_slice,synth_cells,14103
 corr_slice,timed_endpoints,46305
-corr_slice,wire_length_um,1.47366e+06
+corr_slice,wire_length_um,1.49331e+06
