@@ -163,7 +163,7 @@ Findings
   pins and reset pins, against a neighbour's switching flipping them
   (RSZ-9970), and its tie sharing removed none of them
   (``share_tie_cells -max_fanout 8`` after repair_design, RSZ-9491: 0
-  removed). A sharing script of our own merged 423 of them after
+  removed). A sharing script written for the trial merged 423 of them after
   repair_design, and the tree step split 415 of them again (RSZ-9912: too
   many pins or too much wire). The kit has no scan flop without a reset
   pin, so the ties stay as the router leaves them.

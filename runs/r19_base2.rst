@@ -199,6 +199,13 @@ the 1,618 core flops behind the new gates take 0.23 mW (0.14 uW a flop)
 against 4.70 uW a flop before, and the 634 core flops left ungated take
 3.10 mW; the four slices, 38.76 mW, are three quarters of the total.
 
+Power recovery by downsizing off the critical paths was not run at either
+level. The cells that it could resize, the logic, repair and hold buffers,
+take 0.90 mW of the slice's 9.69 mW and 0.27 mW of the top's own
+12.01 mW, against 8.58 mW and 11.74 mW in the flops, clock tree and
+clock gates, so at most a part of that 9% and 2% could come back; the
+clock gates were the larger step.
+
 .. list-table:: Cells by kind, base 2
    :header-rows: 1
 
