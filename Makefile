@@ -1080,8 +1080,13 @@ project-checks-test:
 	$(call expect_failure,duty_sizes,python3 scripts/duty_sizes.py --folder tests/cases/duty_sizes_bad,\
 	  tests/cases/duty_sizes_bad/expected.txt)
 	$(call stage_views,cedrela_corr,final)
-	$(call expect_failure,duty_sizes_netlist,$(flat_inputs) FLAT_STAGE=final FLAT_TOP_NETLIST=$(VERIFY)/cedrela_corr/final/netlist.v \
-	  FLAT_TOP_SPEF=$(VERIFY)/cedrela_corr/final/parasitics.spef FLAT_MODE=f1 FLAT_CORNERS=slow DUTY_SIZES_TSV=$(BAD)/duty_sizes.tsv \
+	@# The final netlist and parasitics with the merge's inverter renamed, as
+	@# a netlist from before the merge had its inverters.
+	@mkdir -p $(BAD)
+	sed 's|\\u_clock_mux/u_pll_invert |\\u_clock_mux/u_pll_removed |' $(VERIFY)/cedrela_corr/final/netlist.v > $(BAD)/duty_sizes_netlist.v
+	sed 's|u_clock_mux\\/u_pll_invert$$|u_clock_mux\\/u_pll_removed|' $(VERIFY)/cedrela_corr/final/parasitics.spef > $(BAD)/duty_sizes_netlist.spef
+	$(call expect_failure,duty_sizes_netlist,$(flat_inputs) FLAT_STAGE=final FLAT_TOP_NETLIST=$(BAD)/duty_sizes_netlist.v \
+	  FLAT_TOP_SPEF=$(BAD)/duty_sizes_netlist.spef FLAT_MODE=f1 FLAT_CORNERS=slow DUTY_SIZES_TSV=$(BAD)/duty_sizes.tsv \
 	  $(call check_script,$(PROJECT)/scripts/duty_sizes.tcl),tests/cases/duty_sizes_bad/expected_netlist.txt)
 	$(call expect_failure,clock_table,$(flat_inputs) FLAT_MODE=f1 FLAT_CORNERS=slow \
 	  FLAT_SDC=tests/cases/clock_table_bad/cedrela_corr_f1.sdc CLOCK_TABLE_TSV=$(BAD)/clock_table.tsv \
