@@ -357,7 +357,12 @@ Project checks
     PASS no antenna ratio over 220 in cedrela_corr                (antenna_check: 0 over 220, 0 between 200 and 220)
 
 Every check passes but the mode switch bench with delays, which is listed
-in ``signoff/pending``.
+in ``signoff/pending``. ``make project-checks-test STAGE=final`` on the same
+build shows each of the 25 checks failing on its bad input. One bad input
+had to change: the duty sizes on a netlist took the final netlist, which
+lacked the merge's inverters before base 2 and now has them, so the case
+renames the inverter in a copy of the netlist and its parasitics
+(4c781ed).
 
 Release run
 -----------
