@@ -74,6 +74,12 @@ item is open only because the slice's report is. Both counts include the
 spare cells with their ties (544 in the slice, 496 at the top); the goals
 were set with 512 and 384, which changes nothing in the verdict.
 
+The slice's gated stage registers hold stale values, or X after reset,
+until their first valid slot. Sign-off's gate-level simulation runs the
+synthesized and the final netlist of each level from three random start
+states and from all ones, and every bench case passes from each (the
+``gatesim`` items of both reports).
+
 Before and after
 ----------------
 
