@@ -883,6 +883,29 @@ BAD_BREAKDOWN_RUN = python3 $(PROJECT)/scripts/power_breakdown.py --level corr_s
   --out $(BAD)/breakdown
 breakdown-test:
 	$(call expect_failure,power_breakdown,$(BAD_BREAKDOWN_RUN),$(BAD_BREAKDOWN)/expected.txt)
+
+# CELL FLOOR
+# The fewest placed cells that a level's final netlist allows at Liberty's
+# fanout limit of 8: its flops and logic as they are, the fewest buffers that
+# keep every net within the limit, ties shared up to it, and the diodes and
+# spare cells as placed. It is held against the level's goal of placed cells.
+CELL_FLOOR_LIBS_corr_slice = $(VIEW_LIBS_typ)
+CELL_FLOOR_LIBS_cedrela_corr = $(VIEW_LIBS_typ) $(SLICE_VIEWS)/corr_slice_typ.lib
+BAD_CELL_FLOOR := $(PROJECT)/tests/cases/cell_floor_bad
+BAD_CELL_FLOOR_RUN = python3 $(PROJECT)/scripts/cell_floor.py --level bad --netlist $(BAD_CELL_FLOOR)/cedrela_corr.v \
+  --def $(BAD_CELL_FLOOR)/cedrela_corr.def --liberty $(VIEW_LIBS_typ) --out $(BAD)/cell_floor.rst
+
+.PHONY: cell-floor cell-floor-test
+cell-floor:
+	@case $(LEVEL) in corr_slice|cedrela_corr) ;; \
+	  *) echo "FAIL cell_floor: no level $(LEVEL)"; exit 1;; esac
+	@mkdir -p $(BUILD)/cell_floor
+	python3 $(PROJECT)/scripts/cell_floor.py --level $(LEVEL) --netlist $(BUILD)/$(LEVEL)/final/final.v \
+	  --def $(BUILD)/$(LEVEL)/final/final.def --liberty $(CELL_FLOOR_LIBS_$(LEVEL)) --fanout 8 \
+	  --config signoff/$(LEVEL).toml --out $(BUILD)/cell_floor/$(LEVEL).rst
+
+cell-floor-test:
+	$(call expect_failure,cell_floor,$(BAD_CELL_FLOOR_RUN),$(BAD_CELL_FLOOR)/expected.txt)
 # SPARE CELLS
 # Placement lists the spare cells that it puts on each level's grid
 # (flow/common/spare_cells.tcl) in the level's spares.tsv. At STAGE every
@@ -1097,6 +1120,7 @@ project-checks-test:
 	$(call expect_failure,worst_paths,python3 scripts/worst_paths.py --level tests/cases/worst_paths_bad/corr_slice.toml \
 	  tests/cases/worst_paths_bad/out tests/cases/worst_paths_bad/corr_slice.def,tests/cases/worst_paths_bad/expected.txt)
 	$(call expect_failure,power_breakdown,$(BAD_BREAKDOWN_RUN),$(BAD_BREAKDOWN)/expected.txt)
+	$(call expect_failure,cell_floor,$(BAD_CELL_FLOOR_RUN),$(BAD_CELL_FLOOR)/expected.txt)
 	@mkdir -p $(BAD)/antenna
 	$(ANTENNA_PYTHON) tests/cases/antenna_check_bad/make_case.py $(BAD)/antenna/antenna_check_bad.gds
 	$(call expect_failure,antenna_check,$(ANTENNA_PYTHON) scripts/antenna_check.py \
