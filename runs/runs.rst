@@ -261,3 +261,14 @@ unless the record says otherwise. Each row has a record of its own.
      - 0
      - 1,613,152 (slice die), 8,382,240 (top die)
      - r19_base2
+   * - r20
+     - 9ed4b02, 8eda0c0
+     - both
+     - trials on base 2: downsizing after the tree at both levels (the slice to sign-off timing and power, the top to sign-off timing), the top with timing-driven placement off and with lower repair margins (cell counts); the floor of the placed-cell count of base 2's layouts (make cell-floor)
+     - +0.859 (slice with downsizing), -0.661 (top with downsizing)
+     -
+     - +0.035 (slice with downsizing)
+     -
+     -
+     -
+     - r20_trials
