@@ -429,7 +429,7 @@ ci-place: slice-check check-floorplan-test
 # slice on its placed DEF, the top on its synthesized netlist with slice
 # views from placement.
 .PHONY: ci model-test bench-check early-check
-ci: model-test bench-check switch-test ci-place early-check
+ci: model-test bench-check switch-test ci-place early-check breakdown-test cell-floor-test
 
 model-test:
 	python3 model/selftest.py
