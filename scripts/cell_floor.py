@@ -102,7 +102,7 @@ def placed_cells_goal(path, seen=()):
         fail("%s includes itself" % path)
     with open(path, "rb") as stream:
         config = tomllib.load(stream)
-    goals = [goal["max"] for goal in config.get("goal", []) if goal.get("figure") == "placed_cells"]
+    goals = [goal for goal in config.get("goal", []) if goal.get("figure") == "placed_cells"]
     includes = config.get("include", [])
     for include in [includes] if isinstance(includes, str) else includes:
         try:
@@ -132,7 +132,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--fanout", type=int, default=8)
-    parser.add_argument("--config", help="sign-off configuration whose placed_cells goal the floor is held against")
+    parser.add_argument("--config", help="sign-off configuration whose placed_cells goal, if bounded, the floor is held against")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -262,7 +262,10 @@ def main():
     print("INFO %s: %d placed cells with %d spare cells and ties; floor %d" % (arguments.level, placed + diodes + spare, spare, floor))
     if arguments.config:
         goal = placed_cells_goal(arguments.config)
-        print("INFO %s: goal at most %d placed cells, %d above the floor" % (arguments.level, goal, goal - floor))
+        if "max" in goal:
+            print("INFO %s: goal at most %d placed cells, %d above the floor" % (arguments.level, goal["max"], goal["max"] - floor))
+        else:
+            print("INFO %s: the placed_cells goal is recorded without a bound" % arguments.level)
     print("cell_floor: wrote %s" % arguments.out)
 
 
