@@ -346,3 +346,26 @@ base 2, and four findings were listed.
        slot. The top's own cells fall from 22.97 to 12.01 mW, the slice
        from 13.64 to 9.69 mW.
      - r18, r19 (power by group before and after)
+
+Targets of base 2 that stay open
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - id
+     - target
+     - state
+     - runs
+   * - T1
+     - Placed standard cells 15% below release 1.3 at each level: at most
+       17,234 in the slice and 24,452 at the top, or 17,746 and 24,836
+       with the planned spare cells and their ties.
+     - Missed. The slice places 20,797 cells and the top 28,372 with their
+       spares (20,253 and 27,876 without). With the flops and logic as
+       they are, the fewest buffers that the fanout limit of 8 allows and
+       ties shared eight to a tie, the floor is 17,668 and 22,332, before
+       309 and 983 hold buffers. Six attempts moved the counts by under
+       6%. The sign-off records the count without a bound since r21.
+     - r19 (counts), r20 (``make cell-floor`` and trials), r21

@@ -14,10 +14,13 @@ project's own checks and writes the hand-off folder, ``build/handoff``, at
 its end; ``make handoff`` writes it again from a build whose sign-off has
 run. Every file is made by ``make`` from the committed sources.
 
-The hand-off views are those of base 2, both levels laid out again from the
-RTL with the clock mux's NAND merge, clock gates and spare cells (run r19).
-Release 1.3 (the top of release 1.2 with the clock mux ECO on its routed
-database) is rebuilt from its tag, ``v1.3``, with ``make signoff`` there.
+The hand-off views are those of release 2.0 (tag ``v2.0``), which is base 2:
+both levels laid out again from the RTL with the clock mux's NAND merge,
+clock gates and spare cells (run r19), and signed off for release from a
+clean build of commit b8bcc1b (run r21). The run record of r21 lists the
+hand-off folder and the md5 of each level's final DEF. Release 1.3 (the top
+of release 1.2 with the clock mux ECO on its routed database) is rebuilt
+from its tag, ``v1.3``, with ``make signoff`` there.
 
 .. list-table::
    :header-rows: 1
@@ -312,13 +315,16 @@ flop's clock, reset and scan pins included. Outputs are open, and cells,
 ties and tie nets are under dont_touch, so no later step sizes, moves or
 removes them. The flop is on no scan chain. ``make spare-check STAGE=final``
 proves each of these on the final layouts, and ``make spare-table
-STAGE=final`` lists the groups with their places. The table for base 2 is
-``doc/spare_cells.rst``.
+STAGE=final`` lists the groups with their places. The table for release
+2.0 is ``doc/spare_cells.rst``.
 
 To use a spare, the ECO disconnects its inputs from the group's tie net,
 joins them and its output to the nets of the change, and routes only those
-nets again, with every other net's wiring held as it is. Base 2 has not
-needed one, and the metal-only route has not been tried here.
+nets again, with every other net's wiring held as it is. Release 2.0 has
+not needed one. The metal-only route has not been tried on either level, so
+the first such ECO must also prove that the router leaves the base layers
+and every other net unchanged (a DEF comparison of components and a GDS
+comparison of the base layers against the released layout).
 
 Software sequence
 -----------------

@@ -1,7 +1,7 @@
-.. Written by scripts/spare_table.py (make spare-table STAGE=final) in run r19, on the final layouts of commit ba9f1f2.
+.. Written by scripts/spare_table.py (make spare-table STAGE=final) in run r19, on the final layouts of commit ba9f1f2, and written again in run r21 from the same layouts of commit b8bcc1b with the same rows.
 
-Spare cells of base 2
-=====================
+Spare cells of release 2.0
+==========================
 
 The groups of spare cells on each level's final layout, with the place of
 each group's lower left corner in um from the die's origin. The integration

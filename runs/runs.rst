@@ -272,3 +272,14 @@ unless the record says otherwise. Each row has a record of its own.
      -
      -
      - r20_trials
+   * - r21
+     - b8bcc1b
+     - both
+     - release 2.0: make signoff from a clean checkout (SIGNOFF PASS at both levels, r19's final DEFs byte for byte) and signoff run --release at both levels (SIGNOFF PASS); the placed-cell goal recorded without a bound
+     - +0.838 (slice), +1.029 (top)
+     - 0.000
+     - +0.033 (slice), +0.070 (top)
+     - 0 tracks
+     - 0
+     - 1,613,152 (slice die), 8,382,240 (top die)
+     - r21_release
