@@ -91,10 +91,28 @@ constraints of f1, f2 and shift. ``make spare-table STAGE=final`` on this
 build gives the same rows as ``doc/spare_cells.rst``. No metal-only ECO
 was run.
 
+Build of the tagged commit
+--------------------------
+
+Tag ``v2.0`` is on commit 73a5292, which differs from b8bcc1b only in the
+README, the documents and the run records. ``make signoff`` ran again from
+a clean checkout of 73a5292 (1 h 34 min 11 s, with CI running beside it),
+and ``signoff run --release`` on that build once more.
+
+::
+
+    SIGNOFF PASS corr_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS cedrela_corr: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS corr_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cedrela_corr: 31 passed; not applicable: frozen, rebuilt, faults
+
+The final DEFs and those in the hand-off folder have the md5s above, the
+GDS streams match with their date fields set to zero, ``runs/signoff.csv``
+came out the same, and the project checks gave the same 70 PASS and 2 FAIL
+lines.
+
 Not run
 -------
 
-- ``make signoff`` on the commit that is tagged ``v2.0``, which differs
-  from b8bcc1b in documents and run records only.
 - The kit's extra DRC rules, left out above 10,000 cells as at every
   release (``decks.extra_rules``).

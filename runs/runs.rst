@@ -273,9 +273,9 @@ unless the record says otherwise. Each row has a record of its own.
      -
      - r20_trials
    * - r21
-     - b8bcc1b
+     - b8bcc1b, 73a5292
      - both
-     - release 2.0: make signoff from a clean checkout (SIGNOFF PASS at both levels, r19's final DEFs byte for byte) and signoff run --release at both levels (SIGNOFF PASS); the placed-cell goal recorded without a bound
+     - release 2.0: make signoff from clean checkouts of b8bcc1b and of the tagged 73a5292 (SIGNOFF PASS at both levels, r19's final DEFs byte for byte) and signoff run --release at both levels on each build (SIGNOFF PASS); the placed-cell goal recorded without a bound
      - +0.838 (slice), +1.029 (top)
      - 0.000
      - +0.033 (slice), +0.070 (top)
