@@ -193,6 +193,12 @@ Fabric registers
      -
      - block identifier
    * -
+     - 7:4
+     - revision
+     - 1
+     - metal revision of the base layers: 0 in release 2.0, 1 in release
+       2.1
+   * -
      - 3:0
      - taps
      - 7
@@ -222,6 +228,12 @@ Fabric registers
      - core_reset
      - 0
      - the core domain was reset
+   * -
+     - 5
+     - mode
+     - 0
+     - the mode of the current epoch (``CORE_STATUS.mode``) changed: the
+       first epoch of a new mode has begun (release 2.1)
    * - ``STREAM_STATUS``
      - 9:0
      - level
@@ -235,6 +247,22 @@ Fabric registers
 
 ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``. An event that arrives in the
 same cycle as a write of 1 to its bit sets the bit.
+
+The ``mode`` bit (release 2.1) lets software rewrite the channel registers
+for a new mode during the first epoch of that mode, since those writes
+apply at the next epoch boundary. ``CORE_STATUS.mode`` reaches the fabric
+domain through a two-flop synchronizer and two more ``clk_fab`` stages, so
+the bit is set on the 4th or 5th rising edge of ``clk_fab`` after the core's
+mode changes, and ``irq`` follows one edge later. A change counts only while
+the link to the core domain is up and was up one cycle before. Hence:
+
+* a fabric reset alone never sets the bit, although its stages restart at 0
+  while the core stays in F2;
+* a core reset in F2 sets ``core_reset`` (bit 4), as in release 2.0, and
+  never sets ``mode``, although the core's mode returns to F1. Once the link
+  is up again, ``CORE_STATUS.mode`` reads 0 and the next switch to F2 sets
+  the bit again;
+* a sample reset does not touch the bit.
 
 Sample domain registers
 ~~~~~~~~~~~~~~~~~~~~~~~

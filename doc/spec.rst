@@ -529,6 +529,12 @@ toggle change.
        the next whole epoch. The schedule in the sample domain and the core
        state are kept.
 
+From release 2.1, ``IRQ_STATUS.mode`` reports a change of the current
+epoch's mode only while the fabric's link to the core is up and was up a
+cycle before. A fabric reset alone therefore never sets it, and a core reset
+in F2 sets ``IRQ_STATUS.core_reset`` but not ``mode`` (the interface notes
+give the register).
+
 Mode switch
 -----------
 
@@ -539,6 +545,18 @@ cycles of its own clock later, and the core clock is stopped for about one
 sample period, which leaves one or two extra samples in the FIFO. The first
 round of the new epoch is issued in the new mode. Catch-up rounds drain the
 backlog within a few slots.
+
+From release 2.1 the fabric side reports the first epoch of a new mode as
+``IRQ_STATUS.mode``. The current epoch's mode (``epoch_control``'s mode,
+read as ``CORE_STATUS.mode``) crosses into ``clk_fab`` through a two-flop
+synchronizer, the crossing check's synchroniser scheme, followed by two
+stages whose difference is the event. The extra stage makes the event lag
+the link's own reset detection, so that a core reset, which clears the mode
+and takes the link down at the same time, is never seen as a change. The
+synchronizer and stages are spare flops of release 2.0, joined by a
+metal-only ECO. Its first stage is named in the ECO's mapping list
+(``eco/cedrela_corr_rev1_map.tsv``), not by the ``meta`` name of the RTL,
+and the shift constraints and the scan test read it from there.
 
 Floorplan
 ---------
@@ -582,6 +600,11 @@ Each slice has two chains and the top one per domain (core, fabric, sample),
 11 in all, stitched by location after global placement. No chain ends on a
 synchronizer's first stage, and every clock gate takes ``scan_en`` as its test
 enable. The flops of ``core_clock_mux`` are not scanned.
+
+Release 2.1 stitches its six new flops into the fabric chain (chain 9) by
+metal, between ``core_link_was_up`` and ``taken[9]`` of the result FIFO, so
+that chain is six flops longer than in release 2.0. The other spare flops
+stay off the chains.
 
 Verification
 ------------
