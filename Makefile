@@ -316,23 +316,23 @@ HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 SDC_LIBS_corr_slice = $(VIEW_LIBS_slow)
 SDC_LIBS_cedrela_corr = $(VIEW_LIBS_slow) $(SLICE_VIEWS)/corr_slice_slow.lib
 
-# $(call handoff_level,LEVEL,LAYOUT,SIGNOFF RUN)
+# $(call handoff_level,LEVEL,LAYOUT,SIGNOFF RUN[,CONSTRAINTS PREFIX,FOLDER])
 define handoff_level
-	rm -rf $(HANDOFF)/$(1)
-	mkdir -p $(HANDOFF)/$(1)/constraints $(HANDOFF)/$(1)/parasitics
-	for kind in odb def gds v; do cp $(2).$$kind $(HANDOFF)/$(1)/$(1).$$kind; done
+	rm -rf $(HANDOFF)/$(or $(5),$(1))
+	mkdir -p $(HANDOFF)/$(or $(5),$(1))/constraints $(HANDOFF)/$(or $(5),$(1))/parasitics
+	for kind in odb def gds v; do cp $(2).$$kind $(HANDOFF)/$(or $(5),$(1))/$(1).$$kind; done
 	for corner in $(HANDOFF_CORNERS); do \
 	  spef=$(3)/parasitics/$$corner.spef; \
 	  [ -f $$spef ] || { echo "FAIL handoff: $$spef is missing; run the level's sign-off first"; exit 1; }; \
 	  [ $$spef -nt $(2).odb ] || { echo "FAIL handoff: $$spef is older than the layout"; exit 1; }; \
-	  cp $$spef $(HANDOFF)/$(1)/parasitics/$(1)_$$corner.spef; \
+	  cp $$spef $(HANDOFF)/$(or $(5),$(1))/parasitics/$(1)_$$corner.spef; \
 	done
 	for mode in $(MODES); do \
-	  SDC_ODB=$(2).odb SDC_LIBS="$(SDC_LIBS_$(1))" SDC_MODE_SDC=constraints/$(1)_$$mode.sdc \
-	    SDC_OUTPUT=$(HANDOFF)/$(1)/constraints/$(1)_$$mode.sdc \
-	    $(call pnr_script,$(PROJECT)/scripts/write_mode_sdc.tcl) > $(HANDOFF)/$(1)/constraints/$(1)_$$mode.log 2>&1 \
-	    || { grep -E '^FAIL|rror' $(HANDOFF)/$(1)/constraints/$(1)_$$mode.log; exit 1; }; \
-	  rm $(HANDOFF)/$(1)/constraints/$(1)_$$mode.log; \
+	  SDC_ODB=$(2).odb SDC_LIBS="$(SDC_LIBS_$(1))" SDC_MODE_SDC=$(or $(4),constraints/$(1))_$$mode.sdc \
+	    SDC_OUTPUT=$(HANDOFF)/$(or $(5),$(1))/constraints/$(1)_$$mode.sdc \
+	    $(call pnr_script,$(PROJECT)/scripts/write_mode_sdc.tcl) > $(HANDOFF)/$(or $(5),$(1))/constraints/$(1)_$$mode.log 2>&1 \
+	    || { grep -E '^FAIL|rror' $(HANDOFF)/$(or $(5),$(1))/constraints/$(1)_$$mode.log; exit 1; }; \
+	  rm $(HANDOFF)/$(or $(5),$(1))/constraints/$(1)_$$mode.log; \
 	done
 endef
 
@@ -347,10 +347,11 @@ handoff: slice-views top-views
 # SIGN-OFF
 # Both levels are rebuilt from nothing and signed off, the slice first,
 # because the top's sign-off reads the slice's report. The project's own
-# checks then run on the final layouts.
+# checks then run on the final layouts. Release 2.1's ECO follows on the
+# top's final layout, with its sign-off, checks and hand-off.
 .PHONY: signoff
 signoff:
-	rm -rf $(BUILD)/corr_slice $(BUILD)/cedrela_corr $(BUILD)/verify $(HANDOFF)
+	rm -rf $(BUILD)/corr_slice $(BUILD)/cedrela_corr $(BUILD)/verify $(HANDOFF) $(REV1)
 	$(MAKE) --no-print-directory slice-views top-views
 	status=0; \
 	signoff run signoff/corr_slice.toml -j $(THREADS) --out $(BUILD)/signoff/corr_slice $(SIGNOFF_ARGS) || status=1; \
@@ -359,6 +360,11 @@ signoff:
 	$(MAKE) --no-print-directory -k -j 4 project-checks STAGE=final > $(BUILD)/signoff/project_checks_final.log 2>&1 || status=1; \
 	cat $(BUILD)/signoff/project_checks_final.log; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory rev1-synth rev1-eco || status=1; \
+	signoff run signoff/cedrela_corr_rev1.toml -j $(THREADS) --out $(REV1_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory rev1-project-checks > $(BUILD)/signoff/project_checks_rev1.log 2>&1 || status=1; \
+	cat $(BUILD)/signoff/project_checks_rev1.log; \
+	$(MAKE) --no-print-directory rev1-handoff || status=1; \
 	exit $$status
 
 # LEVEL TARGETS
@@ -451,6 +457,11 @@ early-check: $(BUILD)/corr_slice/place/place.odb
 STAGE ?= place
 SLICE_STAGE = $(STAGE)
 DESIGN_JSON = $(PROJECT)/design.json
+# The simulations read their bench and cases relative to the scripts'
+# folder; a patched copy of the project (make rev1-src) has its own.
+CHECK_SCRIPTS ?= scripts
+# The top's constraints of each mode are TOP_SDC_MODE.sdc.
+TOP_SDC ?= constraints/cedrela_corr
 RTL_CASE = rtl
 LONG_RUN_STAGE ?= rtl
 VERIFY_THREADS := 4
@@ -490,7 +501,7 @@ flat_inputs = FLAT_STAGE=$(STAGE) FLAT_LIBS_slow="$(VIEW_LIBS_slow)" FLAT_LIBS_f
 define mode_sdcs
 	@mkdir -p $(2)
 	@for mode in $(MODES); do \
-	  SDC_ODB=$(BUILD)/cedrela_corr/$(1)/$(1).odb SDC_LIBS="$(SDC_LIBS_cedrela_corr)" SDC_MODE_SDC=constraints/cedrela_corr_$$mode.sdc \
+	  SDC_ODB=$(BUILD)/cedrela_corr/$(1)/$(1).odb SDC_LIBS="$(SDC_LIBS_cedrela_corr)" SDC_MODE_SDC=$(TOP_SDC)_$$mode.sdc \
 	    SDC_OUTPUT=$(2)/cedrela_corr_$$mode.sdc SDC_CLOCK_TREE=$(if $(filter floorplan place,$(1)),0,1) \
 	    $(call check_script,$(PROJECT)/scripts/write_mode_sdc.tcl) > $(2)/$$mode.log 2>&1 \
 	    || { grep -E '^FAIL|rror' $(2)/$$mode.log; echo "FAIL no $$mode constraints at stage $(1)"; exit 1; }; \
@@ -533,7 +544,7 @@ project-checks: scan-test reset-check reset-paths flat-timing boundary-check clo
 # The mode switch bench, which watches the clock at the mux output.
 switch-test: $(DESIGN_JSON)
 	DESIGN_JSON=$(DESIGN_JSON) SIMULATE="$(call four_state_sim,$(VERIFY)/switch/$(RTL_CASE)/files.f,switch_tb)" \
-	  python3 scripts/switch_test.py --simulator-prefix "$(SIMULATOR_NOTE_PREFIX)" --stage rtl --models $(KIT_MODELS) \
+	  python3 $(CHECK_SCRIPTS)/switch_test.py --simulator-prefix "$(SIMULATOR_NOTE_PREFIX)" --stage rtl --models $(KIT_MODELS) \
 	  --folder $(VERIFY)/switch/$(RTL_CASE)
 
 # The mode switch bench on a stage's netlists, first without delays, then
@@ -546,7 +557,7 @@ switch-test-netlist:
 	$(call stage_views,corr_slice,$(SLICE_STAGE))
 	$(call stage_views,cedrela_corr,$(STAGE))
 	SIMULATE="$(call four_state_sim,$(VERIFY)/switch/$(STAGE)/files.f,switch_tb)" \
-	  python3 scripts/switch_test.py --simulator-prefix "$(SIMULATOR_NOTE_PREFIX)" --stage $(STAGE) \
+	  python3 $(CHECK_SCRIPTS)/switch_test.py --simulator-prefix "$(SIMULATOR_NOTE_PREFIX)" --stage $(STAGE) \
 	  --netlists $(STAGE_NETLISTS) --models $(KIT_MODELS) --timeout 3600 --folder $(VERIFY)/switch/$(STAGE)
 	@status=0; for corner in slow fast; do \
 	  folder=$(VERIFY)/switch/$(STAGE)_$$corner; mkdir -p $$folder; \
@@ -558,7 +569,7 @@ switch-test-netlist:
 	  folder=$(VERIFY)/switch/$(STAGE)_$$corner; \
 	  triple=max; [ $$corner = fast ] && triple=min; \
 	  SIMULATE="$(call timed_sim,$$folder/files.f,switch_tb,u_bench.dut,$$triple,$$folder/$$corner.sdf,$$folder/timing_checks.txt)" \
-	    python3 scripts/switch_test.py --simulator-prefix $(SIMULATOR_TIMED_PREFIXES) --stage $(STAGE) \
+	    python3 $(CHECK_SCRIPTS)/switch_test.py --simulator-prefix $(SIMULATOR_TIMED_PREFIXES) --stage $(STAGE) \
 	    --netlists $(STAGE_NETLISTS) --models $(KIT_MODELS) --sdf $$folder/$$corner.sdf \
 	    --clock-advance $$(cat $$folder/$$corner.arrival) --timeout 3600 --folder $$folder > $$folder/verdict.log 2>&1 & \
 	done; wait; \
@@ -635,17 +646,17 @@ scan-test:
 	$(call stage_views,corr_slice,$(SLICE_STAGE))
 	$(call stage_views,cedrela_corr,$(STAGE))
 	SIMULATE="$(call four_state_sim,$(VERIFY)/scan/$(STAGE)/files.f,scan_shift_tb)" \
-	  python3 scripts/scan_test.py --stage $(STAGE) --top $(VERIFY)/cedrela_corr/$(STAGE)/netlist.v \
+	  python3 scripts/scan_test.py --stage $(STAGE) --top $(VERIFY)/cedrela_corr/$(STAGE)/netlist.v $(if $(SCAN_MAP),--map $(SCAN_MAP)) \
 	  --slice $(VERIFY)/corr_slice/$(SLICE_STAGE)/netlist.v --models $(KIT_MODELS) --folder $(VERIFY)/scan/$(STAGE)
 
 # The RTL, and the stage's netlists unless the stage is rtl, both from X.
 reset-check: $(DESIGN_JSON)
 	DESIGN_JSON=$(DESIGN_JSON) SIMULATE="$(call four_state_sim,$(VERIFY)/reset/$(RTL_CASE)/files.f,reset_check_tb)" \
-	  python3 scripts/reset_check.py --stage rtl --models $(KIT_MODELS) --folder $(VERIFY)/reset/$(RTL_CASE)
+	  python3 $(CHECK_SCRIPTS)/reset_check.py --stage rtl --models $(KIT_MODELS) --folder $(VERIFY)/reset/$(RTL_CASE)
 	$(if $(filter-out rtl,$(STAGE)),$(call stage_views,corr_slice,$(SLICE_STAGE)))
 	$(if $(filter-out rtl,$(STAGE)),$(call stage_views,cedrela_corr,$(STAGE)))
 	$(if $(filter-out rtl,$(STAGE)),SIMULATE="$(call four_state_sim,$(VERIFY)/reset/$(STAGE)/files.f,reset_check_tb)" \
-	  python3 scripts/reset_check.py --stage $(STAGE) --netlists $(STAGE_NETLISTS) --models $(KIT_MODELS) \
+	  python3 $(CHECK_SCRIPTS)/reset_check.py --stage $(STAGE) --netlists $(STAGE_NETLISTS) --models $(KIT_MODELS) \
 	  --folder $(VERIFY)/reset/$(STAGE))
 
 flat-timing:
@@ -714,7 +725,7 @@ clock-report:
 	$(call verdict,$$log,clock_report:); \
 	for mode in f1 f2 shift; do \
 	  log=$(VERIFY)/clock/$(STAGE)/$$mode.log; \
-	  CLOCK_LEVEL=cedrela_corr $(flat_inputs) $(stage_parasitics) FLAT_MODE=$$mode \
+	  CLOCK_LEVEL=cedrela_corr $(flat_inputs) $(stage_parasitics) FLAT_MODE=$$mode FLAT_SDC=$(TOP_SDC)_$$mode.sdc \
 	    $(call check_script,$(PROJECT)/scripts/clock_report.tcl) > $$log 2>&1 || status=1; \
 	  $(call verdict,$$log,clock_report:); \
 	done; exit $$status
@@ -731,7 +742,7 @@ clock-table:
 	@echo "INFO parasitics: $(PARASITICS)"
 	@status=0; for mode in f1 f2 shift; do for corner in slow fast; do \
 	  log=$(CLOCK_TABLE)/$${mode}_$$corner.log; \
-	  $(flat_inputs) $(stage_parasitics) FLAT_MODE=$$mode FLAT_CORNERS=$$corner \
+	  $(flat_inputs) $(stage_parasitics) FLAT_MODE=$$mode FLAT_CORNERS=$$corner FLAT_SDC=$(TOP_SDC)_$$mode.sdc \
 	    CLOCK_TABLE_TSV=$(CLOCK_TABLE)/$${mode}_$$corner.tsv \
 	    $(call check_script,$(PROJECT)/scripts/clock_table.tcl) > $$log 2>&1 || status=1; \
 	  $(call verdict,$$log,clock_table:); \
@@ -763,7 +774,7 @@ long-run:
 	$(if $(filter-out rtl,$(LONG_RUN_STAGE)),$(call stage_views,corr_slice,$(LONG_RUN_STAGE)))
 	$(if $(filter-out rtl,$(LONG_RUN_STAGE)),$(call stage_views,cedrela_corr,$(LONG_RUN_STAGE)))
 	SIMULATE="$(call four_state_sim,$(VERIFY)/long_run/$(LONG_RUN_STAGE)/files.f,long_run_tb)" \
-	  python3 scripts/long_run.py --simulator-prefix "$(SIMULATOR_NOTE_PREFIX)" --stage $(LONG_RUN_STAGE) --case long_run --models $(KIT_MODELS) \
+	  python3 $(CHECK_SCRIPTS)/long_run.py --simulator-prefix "$(SIMULATOR_NOTE_PREFIX)" --stage $(LONG_RUN_STAGE) --case long_run --models $(KIT_MODELS) \
 	  $(if $(filter-out rtl,$(LONG_RUN_STAGE)),--netlists $(VERIFY)/corr_slice/$(LONG_RUN_STAGE)/netlist.v \
 	  $(VERIFY)/cedrela_corr/$(LONG_RUN_STAGE)/netlist.v) --folder $(VERIFY)/long_run/$(LONG_RUN_STAGE)
 
@@ -919,6 +930,7 @@ spare_def = $(BUILD)/$(1)/$(SPARE_STAGE_$(1))/$(SPARE_STAGE_$(1)).def
 
 # $(call spare_check,LEVEL,DEF,LIST,LEFS)
 spare_check = CHECK_LEVEL=$(1) CHECK_DEF=$(2) SPARE_LIST=$(3) CHECK_LEFS="$(4)" SPARE_TIE_CELLS="$(SPARE_TIE_CELLS)" \
+  SPARE_MAP="$(SPARE_MAP_$(1))" \
   openroad -no_init -exit $(PROJECT)/scripts/spare_check.tcl
 
 # $(call spare_check_level,LEVEL)
@@ -971,12 +983,13 @@ worst-paths-test:
 # stricter copy of the kit's antenna deck, made in the build folder.
 ANTENNA_PYTHON ?= $(or $(PYTHON_EXE),python3)
 ANTENNA_LEVELS = corr_slice cedrela_corr
+ANTENNA_TOP_LAYOUT ?= $(BUILD)/cedrela_corr/final/final
 
 .PHONY: antenna-check antenna-check-test
 antenna-check:
 	@mkdir -p $(VERIFY)/antenna
 	@status=0; for level in $(ANTENNA_LEVELS); do \
-	  layout=$(BUILD)/$$level/final/final; \
+	  layout=$(BUILD)/$$level/final/final; [ $$level = corr_slice ] || layout=$(ANTENNA_TOP_LAYOUT); \
 	  log=$(VERIFY)/antenna/$${level}.log; \
 	  $(ANTENNA_PYTHON) scripts/antenna_check.py --gds $$layout.gds --top $$level \
 	    --def $$layout.def --def $(BUILD)/corr_slice/final/final.def \
@@ -1139,3 +1152,167 @@ project-checks-test:
 	  PICTURE_LEFS="$(TECH_LEF) $(STDCELL_LEF)" PICTURE_DIR=$(BAD)/pictures openroad -gui -no_init -no_splash \
 	  -threads $(VERIFY_THREADS) -exit $(PROJECT)/scripts/layout_pictures.tcl || status=1; done; [ $$status -eq 0 ]; },\
 	  tests/cases/layout_pictures_bad/expected.txt)
+
+# RELEASE 2.1: METAL-ONLY ECO
+# The base layers of release 2.0 stay as make builds them above. The change
+# of function is a set of patches in eco/, applied here to copies of the
+# RTL, bench, model and cases, and the patched RTL is synthesized on its own
+# for the equivalence check. The layout change is a script on 2.0's final
+# top (flow/cedrela_corr/eco_rev1.tcl) that joins spare cells as the mapping
+# list says and routes only the nets that the list names.
+REV1 := $(BUILD)/rev1
+REV1_SRC := $(REV1)/src
+REV1_PATCHES := $(sort $(wildcard $(PROJECT)/eco/cedrela_corr_rev1_*.patch))
+REV1_MAP := $(PROJECT)/eco/cedrela_corr_rev1_map.tsv
+REV1_RTL_FILES = $(addprefix $(REV1_SRC)/rtl/,$(notdir $(RTL_FILES)))
+MAIN_SLICE_VIEWS := $(BUILD)/corr_slice/views
+
+# The copies are written again on every call; the stages below them are
+# keyed by content, so an unchanged patch redoes nothing. The copy's own
+# design.json names its files relative to the copy, as the simulation
+# scripts of the copy read it; sign-off reads $(REV1)/design.json, whose
+# paths start at the project's root.
+.PHONY: rev1-src
+rev1-src:
+	rm -rf $(REV1_SRC)
+	mkdir -p $(REV1_SRC)
+	cp -r rtl tb model tests scripts design.json $(REV1_SRC)
+	for patch in $(REV1_PATCHES); do \
+	  patch -p1 -s -d $(REV1_SRC) --no-backup-if-mismatch < $$patch || { echo "FAIL $$patch does not apply"; exit 1; }; \
+	done
+	python3 scripts/copy_design.py --design $(REV1_SRC)/design.json --folder $(REV1_SRC) --project $(PROJECT) --output $(REV1)/design.json
+
+$(REV1)/cedrela_corr/keys/synth.key: FORCE rev1-src
+	$(call content_key,$@,$(REV1_RTL_FILES) $(FLOW_SDCS_cedrela_corr) tools/synth.tcl tools/tools.mk \
+	  $(MAIN_SLICE_VIEWS)/corr_slice_slow.lib $(MAIN_SLICE_VIEWS)/corr_slice.lef,$(call synth_settings,cedrela_corr))
+
+$(REV1)/cedrela_corr/synth/synth.v: BUILD := $(REV1)
+$(REV1)/cedrela_corr/synth/synth.v: RTL_FILES := $(REV1_RTL_FILES)
+$(REV1)/cedrela_corr/synth/synth.v: $(REV1)/cedrela_corr/keys/synth.key
+	$(call synthesize,cedrela_corr,constraints/cedrela_corr_flow.sdc,$(SRAM_SLOW_LIBS) $(MAIN_SLICE_VIEWS)/corr_slice_slow.lib,\
+	  $(SRAM_LEFS) $(MAIN_SLICE_VIEWS)/corr_slice.lef,corr_slice,rst_fab_n rst_core_n rst_smp_n)
+
+.PHONY: rev1-synth
+rev1-synth: $(REV1)/cedrela_corr/synth/synth.v
+
+# The ECO's stage of the top, from 2.0's final database: rewire, the
+# router's session on the listed nets, the splice of their wiring into the
+# patched DEF, the comparison of every other net with 2.0's DEF, and the
+# flow's report and GDS steps in a variant folder of their own. The flow's
+# density fill is off at every stage, as in 2.0, so the fill step copies.
+REV1_LAYOUT := $(BUILD)/cedrela_corr/rev1
+REV1_WORK := $(REV1)/eco
+REV1_LEFS = $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS) $(SLICE_VIEWS)/corr_slice_router.lef
+REV1_RESULTS = $(call ORFS_RESULTS,cedrela_corr)/rev1
+REV1_SCRIPTS = flow/cedrela_corr/eco_rev1.tcl flow/cedrela_corr/eco_rev1_route.tcl flow/cedrela_corr/eco_rev1_db.tcl \
+  flow/cedrela_corr/fastroute.tcl scripts/eco_splice.py scripts/def_compare.py
+
+$(REV1)/keys/eco.key: FORCE | $(BUILD)/cedrela_corr/final/final.odb
+	$(call content_key,$@,$(BUILD)/cedrela_corr/final/final.odb $(BUILD)/cedrela_corr/final/final.def $(REV1_MAP) \
+	  $(REV1_SCRIPTS) $(REV1_LEFS) flow/cedrela_corr/config.mk,$(THREADS))
+
+$(REV1_LAYOUT)/rev1.odb: $(REV1)/keys/eco.key
+	rm -rf $(REV1_WORK) $(REV1_RESULTS) $(REV1_LAYOUT)
+	mkdir -p $(REV1_WORK) $(REV1_RESULTS)
+	ECO_ODB=$(BUILD)/cedrela_corr/final/final.odb ECO_MAP=$(REV1_MAP) ECO_NETS=$(REV1_WORK)/nets.txt \
+	  ECO_PATCHED_ODB=$(REV1_WORK)/patched.odb ECO_PATCHED_DEF=$(REV1_WORK)/patched.def ECO_SCRATCH_DEF=$(REV1_WORK)/scratch.def \
+	  $(call pnr_script,$(PROJECT)/flow/cedrela_corr/eco_rev1.tcl) > $(REV1_WORK)/rewire.log 2>&1 \
+	  || { grep -E 'rror|eco_rev1' $(REV1_WORK)/rewire.log; exit 1; }
+	grep '^eco_rev1' $(REV1_WORK)/rewire.log
+	ECO_LEFS="$(REV1_LEFS)" ECO_SCRATCH_DEF=$(REV1_WORK)/scratch.def ECO_FASTROUTE_TCL=$(PROJECT)/flow/cedrela_corr/fastroute.tcl \
+	  ECO_ROUTED_DEF=$(REV1_WORK)/routed.def \
+	  $(call pnr_script,$(PROJECT)/flow/cedrela_corr/eco_rev1_route.tcl) > $(REV1_WORK)/route.log 2>&1 \
+	  || { grep -E 'ERROR|rror' $(REV1_WORK)/route.log; exit 1; }
+	grep -E 'GRT-0014|GRT-0018|DRT-0199|ANT-000' $(REV1_WORK)/route.log | tail -5
+	python3 scripts/eco_splice.py --patched $(REV1_WORK)/patched.def --routed $(REV1_WORK)/routed.def \
+	  --nets $(REV1_WORK)/nets.txt --drc $(REV1_WORK)/routed_drc.rpt --output $(REV1_WORK)/spliced.def
+	python3 scripts/def_compare.py --before $(BUILD)/cedrela_corr/final/final.def --after $(REV1_WORK)/spliced.def \
+	  --nets $(REV1_WORK)/nets.txt --table $(REV1_WORK)/layers.rst > $(REV1_WORK)/compare.log 2>&1 \
+	  || { grep -E '^FAIL' $(REV1_WORK)/compare.log; exit 1; }
+	grep -E '^(PASS|INFO [0-9]|def_compare)' $(REV1_WORK)/compare.log
+	ECO_LEFS="$(REV1_LEFS)" ECO_SPLICED_DEF=$(REV1_WORK)/spliced.def ECO_RESULT=$(REV1_RESULTS)/6_1_fill.odb \
+	  $(call pnr_script,$(PROJECT)/flow/cedrela_corr/eco_rev1_db.tcl) > $(REV1_WORK)/database.log 2>&1 \
+	  || { grep -E 'rror' $(REV1_WORK)/database.log; exit 1; }
+	cp $(call ORFS_RESULTS,cedrela_corr)/$(if $(call ECO_LISTS,cedrela_corr),eco,base)/6_final.sdc $(REV1_RESULTS)/6_1_fill.sdc
+	cp $(REV1_RESULTS)/6_1_fill.sdc $(REV1_RESULTS)/5_route.sdc
+	$(call flow,cedrela_corr,do-6_final.sdc do-6_report do-gds FLOW_VARIANT=rev1)
+	$(call keep_stage,cedrela_corr,6_final,rev1,rev1)
+	cp $(REV1_RESULTS)/6_final.gds $(REV1_LAYOUT)/rev1.gds
+	cp $(REV1_RESULTS)/6_final.v $(REV1_LAYOUT)/rev1.v
+	cp $(REV1_RESULTS)/6_final.spef $(REV1_LAYOUT)/rev1.spef
+	cp $(REV1_WORK)/nets.txt $(REV1_WORK)/layers.rst $(REV1_LAYOUT)
+
+.PHONY: rev1-eco
+rev1-eco: $(REV1_LAYOUT)/rev1.odb
+
+# The frozen check must fail on the ECO with one more rewired pin than its
+# exceptions allow (tests/cases/rev1_rewire_bad), routed as make rev1-eco
+# routes, on the netlist item.
+REV1_BAD := $(BUILD)/rev1_bad
+.PHONY: rev1-frozen-test
+rev1-frozen-test:
+	@[ -f $(REV1_LAYOUT)/rev1.gds ] || { echo "FAIL rev1-frozen-test: no ECO layout, run make rev1-eco first"; exit 1; }
+	rm -rf $(REV1_BAD)
+	mkdir -p $(REV1_BAD)
+	cat $(REV1_MAP) tests/cases/rev1_rewire_bad/extra_rows.tsv > $(REV1_BAD)/map.tsv
+	ECO_ODB=$(BUILD)/cedrela_corr/final/final.odb ECO_MAP=$(REV1_BAD)/map.tsv ECO_NETS=$(REV1_BAD)/nets.txt \
+	  ECO_PATCHED_ODB=$(REV1_BAD)/patched.odb ECO_PATCHED_DEF=$(REV1_BAD)/patched.def ECO_SCRATCH_DEF=$(REV1_BAD)/scratch.def \
+	  $(call pnr_script,$(PROJECT)/flow/cedrela_corr/eco_rev1.tcl) > $(REV1_BAD)/rewire.log 2>&1
+	ECO_LEFS="$(REV1_LEFS)" ECO_SCRATCH_DEF=$(REV1_BAD)/scratch.def ECO_FASTROUTE_TCL=$(PROJECT)/flow/cedrela_corr/fastroute.tcl \
+	  ECO_ROUTED_DEF=$(REV1_BAD)/routed.def $(call pnr_script,$(PROJECT)/flow/cedrela_corr/eco_rev1_route.tcl) > $(REV1_BAD)/route.log 2>&1
+	python3 scripts/eco_splice.py --patched $(REV1_BAD)/patched.def --routed $(REV1_BAD)/routed.def \
+	  --nets $(REV1_BAD)/nets.txt --drc $(REV1_BAD)/routed_drc.rpt --output $(REV1_BAD)/rev1.def
+	cp $(REV1_LAYOUT)/rev1.gds $(REV1_BAD)/rev1.gds
+	$(call expect_failure,rev1_frozen,signoff run signoff/cedrela_corr_rev1.toml -D layout=$(patsubst $(PROJECT)/%,%,$(REV1_BAD))/rev1 \
+	  --only frozen -v -j $(THREADS) --out $(BUILD)/signoff/rev1_frozen_bad,tests/cases/rev1_rewire_bad/expected.txt)
+
+# The project's checks of 2.0, on the ECO's layout with the slice's final
+# one, the patched copy's bench, cases and RTL, the ECO's constraints and
+# mapping list, and the parasitics of the ECO's sign-off run.
+REV1_SIGNOFF := $(BUILD)/signoff/cedrela_corr_rev1
+REV1_CHECK_ARGS = STAGE=rev1 SLICE_STAGE=final PARASITICS=signoff SIGNOFF_RUN_cedrela_corr=$(REV1_SIGNOFF) \
+  TOP_SDC=constraints/cedrela_corr_rev1 CHECK_SCRIPTS=$(REV1_SRC)/scripts DESIGN_JSON=$(REV1_SRC)/design.json RTL_CASE=rev1_rtl \
+  LONG_RUN_STAGE=rtl SCAN_MAP=$(REV1_MAP) SPARE_MAP_cedrela_corr=$(REV1_MAP) ANTENNA_LEVELS=cedrela_corr \
+  ANTENNA_TOP_LAYOUT=$(REV1_LAYOUT)/rev1
+
+.PHONY: rev1-project-checks
+rev1-project-checks: rev1-src
+	$(MAKE) --no-print-directory stage-views $(REV1_CHECK_ARGS)
+	$(MAKE) --no-print-directory -k -j 4 project-checks $(REV1_CHECK_ARGS)
+
+# Hand-off of release 2.1: the ECO's layout, sign-off's parasitics of it,
+# its constraints of each mode and the top's views written from it, with
+# the slices' views of each corner as for 2.0.
+REV1_VIEWS := $(REV1)/views
+
+$(REV1_VIEWS)/cedrela_corr_%.lib: $(REV1_LAYOUT)/rev1.odb $(SLICE_VIEWS)/corr_slice_%.lib
+	mkdir -p $(REV1_VIEWS)
+	VIEW_LIBS="$(VIEW_LIBS_$*) $(SLICE_VIEWS)/corr_slice_$*.lib" VIEW_ODB=$(REV1_LAYOUT)/rev1.odb VIEW_SDC=constraints/cedrela_corr_flow.sdc \
+	  VIEW_NAME=cedrela_corr_$* $(VIEW_EXTRACTION) VIEW_CAP_SCALE=$(VIEW_CAP_SCALE_$*) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) \
+	  VIEW_LIB=$@ $(if $(filter slow,$*),VIEW_LEF=$(REV1_VIEWS)/cedrela_corr.lef) \
+	  $(call pnr_script,$(COMMON)/abstract.tcl) > $@.log 2>&1
+
+.PHONY: rev1-handoff
+rev1-handoff: $(foreach corner,slow typ fast,$(REV1_VIEWS)/cedrela_corr_$(corner).lib)
+	$(call handoff_level,cedrela_corr,$(REV1_LAYOUT)/rev1,$(REV1_SIGNOFF),constraints/cedrela_corr_rev1,cedrela_corr_rev1)
+	cp $(REV1_VIEWS)/cedrela_corr.lef $(REV1_VIEWS)/cedrela_corr_*.lib $(HANDOFF)/cedrela_corr_rev1
+	find $(HANDOFF)/cedrela_corr_rev1 -type f | sort
+
+# The ECO's GDS against 2.0's, layer by layer: only the metal and via
+# layers up to Metal5 may change. Its failing case allows every layer but
+# Metal2.
+REV1_METAL_LAYERS := 8/0 19/0 10/0 29/0 30/0 49/0 50/0 66/0 67/0
+GDS_LAYER_NAMES := $(PLATFORM_DIR)/sg13g2.map
+.PHONY: rev1-gds-check rev1-gds-check-test
+rev1-gds-check:
+	@mkdir -p $(VERIFY)/rev1
+	$(ANTENNA_PYTHON) scripts/gds_layers.py --before $(BUILD)/cedrela_corr/final/final.gds --after $(REV1_LAYOUT)/rev1.gds \
+	  --top cedrela_corr --names $(GDS_LAYER_NAMES) --allow $(REV1_METAL_LAYERS) > $(VERIFY)/rev1/gds_layers.log 2>&1 \
+	  || { grep -E '^FAIL' $(VERIFY)/rev1/gds_layers.log; exit 1; }
+	grep -E '^(INFO|gds_layers)' $(VERIFY)/rev1/gds_layers.log
+
+rev1-gds-check-test:
+	$(call expect_failure,gds_layers,$(ANTENNA_PYTHON) scripts/gds_layers.py --before $(BUILD)/cedrela_corr/final/final.gds \
+	  --after $(REV1_LAYOUT)/rev1.gds --top cedrela_corr --names $(GDS_LAYER_NAMES) \
+	  --allow $(filter-out 10/0,$(REV1_METAL_LAYERS)),tests/cases/gds_layers_bad/expected.txt)

@@ -1,15 +1,3 @@
-[[mode]]
-name = "f1"
-sdc = ["constraints/cedrela_corr_f1.sdc"]
-
-[[mode]]
-name = "f2"
-sdc = ["constraints/cedrela_corr_f2.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cedrela_corr_shift.sdc"]
-
 # PORT BUDGETS OF OUR OWN
 # In f1 and f2 the scan pins carry nothing, and a quarter of their chain's
 # period is kept outside. In shift every port gets half of the scan period.
