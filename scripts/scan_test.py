@@ -16,19 +16,55 @@ parser.add_argument("--top", required=True, help="netlist of the top")
 parser.add_argument("--slice", help="netlist of the slice")
 parser.add_argument("--models", nargs="+", required=True, help="cell and SRAM models")
 parser.add_argument("--folder", required=True)
+parser.add_argument("--map", help="mapping list of a spare cell ECO")
 arguments = parser.parse_args()
 bench = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_shift_tb.sv")
 netlists = [arguments.top] + ([arguments.slice] if arguments.slice else [])
-need_files(CHECK, netlists + [bench] + arguments.models)
+need_files(CHECK, netlists + [bench] + arguments.models + ([arguments.map] if arguments.map else []))
 
 # SCAN FLOPS IN THE NETLISTS
-# Spare flops stay off the chains.
+# Spare flops stay off the chains, except those that an ECO's mapping list
+# turns into registers of the top.
 scan = scan_cells(arguments.models)
 if not scan:
     fail(CHECK, "no cell model has a scan input")
 top_cells = instances(arguments.top, skip="spare_")
 slices = top_cells.count("corr_slice")
 top_flops = sum(cell in scan for cell in top_cells)
+map_faults = 0
+map_first_stages = []
+if arguments.map:
+    used = {}
+    with open(arguments.map) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) < 3 or not all(fields[:3]):
+                fail(CHECK, "line %d of %s cannot be read: %s" % (number, arguments.map, line.strip()))
+            if fields[0].startswith("spare_"):
+                used.setdefault(fields[0], []).append((fields[1], fields[3] if len(fields) > 3 else ""))
+    with open(arguments.top) as handle:
+        spare_cells = dict((name, cell) for cell, name in
+                           re.findall(r"^\s*(\w+)\s+(spare_\w+)\s*\(", handle.read(), re.M))
+    for name in used:
+        pins = dict(used[name])
+        register = pins.get("Q") or next((logic for pin, logic in used[name] if logic), "")
+        cell = spare_cells.get(name)
+        if cell is None:
+            print("FAIL the map names %s, which %s lacks" % (name, os.path.basename(arguments.top)))
+            map_faults += 1
+        elif cell in scan:
+            top_flops += 1
+            meta = register.endswith(".meta")
+            if meta:
+                map_first_stages.append("dut." + name)
+            print("INFO %s (%s) is %s, a scan flop of the top%s"
+                  % (name, cell, register or "an unnamed register", " and a synchronizer first stage" if meta else ""))
+        elif "CLK" in pins or "GATE" in pins or re.match(r"sg13g2_(df|dlh|dll)", cell):
+            print("FAIL %s is a %s, no scan cell, and the map makes it %s" % (name, cell, register or "a register"))
+            map_faults += 1
+
 if slices and not arguments.slice:
     fail(CHECK, "the top holds %d slices and no slice netlist is given" % slices)
 slice_flops = sum(cell in scan for cell in instances(arguments.slice, skip="spare_")) if slices else 0
@@ -62,7 +98,10 @@ def first_stages(netlist, prefix):
             print("INFO first stage %s on the clock mux's own clock, outside the chains" % name)
     return checked
 
+# A spare keeps its name when the map makes it a first stage, so such flops
+# come from the map's register names (ending in .meta) instead.
 stage_pins = first_stages(arguments.top, "dut.")
+stage_pins += [path for path in map_first_stages if path not in stage_pins]
 if slices:
     with open(arguments.top) as handle:
         slice_names = re.findall(r"^\s*corr_slice\s+(\S+)\s*\(", handle.read(), re.M)
@@ -89,7 +128,7 @@ log = run(CHECK, arguments.models + netlists[::-1] + ["+incdir+" + arguments.fol
 if "SCAN DONE" not in log:
     fail(CHECK, "the bench stopped before its verdict")
 lengths = {}
-faults = 0
+faults = map_faults
 with open(os.path.join(arguments.folder, "first_stages.txt")) as handle:
     stage_names = handle.read().split("\n")
 for index in sorted(set(int(found) for found in re.findall(r"^SCAN FIRST STAGE (\d+)", log, re.M))):

@@ -4,7 +4,8 @@ foreach name {CHECK_LEVEL CHECK_DEF CHECK_LEFS SPARE_LIST SPARE_TIE_CELLS} {
     exit 1
   }
 }
-foreach file [concat $::env(CHECK_LEFS) $::env(CHECK_DEF) $::env(SPARE_LIST)] {
+set map_file [expr {[info exists ::env(SPARE_MAP)] ? $::env(SPARE_MAP) : ""}]
+foreach file [concat $::env(CHECK_LEFS) $::env(CHECK_DEF) $::env(SPARE_LIST) $map_file] {
   if {![file readable $file]} {
     puts "FAIL spare_check: $file is missing"
     exit 1
@@ -98,11 +99,97 @@ foreach inst [$block getInsts] {
 }
 section "list: [dict size $spares] spare cells and [dict size $ties] ties in [dict size $groups] groups, as listed" $start
 
+# MAPPING LIST
+# An ECO's mapping list joins spares to the design, one pin to one net a row.
+# Every spare that it names is used: its pins must be on the nets of its rows
+# and none of its inputs may stay on a tie net. A used spare leaves the tie,
+# output and scan checks below, which then hold for the unused spares only.
+set used {}
+set unused $spares
+set unused_word ""
+if {$map_file ne ""} {
+  set unused_word "unused "
+  set rows {}
+  set handle [open $map_file]
+  set line_number 0
+  while {[gets $handle line] >= 0} {
+    incr line_number
+    if {[string trim $line] eq "" || [string match "#*" $line]} {
+      continue
+    }
+    set fields [split $line \t]
+    if {[llength $fields] < 3 || "" in [lrange $fields 0 2]} {
+      puts "FAIL spare_check: line $line_number of $map_file cannot be read: $line"
+      exit 1
+    }
+    if {[string match spare_* [lindex $fields 0]]} {
+      dict lappend rows [lindex $fields 0] [list [lindex $fields 1] [lindex $fields 2] [lindex $fields 3]]
+    }
+  }
+  close $handle
+
+  set start $faults
+  dict for {name pins} $rows {
+    if {[dict exists $ties $name]} {
+      fault "the map uses tie $name"
+      continue
+    } elseif {![dict exists $listed $name]} {
+      fault "the map names $name, which the spare list lacks"
+      continue
+    } elseif {![dict exists $spares $name]} {
+      continue
+    }
+    set group [dict get $spares $name]
+    set inst [$block findInst $name]
+    set logic ""
+    foreach row $pins {
+      lassign $row pin net_name text
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL"} {
+        fault "$name has no pin $pin"
+        continue
+      }
+      set net [$iterm getNet]
+      set on [expr {$net eq "NULL" ? "no net" : [string map {\\ {}} [$net getName]]}]
+      if {$on ne $net_name} {
+        fault "$name/$pin is on $on, the map joins it to $net_name"
+      }
+      if {$text ne "" && [$iterm isOutputSignal]} {
+        set logic $text
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        fault "$name/[[$iterm getMTerm] getName] is open"
+      } elseif {[set driver [driver_of $net]] ne "" && [[[$driver getInst] getMaster] getName] in $tie_masters} {
+        fault "$name/[[$iterm getMTerm] getName] is still on the tie net [$net getName]"
+      }
+    }
+    set output [$inst getFirstOutput]
+    if {$logic eq "" && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      set logic "drives [string map {\\ {}} [[$output getNet] getName]]"
+    }
+    puts "INFO used $name in group $group: $logic"
+    dict set used $name $group
+    dict unset unused $name
+  }
+  foreach group [lsort -integer -unique [dict values $used]] {
+    set in_group [llength [lsearch -all -exact [dict values $spares] $group]]
+    set used_in_group [llength [lsearch -all -exact [dict values $used] $group]]
+    puts "INFO group $group: $used_in_group of $in_group spares used"
+  }
+  section "used: [dict size $used] spares joined as the map lists, no input left on a tie net" $start
+}
+
 # INPUTS
 # Every signal input of a spare hangs on a net that a tie cell of its own
 # group drives and nothing else reaches.
 set start $faults
-dict for {name group} $spares {
+dict for {name group} $unused {
   foreach iterm [[$block findInst $name] getITerms] {
     if {[$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getIoType] ne "INPUT"} {
       continue
@@ -125,22 +212,34 @@ dict for {name group} $spares {
 }
 dict for {name group} $ties {
   set net [[[$block findInst $name] getFirstOutput] getNet]
-  if {$net eq "NULL"} {
+  if {$net eq "NULL" && $map_file ne ""} {
+    puts "INFO tie $name of group $group has no load left"
+    continue
+  } elseif {$net eq "NULL"} {
     fault "tie $name drives nothing"
     continue
   }
+  set loads 0
   foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr loads
     set load [[$iterm getInst] getName]
-    if {[$iterm isInputSignal] && (![dict exists $spares $load] || [dict get $spares $load] != $group)} {
+    if {![dict exists $spares $load] || [dict get $spares $load] != $group} {
       fault "tie $name of group $group also drives $load/[[$iterm getMTerm] getName]"
     }
   }
+  # A tie whose spares the ECO all took is expected, so it is reported only.
+  if {!$loads && $map_file ne ""} {
+    puts "INFO tie $name of group $group has no load left on [$net getName]"
+  }
 }
-section "inputs: every spare input is driven by a tie cell of its group" $start
+section "inputs: every ${unused_word}spare input is driven by a tie cell of its group" $start
 
 # OUTPUTS
 set start $faults
-dict for {name group} $spares {
+dict for {name group} $unused {
   foreach iterm [[$block findInst $name] getITerms] {
     if {[$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getIoType] ne "OUTPUT" || [set net [$iterm getNet]] eq "NULL"} {
       continue
@@ -151,13 +250,13 @@ dict for {name group} $spares {
     }
   }
 }
-section "outputs: no spare output has a load" $start
+section "outputs: no ${unused_word}spare output has a load" $start
 
 # SCAN
 # A spare flop stays off the chains with its scan enable and scan data tied.
 set start $faults
 set flops 0
-dict for {name group} $spares {
+dict for {name group} $unused {
   set inst [$block findInst $name]
   if {[$inst findITerm SCD] eq "NULL"} {
     continue
@@ -171,7 +270,7 @@ dict for {name group} $spares {
     }
   }
 }
-section "scan: $flops spare flops, none on a chain" $start
+section "scan: $flops ${unused_word}spare flops, none on a chain" $start
 
 # PLACEMENT
 # Each cell stands on a row's site grid, upright as the row or mirrored
@@ -238,4 +337,8 @@ if {$faults} {
   puts "spare_check: $faults faults in $level"
   exit 1
 }
-puts "spare_check: $level passes with [dict size $spares] spare cells and [dict size $ties] ties in [dict size $groups] groups"
+if {$map_file ne ""} {
+  puts "spare_check: $level passes with [dict size $spares] spare cells ([dict size $used] used) and [dict size $ties] ties in [dict size $groups] groups"
+} else {
+  puts "spare_check: $level passes with [dict size $spares] spare cells and [dict size $ties] ties in [dict size $groups] groups"
+}
