@@ -435,7 +435,7 @@ ci-place: slice-check check-floorplan-test
 # slice on its placed DEF, the top on its synthesized netlist with slice
 # views from placement.
 .PHONY: ci model-test bench-check early-check
-ci: model-test bench-check switch-test ci-place early-check breakdown-test cell-floor-test
+ci: model-test bench-check rev1-bench-check rev1-scripts-test switch-test ci-place early-check breakdown-test cell-floor-test
 
 model-test:
 	python3 model/selftest.py
@@ -928,6 +928,9 @@ SPARE_STAGE_corr_slice = $(SLICE_STAGE)
 SPARE_STAGE_cedrela_corr = $(STAGE)
 spare_def = $(BUILD)/$(1)/$(SPARE_STAGE_$(1))/$(SPARE_STAGE_$(1)).def
 
+# A level's mapping list of spares in use, when an ECO has used some.
+SPARE_MAP_spare_check_map_bad = $(SPARE_BAD)/map/map.tsv
+
 # $(call spare_check,LEVEL,DEF,LIST,LEFS)
 spare_check = CHECK_LEVEL=$(1) CHECK_DEF=$(2) SPARE_LIST=$(3) CHECK_LEFS="$(4)" SPARE_TIE_CELLS="$(SPARE_TIE_CELLS)" \
   SPARE_MAP="$(SPARE_MAP_$(1))" \
@@ -937,7 +940,7 @@ spare_check = CHECK_LEVEL=$(1) CHECK_DEF=$(2) SPARE_LIST=$(3) CHECK_LEFS="$(4)" 
 define spare_check_level
 	log=$(VERIFY)/spares/$(1)_$(SPARE_STAGE_$(1)).log; \
 	$(call spare_check,$(1),$(call spare_def,$(1)),$(BUILD)/$(1)/spares.tsv,$(CHECK_LEFS_$(1))) > $$log 2>&1 || status=1; \
-	grep -E '^(PASS|FAIL|spare_check)' $$log; \
+	grep -E '^(PASS|FAIL|INFO|spare_check)' $$log; \
 	grep -qE '^spare_check' $$log || { echo "FAIL no verdict in $$log"; status=1; };
 endef
 
@@ -1143,6 +1146,13 @@ project-checks-test:
 	python3 tests/cases/spare_check_bad/make_case.py $(SPARE_BAD)
 	$(call expect_failure,spare_check,$(call spare_check,spare_check_bad,$(SPARE_BAD)/spare_check_bad.def,$(SPARE_BAD)/spares.tsv,\
 	  $(TECH_LEF) $(STDCELL_LEF)),tests/cases/spare_check_bad/expected.txt)
+	@mkdir -p $(SPARE_BAD)/map
+	python3 tests/cases/spare_check_map_bad/make_case.py $(SPARE_BAD)/map
+	$(call expect_failure,spare_check_map,$(call spare_check,spare_check_map_bad,$(SPARE_BAD)/map/spare_check_map_bad.def,\
+	  $(SPARE_BAD)/map/spares.tsv,$(TECH_LEF) $(STDCELL_LEF)),tests/cases/spare_check_map_bad/expected.txt)
+	$(call expect_failure,scan_test_map,SIMULATE="$(call four_state_sim,$(BAD)/scan_map/files.f,scan_shift_tb)" \
+	  python3 scripts/scan_test.py --stage bad --top tests/cases/scan_test_map_bad/cedrela_corr.v --models $(KIT_MODELS) \
+	  --map tests/cases/scan_test_map_bad/map.tsv --folder $(BAD)/scan_map,tests/cases/scan_test_map_bad/expected.txt)
 	$(call expect_failure,boundary_compare,python3 scripts/boundary_compare.py --flat tests/cases/boundary_compare_bad/flat.tsv \
 	  --hier tests/cases/boundary_compare_bad/hier.tsv --margin $(BOUNDARY_MARGIN) --window $(BOUNDARY_WINDOW),\
 	  tests/cases/boundary_compare_bad/expected.txt)
@@ -1316,3 +1326,19 @@ rev1-gds-check-test:
 	$(call expect_failure,gds_layers,$(ANTENNA_PYTHON) scripts/gds_layers.py --before $(BUILD)/cedrela_corr/final/final.gds \
 	  --after $(REV1_LAYOUT)/rev1.gds --top cedrela_corr --names $(GDS_LAYER_NAMES) \
 	  --allow $(filter-out 10/0,$(REV1_METAL_LAYERS)),tests/cases/gds_layers_bad/expected.txt)
+
+# The ECO's own scripts on their bad inputs, which need no layout.
+.PHONY: rev1-scripts-test
+rev1-scripts-test:
+	$(call expect_failure,copy_design,python3 scripts/copy_design.py --design tests/cases/copy_design_bad/design.json \
+	  --folder tests/cases/copy_design_bad --project $(PROJECT) --output $(BAD)/copy_design.json,tests/cases/copy_design_bad/expected.txt)
+	$(call expect_failure,eco_splice,python3 scripts/eco_splice.py --patched tests/cases/eco_splice_bad/patched.def \
+	  --routed tests/cases/eco_splice_bad/routed.def --nets tests/cases/eco_splice_bad/nets.txt \
+	  --drc tests/cases/eco_splice_bad/drc.rpt --output $(BAD)/eco_splice.def,tests/cases/eco_splice_bad/expected.txt)
+	$(call expect_failure,def_compare,python3 scripts/def_compare.py --before tests/cases/def_compare_bad/before.def \
+	  --after tests/cases/def_compare_bad/after.def --nets tests/cases/def_compare_bad/nets.txt,tests/cases/def_compare_bad/expected.txt)
+
+# Sign-off of release 2.1's patched sources and bench, which needs no layout.
+.PHONY: rev1-bench-check
+rev1-bench-check: rev1-src
+	signoff run signoff/cedrela_corr_rev1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_rev1_bench

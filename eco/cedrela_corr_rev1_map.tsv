@@ -1,7 +1,15 @@
 # instance	pin	net	logic
 # MODE SYNCHRONIZER: u_axil_regs.u_mode_sync.meta and .q in groups 4 and 5, 180 um apart
 spare_4_sdfrbpq_1_0	D	net4535	u_axil_regs.u_mode_sync.meta
-spare_4_sdfrbpq_1_0	CLK	clknet_leaf_37__00571_	u_axil_regs.u_mode_sync.meta
+spare_4_sdfrbpq_1_0	CLK	eco_mode_meta_clock	u_axil_regs.u_mode_sync.meta
+# The first stage's clock passes a spare buffer and an inverter pair, which
+# bring it within 0.8 ns of the core clock at the mode register in F2
+spare_4_buf_2_0	A	clknet_leaf_36__00571_	clk_fab leaf
+spare_4_buf_2_0	X	eco_mode_meta_clock_early	
+spare_4_inv_2_0	A	eco_mode_meta_clock_early	
+spare_4_inv_2_0	Y	eco_mode_meta_clock_n	
+spare_4_inv_2_1	A	eco_mode_meta_clock_n	
+spare_4_inv_2_1	Y	eco_mode_meta_clock	
 spare_4_sdfrbpq_1_0	RESET_B	net6949	u_axil_regs.u_mode_sync.meta
 spare_4_sdfrbpq_1_0	SCE	net9912	u_axil_regs.u_mode_sync.meta
 spare_4_sdfrbpq_1_0	SCD	u_axil_regs/core_link_was_up	u_axil_regs.u_mode_sync.meta

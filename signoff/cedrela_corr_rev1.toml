@@ -36,12 +36,13 @@ reason = "CORE_STATUS.mode into the two-flop synchronizer of IRQ_STATUS bit 5, b
 # FROZEN BASE LAYERS
 # Cells, places, pins, outline and fill are 2.0's. Only the instances below
 # have a pin on another net: the spare cells used, the flops whose data or
-# scan input is cut, and the six spare flops that join the clk_fab tree.
+# scan input is cut, the six spare flops that join the clk_fab tree and the
+# spare buffer and inverters that delay the first stage's clock.
 [frozen]
 start = "build/cedrela_corr/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "netlist", "clock_tree"]
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-except = ["spare_4_sdfrbpq_1_0", "spare_5_sdfrbpq_1_0", "spare_7_sdfrbpq_1_0", "spare_20_sdfrbpq_1_0",
+except = ["spare_4_sdfrbpq_1_0", "spare_4_buf_2_0", "spare_4_inv_2_0", "spare_4_inv_2_1", "spare_5_sdfrbpq_1_0", "spare_7_sdfrbpq_1_0", "spare_20_sdfrbpq_1_0",
   "spare_21_sdfrbpq_1_0", "spare_22_sdfrbpq_1_0",
   "spare_20_nand2_1_0", "spare_20_nand2_1_1", "spare_20_inv_2_0", "spare_20_inv_2_1", "spare_20_xor2_1_0",
   "spare_20_a22oi_1_0", "spare_6_a22oi_1_0", "spare_6_inv_2_0", "spare_21_a21oi_1_0", "spare_21_inv_2_0",
@@ -53,7 +54,7 @@ reason = "release 2.1 is a metal-only ECO on 2.0's base layers: IRQ_STATUS bit 5
 
 # GOALS OF THE ECO
 # Nothing is added, removed, resized or moved, and only the nets that the
-# mapping list touches are routed again (make rev1-eco lists 87).
+# mapping list touches are routed again (make rev1-eco lists 90).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -72,4 +73,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 87
+max = 90
