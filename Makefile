@@ -363,6 +363,8 @@ signoff:
 	$(MAKE) --no-print-directory rev1-synth rev1-eco || status=1; \
 	signoff run signoff/cedrela_corr_rev1.toml -j $(THREADS) --out $(REV1_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory rev1-project-checks > $(BUILD)/signoff/project_checks_rev1.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory -k rev1-gds-check rev1-gds-check-test rev1-frozen-test >> $(BUILD)/signoff/project_checks_rev1.log 2>&1 \
+	  || status=1; \
 	cat $(BUILD)/signoff/project_checks_rev1.log; \
 	$(MAKE) --no-print-directory rev1-handoff || status=1; \
 	exit $$status

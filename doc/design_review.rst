@@ -347,6 +347,67 @@ base 2, and four findings were listed.
        from 13.64 to 9.69 mW.
      - r18, r19 (power by group before and after)
 
+Review of the metal-only ECO of release 2.1
+-------------------------------------------
+
+Release 2.1 adds ``IRQ_STATUS.mode`` and the ``ID`` revision to 2.0's top
+with its spare cells alone. Five ways in which such a change could go
+wrong were listed before it was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - The core is in F2 with ``IRQ_ENABLE[5]`` set, and ``rst_fab_n`` is
+       pulsed alone. The synchronizer and stages restart at 0 and then see
+       the core's 1, which would read as a mode change.
+     - A change counts only while the link to the core is up and was up a
+       cycle before (``core_ready`` and ``core_link_was_up``). The link
+       comes up at least three cycles after the fabric reset, when the
+       stages agree again. An extra stage makes a core reset, which clears
+       the mode and drops the link together, never count either.
+     - The ``resets`` case (fabric reset alone in F2: bit 5 reads 0); the
+       mutant that drops the qualifier is caught (r22).
+   * - E2
+     - A ``[frozen]`` table that keeps only the base layers and placement
+       cannot see a rewire, and its ``except`` entries then match nothing.
+     - The table keeps ports, pins, pin order, outline, placement, base
+       layers, netlist and clock tree, and its ``except`` list names exactly
+       the 28 spares and 4 cut instances.
+     - Sign-off of the ECO: every exception matches a change. ``make
+       rev1-frozen-test``: one more rewired pin fails the netlist item
+       (r22).
+   * - E3
+     - An incremental reroute moves neighbours and the ``clk_fab`` trunk,
+       which has 41 ps to its insertion limit.
+     - The router works in a scratch session from the DEF in which every
+       other net is special wiring; only the listed nets are routed, and
+       their wiring is spliced into the patched DEF.
+     - ``make rev1-eco``: every other net, component, pin and via of the
+       DEF unchanged; ``nets_rerouted`` equal to the list; ``make
+       rev1-gds-check``: only Metal1 to Metal5 and their vias change; the
+       clock table (r22).
+   * - E4
+     - Scan and crossing scripts that skip spares, or find first stages by
+       their ``meta`` name, miss the new flops.
+     - The scan test, the spare check and the shift constraints read the
+       ECO's mapping list, in which each used spare names the register that
+       it implements.
+     - Scan test on both netlists (chain 9: 1,050 and 1,056 flops), the
+       spare check and their bad cases (r22).
+   * - E5
+     - Register tables kept only in a patch leave the tagged documents
+       describing 2.0.
+     - The specification and the interface notes are edited in place, with
+       bit 5 and ``revision`` marked as release 2.1's.
+     - ``doc/interface.rst`` and ``doc/spec.rst`` at ``v2.1``; the patched
+       bench reads the ``ID`` revision (r22).
+
 Targets of base 2 that stay open
 --------------------------------
 

@@ -507,6 +507,56 @@ wipeoff table, a double step against two single steps, saturation, the
 address map, the slot limits, and one frame end to end. With one CORDIC
 angle changed by 1 it fails on the table and on the golden values.
 
+Release 2.1
+-----------
+
+Release 2.1's bench, model and cases are patches in ``eco/`` that ``make
+rev1-src`` applies to copies, so the bench of release 2.0 stays as it is.
+The patched bench takes its cases from the ``tests/cases`` folder beside its
+own ``tb`` folder, and the copy's ``tests/cases/README.rst`` gives the two
+new operations (``0A``, a read that compares only the bits the model can
+predict, and ``0B``, which waits for an interrupt, aims a clearing write at
+the event's rise and reads the bit set and then clear) and the key
+``min_same_cycle_clears``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - adds
+   * - switch
+     - ``IRQ_ENABLE`` = 0x20; at each of the nine mode switches ``irq``
+       rises, bit 5 reads 1, a write of 1 clears it and it reads 0. From
+       the third switch the clearing write is aimed at the event's own
+       rise, and at least one must land there (four did). After each core
+       reset in F2, bit 4 reads 1 and bit 5 reads 0. On the RTL,
+       ``switch_tb`` also sees ``irq`` rise 5 or 6 ``clk_fab`` edges after
+       the core's mode register changes, and never for a change under
+       ``rst_core_n``.
+   * - resets
+     - a second run in F2 in which each reset is applied alone with an
+       access in the first cycle after it: after ``rst_fab_n`` bit 5 reads
+       0 at once, 40 cycles later and once the link is back; after
+       ``rst_core_n`` bit 4 reads 1, bit 5 reads 0 and ``CORE_STATUS.mode``
+       reads F1; after ``rst_smp_n`` bit 5 keeps its value
+   * - registers
+     - ``ID`` reads 0xCED0C017; ``IRQ_ENABLE`` takes 0x2A and 0x3F
+   * - f2, stalls, long run
+     - the last ``IRQ_STATUS`` read expects bit 5, since these runs change
+       mode
+
+Sign-off's mutants of the patched RTL are those of release 2.0, and only
+the clear's decode lies in the new logic. Five faults of the ECO's
+configuration therefore break the new logic in the RTL patch (the link
+qualifier dropped, the two stages always equal, bit 5 never cleared, bit 5
+never enabled, revision 0), and the bench must fail on each. Of 22 such
+changes tried by hand on the copy, two were not caught. ``core_ready``
+stuck at 1 in the qualifier differs from the design only when a core reset
+follows an F2-to-F1 switch by one ``clk_fab`` cycle, which the pins cannot
+time; ``mode_seen`` without its reset is flushed by the synchronizer within
+two cycles of a fabric reset, while the qualifier masks the change. Both
+stay listed here as surviving mutants.
+
 Not covered here
 ----------------
 

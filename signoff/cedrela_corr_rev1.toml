@@ -74,3 +74,32 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 90
+
+# FAULTS IN THE NEW LOGIC
+# Sign-off's own mutants of the patched RTL fall outside the new logic but
+# for the clear's decode, so each part of it is also broken on purpose in
+# the RTL patch, and the bench must fail.
+[[fault]]
+patch = "tests/faults/rev1_no_qualifier.patch"
+build = "make rev1-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rev1_stages_equal.patch"
+build = "make rev1-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rev1_no_clear5.patch"
+build = "make rev1-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rev1_no_enable5.patch"
+build = "make rev1-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rev1_revision0.patch"
+build = "make rev1-src"
+fails = "bench"
