@@ -25,9 +25,18 @@ file mkdir [file dirname $::env(VIEW_NETLIST)]
 write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $::env(VIEW_NETLIST)
 
 # PARASITICS
-# Routed stages are extracted, earlier ones estimated from the placement.
+# Routed layouts are extracted, earlier ones estimated from the placement.
+# A layout counts as routed when a signal net carries wiring, so that an
+# ECO's stage is extracted as the final one is.
 source [file join [file dirname [info script]] .. flow common layer_rc.tcl]
-if {$::env(VIEW_STAGE) in {route final}} {
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $::env(VIEW_SPEF)
 } else {
