@@ -14,13 +14,16 @@ project's own checks and writes the hand-off folder, ``build/handoff``, at
 its end; ``make handoff`` writes it again from a build whose sign-off has
 run. Every file is made by ``make`` from the committed sources.
 
-The hand-off views are those of release 2.0 (tag ``v2.0``), which is base 2:
-both levels laid out again from the RTL with the clock mux's NAND merge,
-clock gates and spare cells (run r19), and signed off for release from a
-clean build of commit b8bcc1b (run r21). The run record of r21 lists the
-hand-off folder and the md5 of each level's final DEF. Release 1.3 (the top
-of release 1.2 with the clock mux ECO on its routed database) is rebuilt
-from its tag, ``v1.3``, with ``make signoff`` there.
+The hand-off views are those of release 2.1 (tag ``v2.1``): release 2.0's
+slice, and 2.0's top with the metal-only ECO below, in
+``build/handoff/corr_slice`` and ``build/handoff/cedrela_corr_rev1``
+(run r22). Release 2.0 (tag ``v2.0``) is base 2: both levels laid out again
+from the RTL with the clock mux's NAND merge, clock gates and spare cells
+(run r19), signed off for release from a clean build of commit b8bcc1b (run
+r21); ``make signoff`` of 2.1 still writes its top to
+``build/handoff/cedrela_corr``, byte for byte as released. Release 1.3 (the
+top of release 1.2 with the clock mux ECO on its routed database) is
+rebuilt from its tag, ``v1.3``, with ``make signoff`` there.
 
 .. list-table::
    :header-rows: 1
@@ -58,6 +61,12 @@ from its tag, ``v1.3``, with ``make signoff`` there.
        Liberty at each corner
      - as above, on the routed slice
      - needed only for flat timing or checks inside the block
+   * - ``cedrela_corr_rev1/``: the same files for release 2.1's top, named
+       as 2.0's
+     - ``make rev1-eco`` on 2.0's final top; views, parasitics and
+       constraints as above, the constraints from the ECO's files of each
+       mode
+     - takes them in place of 2.0's top
 
 Pins, keep-outs and power
 -------------------------
@@ -320,11 +329,92 @@ STAGE=final`` lists the groups with their places. The table for release
 
 To use a spare, the ECO disconnects its inputs from the group's tie net,
 joins them and its output to the nets of the change, and routes only those
-nets again, with every other net's wiring held as it is. Release 2.0 has
-not needed one. The metal-only route has not been tried on either level, so
-the first such ECO must also prove that the router leaves the base layers
-and every other net unchanged (a DEF comparison of components and a GDS
-comparison of the base layers against the released layout).
+nets again, with every other net's wiring held as it is. Release 2.1 is
+the first such ECO (below).
+
+Release 2.1: metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 is release 2.0's top with its base layers frozen and a change
+of function made in metal alone: ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 5
+(``mode``) and the ``ID`` revision (interface notes). The slice is 2.0's.
+The ECO is a scripted stage on 2.0's final top, ``make rev1-eco``, from
+committed files:
+
+#. ``flow/cedrela_corr/eco_rev1.tcl`` reads 2.0's final database and joins
+   pins to nets as the mapping list ``eco/cedrela_corr_rev1_map.tsv`` says,
+   one row a pin, each spare row naming the register or logic that it
+   implements. 105 pins move, 25 of its nets are new and every net that
+   gains or loses a pin (90 in all, ties and clock leaves included) loses
+   its wiring. No instance is added, removed, moved, resized or renamed.
+#. In a scratch session from the DEF, the other 27,652 nets are special
+   wiring with their shapes as they are, and the global and detailed
+   routers route only the 90 listed nets.
+#. ``scripts/eco_splice.py`` splices their wiring into the patched DEF,
+   after checking that each has the patched pins and that no violation of
+   the router's session touches it. ``scripts/def_compare.py`` then shows
+   every component, pin, special net, via and every other net of the DEF
+   unchanged against 2.0's, wiring included.
+#. The spliced DEF becomes the database of a variant folder of the flow,
+   whose report and GDS steps write the stage's database, DEF, GDS, netlist
+   and parasitics. The flow's density fill is off, as in 2.0, so filler
+   cells stay as placed and no metal fill is added.
+
+It takes about a minute and a quarter (run r22). Timing needed no repair:
+the ECO's sign-off passes in f1, f2 and shift at every corner as routed.
+The first stage of the new synchronizer takes ``clk_fab`` through a spare
+buffer and inverter pair, which puts its clock within 0.8 ns of the core
+clock at the mode register in F2 (0.634 ns).
+
+In the GDS only Metal1 to Metal5 and Via1 to Via4 change (``make
+rev1-gds-check``); TopMetal1, TopMetal2, their vias and every base layer
+are 2.0's. Chip integration therefore:
+
+- streams in the 2.1 GDS, or only its Metal1 to Metal5 and Via1 to Via4
+  layers over 2.0's masks;
+- runs chip-level DRC and LVS again with the 2.1 netlist;
+- times the chip again with the 2.1 Liberty views and parasitics of
+  ``build/handoff/cedrela_corr_rev1``, since ``irq`` and the read data
+  now have other drivers;
+- tells 2.1 from 2.0 in software by the ``ID`` revision (1).
+
+Spare cells used by release 2.1, by group (``make spare-check STAGE=rev1``
+lists them with what each implements):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - used
+     - for
+   * - 4
+     - ``sdfrbpq_1_0``, ``buf_2_0``, ``inv_2_0``, ``inv_2_1``
+     - synchronizer first stage and its delayed clock
+   * - 5
+     - ``sdfrbpq_1_0``
+     - synchronizer second stage, 190 um from the first (206 um of wire)
+   * - 6
+     - ``a22oi_1_0``, ``inv_2_0``
+     - ``IRQ_ENABLE[5]`` write
+   * - 7
+     - ``sdfrbpq_1_0``, ``nor2_1_0``, ``nand2_1_0``, ``inv_2_0``,
+       ``a21oi_1_0``, ``inv_2_1``
+     - ``IRQ_ENABLE[5]``; read data bit 4 (revision)
+   * - 20
+     - ``sdfrbpq_1_0``, ``nand2_1_0``, ``nand2_1_1``, ``inv_2_0``,
+       ``xor2_1_0``, ``a22oi_1_0``, ``inv_2_1``
+     - first stage after the synchronizer; ``IRQ_STATUS[5]`` set and clear
+   * - 21
+     - ``sdfrbpq_1_0``, ``a21oi_1_0``, ``inv_2_0``
+     - second stage; ``irq``
+   * - 22
+     - ``sdfrbpq_1_0``, ``a22oi_1_0``, ``nor2_1_0``, ``a21oi_1_0``,
+       ``inv_2_0``
+     - ``IRQ_STATUS[5]``; read data bit 5
+
+28 of the top's 372 spare cells are used, and 344 are left, 25 of them
+flops, tied and unloaded as in 2.0. The six new flops are on scan chain 9,
+which grows from 1,050 to 1,056 flops. The other 24 groups are untouched.
 
 Software sequence
 -----------------
