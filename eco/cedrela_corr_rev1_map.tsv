@@ -1,5 +1,5 @@
 # instance	pin	net	logic
-# MODE SYNCHRONIZER: u_axil_regs.u_mode_sync.meta and .q in groups 4 and 5, 180 um apart
+# MODE SYNCHRONIZER: u_axil_regs.u_mode_sync.meta and .q in groups 4 and 5, 190 um apart
 spare_4_sdfrbpq_1_0	D	net4535	u_axil_regs.u_mode_sync.meta
 spare_4_sdfrbpq_1_0	CLK	eco_mode_meta_clock	u_axil_regs.u_mode_sync.meta
 # The first stage's clock passes a spare buffer and an inverter pair, which
