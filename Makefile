@@ -1150,8 +1150,8 @@ project-checks-test:
 	  $(TECH_LEF) $(STDCELL_LEF)),tests/cases/spare_check_bad/expected.txt)
 	@mkdir -p $(SPARE_BAD)/map
 	python3 tests/cases/spare_check_map_bad/make_case.py $(SPARE_BAD)/map
-	$(call expect_failure,spare_check_map,$(call spare_check,spare_check_map_bad,$(SPARE_BAD)/map/spare_check_map_bad.def,\
-	  $(SPARE_BAD)/map/spares.tsv,$(TECH_LEF) $(STDCELL_LEF)),tests/cases/spare_check_map_bad/expected.txt)
+	$(call expect_failure,spare_check_map,$(call spare_check,spare_check_map_bad,$(SPARE_BAD)/map/spare_check_map_bad.def,$(SPARE_BAD)/map/spares.tsv,$(TECH_LEF) $(STDCELL_LEF)),\
+	  tests/cases/spare_check_map_bad/expected.txt)
 	$(call expect_failure,scan_test_map,SIMULATE="$(call four_state_sim,$(BAD)/scan_map/files.f,scan_shift_tb)" \
 	  python3 scripts/scan_test.py --stage bad --top tests/cases/scan_test_map_bad/cedrela_corr.v --models $(KIT_MODELS) \
 	  --map tests/cases/scan_test_map_bad/map.tsv --folder $(BAD)/scan_map,tests/cases/scan_test_map_bad/expected.txt)

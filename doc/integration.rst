@@ -151,6 +151,9 @@ exception has its reason in a comment beside it; by kind:
      - inside one clock, so it needs its proof: in shift every first stage
        loads its scan input, and the scan test asserts at every shift edge
        that all 74 first stages on ``scan_clk`` have their scan enable high
+       (75 in release 2.1, whose shift constraints,
+       ``constraints/cedrela_corr_rev1_shift.sdc``, take the new first stage
+       from the ECO's mapping list, as the scan test does)
    * - ``set_max_delay 8.5`` from each reset pin and ``set_false_path -hold``
      - f1, f2
      - inside each reset's own clock, so it needs its proof: the resets
