@@ -381,6 +381,10 @@ are 2.0's. Chip integration therefore:
   now have other drivers;
 - tells 2.1 from 2.0 in software by the ``ID`` revision (1).
 
+The abstract (LEF) of 2.1 holds 2.0's pins and shapes line for line, with
+the supply pins listed first, so the chip's floorplan and routing need not
+change (run r22).
+
 Spare cells used by release 2.1, by group (``make spare-check STAGE=rev1``
 lists them with what each implements):
 

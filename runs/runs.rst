@@ -283,3 +283,14 @@ unless the record says otherwise. Each row has a record of its own.
      - 0
      - 1,613,152 (slice die), 8,382,240 (top die)
      - r21_release
+   * - r22
+     - 057e8d0
+     - cedrela_corr (ECO), both rebuilt
+     - release 2.1: metal-only ECO on 2.0's final top with 28 spare cells (IRQ_STATUS bit 5, ID revision); make signoff from a clean checkout (2.0's DEFs byte for byte, SIGNOFF PASS for corr_slice, cedrela_corr and cedrela_corr-rev1) and signoff run --release of corr_slice and the ECO
+     - +1.030 (top, ECO)
+     - 0.000
+     - +0.069 (top, ECO)
+     - 0 tracks
+     - 0
+     - 8,382,240 (top die)
+     - r22_eco

@@ -13,6 +13,20 @@ cedrela_corr,setup_slack_ns,1.02902
 cedrela_corr,synth_cells,19212
 cedrela_corr,timed_endpoints,32332
 cedrela_corr,wire_length_um,3.1677e+06
+cedrela_corr-rev1,bench_channel_msps,470.588
+cedrela_corr-rev1,cell_area_um2,503298
+cedrela_corr-rev1,core_area_um2,8.30347e+06
+cedrela_corr-rev1,die_area_um2,8.38224e+06
+cedrela_corr-rev1,excepted_endpoints,1430
+cedrela_corr-rev1,exceptions,20
+cedrela_corr-rev1,hold_slack_ns,0.069487
+cedrela_corr-rev1,max_delays_ns,65.5
+cedrela_corr-rev1,period_ns,8.5
+cedrela_corr-rev1,power_mw,50.8381
+cedrela_corr-rev1,setup_slack_ns,1.02971
+cedrela_corr-rev1,synth_cells,19112
+cedrela_corr-rev1,timed_endpoints,32380
+cedrela_corr-rev1,wire_length_um,3.17763e+06
 cedrela_corr_eco,bench_channel_msps,470.588
 cedrela_corr_eco,cell_area_um2,497060
 cedrela_corr_eco,core_area_um2,8.39011e+06
