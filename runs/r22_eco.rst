@@ -254,6 +254,9 @@ the ECO beside its later steps (one whole sign-off at a time), and ended
 with make's exit status 2, from the mode switch bench with the routed
 delays on both tops alone.
 
+Tag ``v2.1`` is on commit a9155f1, on which continuous integration
+(``.ci/run`` from a clean checkout with an empty home) passed in 16 min.
+
 Not run
 -------
 
