@@ -16,8 +16,8 @@ from cedrela.signal import (Scene, Signal, ca_code, random_code, code_words, car
                             code_step, sine, PI, MASK32, SAMPLE_RATE)
 from cedrela.registers import (ID, IRQ_STATUS, IRQ_ENABLE, STREAM_STATUS, SMP_CTRL, SMP_STATUS,
                                SMP_CLEAR, CORE_CTRL, CORE_STATUS, CARR_FREQ, CARR_PHASE, CODE_RATE,
-                               CODE_PHASE, CODE_CTRL, CHAN_CTRL, IRQ_FRAME, IRQ_OVERRUN,
-                               channel_address, code_address, slot_address)
+                               CODE_PHASE, CODE_CTRL, CHAN_CTRL, IRQ_FRAME, IRQ_OVERRUN, IRQ_CORE_RESET,
+                               IRQ_MODE, IRQ_BITS, channel_address, code_address, slot_address)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 EPOCH_BLOCKS = 40
@@ -25,6 +25,10 @@ EPOCH = EPOCH_BLOCKS * BLOCK_SAMPLES
 FRAME_F1 = 32 * RESULT_WORDS
 END_TIMEOUT_US = 400
 ANTENNA_POSITIONS = ((0.0, 0.0, 0.0), (2.63, 0.0, 0.0), (0.0, 2.63, 0.0), (2.63, 2.63, 0.05))
+# An irq event op starts this many samples before the epoch that changes the
+# mode, and the bench waits for the event up to EVENT_LIMIT clk_fab cycles.
+EVENT_LEAD = 20
+EVENT_LIMIT = 600
 
 
 class Case:
@@ -220,33 +224,41 @@ def switch():
     lengths = [case.random.randrange(20, 65) for _ in range(32)]
     case.channels(list(range(32)), lengths, strong=(0, 5, 14, 23, 30), quarter=(6, 13, 20, 31))
     program.write(CORE_CTRL, EPOCH_BLOCKS, note="F1")
+    program.write(IRQ_ENABLE, IRQ_MODE, note="mode irq alone")
 
-    # nine mode changes at the minimum epoch
+    # nine mode changes at the minimum epoch, each one's irq seen and cleared
     case.start()
     for epoch in range(9):
         program.wait_sample(epoch * EPOCH + 200)
         mode = 1 if epoch % 2 == 0 else 0
         program.write(CORE_CTRL, EPOCH_BLOCKS | mode << 16, note="mode for epoch %d" % (epoch + 1))
+        program.wait_sample((epoch + 1) * EPOCH - EVENT_LEAD)
+        program.irq_event(IRQ_MODE, mode, EVENT_LIMIT, note="mode irq of epoch %d" % (epoch + 1))
     case.stop(9 * EPOCH + 150)
     words = 5 * FRAME_F1 + 4 * 16 * RESULT_WORDS
     program.wait_words(words, note="all frames")
     program.read(IRQ_STATUS, note="no drop and no overrun", require=True)
 
-    # core resets in F2 at several clock phases
+    # core resets in F2 at several clock phases, none of which sets the mode irq
     phases = (0, 4250, 8400, 11000, 14500)
     program.reset(CORE_DOMAIN, 300, phases[0], note="core reset in F2, sequencer stopped")
     for phase_ps in phases[1:]:
         program.wait_cycles(20)
+        program.read(IRQ_STATUS, note="core reset alone", require=IRQ_MODE | IRQ_CORE_RESET)
+        program.write(IRQ_STATUS, IRQ_CORE_RESET)
         program.write(CORE_CTRL, EPOCH_BLOCKS | 1 << 16 | 1 << 31, note="restart in F2")
         case.start()
         program.wait_sample(100)
+        program.read(IRQ_STATUS, note="F2 again", require=IRQ_MODE | IRQ_CORE_RESET)
+        program.write(IRQ_STATUS, IRQ_MODE)
         program.reset(CORE_DOMAIN, 250, phase_ps, note="core reset in F2")
         program.wait_cycles(20)
         case.stop(130)
+    program.read(IRQ_STATUS, note="core reset alone", require=IRQ_MODE | IRQ_CORE_RESET)
     program.read(CORE_CTRL, note="core control after reset", require=True)
     program.read(CORE_STATUS, note="core waiting", require=True)
     program.end(END_TIMEOUT_US)
-    case.expect.update({"channels": 32, "toggles": 9, "core_resets": len(phases)})
+    case.expect.update({"channels": 32, "toggles": 9, "core_resets": len(phases), "min_same_cycle_clears": 1})
 
     def check(device):
         assert [frame.mode for frame in device.frames] == [0, 1] * 4 + [0]
@@ -319,19 +331,76 @@ def resets():
     case.stop(EPOCH + 150)
     program.wait_cycles(SETTLE_CYCLES)
     program.read(IRQ_STATUS, note="irq at the end", require=True, override=IRQ_FRAME)
+    resets_in_f2(case, slots)
     program.end(END_TIMEOUT_US)
     case.expect.update({"channels": 8, "min_cut_frames": 1, "max_cut_frames": 1,
-                        "min_lost": 0, "max_lost": 0, "core_resets": 1})
+                        "min_lost": 0, "max_lost": 0, "core_resets": 2})
 
     def check(device):
         kinds = [entry[0] for entry in device.parity_log]
-        assert kinds == ["fabric", "core", "sample"], kinds
+        assert kinds == ["fabric", "core", "sample"] * 2, kinds
         assert device.parity_log[0][1] % 2 == 1 and device.parity_log[0][2] % 2 == 1
         assert device.parity_log[2][2] % 2 == 1
-        assert [frame.optional for frame in device.frames] == [True, True, False, False]
+        assert [frame.optional for frame in device.frames[:4]] == [True, True, False, False]
         assert device.frames[2].start == epoch0 + EPOCH and device.frames[3].start == reset_sample
+        assert [frame.mode for frame in device.frames[4:]] == [1, 1]
     case.checks.append(check)
     return case
+
+
+def resets_in_f2(case, slots):
+    """Each reset alone once more, in a run in F2. The mode irq must see
+    neither the fabric side's stages restarting at F1 nor the core's return
+    to F1 under its reset."""
+    program = case.program
+    events = IRQ_MODE | IRQ_CORE_RESET
+    program.write(IRQ_ENABLE, IRQ_BITS)
+    program.write(IRQ_STATUS, IRQ_BITS)
+    program.write(CORE_CTRL, EPOCH_BLOCKS | 1 << 16 | 1 << 31, note="restart in F2")
+    case.start()
+
+    # the first epoch in F2 changes the mode
+    program.wait_sample(EPOCH // 2)
+    program.read(IRQ_STATUS, note="mode changed", require=events)
+    program.write(IRQ_STATUS, IRQ_MODE)
+    program.read(IRQ_STATUS, note="mode bit cleared", require=events)
+
+    # fabric reset
+    program.wait_sample(EPOCH + 300)
+    program.reset(FABRIC_DOMAIN, 200, 3000, note="fabric reset in F2")
+    program.read(IRQ_STATUS, note="first access after fabric reset", require=events)
+    program.wait_cycles(40)
+    program.read(IRQ_STATUS, note="mode stages through", require=events)
+    program.read(CORE_STATUS, note="link back, still F2", require=1)
+    program.read(IRQ_STATUS, note="link up again", require=events)
+    program.write(IRQ_ENABLE, IRQ_BITS)
+    for index, (antenna, blocks, blank) in enumerate(slots):
+        program.write(slot_address(index), slot_value(antenna, blocks, blank))
+    program.write(SMP_CTRL, case.control | 1, note="same schedule again")
+
+    # core reset
+    program.wait_sample(2 * EPOCH + 300)
+    program.reset(CORE_DOMAIN, 250, 7000, note="core reset in F2")
+    program.read(CORE_STATUS, note="first access after core reset")
+    program.read(IRQ_STATUS, note="core reset without a mode change", require=events)
+    program.wait_cycles(20)
+    program.read(CORE_STATUS, note="F1 after the core reset", require=1)
+    program.read(IRQ_STATUS, note="core reset without a mode change", require=events)
+    program.write(IRQ_STATUS, IRQ_CORE_RESET)
+
+    # F2 again from the reset's epoch 1, then a sample reset
+    epoch0 = 2 * EPOCH + 320
+    program.wait_sample(epoch0 + 200)
+    program.write(CORE_CTRL, EPOCH_BLOCKS | 1 << 16, note="F2 again")
+    program.wait_sample(epoch0 + EPOCH + 300)
+    program.read(IRQ_STATUS, note="mode changed", require=events)
+    program.reset(SAMPLE_DOMAIN, 300, 5000, note="sample reset in F2")
+    program.read(SMP_STATUS, note="first access after sample reset", require=True)
+    program.read(IRQ_STATUS, note="mode bit kept", require=events)
+    program.write(IRQ_STATUS, IRQ_MODE)
+    program.wait_cycles(100)
+    program.read(IRQ_STATUS, note="no mode change", require=events)
+    program.read(CORE_STATUS, note="still F2", require=1)
 
 
 def registers():
@@ -343,9 +412,9 @@ def registers():
     program.write(ID, 0x12345678)
     program.read(ID, require=True)
     program.read(IRQ_STATUS, require=True)
-    program.write(IRQ_STATUS, 0x1F)
+    program.write(IRQ_STATUS, IRQ_BITS)
     program.read(IRQ_STATUS, require=True)
-    for value in (0x15, 0x0A, 0x1F, 0x00):
+    for value in (0x15, 0x2A, 0x3F, 0x00):
         program.write(IRQ_ENABLE, value)
         program.read(IRQ_ENABLE, require=True)
     program.read(STREAM_STATUS, require=True)
@@ -492,7 +561,8 @@ def stalls():
                 enabled = set(value)
     case.stop(9 * EPOCH + 150)
     program.wait_cycles(SETTLE_CYCLES)
-    program.read(IRQ_STATUS, note="frame and overrun", require=True, override=IRQ_FRAME | IRQ_OVERRUN)
+    program.read(IRQ_STATUS, note="frame, overrun and mode", require=True,
+                 override=IRQ_FRAME | IRQ_OVERRUN | IRQ_MODE)
     program.end(END_TIMEOUT_US)
 
     def check(device):

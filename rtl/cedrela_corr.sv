@@ -247,6 +247,7 @@ module cedrela_corr
 
   // REGISTER PATHS
   logic         core_released;
+  logic         status_mode;
 
   // The core reset pin as a level, to tell a reset from the link coming back
   sync_2ff #(.WIDTH(1)) u_core_pin_sync (
@@ -308,6 +309,7 @@ module cedrela_corr
     .core_reset      (fab_core_reset),
     .core_ready      (fab_core_ready),
     .core_released   (core_released),
+    .core_mode       (status_mode),
     .command_send    (command_send),
     .command_data    (command_data),
     .command_busy    (command_busy),
@@ -413,7 +415,6 @@ module cedrela_corr
   logic        ctrl_mode;
   logic [1:0]  ctrl_ref_antenna;
   logic        restart;
-  logic        status_mode;
   logic        status_waiting;
   logic [15:0] status_epoch;
   logic [3:0]  cfg_valid;

@@ -134,6 +134,7 @@ module switch_tb;
   int      regime = 0;                   // 1 F1, 2 F2, by the last period; 0 before the first
   realtime last_rise = -1.0;
   longint  toggle_cycle[$];
+  bit      programmed = 1;               // no core reset yet, so a switch is the program's
 
   clock_phases #(.PLACE("mux output")) u_mux_phases (
     .clk      (clk_core),
@@ -148,6 +149,11 @@ module switch_tb;
   );
 
   // TOGGLES
+  // A core reset hands the mux back to clk_pll, and the restart after it
+  // hands it to clk_fab again. Those handovers are no programmed switch, so
+  // switches are counted only up to the first core reset.
+  always @(negedge u_bench.rst_core_n) if (watching) programmed = 0;
+
   always @(posedge clk_core) begin
     if (watching) begin
       if (last_rise >= 0) classify($realtime - last_rise);
@@ -162,7 +168,7 @@ module switch_tb;
     real pll = u_bench.u_clocks.period_ns;
     int  now = period < 1.5 * pll ? 1 : period < 3.0 * pll ? 2 : 0;
     if (now == 0) return;
-    if (regime != 0 && now != regime) toggle_cycle.push_back(core_cycles);
+    if (regime != 0 && now != regime && programmed) toggle_cycle.push_back(core_cycles);
     regime = now;
   endfunction
 

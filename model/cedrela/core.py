@@ -10,10 +10,11 @@ CORE_CTRL_READ_MASK = 0x0007FFFF
 class Core:
     """Core domain: channels, epoch control, accumulation and the packer's frames."""
 
-    def __init__(self, code, on_frame, on_saturation):
+    def __init__(self, code, on_frame, on_saturation, on_mode=None):
         self.code = code
         self.on_frame = on_frame
         self.on_saturation = on_saturation
+        self.on_mode = on_mode          # an epoch began in the other mode
         self.fetch_log = []             # (sample, code SRAM) of every code word fetch
         self.reset()
 
@@ -106,7 +107,10 @@ class Core:
 
         # control fields
         self.epoch_blocks = max(40, self.control & 0xFFFF)
-        self.mode = (self.control >> 16) & 1
+        mode = (self.control >> 16) & 1
+        if mode != self.mode and self.on_mode:
+            self.on_mode(where)
+        self.mode = mode
         self.reference = (self.control >> 17) & 3
 
         # staged channel writes

@@ -4,9 +4,9 @@ from . import CHANNELS, CODE_WORDS, BLOCK_SAMPLES, AmbiguousCase
 from .core import Core
 from .sequencer import Schedule
 from .registers import (OKAY, SLVERR, DECERR, ID_VALUE, IRQ_FRAME, IRQ_OVERRUN,
-                        IRQ_SATURATION, IRQ_CORE_RESET, decode, core_domain)
+                        IRQ_SATURATION, IRQ_CORE_RESET, IRQ_MODE, IRQ_BITS, decode, core_domain)
 from .program import (WRITE, READ, WAIT_SAMPLE, WAIT_CYCLES, RESET, DMA, WAIT_WORDS,
-                      NEXT_RUN, RESET_WITH_READ, END, NO_DATA_COMPARE, NO_COMPARE)
+                      NEXT_RUN, RESET_WITH_READ, IRQ_EVENT, END, NO_DATA_COMPARE, NO_COMPARE)
 
 # Cost of one AXI4-Lite access in sample periods (68 ns), taken generously so
 # that the windows below bound the real arrival time at the core.
@@ -24,7 +24,7 @@ class Device:
         self.source = source
         self.code = [[0] * CODE_WORDS for _ in range(CHANNELS)]
         self.frames = []
-        self.core = Core(self.code, self._on_frame, self._on_saturation)
+        self.core = Core(self.code, self._on_frame, self._on_saturation, self._on_mode)
         self.runs = []
         self.schedule = None
         self.running = False
@@ -49,6 +49,8 @@ class Device:
         self.tag_latencies = set()
         self.parity_log = []
         self.steady_reads = []
+        self.floor = 0.0                  # earliest time of the next access, in samples of all runs
+        self.last_mode_change = None
         self._fabric_reset()
 
     # FABRIC REGISTERS
@@ -62,6 +64,8 @@ class Device:
         self.smp_commands = 0
         self.parity_known = True
         self.frame_mark = len(self.frames)
+        self.mode_events = []
+        self.mode_cleared_until = -math.inf
 
     def _core_parity(self):
         return self.core_transfers if self.parity_known else None
@@ -70,6 +74,13 @@ class Device:
     def _on_frame(self, frame):
         frame.run = len(self.runs) - 1
         self.frames.append(frame)
+
+    def _on_mode(self, where):
+        self.last_mode_change = where
+        if where <= self.mode_cleared_until:
+            self.irq_maybe |= IRQ_MODE
+        else:
+            self.mode_events.append(where)
 
     def _on_saturation(self, channel):
         self.saturation_events.append(self.base + self.position)
@@ -106,6 +117,55 @@ class Device:
                 self.irq_maybe &= ~IRQ_SATURATION
         if any(frame.confirmed for frame in self.frames[self.frame_mark:]) and not self.irq_value & IRQ_FRAME:
             self.irq_maybe |= IRQ_FRAME
+
+    # MODE EVENTS
+    # IRQ_STATUS.mode is set a few clk_fab cycles after the core's first round
+    # in the new mode, which comes a few samples after that epoch's first
+    # sample passed the pins. An event counts as set once MARGIN samples lie
+    # between it and the access, and as unknown when closer.
+    def _access_window(self):
+        earliest = max(self.floor, self.base + self.low)
+        latest = self.base + self.high if self.known or not self.running else math.inf
+        return earliest, latest
+
+    def _next_mode_change(self):
+        """First sample of the next epoch that changes the mode, over all runs, or None."""
+        core = self.core
+        if not self.running or (core.control >> 16) & 1 == core.mode:
+            return None
+        if core.waiting:
+            following = max(self.discard_until, self.position)
+            following += -following % BLOCK_SAMPLES
+        else:
+            following = self.position - core.samples_in_epoch + core.epoch_blocks * BLOCK_SAMPLES
+        return self.base + following
+
+    def _mode_unknown(self):
+        """Takes the events that lie far enough back into IRQ_STATUS and tells
+        whether one may still be on its way."""
+        earliest, latest = self._access_window()
+        if any(where + MARGIN <= earliest for where in self.mode_events):
+            self.irq_value |= IRQ_MODE
+        self.mode_events = [where for where in self.mode_events if where + MARGIN > earliest]
+        upcoming = self._next_mode_change()
+        return bool(self.mode_events) or (upcoming is not None and upcoming <= latest + MARGIN)
+
+    def _clear_mode(self):
+        unknown = self._mode_unknown()
+        self.irq_value &= ~IRQ_MODE
+        self.mode_events = []
+        if unknown:
+            self.irq_maybe |= IRQ_MODE
+            self.mode_cleared_until = self._access_window()[1] + MARGIN
+        else:
+            self.irq_maybe &= ~IRQ_MODE
+
+    def _mode_known(self):
+        """CORE_STATUS.mode cannot change around the access."""
+        earliest, latest = self._access_window()
+        upcoming = self._next_mode_change()
+        recent = self.last_mode_change is not None and self.last_mode_change + MARGIN > earliest
+        return not recent and (upcoming is None or upcoming > latest + MARGIN)
 
     def _settled(self):
         return not self.running and all(
@@ -153,7 +213,8 @@ class Device:
             handler = {WRITE: self._write, READ: self._read, WAIT_SAMPLE: self._wait_sample,
                        WAIT_CYCLES: self._wait_cycles, RESET: self._reset, DMA: self._dma,
                        WAIT_WORDS: self._wait_words, NEXT_RUN: self._next_run,
-                       RESET_WITH_READ: self._reset_with_read, END: self._end}[op.kind]
+                       RESET_WITH_READ: self._reset_with_read, IRQ_EVENT: self._irq_event,
+                       END: self._end}[op.kind]
             try:
                 handler(op)
             except AmbiguousCase as error:
@@ -166,10 +227,12 @@ class Device:
             raise AmbiguousCase("wait for a sample before any run")
         self.advance(op.a)
         self.low = self.high = float(op.a)
+        self.floor = self.base + self.low
         self.known = True
 
     def _wait_cycles(self, op):
         self.high += op.a / FABRIC_CYCLES_PER_SAMPLE
+        self.floor += op.a / FABRIC_CYCLES_PER_SAMPLE
         if op.a >= 16:
             self.settling = False
         if op.a >= 80 and self.smp_clear_pending and not self.running:
@@ -201,6 +264,31 @@ class Device:
 
     def _next_run(self, op):
         self.armed += 1
+
+    def _irq_event(self, op):
+        bits, limit = op.a, op.c
+        if bits != IRQ_MODE:
+            raise AmbiguousCase("irq event on bits %02X, only the mode change is modelled" % bits)
+        if self.irq_enable & bits != bits:
+            raise AmbiguousCase("irq event on bits that IRQ_ENABLE leaves off")
+        if not self.running or not self.known:
+            raise AmbiguousCase("irq event with no run or with unknown timing")
+        self._mode_unknown()
+        if self.mode_events or (self.irq_value | self.irq_maybe) & self.irq_enable:
+            raise AmbiguousCase("irq may be high before the event")
+        if self.mode_cleared_until >= self.base + self.low:
+            raise AmbiguousCase("irq event close to an uncertain clear")
+        horizon = self.low + limit / FABRIC_CYCLES_PER_SAMPLE - MARGIN
+        while not self.mode_events:
+            if not self.running or self.position >= horizon:
+                raise AmbiguousCase("no mode change within %d clk_fab cycles" % limit)
+            self.advance(self.position + 1)
+        where = self.mode_events.pop()
+        if where < self.base + self.high:
+            raise AmbiguousCase("mode change at sample %d, before the irq event could start" % (where - self.base))
+        self.high += limit / FABRIC_CYCLES_PER_SAMPLE + 4 * FABRIC_COST
+        self.low = float(where - self.base)
+        self.floor = where
 
     def _end(self, op):
         if self.running:
@@ -234,6 +322,9 @@ class Device:
             self.core_transfers += 1
 
         if name == "irq_status":
+            if data & IRQ_MODE:
+                self._clear_mode()
+            data &= ~IRQ_MODE
             self.irq_value &= ~data
             if self._settled():
                 self.irq_maybe &= ~data
@@ -245,7 +336,7 @@ class Device:
                 if self.holds or not self.dma_ready:
                     self.irq_maybe |= data & IRQ_OVERRUN
         elif name == "irq_enable":
-            self.irq_enable = data & 0x1F
+            self.irq_enable = data & IRQ_BITS
         elif name == "smp_ctrl":
             self.smp_control = data & 0x7F1
             self.smp_commands += 1
@@ -274,10 +365,10 @@ class Device:
             self.code[first][second] = data
 
     def _read(self, op):
-        data, response, flags = self._read_value(op.a)
+        data, response, flags, unknown = self._read_value(op.a)
         if op.steady:
             self._note_steady(op)
-        op.set_read(data, response, flags)
+        op.set_read(data, response, flags, unknown)
 
     # STEADY CODE READS
     # A code read waits only for a cycle in which a channel of its SRAM
@@ -303,23 +394,36 @@ class Device:
                                         % (low, high, memory, sample))
 
     def _read_value(self, address):
+        """(data, response, flags, data bits that cannot be predicted)"""
         decoded = decode(address)
         if decoded is None:
             self.high += FABRIC_COST
-            return 0, DECERR, 0
+            return 0, DECERR, 0, 0
         name, first, second = decoded
         self._cost(name)
         if core_domain(name):
             if self.settling:
                 self.parity_known = False
-                return 0, OKAY, NO_COMPARE
+                return 0, OKAY, NO_COMPARE, 0
             self.core_transfers += 1
+        if name == "irq_status":
+            self._update_irq()
+            unknown = self.irq_maybe | (IRQ_MODE if self._mode_unknown() else 0)
+            return self.irq_value & ~unknown, OKAY, 0, unknown
+        if name == "core_status":
+            core = self.core
+            if self._epoch_window() and not core.count_uncertain:
+                return core.status(), OKAY, 0, 0
+            if self._mode_known():
+                return core.status() & 1, OKAY, 0, 0xFFFFFFFE
+            return core.status(), OKAY, NO_DATA_COMPARE, 0
+        data, response, flags = self._register_value(name, first, second)
+        return data, response, flags, 0
+
+    def _register_value(self, name, first, second):
         core = self.core
         if name == "id":
             return ID_VALUE, OKAY, 0
-        if name == "irq_status":
-            self._update_irq()
-            return self.irq_value, OKAY, NO_DATA_COMPARE if self.irq_maybe else 0
         if name == "irq_enable":
             return self.irq_enable, OKAY, 0
         if name == "stream_status":
@@ -334,9 +438,6 @@ class Device:
             return self.slots[first], OKAY, 0
         if name == "core_ctrl":
             return core.control, OKAY, 0
-        if name == "core_status":
-            fixed = self._epoch_window() and not core.count_uncertain
-            return core.status(), OKAY, 0 if fixed else NO_DATA_COMPARE
         if name == "channel":
             return core.read_channel(first, second), OKAY, 0
         return self.code[first][second], OKAY, 0
@@ -363,6 +464,7 @@ class Device:
             self.position = 0
             self.discard_until = 0
             self.low = self.high = 0.0
+            self.floor = self.base
             self.known = True
             self.smp_zero = False
             self.smp_clear_pending = False
@@ -419,6 +521,9 @@ class Device:
     def _reset_fabric(self):
         if self.core.pending is not None and not self.core.pending.confirmed:
             raise AmbiguousCase("fabric reset within the first block of an epoch")
+        upcoming = self._next_mode_change()
+        if upcoming is not None and upcoming <= self.base + self.high + 2 * MARGIN:
+            raise AmbiguousCase("fabric reset while the link may come back at a mode change")
         self.parity_log.append(("fabric", self._core_parity(), self.smp_commands))
         self._mark_undelivered()
         self._fabric_reset()
@@ -430,6 +535,14 @@ class Device:
         self.parity_known = True
         self.core.abandon("core reset")
         self._mark_undelivered()
+
+        # A mode change that reached the fabric side before the link went down
+        # sets IRQ_STATUS.mode. The return to F1 under the reset never does,
+        # and a core register read waits for the link, so it sees F1 at once.
+        upcoming = self._next_mode_change()
+        if self._mode_unknown() or (upcoming is not None and upcoming <= self.base + release_high + MARGIN):
+            self.irq_maybe |= IRQ_MODE
+            self.mode_events = []
         self.core.reset()
         self.core_resets.append(self.now())
         self.irq_value |= IRQ_CORE_RESET

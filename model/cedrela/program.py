@@ -9,6 +9,8 @@ DMA = 0x06
 WAIT_WORDS = 0x07
 NEXT_RUN = 0x08
 RESET_WITH_READ = 0x09
+MASKED_READ = 0x0A
+IRQ_EVENT = 0x0B
 END = 0x0F
 
 NO_DATA_COMPARE = 1 << 4
@@ -41,13 +43,22 @@ class Op:
         if self.strobe != 0xF:
             self.c |= STROBE_GIVEN | (self.strobe << 4)
 
-    def set_read(self, data, response, flags):
+    def set_read(self, data, response, flags, unknown=0):
+        """unknown: data bits that the model cannot predict. A read with some
+        of them and a predictable rest becomes a masked read."""
         if self.override is not None:
-            data, flags = self.override, flags & ~(NO_DATA_COMPARE | NO_COMPARE)
-        if self.require and flags & (NO_DATA_COMPARE | NO_COMPARE):
+            data, flags, unknown = self.override, flags & ~(NO_DATA_COMPARE | NO_COMPARE), 0
+        required = 0xFFFFFFFF if self.require is True else int(self.require)
+        if required and (flags & (NO_DATA_COMPARE | NO_COMPARE) or unknown & required):
             raise ValueError("read of %04X at '%s' has no predictable value" % (self.a, self.note))
         self.b = data & 0xFFFFFFFF
         self.c = (response & 3) | flags
+        if unknown and not flags & (NO_DATA_COMPARE | NO_COMPARE):
+            if response != OKAY or self.steady:
+                raise ValueError("masked read of %04X at '%s' must be a plain OKAY read" % (self.a, self.note))
+            self.kind = MASKED_READ
+            self.b &= ~unknown & 0xFFFFFFFF
+            self.c = ~unknown & 0xFFFFFFFF
         if self.steady:
             self.c |= STEADY_LATENCY
 
@@ -71,7 +82,8 @@ class Program:
         return self.add(WRITE, address, data, OKAY, strobe=strobe, note=note)
 
     def read(self, address, note="", require=False, override=None, steady=False):
-        """steady: a code read that no fetch on its SRAM holds up, answered as fast as the others."""
+        """steady: a code read that no fetch on its SRAM holds up, answered as fast as the others.
+        require: True, or the data bits that must be predictable."""
         return self.add(READ, address, note=note, require=require, override=override, steady=steady)
 
     def wait_sample(self, sample, note=""):
@@ -94,6 +106,13 @@ class Program:
 
     def reset_with_read(self, address, hold_ns, cycles, note=""):
         return self.add(RESET_WITH_READ, address, hold_ns, cycles, note=note)
+
+    def irq_event(self, bits, key, limit, note=""):
+        """Wait for irq from the IRQ_STATUS bits of an event that comes within
+        limit clk_fab cycles. The bench aims a clearing write at the event's
+        cycle, from the delay that it saw at the last event of the same key,
+        and leaves the bits clear."""
+        return self.add(IRQ_EVENT, bits, key, limit, note=note)
 
     def end(self, timeout_us, note=""):
         return self.add(END, timeout_us, note=note)

@@ -17,7 +17,8 @@ CORE_STATUS = 0x0104
 CHANNEL_BASE = 0x1000
 CODE_BASE = 0x8000
 
-ID_VALUE = (0xCED0C0 << 8) | TAPS
+REVISION = 1
+ID_VALUE = (0xCED0C0 << 8) | (REVISION << 4) | TAPS
 
 CARR_FREQ = 0
 CARR_PHASE = 1
@@ -31,6 +32,8 @@ IRQ_OVERRUN = 1 << 1
 IRQ_SAMPLE_DROP = 1 << 2
 IRQ_SATURATION = 1 << 3
 IRQ_CORE_RESET = 1 << 4
+IRQ_MODE = 1 << 5
+IRQ_BITS = 0x3F
 
 FABRIC_NAMES = {ID: "id", IRQ_STATUS: "irq_status", IRQ_ENABLE: "irq_enable",
                 STREAM_STATUS: "stream_status", SMP_CTRL: "smp_ctrl",
