@@ -40,10 +40,33 @@ from = ["rst_core_n"]
 to = ["u_core_pin_sync.meta"]
 reason = "the core reset pin's own synchronizer"
 
+# RESET PINS
+# Each pin clears its domain's reset synchronizer and sets the other side's
+# latch in each of its reset links. The core pin also clears the clock mux's requests.
 [[crossing]]
 scheme = "other"
-from = ["rst_core_n", "rst_fab_n", "rst_smp_n"]
-reason = "each reset pin asserts its domain's reset synchronizer and sets a latch in each reset link asynchronously; the latch is cleared in its own domain and read there only through a two-flop synchronizer"
+from = ["rst_core_n"]
+to = ["u_core_reset.meta", "u_core_reset.held", "u_fab_core_link.a_latch", "u_smp_core_link.a_latch"]
+reason = "the core reset pin asserts the core domain's reset synchronizer, whose two stages it clears together and which releases through them, and sets, in each of its reset links, the latch that holds it for the other domain; that latch is cleared in its own domain and read there only through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_clock_mux.fab_request_meta_pll", "u_clock_mux.fab_request_at_pll", "u_clock_mux.fab_request_meta_fab",
+  "u_clock_mux.fab_request_at_fab"]
+reason = "the core reset pin clears the clock mux's request synchronizers on clk_pll and clk_fab, which asks for clk_pll; each request falls at most once a reset, and only the enable flops of its own clock read it: on clk_pll the enable stays low while clk_fab is still on, and on clk_fab an enable that samples the falling request settles in the high phase, before the clock gate's latch opens, so clk_fab stops a cycle earlier or later as behind a synchronizer, and the handover to clk_pll follows the break-before-make sequence of a switch; at the release the requests' input select_fab is still low, because the core stays in reset through its own synchronizer, so the release changes no flop"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_fab_n"]
+to = ["u_fab_reset.meta", "u_fab_reset.held", "u_fab_core_link.b_latch", "u_fab_smp_link.b_latch"]
+reason = "the fabric reset pin asserts the fabric domain's reset synchronizer, whose two stages it clears together and which releases through them, and sets, in each of its reset links, the latch that holds it for the other domain; that latch is cleared in its own domain and read there only through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_smp_n"]
+to = ["u_smp_reset.meta", "u_smp_reset.held", "u_fab_smp_link.a_latch", "u_smp_core_link.b_latch"]
+reason = "the sample reset pin asserts the sample domain's reset synchronizer, whose two stages it clears together and which releases through them, and sets, in each of its reset links, the latch that holds it for the other domain; that latch is cleared in its own domain and read there only through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
