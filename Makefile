@@ -33,6 +33,28 @@ RTL_FILES = $(RTL_DIR)/cedrela_pkg.sv $(filter-out %/cedrela_pkg.sv,$(sort $(wil
 SLICE_RTL_FILES := $(addprefix $(RTL_DIR)/,$(notdir $(shell python3 -c \
   "import json; print(' '.join(json.load(open('designs/corr_slice.json'))['files']))")))
 
+# BENCH COPY
+# tb/ is the bench of release 2.0 and stays as it is. Its changes for the
+# interrupt events and the ID revision are tests/bench.patch, applied to a
+# copy of the sources with the model and cases. Sign-off, CI and the
+# project's checks read the copy and the design descriptions that point
+# into it. The copy is written again when a source is newer.
+SRC := $(BUILD)/src
+SRC_DESIGNS := $(BUILD)/design
+SRC_INPUTS := design.json tests/bench.patch $(shell find rtl tb model tests scripts designs -type f -not -path '*/__pycache__/*')
+
+$(SRC)/design.json: $(SRC_INPUTS)
+	rm -rf $(SRC) $(SRC_DESIGNS)
+	mkdir -p $(SRC) $(SRC_DESIGNS)
+	cp -r rtl tb model tests scripts designs design.json $(SRC)
+	patch -p1 -s -d $(SRC) --no-backup-if-mismatch < tests/bench.patch || { echo "FAIL tests/bench.patch does not apply"; exit 1; }
+	python3 scripts/copy_design.py --design $(SRC)/design.json --folder $(SRC) --project $(PROJECT) --output $(SRC_DESIGNS)/cedrela_corr.json
+	python3 scripts/copy_design.py --design $(SRC)/designs/corr_slice.json --folder $(SRC) --project $(PROJECT) \
+	  --output $(SRC_DESIGNS)/corr_slice.json
+
+.PHONY: src
+src: $(SRC)/design.json
+
 # SYNTHESIS
 # Scan flops come in after the floorplan. Besides the clock gates of the RTL,
 # synthesis makes gates of CLOCK_GATE_CELL from register enables that at
@@ -347,12 +369,11 @@ handoff: slice-views top-views
 # SIGN-OFF
 # Both levels are rebuilt from nothing and signed off, the slice first,
 # because the top's sign-off reads the slice's report. The project's own
-# checks then run on the final layouts. Release 2.1's ECO follows on the
-# top's final layout, with its sign-off, checks and hand-off.
+# checks then run on the final layouts.
 .PHONY: signoff
 signoff:
-	rm -rf $(BUILD)/corr_slice $(BUILD)/cedrela_corr $(BUILD)/verify $(HANDOFF) $(REV1)
-	$(MAKE) --no-print-directory slice-views top-views
+	rm -rf $(BUILD)/corr_slice $(BUILD)/cedrela_corr $(BUILD)/verify $(HANDOFF) $(SRC) $(SRC_DESIGNS)
+	$(MAKE) --no-print-directory src slice-views top-views
 	status=0; \
 	signoff run signoff/corr_slice.toml -j $(THREADS) --out $(BUILD)/signoff/corr_slice $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/cedrela_corr.toml -j $(THREADS) --out $(BUILD)/signoff/cedrela_corr $(SIGNOFF_ARGS) || status=1; \
@@ -360,13 +381,6 @@ signoff:
 	$(MAKE) --no-print-directory -k -j 4 project-checks STAGE=final > $(BUILD)/signoff/project_checks_final.log 2>&1 || status=1; \
 	cat $(BUILD)/signoff/project_checks_final.log; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory rev1-synth rev1-eco || status=1; \
-	signoff run signoff/cedrela_corr_rev1.toml -j $(THREADS) --out $(REV1_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory rev1-project-checks > $(BUILD)/signoff/project_checks_rev1.log 2>&1 || status=1; \
-	$(MAKE) --no-print-directory -k rev1-gds-check rev1-gds-check-test rev1-frozen-test >> $(BUILD)/signoff/project_checks_rev1.log 2>&1 \
-	  || status=1; \
-	cat $(BUILD)/signoff/project_checks_rev1.log; \
-	$(MAKE) --no-print-directory rev1-handoff || status=1; \
 	exit $$status
 
 # LEVEL TARGETS
@@ -432,21 +446,20 @@ top-equivalence: $(BUILD)/cedrela_corr/$(EQ_STAGE)/$(EQ_STAGE).odb
 ci-place: slice-check check-floorplan-test
 	$(MAKE) --no-print-directory slice-equivalence EQ_STAGE=place
 
-# Sign-off of the sources and the bench, also with the clock mux ECO's patch,
-# the reference model's self-test, and early sign-off of each level: the
-# slice on its placed DEF, the top on its synthesized netlist with slice
-# views from placement.
+# Sign-off of the sources and the bench, the reference model's self-test,
+# and early sign-off of each level: the slice on its placed DEF, the top on
+# its synthesized netlist with slice views from placement.
 .PHONY: ci model-test bench-check early-check
-ci: model-test bench-check rev1-bench-check rev1-scripts-test switch-test ci-place early-check breakdown-test cell-floor-test
+ci: model-test bench-check copy-design-test switch-test ci-place early-check breakdown-test cell-floor-test
 
 model-test:
 	python3 model/selftest.py
 
-bench-check:
+bench-check: src
 	signoff run signoff/cedrela_corr.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_top_bench
 	signoff run signoff/corr_slice.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_slice_bench
 
-early-check: $(BUILD)/corr_slice/place/place.odb
+early-check: $(BUILD)/corr_slice/place/place.odb src
 	signoff run signoff/corr_slice.toml --early $(BUILD)/corr_slice/place/place.def -j $(THREADS) --out $(BUILD)/signoff/ci_slice_early
 	$(MAKE) --no-print-directory slice-views top-synth SLICE_VIEW_STAGE=place
 	signoff run signoff/cedrela_corr.toml --early $(BUILD)/cedrela_corr/synth/synth.v -j $(THREADS) --out $(BUILD)/signoff/ci_top_early
@@ -458,10 +471,10 @@ early-check: $(BUILD)/corr_slice/place/place.odb
 # them, so a stage that is missing fails. STAGE picks the stage.
 STAGE ?= place
 SLICE_STAGE = $(STAGE)
-DESIGN_JSON = $(PROJECT)/design.json
 # The simulations read their bench and cases relative to the scripts'
-# folder; a patched copy of the project (make rev1-src) has its own.
-CHECK_SCRIPTS ?= scripts
+# folder, so the checks run the copy's scripts (make src).
+DESIGN_JSON = $(SRC)/design.json
+CHECK_SCRIPTS ?= $(SRC)/scripts
 # The top's constraints of each mode are TOP_SDC_MODE.sdc.
 TOP_SDC ?= constraints/cedrela_corr
 RTL_CASE = rtl
@@ -1040,8 +1053,8 @@ endef
 power-estimate: $(DESIGN_JSON)
 	@mkdir -p $(POWER)
 	python3 -c 'import json, sys; files = json.load(open(sys.argv[1]))["files"]; \
-	  print("\n".join(sys.argv[2:] + files + ["+incdir+tb", "tb/cedrela_tb.sv", "scripts/power_dump.sv"]))' \
-	  $(DESIGN_JSON) $(KIT_MODELS) > $(POWER)/files.f
+	  print("\n".join(sys.argv[2:] + files + ["+incdir+$(SRC)/tb", "$(SRC)/tb/cedrela_tb.sv", "scripts/power_dump.sv"]))' \
+	  $(SRC_DESIGNS)/cedrela_corr.json $(KIT_MODELS) > $(POWER)/files.f
 	$(call four_state_sim,$(POWER)/files.f,cedrela_tb --top power_dump) +case=workload +period_ns=8.5 \
 	  +dump=$(POWER)/workload.vcd > $(POWER)/workload.log 2>&1 || { tail -5 $(POWER)/workload.log; exit 1; }
 	grep -qx 'BENCH PASS' $(POWER)/workload.log || { echo "FAIL the workload case did not pass, see $(POWER)/workload.log"; exit 1; }
@@ -1165,182 +1178,9 @@ project-checks-test:
 	  -threads $(VERIFY_THREADS) -exit $(PROJECT)/scripts/layout_pictures.tcl || status=1; done; [ $$status -eq 0 ]; },\
 	  tests/cases/layout_pictures_bad/expected.txt)
 
-# RELEASE 2.1: METAL-ONLY ECO
-# The base layers of release 2.0 stay as make builds them above. The change
-# of function is a set of patches in eco/, applied here to copies of the
-# RTL, bench, model and cases, and the patched RTL is synthesized on its own
-# for the equivalence check. The layout change is a script on 2.0's final
-# top (flow/cedrela_corr/eco_rev1.tcl) that joins spare cells as the mapping
-# list says and routes only the nets that the list names.
-REV1 := $(BUILD)/rev1
-REV1_SRC := $(REV1)/src
-REV1_PATCHES := $(sort $(wildcard $(PROJECT)/eco/cedrela_corr_rev1_*.patch))
-REV1_MAP := $(PROJECT)/eco/cedrela_corr_rev1_map.tsv
-REV1_RTL_FILES = $(addprefix $(REV1_SRC)/rtl/,$(notdir $(RTL_FILES)))
-MAIN_SLICE_VIEWS := $(BUILD)/corr_slice/views
-
-# The copies are written again on every call; the stages below them are
-# keyed by content, so an unchanged patch redoes nothing. The copy's own
-# design.json names its files relative to the copy, as the simulation
-# scripts of the copy read it; sign-off reads $(REV1)/design.json, whose
-# paths start at the project's root.
-.PHONY: rev1-src
-rev1-src:
-	rm -rf $(REV1_SRC)
-	mkdir -p $(REV1_SRC)
-	cp -r rtl tb model tests scripts design.json $(REV1_SRC)
-	for patch in $(REV1_PATCHES); do \
-	  patch -p1 -s -d $(REV1_SRC) --no-backup-if-mismatch < $$patch || { echo "FAIL $$patch does not apply"; exit 1; }; \
-	done
-	python3 scripts/copy_design.py --design $(REV1_SRC)/design.json --folder $(REV1_SRC) --project $(PROJECT) --output $(REV1)/design.json
-
-$(REV1)/cedrela_corr/keys/synth.key: FORCE rev1-src
-	$(call content_key,$@,$(REV1_RTL_FILES) $(FLOW_SDCS_cedrela_corr) tools/synth.tcl tools/tools.mk \
-	  $(MAIN_SLICE_VIEWS)/corr_slice_slow.lib $(MAIN_SLICE_VIEWS)/corr_slice.lef,$(call synth_settings,cedrela_corr))
-
-$(REV1)/cedrela_corr/synth/synth.v: BUILD := $(REV1)
-$(REV1)/cedrela_corr/synth/synth.v: RTL_FILES := $(REV1_RTL_FILES)
-$(REV1)/cedrela_corr/synth/synth.v: $(REV1)/cedrela_corr/keys/synth.key
-	$(call synthesize,cedrela_corr,constraints/cedrela_corr_flow.sdc,$(SRAM_SLOW_LIBS) $(MAIN_SLICE_VIEWS)/corr_slice_slow.lib,\
-	  $(SRAM_LEFS) $(MAIN_SLICE_VIEWS)/corr_slice.lef,corr_slice,rst_fab_n rst_core_n rst_smp_n)
-
-.PHONY: rev1-synth
-rev1-synth: $(REV1)/cedrela_corr/synth/synth.v
-
-# The ECO's stage of the top, from 2.0's final database: rewire, the
-# router's session on the listed nets, the splice of their wiring into the
-# patched DEF, the comparison of every other net with 2.0's DEF, and the
-# flow's report and GDS steps in a variant folder of their own. The flow's
-# density fill is off at every stage, as in 2.0, so the fill step copies.
-REV1_LAYOUT := $(BUILD)/cedrela_corr/rev1
-REV1_WORK := $(REV1)/eco
-REV1_LEFS = $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS) $(SLICE_VIEWS)/corr_slice_router.lef
-REV1_RESULTS = $(call ORFS_RESULTS,cedrela_corr)/rev1
-REV1_SCRIPTS = flow/cedrela_corr/eco_rev1.tcl flow/cedrela_corr/eco_rev1_route.tcl flow/cedrela_corr/eco_rev1_db.tcl \
-  flow/cedrela_corr/fastroute.tcl scripts/eco_splice.py scripts/def_compare.py
-
-$(REV1)/keys/eco.key: FORCE | $(BUILD)/cedrela_corr/final/final.odb
-	$(call content_key,$@,$(BUILD)/cedrela_corr/final/final.odb $(BUILD)/cedrela_corr/final/final.def $(REV1_MAP) \
-	  $(REV1_SCRIPTS) $(REV1_LEFS) flow/cedrela_corr/config.mk,$(THREADS))
-
-$(REV1_LAYOUT)/rev1.odb: $(REV1)/keys/eco.key
-	rm -rf $(REV1_WORK) $(REV1_RESULTS) $(REV1_LAYOUT)
-	mkdir -p $(REV1_WORK) $(REV1_RESULTS)
-	ECO_ODB=$(BUILD)/cedrela_corr/final/final.odb ECO_MAP=$(REV1_MAP) ECO_NETS=$(REV1_WORK)/nets.txt \
-	  ECO_PATCHED_ODB=$(REV1_WORK)/patched.odb ECO_PATCHED_DEF=$(REV1_WORK)/patched.def ECO_SCRATCH_DEF=$(REV1_WORK)/scratch.def \
-	  $(call pnr_script,$(PROJECT)/flow/cedrela_corr/eco_rev1.tcl) > $(REV1_WORK)/rewire.log 2>&1 \
-	  || { grep -E 'rror|eco_rev1' $(REV1_WORK)/rewire.log; exit 1; }
-	grep '^eco_rev1' $(REV1_WORK)/rewire.log
-	ECO_LEFS="$(REV1_LEFS)" ECO_SCRATCH_DEF=$(REV1_WORK)/scratch.def ECO_FASTROUTE_TCL=$(PROJECT)/flow/cedrela_corr/fastroute.tcl \
-	  ECO_ROUTED_DEF=$(REV1_WORK)/routed.def \
-	  $(call pnr_script,$(PROJECT)/flow/cedrela_corr/eco_rev1_route.tcl) > $(REV1_WORK)/route.log 2>&1 \
-	  || { grep -E 'ERROR|rror' $(REV1_WORK)/route.log; exit 1; }
-	grep -E 'GRT-0014|GRT-0018|DRT-0199|ANT-000' $(REV1_WORK)/route.log | tail -5
-	python3 scripts/eco_splice.py --patched $(REV1_WORK)/patched.def --routed $(REV1_WORK)/routed.def \
-	  --nets $(REV1_WORK)/nets.txt --drc $(REV1_WORK)/routed_drc.rpt --output $(REV1_WORK)/spliced.def
-	python3 scripts/def_compare.py --before $(BUILD)/cedrela_corr/final/final.def --after $(REV1_WORK)/spliced.def \
-	  --nets $(REV1_WORK)/nets.txt --table $(REV1_WORK)/layers.rst > $(REV1_WORK)/compare.log 2>&1 \
-	  || { grep -E '^FAIL' $(REV1_WORK)/compare.log; exit 1; }
-	grep -E '^(PASS|INFO [0-9]|def_compare)' $(REV1_WORK)/compare.log
-	ECO_LEFS="$(REV1_LEFS)" ECO_SPLICED_DEF=$(REV1_WORK)/spliced.def ECO_RESULT=$(REV1_RESULTS)/6_1_fill.odb \
-	  $(call pnr_script,$(PROJECT)/flow/cedrela_corr/eco_rev1_db.tcl) > $(REV1_WORK)/database.log 2>&1 \
-	  || { grep -E 'rror' $(REV1_WORK)/database.log; exit 1; }
-	cp $(call ORFS_RESULTS,cedrela_corr)/$(if $(call ECO_LISTS,cedrela_corr),eco,base)/6_final.sdc $(REV1_RESULTS)/6_1_fill.sdc
-	cp $(REV1_RESULTS)/6_1_fill.sdc $(REV1_RESULTS)/5_route.sdc
-	$(call flow,cedrela_corr,do-6_final.sdc do-6_report do-gds FLOW_VARIANT=rev1)
-	$(call keep_stage,cedrela_corr,6_final,rev1,rev1)
-	cp $(REV1_RESULTS)/6_final.gds $(REV1_LAYOUT)/rev1.gds
-	cp $(REV1_RESULTS)/6_final.v $(REV1_LAYOUT)/rev1.v
-	cp $(REV1_RESULTS)/6_final.spef $(REV1_LAYOUT)/rev1.spef
-	cp $(REV1_WORK)/nets.txt $(REV1_WORK)/layers.rst $(REV1_LAYOUT)
-
-.PHONY: rev1-eco
-rev1-eco: $(REV1_LAYOUT)/rev1.odb
-
-# The frozen check must fail on the ECO with one more rewired pin than its
-# exceptions allow (tests/cases/rev1_rewire_bad), routed as make rev1-eco
-# routes, on the netlist item.
-REV1_BAD := $(BUILD)/rev1_bad
-.PHONY: rev1-frozen-test
-rev1-frozen-test:
-	@[ -f $(REV1_LAYOUT)/rev1.gds ] || { echo "FAIL rev1-frozen-test: no ECO layout, run make rev1-eco first"; exit 1; }
-	rm -rf $(REV1_BAD)
-	mkdir -p $(REV1_BAD)
-	cat $(REV1_MAP) tests/cases/rev1_rewire_bad/extra_rows.tsv > $(REV1_BAD)/map.tsv
-	ECO_ODB=$(BUILD)/cedrela_corr/final/final.odb ECO_MAP=$(REV1_BAD)/map.tsv ECO_NETS=$(REV1_BAD)/nets.txt \
-	  ECO_PATCHED_ODB=$(REV1_BAD)/patched.odb ECO_PATCHED_DEF=$(REV1_BAD)/patched.def ECO_SCRATCH_DEF=$(REV1_BAD)/scratch.def \
-	  $(call pnr_script,$(PROJECT)/flow/cedrela_corr/eco_rev1.tcl) > $(REV1_BAD)/rewire.log 2>&1
-	ECO_LEFS="$(REV1_LEFS)" ECO_SCRATCH_DEF=$(REV1_BAD)/scratch.def ECO_FASTROUTE_TCL=$(PROJECT)/flow/cedrela_corr/fastroute.tcl \
-	  ECO_ROUTED_DEF=$(REV1_BAD)/routed.def $(call pnr_script,$(PROJECT)/flow/cedrela_corr/eco_rev1_route.tcl) > $(REV1_BAD)/route.log 2>&1
-	python3 scripts/eco_splice.py --patched $(REV1_BAD)/patched.def --routed $(REV1_BAD)/routed.def \
-	  --nets $(REV1_BAD)/nets.txt --drc $(REV1_BAD)/routed_drc.rpt --output $(REV1_BAD)/rev1.def
-	cp $(REV1_LAYOUT)/rev1.gds $(REV1_BAD)/rev1.gds
-	$(call expect_failure,rev1_frozen,signoff run signoff/cedrela_corr_rev1.toml -D layout=$(patsubst $(PROJECT)/%,%,$(REV1_BAD))/rev1 \
-	  --only frozen -v -j $(THREADS) --out $(BUILD)/signoff/rev1_frozen_bad,tests/cases/rev1_rewire_bad/expected.txt)
-
-# The project's checks of 2.0, on the ECO's layout with the slice's final
-# one, the patched copy's bench, cases and RTL, the ECO's constraints and
-# mapping list, and the parasitics of the ECO's sign-off run.
-REV1_SIGNOFF := $(BUILD)/signoff/cedrela_corr_rev1
-REV1_CHECK_ARGS = STAGE=rev1 SLICE_STAGE=final PARASITICS=signoff SIGNOFF_RUN_cedrela_corr=$(REV1_SIGNOFF) \
-  TOP_SDC=constraints/cedrela_corr_rev1 CHECK_SCRIPTS=$(REV1_SRC)/scripts DESIGN_JSON=$(REV1_SRC)/design.json RTL_CASE=rev1_rtl \
-  LONG_RUN_STAGE=rtl SCAN_MAP=$(REV1_MAP) SPARE_MAP_cedrela_corr=$(REV1_MAP) ANTENNA_LEVELS=cedrela_corr \
-  ANTENNA_TOP_LAYOUT=$(REV1_LAYOUT)/rev1
-
-.PHONY: rev1-project-checks
-rev1-project-checks: rev1-src
-	$(MAKE) --no-print-directory stage-views $(REV1_CHECK_ARGS)
-	$(MAKE) --no-print-directory -k -j 4 project-checks $(REV1_CHECK_ARGS)
-
-# Hand-off of release 2.1: the ECO's layout, sign-off's parasitics of it,
-# its constraints of each mode and the top's views written from it, with
-# the slices' views of each corner as for 2.0.
-REV1_VIEWS := $(REV1)/views
-
-$(REV1_VIEWS)/cedrela_corr_%.lib: $(REV1_LAYOUT)/rev1.odb $(SLICE_VIEWS)/corr_slice_%.lib
-	mkdir -p $(REV1_VIEWS)
-	VIEW_LIBS="$(VIEW_LIBS_$*) $(SLICE_VIEWS)/corr_slice_$*.lib" VIEW_ODB=$(REV1_LAYOUT)/rev1.odb VIEW_SDC=constraints/cedrela_corr_flow.sdc \
-	  VIEW_NAME=cedrela_corr_$* $(VIEW_EXTRACTION) VIEW_CAP_SCALE=$(VIEW_CAP_SCALE_$*) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) \
-	  VIEW_LIB=$@ $(if $(filter slow,$*),VIEW_LEF=$(REV1_VIEWS)/cedrela_corr.lef) \
-	  $(call pnr_script,$(COMMON)/abstract.tcl) > $@.log 2>&1
-
-.PHONY: rev1-handoff
-rev1-handoff: $(foreach corner,slow typ fast,$(REV1_VIEWS)/cedrela_corr_$(corner).lib)
-	$(call handoff_level,cedrela_corr,$(REV1_LAYOUT)/rev1,$(REV1_SIGNOFF),constraints/cedrela_corr_rev1,cedrela_corr_rev1)
-	cp $(REV1_VIEWS)/cedrela_corr.lef $(REV1_VIEWS)/cedrela_corr_*.lib $(HANDOFF)/cedrela_corr_rev1
-	find $(HANDOFF)/cedrela_corr_rev1 -type f | sort
-
-# The ECO's GDS against 2.0's, layer by layer: only the metal and via
-# layers up to Metal5 may change. Its failing case allows every layer but
-# Metal2.
-REV1_METAL_LAYERS := 8/0 19/0 10/0 29/0 30/0 49/0 50/0 66/0 67/0
-GDS_LAYER_NAMES := $(PLATFORM_DIR)/sg13g2.map
-.PHONY: rev1-gds-check rev1-gds-check-test
-rev1-gds-check:
-	@mkdir -p $(VERIFY)/rev1
-	$(ANTENNA_PYTHON) scripts/gds_layers.py --before $(BUILD)/cedrela_corr/final/final.gds --after $(REV1_LAYOUT)/rev1.gds \
-	  --top cedrela_corr --names $(GDS_LAYER_NAMES) --allow $(REV1_METAL_LAYERS) > $(VERIFY)/rev1/gds_layers.log 2>&1 \
-	  || { grep -E '^FAIL' $(VERIFY)/rev1/gds_layers.log; exit 1; }
-	grep -E '^(INFO|gds_layers)' $(VERIFY)/rev1/gds_layers.log
-
-rev1-gds-check-test:
-	$(call expect_failure,gds_layers,$(ANTENNA_PYTHON) scripts/gds_layers.py --before $(BUILD)/cedrela_corr/final/final.gds \
-	  --after $(REV1_LAYOUT)/rev1.gds --top cedrela_corr --names $(GDS_LAYER_NAMES) \
-	  --allow $(filter-out 10/0,$(REV1_METAL_LAYERS)),tests/cases/gds_layers_bad/expected.txt)
-
-# The ECO's own scripts on their bad inputs, which need no layout.
-.PHONY: rev1-scripts-test
-rev1-scripts-test:
+# The copy's design descriptions must fail on a description that names a
+# file that the copy lacks.
+.PHONY: copy-design-test
+copy-design-test:
 	$(call expect_failure,copy_design,python3 scripts/copy_design.py --design tests/cases/copy_design_bad/design.json \
 	  --folder tests/cases/copy_design_bad --project $(PROJECT) --output $(BAD)/copy_design.json,tests/cases/copy_design_bad/expected.txt)
-	$(call expect_failure,eco_splice,python3 scripts/eco_splice.py --patched tests/cases/eco_splice_bad/patched.def \
-	  --routed tests/cases/eco_splice_bad/routed.def --nets tests/cases/eco_splice_bad/nets.txt \
-	  --drc tests/cases/eco_splice_bad/drc.rpt --output $(BAD)/eco_splice.def,tests/cases/eco_splice_bad/expected.txt)
-	$(call expect_failure,def_compare,python3 scripts/def_compare.py --before tests/cases/def_compare_bad/before.def \
-	  --after tests/cases/def_compare_bad/after.def --nets tests/cases/def_compare_bad/nets.txt,tests/cases/def_compare_bad/expected.txt)
-
-# Sign-off of release 2.1's patched sources and bench, which needs no layout.
-.PHONY: rev1-bench-check
-rev1-bench-check: rev1-src
-	signoff run signoff/cedrela_corr_rev1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_rev1_bench

@@ -1,5 +1,7 @@
 include = "signoff/corr_slice.limits.toml"
-design = "designs/corr_slice.json"
+# The design description of the bench copy (make src), whose bench takes
+# tests/bench.patch.
+design = "build/design/corr_slice.json"
 
 [files]
 synth = "build/corr_slice/synth/synth.v"
