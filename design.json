@@ -91,7 +91,10 @@
       "+case=boc",
       "+case=saturation",
       "+case=code_reads",
-      "+case=deadline"
+      "+case=deadline",
+      "+case=restart_first_block",
+      "+case=restart_packing",
+      "+case=small_prompts"
     ]
   },
   "spec": "doc/spec.rst",

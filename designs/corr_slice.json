@@ -63,7 +63,10 @@
       "+case=registers",
       "+case=stalls",
       "+case=boc",
-      "+case=saturation"
+      "+case=saturation",
+      "+case=restart_first_block",
+      "+case=restart_packing",
+      "+case=small_prompts"
     ]
   },
   "spec": "doc/spec.rst",

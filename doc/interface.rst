@@ -381,7 +381,7 @@ Core registers
      - 31
      - restart
      - 0
-     - write 1: the next block start begins epoch 0 in bank 0; reads 0
+     - write 1: the next block start begins epoch 0; reads 0
    * - ``CORE_STATUS``
      - 0
      - mode
@@ -400,8 +400,11 @@ Core registers
 
 The fields of ``CORE_CTRL`` take effect at the next epoch boundary. After a
 core reset, and after a restart, the first sample with the block-start tag
-begins epoch 0 in bank 0 with the newest fields. Samples before it are
-discarded.
+begins epoch 0 with the newest fields. Samples before it are discarded.
+After a core reset epoch 0 takes accumulator bank 0. After a restart it
+takes the bank of the epoch that the restart abandons or, between epochs,
+the bank that the last epoch did not take, so that a completed epoch still
+gives its frame (specification, Bank use and readout).
 
 Channel registers
 ~~~~~~~~~~~~~~~~~

@@ -423,10 +423,15 @@ before the third F2 block writes those sums again.
 Bank use and readout
 ~~~~~~~~~~~~~~~~~~~~
 
-Epoch n dumps into bank n mod 2. Its last block is dumped during the first
-block of epoch n + 1, and each slice then pulses ``status_epoch_done``. The
-packer starts on epoch n once all four slices have done so, and must finish
-before the first round of epoch n + 2.
+Epochs take the two accumulator banks in turn. After a core reset, epoch 0
+takes bank 0. After a restart, epoch 0 takes the bank of the epoch that the
+restart abandons, or, if the restart comes between two epochs, the bank
+that the last epoch did not take. A restart so never writes into the bank
+of an epoch whose samples were all taken, and that epoch's frame is packed
+as usual. Epoch n's last block is dumped during the first block of epoch
+n + 1, and each slice then pulses ``status_epoch_done``. The packer starts
+on epoch n once all four slices have done so, and must finish before the
+first round of epoch n + 2.
 
 The packer reads the four slices in parallel. Each answer is stored at once
 at its final place in the frame, in the result SRAM, and the write pointer
@@ -448,15 +453,22 @@ Phase estimation
 For each active channel and antenna, the prompt tap's I and Q (16-bit) give a
 16-bit phase by a CORDIC in vectoring mode:
 
-#. x = I and y = Q, sign-extended to 19 bits. If x < 0, then x = -x, y = -y
-   and z = 32,768, else z = 0.
+#. x = I x 2^s and y = Q x 2^s in 19 bits, with s the largest count up to
+   16 for which both products lie in -65,536 to 65,535. If x < 0, then
+   x = -x, y = -y and z = 32,768, else z = 0.
 #. For i = 0 to 13: if y >= 0, then x = x + (y >>> i), y = y - (x >>> i) and
    z = z + a(i), else x = x - (y >>> i), y = y + (x >>> i) and z = z - a(i),
    all with the old x and y, and z modulo 2^16.
 #. The phase is z.
 
-The estimator iterates: two stages in a ring take one iteration each per
-cycle, with two phases in flight, about 7 cycles a phase.
+The scaling of step 1 brings the larger of the two magnitudes to 32,768 or
+more, so that the shifted terms keep at least 15 bits through the last
+iteration, whatever the size of the prompt sums. It is the same for both
+parts and leaves the angle as it is. With the CORDIC's gain of 1.647, x and
+y stay below 2^18 in magnitude. The estimator iterates: two stages in a
+ring take one iteration each per cycle, with two phases in flight, about 7
+cycles a phase. The scaling is done as the entry is taken, in the same
+cycle.
 
 a(i) = round(65,536 atan(2^-i) / (2 pi)): 8192, 4836, 2555, 1297, 651, 326,
 163, 81, 41, 20, 10, 5, 3, 1. The offset of antenna a is phase(a) minus
@@ -478,7 +490,8 @@ end-of-frame FIFO has a free entry. If not, a frame that is already open is
 closed by an overrun status word and ``tlast``, and an epoch with no open
 frame is skipped whole. The next status word written carries the lost flag.
 If the packer is still on epoch n at the first round of epoch n + 2, it
-closes the frame the same way and starts on epoch n + 1. Within this
+commits the rest of the channel that it is committing, if any, closes the
+frame the same way and starts on epoch n + 1. Within this
 specification's limits that does not happen, since a packing pass takes
 fewer core cycles than the shortest epoch. It guards against a sample clock
 far out of range. The entry kept free

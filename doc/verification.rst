@@ -4,10 +4,10 @@ Verification
 Cedrela-CORR is verified at its pins. A bit-exact reference model turns a
 test program (AXI4-Lite accesses placed against the sample stream, DMA
 stalls and resets) into the stream words and the AXI read data that the
-design must give. A committed generator runs the model and writes nine
+design must give. A committed generator runs the model and writes twelve
 cases, and the bench replays each case at the pins and compares every word.
 The model follows the specification and the interface note, never the RTL.
-A tenth case, ``deadline``, lies outside the specification and the model's
+A thirteenth case, ``deadline``, lies outside the specification and the model's
 range, and the bench checks only the frame structure there.
 
 Reference model
@@ -65,13 +65,23 @@ whose outcome depends on timing finer than the window. It refuses:
 - a channel or ``CORE_CTRL`` write less than 100 samples from an epoch
   boundary while samples flow, and ``CORE_STATUS`` reads there are not
   compared
-- ``CORE_CTRL.restart`` while samples flow
+- ``CORE_CTRL.restart`` while samples flow, unless every sample at which it
+  may act lies inside one block, clear of the block's first and last sample.
+  We take it to act between the rounds of the samples 4 before and 4 after
+  its window, which allows for rounds up to 4 samples behind the pins, and
+  refuse it within 100 samples after a mode change, where they may lag more.
+- a channel that moves (carrier frequency or code rate not 0) through a
+  restart while samples flow, in any later epoch until its carrier phase,
+  code phase and ``CODE_CTRL`` are written again, because the count of
+  samples that it skips is not fixed
 - a sequencer stop whose window, shifted by the tag latency, touches a block
   boundary
 - a core reset whose release window holds a block start, once channels are
   used after it
-- any reset or restart within the first block of an epoch, because the last
-  dump of the previous epoch may or may not have been done
+- any reset within the first block of an epoch, and a restart there with the
+  sequencer stopped, because the last dump of the previous epoch may or may
+  not have been done. A restart in that block while samples flow abandons
+  only the new epoch, and the previous epoch's frame comes.
 - a staged write to a channel 4 to 7 that would apply at the start of an F2
   epoch
 - an enable written again to an enabled channel without a ``CODE_CTRL``
@@ -221,14 +231,14 @@ channel peaks at the prompt tap.
      - R1, R6, R7, R8, R9
      - 6,576
      - 3,360
-     - 316
+     - 352
    * - ``resets``
      - each domain reset alone in mid-traffic, an access right after each
        release
      - R5, R6, R10
-     - 3,996
-     - 480
-     - 184
+     - 6,536
+     - 600
+     - 225
    * - ``registers``
      - every register, code load and read-back, strobe and address errors,
        an eight-slot schedule
@@ -267,6 +277,25 @@ channel peaks at the prompt tap.
      - 30,720
      - 300
      - 20
+   * - ``restart_first_block``
+     - a restart four samples into epoch 1, eight channels, epoch 0's frame
+       kept
+     -
+     - 1,472
+     - 240
+     - 337
+   * - ``restart_packing``
+     - a restart while epoch 0's frame of 32 channels is written
+     -
+     - 1,504
+     - 960
+     - 329
+   * - ``small_prompts``
+     - phase offsets from prompt sums of tens
+     -
+     - 2,096
+     - 180
+     - 45
 
 At 68 ns a sample and about 150 ns a core access, the model's cases come to
 between 160 us (``boc``) and 500 us (``switch``, ``stalls``) of simulated
@@ -285,7 +314,7 @@ channels use quarter-chip spacing. Four slots of 10 blocks give every
 antenna 10 blocks an epoch. The run gives four frames of 480 words, then
 the interrupt, stream and sample status are read once the stream is idle.
 The generator checks that the strong channels' offsets are close to the
-antenna geometry. The median error is 4,883 of 65,536, mostly from the
+antenna geometry. The median error is 4,873 of 65,536, mostly from the
 eight-sector wipeoff, whose bias changes between the antennas' blocks.
 
 f2
@@ -399,6 +428,46 @@ read must answer in the same number of ``clk_fab`` cycles as the first. A
 channel that fetched its next word in every round would hold one read in
 four by a cycle.
 
+restart_first_block and restart_packing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A restart abandons only the epoch in progress. The epoch before it took all
+its samples, so its bank is kept and its frame comes, and the new epoch 0
+takes the other bank (specification, Bank use and readout). A design that
+starts epoch 0 in bank 0 loses that frame, or cuts it, after an even
+epoch. Both cases run F1 on four slots of 10 blocks with tag latency 0
+and ``tready`` held high, and restart after epoch 0 has ended. In
+``restart_first_block`` eight channels (0, 5, 10, 15, 16, 21, 26 and 31) run
+on C/A codes and the restart is written right after sample 4 of epoch 1, so
+it acts in epoch 1's first block. In ``restart_packing`` all 32 channels run
+and the restart comes 40 samples into epoch 1, while the packer writes
+epoch 0's frame. Epoch 0's frame must come whole, then the frame of the new
+epoch 0 from the next block start, neither with a lost flag or an overrun
+word, and ``IRQ_STATUS`` after the run must read the frame bit alone.
+
+The channels are set to carrier frequency and code rate 0 from epoch 1 on.
+The samples from the restart to the next block start are not taken, and the
+model places the restart only within a window of samples, so a moving
+channel would leave it in an unknown state. With epoch 0 always in bank 0
+(``tests/faults/restart_bank_zero.patch``) the first case gets the new
+epoch 0's frame with the lost flag and no frame of the old epoch 0, and the
+second a frame of 33 words closed by an overrun word.
+
+small_prompts
+~~~~~~~~~~~~~
+
+A CORDIC that takes the prompt sums as they are loses the low bits of
+small sums in the shifts (8 + 0j gives 805 instead of 0), so step 1 of the
+phase estimation scales both parts by the same power of 2. In this
+case each antenna sees its own fixed sample in 5 to 20% of its samples and
+random ones in the rest, on slots with 8 blanks. Four channels with codes
+standing still and carriers turning by 0 to 0.26 cycles an epoch give prompt
+parts of 14 to 248. The reference antenna is 0 and then 2. The generator
+checks that every offset lies within 10 of the difference of the prompts'
+atan2 angles (the worst is 3.4). The unscaled algorithm on the same sums
+is off by 4 to 524 on the 36 offsets, 98 in the median
+(``tests/faults/cordic_unscaled.patch``).
+
 deadline
 ~~~~~~~~
 
@@ -507,14 +576,15 @@ wipeoff table, a double step against two single steps, saturation, the
 address map, the slot limits, and one frame end to end. With one CORDIC
 angle changed by 1 it fails on the table and on the golden values.
 
-Release 2.1
------------
+Interrupt events and the ID revision
+------------------------------------
 
-Release 2.1's bench, model and cases are patches in ``eco/`` that ``make
-rev1-src`` applies to copies, so the bench of release 2.0 stays as it is.
-The patched bench takes its cases from the ``tests/cases`` folder beside its
-own ``tb`` folder, and the copy's ``tests/cases/README.rst`` gives the two
-new operations (``0A``, a read that compares only the bits the model can
+The bench in ``tb/`` is release 2.0's and stays as it is. Its changes for
+the mode interrupt and the ``ID`` revision are ``tests/bench.patch``, which
+``make src`` applies to a copy of the sources, and every bench run uses
+that copy. The patched bench takes its cases from the ``tests/cases``
+folder beside its own ``tb`` folder, and ``tests/cases/README.rst`` gives
+the two new operations (``0A``, a read that compares only the bits the model can
 predict, and ``0B``, which waits for an interrupt, aims a clearing write at
 the event's rise and reads the bit set and then clear) and the key
 ``min_same_cycle_clears``.
@@ -545,12 +615,11 @@ the event's rise and reads the bit set and then clear) and the key
      - the last ``IRQ_STATUS`` read expects bit 5, since these runs change
        mode
 
-Sign-off's mutants of the patched RTL are those of release 2.0, and only
-the clear's decode lies in the new logic. Five faults of the ECO's
-configuration therefore break the new logic in the RTL patch (the link
+Sign-off's own mutants reach only the clear's decode of the new logic, so
+five faults of the top's configuration break it in ``rtl/`` (the link
 qualifier dropped, the two stages always equal, bit 5 never cleared, bit 5
 never enabled, revision 0), and the bench must fail on each. Of 22 such
-changes tried by hand on the copy, two were not caught. ``core_ready``
+changes tried by hand on release 2.1's copy, two were not caught. ``core_ready``
 stuck at 1 in the qualifier differs from the design only when a core reset
 follows an F2-to-F1 switch by one ``clk_fab`` cycle, which the pins cannot
 time; ``mode_seen`` without its reset is flushed by the synchronizer within

@@ -820,9 +820,121 @@ def deadline():
     return case
 
 
+def restart_case(name, seed, active, lengths, restart_at, note):
+    """An F1 run restarted early in epoch 1, once epoch 0 (bank 0) has taken all
+    its samples. Epoch 0's frame must come whole, then that of the new epoch 0,
+    which begins at the next block start."""
+    case = Case(name, seed)
+    program = case.program
+    case.schedule([(1, 10, 0), (2, 10, 0), (3, 10, 0), (0, 10, 0)], tag_latency=0)
+    case.channels(active, lengths, strong=active[::3])
+    program.write(CORE_CTRL, EPOCH_BLOCKS, note="F1")
+    case.start()
+
+    # The samples from the restart to the next block start are not taken, so
+    # the channels stand still from epoch 1 on. A moving channel would end in
+    # a state that depends on the restart's exact sample.
+    program.wait_sample(200)
+    for channel in active:
+        case.channel(channel, frequency=0, rate=0)
+    program.wait_sample(EPOCH + restart_at)
+    program.write(CORE_CTRL, EPOCH_BLOCKS | 1 << 31, note=note)
+    epoch0 = (EPOCH + restart_at) // BLOCK_SAMPLES * BLOCK_SAMPLES + BLOCK_SAMPLES
+    program.wait_sample(epoch0 + 300)
+    program.read(CORE_STATUS, note="epoch 0 again", require=True)
+    case.stop(epoch0 + EPOCH + 150)
+    program.wait_cycles(SETTLE_CYCLES)
+    program.read(IRQ_STATUS, note="frames without overrun", require=True)
+    program.end(END_TIMEOUT_US)
+    case.expect.update({"channels": len(active), "min_cut_frames": 0, "max_cut_frames": 0,
+                        "min_lost": 0, "max_lost": 0})
+
+    def check(device):
+        frames = device.frames
+        assert [frame.epoch for frame in frames] == [0, 0], [frame.epoch for frame in frames]
+        assert [frame.start for frame in frames] == [0, epoch0], [frame.start for frame in frames]
+        assert all(len(frame.words) == len(active) * RESULT_WORDS for frame in frames)
+        assert device.core.status() == 1 << 16
+    case.checks.append(check)
+    return case
+
+
+def restart_first_block():
+    return restart_case("restart_first_block", 1212, [0, 5, 10, 15, 16, 21, 26, 31], [1023] * 8, 4,
+                        "restart four samples into epoch 1")
+
+
+def restart_packing():
+    generator = random.Random(1313)
+    lengths = [generator.randrange(20, 65) for _ in range(32)]
+    return restart_case("restart_packing", 1313, list(range(32)), lengths, 40,
+                        "restart while epoch 0's frame is written")
+
+
+def small_prompts():
+    case = Case("small_prompts", 1414)
+    program = case.program
+    case.schedule([(1, 10, 8), (2, 10, 8), (3, 10, 8), (0, 10, 8)], tag_latency=1)
+
+    # Each antenna sees its own fixed sample in 5 to 20% of its samples and
+    # random ones in the rest, so the prompt sums stay at tens.
+    fixed = case.random.sample(range(16), 4)
+    share = [case.random.uniform(0.80, 0.95) for _ in range(4)]
+    noise = random.Random(case.seed)
+
+    def mixed(sample, antenna):
+        if noise.random() < share[antenna]:
+            return noise.getrandbits(4)
+        return fixed[antenna]
+    case.fixed = mixed
+
+    # Codes stand still, and the carriers turn by 0 to 0.26 cycles an epoch.
+    active = [3, 12, 17, 30]
+    for channel, doppler in zip(active, (0.0, 1500.0, -3000.0, 6000.0)):
+        case.load_code(channel, code_words(random_code(case.random, 64)))
+        case.channel(channel, carrier_step(doppler), case.random.getrandbits(32), 0, 0, 63 << 20, 1)
+    program.write(CORE_CTRL, EPOCH_BLOCKS, note="F1")
+    case.start()
+    program.wait_sample(EPOCH + 300)
+    program.write(CORE_CTRL, EPOCH_BLOCKS | 2 << 17, note="reference antenna 2 from epoch 2")
+    case.stop(3 * EPOCH + 150)
+    program.wait_words(3 * len(active) * RESULT_WORDS)
+    program.end(END_TIMEOUT_US)
+    case.expect["channels"] = len(active)
+
+    def check(device):
+        magnitudes = []
+        worst = 0
+        for frame in device.frames:
+            reference = 2 if frame.epoch == 2 else 0
+            for index in range(len(frame.channels)):
+                words = frame.words[index * RESULT_WORDS:(index + 1) * RESULT_WORDS]
+                angles = []
+                for antenna in range(4):
+                    entry = PROMPT_TAP + antenna * TAPS
+                    word = words[entry // 2] >> (0 if entry % 2 else 32) & MASK32
+                    i = (word >> 16) - 65536 * (word >> 31)
+                    q = (word & 0xFFFF) - 65536 * (word >> 15 & 1)
+                    magnitudes.append(max(abs(i), abs(q)))
+                    angles.append(65536 * math.atan2(q, i) / (2 * math.pi))
+                for step in (1, 2, 3):
+                    antenna = (reference + step) % 4
+                    measured = words[-1] >> (64 - 16 * step) & 0xFFFF
+                    error = (measured - angles[antenna] + angles[reference] + 32768) % 65536 - 32768
+                    worst = max(worst, abs(error))
+        magnitudes.sort()
+        case.report = "prompt parts %d to %d, median %d, worst offset error %.1f" % (
+            magnitudes[0], magnitudes[-1], magnitudes[len(magnitudes) // 2], worst)
+        assert magnitudes[0] > 0 and magnitudes[-1] < 512, case.report
+        assert worst < 10, case.report
+    case.checks.append(check)
+    return case
+
+
 CASES = {"workload": workload, "f2": f2, "switch": switch, "resets": resets, "registers": registers,
          "stalls": stalls, "boc": boc, "saturation": saturation, "code_reads": code_reads,
-         "long_run": long_run, "deadline": deadline}
+         "long_run": long_run, "deadline": deadline, "restart_first_block": restart_first_block,
+         "restart_packing": restart_packing, "small_prompts": small_prompts}
 
 
 # OUTPUT
@@ -876,7 +988,7 @@ def main():
     for name in names:
         begin = time.time()
         case, expect = build(name)
-        print("%-11s %6d samples %5d words %3d frames %5d ops  %.1f s  %s"
+        print("%-19s %6d samples %5d words %3d frames %5d ops  %.1f s  %s"
               % (name, expect["samples"], expect["words"], expect["frames"], len(case.program.ops),
                  time.time() - begin, getattr(case, "report", "")))
 

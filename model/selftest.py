@@ -28,18 +28,22 @@ def check(condition, label):
 def test_phase():
     check(ANGLES == angle_table(), "angle table against round(65536 atan(2^-i) / 2 pi)")
     vectors = [(1000, 0), (0, 1000), (-1000, 0), (0, -1000), (3, -7), (-32768, -32768),
-               (32767, 32767), (-5, 12), (12345, -23456), (0, 0)]
-    golden = [11, 16391, 32779, 49163, 52465, 40959, 8191, 19697, 54205, 18181]
+               (32767, 32767), (-5, 12), (12345, -23456), (0, 0), (8, 0), (0, 8), (11, 26)]
+    golden = [1, 16383, 32769, 49153, 53377, 40959, 8191, 20501, 54205, 18181, 1, 16383, 12209]
     check([phase(i, q) for i, q in vectors] == golden, "phase golden vectors")
 
+    # small prompt sums as well as large ones, after the scaling of step 1
+    generator = random.Random(7)
+    entries = [(i, q) for i in range(-64, 65) for q in range(-64, 65) if i or q]
+    entries += [(generator.randrange(-32768, 32768), generator.randrange(-32768, 32768)) for _ in range(20000)]
+    entries += [(20000 * math.cos(2 * math.pi * step / 720), 20000 * math.sin(2 * math.pi * step / 720))
+                for step in range(720)]
     worst = 0
-    for step in range(720):
-        angle = 2 * math.pi * step / 720
-        i = round(20000 * math.cos(angle))
-        q = round(20000 * math.sin(angle))
-        error = (phase(i, q) - angle / (2 * math.pi) * 65536 + 32768) % 65536 - 32768
-        worst = max(worst, abs(error))
-    check(worst < 12, "phase error %.1f within 12 at radius 20000" % worst)
+    for i, q in entries:
+        i, q = round(i), round(q)
+        expected = round(65536 * math.atan2(q, i) / (2 * math.pi))
+        worst = max(worst, abs((phase(i, q) - expected + 32768) % 65536 - 32768))
+    check(worst <= 4, "phase within 4 of round(65536 atan2(Q, I) / 2 pi), worst %d" % worst)
 
 
 def test_wipeoff():

@@ -57,7 +57,7 @@ module axil_regs
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam logic [1:0] DECERR = 2'b11;
-  localparam logic [3:0] REVISION = 4'd1;    // metal revision of the base layers
+  localparam logic [3:0] REVISION = 4'd1;    // design revision, ID bits 7:4
 
   typedef enum logic [2:0] {
     IDLE,

@@ -95,7 +95,11 @@ module epoch_control (
   assign block_end = (last_position == 4'd15);
   assign requested_blocks = (ctrl_epoch_blocks < 16'd40) ? 16'd40 : ctrl_epoch_blocks;
   assign epoch_end = block_end && (opening ? (requested_blocks == 16'd1) : (block_count == epoch_blocks - 16'd1));
-  assign next_bank = waiting ? 1'b0 : ~bank;
+  // Epochs take the banks in turn. A restart that abandons an epoch hands
+  // its bank back (below), so that epoch 0 never opens in the bank of a
+  // completed epoch whose last block may still be dumped or packed. The
+  // bank resets to 1, so that epoch 0 after a core reset takes bank 0.
+  assign next_bank = ~bank;
 
   // A mode change already requested at the epoch's last round switches the
   // mux right after it, so the clock stop overlaps the round spacing.
@@ -129,7 +133,7 @@ module epoch_control (
       waiting <= 1'b1;
       boundary <= 1'b0;
       mode <= 1'b0;
-      bank <= 1'b0;
+      bank <= 1'b1;
       epoch <= 16'd0;
       block_count <= 16'd0;
       epoch_blocks <= 16'd40;
@@ -138,6 +142,11 @@ module epoch_control (
       waiting <= 1'b1;
       boundary <= 1'b0;
       position <= 4'd0;
+      // An epoch in progress is abandoned, and the next one reuses its bank.
+      // Between epochs the last epoch is complete, and its bank is kept.
+      if (!waiting && !boundary) begin
+        bank <= ~bank;
+      end
     end else if (issue) begin
       waiting <= 1'b0;
       boundary <= epoch_end;

@@ -39,6 +39,8 @@ module phase_estimator (
   logic [2:0]              odd_step;      // iteration 2 step + 1
   logic [2:0]              odd_tag;
 
+  logic [14:0]             entry_spread;
+  logic [4:0]              entry_shift;
   logic signed [WIDTH-1:0] entry_x;
   logic signed [WIDTH-1:0] entry_y;
   logic signed [WIDTH-1:0] even_x_next;
@@ -79,9 +81,27 @@ module phase_estimator (
     endcase
   endfunction
 
+  // SCALE
+  // Both parts are multiplied by 2^s, with s the largest count up to 16 for
+  // which both products lie in -65,536 to 65,535, so that small sums keep
+  // their angle through every iteration. A bit below the sign that differs
+  // from it in either part bounds s: s is one more than the count of leading
+  // bits that agree with the sign in both parts.
+  assign entry_spread = (entry[30:16] ^ {15{entry[31]}}) | (entry[14:0] ^ {15{entry[15]}});
+
+  always_comb begin
+    entry_shift = 5'd16;
+    for (int position = 0; position < 15; position++) begin
+      if (entry_spread[position]) begin
+        entry_shift = 5'(15 - position);
+      end
+    end
+  end
+
+  assign entry_x = {{(WIDTH - 16){entry[31]}}, entry[31:16]} <<< entry_shift;
+  assign entry_y = {{(WIDTH - 16){entry[15]}}, entry[15:0]} <<< entry_shift;
+
   // FOLD INTO THE RIGHT HALF PLANE
-  assign entry_x = {{(WIDTH - 16){entry[31]}}, entry[31:16]};
-  assign entry_y = {{(WIDTH - 16){entry[15]}}, entry[15:0]};
 
   // ITERATIONS
   always_comb begin

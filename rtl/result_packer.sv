@@ -77,6 +77,7 @@ module result_packer (
   logic        done_bank;
   logic        lost;
   logic        frame_open;
+  logic        cut;                   // the deadline came while a channel was committed
 
   // FLAGS OF ALL CHANNELS
   logic [31:0] active;
@@ -220,10 +221,13 @@ module result_packer (
 
   // EPOCH START, DEADLINE AND ABANDON
   // The packer must leave a bank before the next epoch of that bank opens.
+  // At the deadline it stops reading the bank at once. A channel whose words
+  // are being committed is already stored whole, so its commit goes on, and
+  // the frame is closed after it.
   assign start = (state == IDLE) && (done_seen == 4'hF) && (outstanding[0] == 3'd0) && (outstanding[1] == 3'd0) && (outstanding[2] == 3'd0) && (outstanding[3] == 3'd0);
   assign deadline = (state != IDLE) && epoch_started && (epoch_started_bank == bank);
   assign abandon = (state != IDLE) && !fifo_ready;
-  assign running = ((state == CHECK) || (state == WAIT) || (state == COMMIT)) && !deadline && !abandon;
+  assign running = ((state == CHECK) || (state == WAIT) || (state == COMMIT)) && !deadline && !abandon && !cut;
 
   // Every slice dumps the same rounds and reports the same bank
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -778,6 +782,7 @@ module result_packer (
       ref_antenna <= 2'd0;
       lost <= 1'b0;
       frame_open <= 1'b0;
+      cut <= 1'b0;
       pending <= 32'd0;
       channel <= 5'd0;
       channel_last <= 1'b0;
@@ -816,7 +821,13 @@ module result_packer (
         // The fabric side was reset: the FIFO is emptied and this epoch is dropped
         state <= IDLE;
         frame_open <= 1'b0;
-      end else if (deadline) begin
+        cut <= 1'b0;
+      end else if (deadline && (state != COMMIT)) begin
+        // The overrun word names the first channel left out, which CHECK
+        // has not taken yet.
+        if (state == CHECK) begin
+          channel <= next_channel;
+        end
         state <= CLOSE;
         overrun_event <= 1'b1;
       end else begin
@@ -881,13 +892,23 @@ module result_packer (
             commit_addr <= commit_addr + 9'd1;
             frame_open <= 1'b1;
             word <= word + 4'd1;
+            if (deadline) begin
+              cut <= 1'b1;
+            end
             if (word == 4'd14) begin
               commit_last <= channel_last;
               lost <= 1'b0;
               frame_open <= !channel_last;
               settle <= 2'd2;
+              cut <= 1'b0;
               if (channel_last) begin
                 state <= IDLE;
+              end else if (cut || deadline) begin
+                // The deadline came during this channel: the frame is cut
+                // after it.
+                channel <= next_channel;
+                overrun_event <= 1'b1;
+                state <= CLOSE;
               end else if (room_ahead) begin
                 // The check of the next channel passed while this one began:
                 // free space then counted all but the last commit, and held

@@ -50,21 +50,39 @@ class Core:
     def read_channel(self, channel, register):
         return self.shadow[channel][register]
 
-    def write_control(self, value):
-        """Written only while no samples flow, so the restart acts at once."""
+    def write_control(self, value, where=None, running=False):
+        """where: the sample at which a restart acts. running: samples flow."""
         self.control = value & CORE_CTRL_READ_MASK
         if value >> 31:
-            self.restart()
+            self.restart(where, running)
 
     def status(self):
         return (self.mode & 1) | (int(self.waiting) << 1) | ((self.epoch & 0xFFFF) << 16)
 
 
     # EPOCH CONTROL
-    def restart(self):
-        """Abandon the epoch in progress. The next block start begins epoch 0."""
-        self._check_pending("restart")
-        self.pending = None
+    def restart(self, where=None, running=False):
+        """Abandon the epoch in progress. The next block start begins epoch 0.
+
+        An epoch whose samples were all taken keeps its bank, so its frame
+        still comes, even when the restart falls in the next epoch's first block."""
+        if not running:
+            self._check_pending("restart")
+        elif self.pending is not None:
+            self.pending.confirmed = True
+        if not self.waiting and self.block_count == self.epoch_blocks:
+            self._end_epoch(where)
+        else:
+            self.pending = None
+
+        # Samples between the restart and the next block start are not taken,
+        # so a channel that moves ends in a state that depends on the restart's
+        # exact sample.
+        if running and not self.waiting:
+            for channel in self.active:
+                state = self.channels[channel]
+                if state.carrier_frequency or state.code_rate:
+                    state.uncertain = True
         self.count_uncertain = self.count_uncertain or not self.waiting or self.epoch != 0 or self.mode != 0
         self.waiting = True
         self.timing_uncertain = False
@@ -152,7 +170,7 @@ class Core:
                        if self.channels[channel].enabled and not (self.mode and channel % 8 >= 4)]
         for channel in self.active:
             if self.channels[channel].uncertain:
-                raise AmbiguousCase("channel %d state unknown after a sample reset" % channel)
+                raise AmbiguousCase("channel %d state unknown after a sample reset or a restart" % channel)
         self.accumulators = {channel: Accumulator() for channel in self.active}
         self.antenna_blocks = [0] * ANTENNAS
         self.block_count = 0

@@ -15,6 +15,10 @@ CORE_COST = 3.0
 FABRIC_CYCLES_PER_SAMPLE = 4
 MARGIN = 100
 SETTLE_CYCLES = 3000
+# A restart acts at epoch control after the round of the sample RESTART_EARLY
+# before its window and before the round of the sample RESTART_LATE after it.
+RESTART_EARLY = 4
+RESTART_LATE = 4
 
 
 class Device:
@@ -207,6 +211,23 @@ class Device:
             raise AmbiguousCase("%s placed near an epoch boundary (sample %.0f to %.0f of run %d)"
                                 % (what, self.low, self.high, len(self.runs) - 1))
 
+    def _restart(self, data):
+        """A restart while samples flow, taken only when every sample at which
+        it may act lies inside one block, clear of the block's first and last
+        sample. Which epoch it abandons and which block start begins epoch 0
+        are then fixed."""
+        if not self.known or self.core.timing_uncertain:
+            raise AmbiguousCase("restart with unknown timing")
+        if self.last_mode_change is not None and self.last_mode_change + MARGIN > self.base + self.low:
+            raise AmbiguousCase("restart right after a mode change, with rounds behind the samples")
+        first = math.floor(self.low) - RESTART_EARLY
+        last = math.ceil(self.high) + RESTART_LATE
+        if first < 0 or first // BLOCK_SAMPLES != last // BLOCK_SAMPLES:
+            raise AmbiguousCase("restart may act at sample %d to %d of run %d, across a block boundary"
+                                % (first, last, len(self.runs) - 1))
+        self.advance(first + 1)
+        self.core.write_control(data, self.now(), running=True)
+
     # PROGRAM
     def execute(self, program):
         for op in program.ops:
@@ -348,10 +369,11 @@ class Device:
                 self.smp_clear_pending = True
         elif name == "core_ctrl":
             if data >> 31 and self.running:
-                raise AmbiguousCase("restart while samples flow")
-            if self.running:
-                self._require_window("CORE_CTRL write")
-            self.core.write_control(data)
+                self._restart(data)
+            else:
+                if self.running:
+                    self._require_window("CORE_CTRL write")
+                self.core.write_control(data, self.now())
             if data >> 31:
                 self.needs_restart = False
         elif name == "channel":

@@ -13,9 +13,18 @@ def angle_table():
     return tuple(round(65536 * math.atan(2.0 ** -index) / (2 * math.pi)) for index in range(14))
 
 
+def scale(i, q):
+    """Largest shift up to 16 that keeps both parts within 17 signed bits."""
+    shift = 16
+    while not all(-65536 <= value << shift <= 65535 for value in (i, q)):
+        shift -= 1
+    return shift
+
+
 def phase(i, q, angles=ANGLES):
-    x = wrap(i)
-    y = wrap(q)
+    shift = scale(i, q)
+    x = wrap(i << shift)
+    y = wrap(q << shift)
     if x < 0:
         x, y, z = wrap(-x), wrap(-y), 32768
     else:
