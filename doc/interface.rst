@@ -76,11 +76,11 @@ rising edge of ``clk_smp``. ``ant_sel`` changes after the rising edge of
 AXI4-Lite behaviour
 -------------------
 
-The slave serves one request at a time. A write needs both AW and W. It
-accepts them in any order, and holds ``s_axil_awready`` and
-``s_axil_wready`` high together in the cycle that takes the second. The
-response comes at least one cycle after acceptance and is held until taken.
-The next request is accepted only after the response has been taken.
+The slave serves one request at a time. A write needs both AW and W, which
+may come in any order. Both are taken together, in one cycle, once both are
+valid, with ``s_axil_awready`` and ``s_axil_wready`` high. The response
+comes at least one cycle after acceptance and is held until taken. The next
+request is accepted only after the response has been taken.
 
 When a write and a read are both waiting with the slave idle, the write is
 taken first. Software must not rely on this order.
@@ -102,12 +102,15 @@ Responses:
    * - core-domain address while the core domain is in reset, including a
        request accepted before the reset
      - SLVERR
-     - none
+     - none. A request answered before the reset reaches the fabric side
+       gets OKAY and has taken effect.
    * - unmapped address
      - DECERR (``11``)
      - none; reads return 0
 
-Reads of a write-only field return 0. Writes to read-only registers are
+An unmapped address gets DECERR whatever the strobe. A partial strobe on a
+mapped address gets SLVERR, read-only registers included. Reads of a
+write-only field return 0. Full-word writes to read-only registers are
 ignored and answered OKAY.
 
 While ``rst_fab_n`` is asserted and for the two ``clk_fab`` cycles of its
@@ -222,12 +225,12 @@ Fabric registers
      - 3
      - saturation
      - 0
-     - an accumulator entry saturated
+     - a channel with the saturated flag was written to the result FIFO
    * -
      - 4
      - core_reset
      - 0
-     - the core domain was reset
+     - the core domain was reset while its link was up (not at power-up)
    * -
      - 5
      - mode
@@ -238,7 +241,7 @@ Fabric registers
      - 9:0
      - level
      - 0
-     - words in the result FIFO as seen from the read side
+     - words in the result FIFO as seen from the read side, 0 to 517
    * -
      - 16
      - core_in_reset
@@ -271,7 +274,8 @@ Sample domain registers
 write to ``SMP_CTRL`` sends all of them together to the sample domain
 through a request and acknowledge handshake, so the sequencer never sees a
 mix of old and new fields. Writes to ``SLOTn`` alone take effect with the
-next ``SMP_CTRL`` write.
+next ``SMP_CTRL`` write. An ``SMP_CTRL`` write while ``rst_smp_n`` is
+asserted is kept and sent after the release.
 
 .. list-table::
    :header-rows: 1
@@ -411,7 +415,9 @@ Channel registers
 
 Channel c lies in slice c / 8 as its channel c mod 8. Writes are staged and
 applied together at the next epoch boundary, before the first sample of the
-epoch. A read returns the last value written.
+epoch. Writes to channels 4 to 7 during an F2 epoch apply at the start of
+the next F1 epoch. A read returns the last value written, and 0 after a
+core reset.
 
 .. list-table::
    :header-rows: 1
@@ -524,8 +530,8 @@ Status word:
      - an antenna had no block in this epoch, its entries and offsets are 0
    * - 2
      - lost
-     - an earlier epoch since the previous frame gave no frame for want of
-       FIFO space
+     - set in the first status word written after an epoch skipped for want
+       of FIFO space
    * - 1
      - reset
      - the frame was closed because of a core reset
@@ -533,7 +539,9 @@ Status word:
      - overrun
      - the frame was cut for want of FIFO space
 
-Offsets are 16-bit angles, 65,536 to a cycle.
+Offsets are 16-bit angles, 65,536 to a cycle. An overrun word has zero
+offsets and gives the first channel left out, the epoch and the mode. A
+reset word is zero but for ``reset``.
 
 Where requests meet
 -------------------
@@ -562,9 +570,10 @@ Where requests meet
        and no second dump of that address starts within a block.
    * - result FIFO
      - packer write when full
-     - the packer waits. A frame is opened only when the FIFO has room for
-       one data word, the closing word and an end-of-frame entry; otherwise
-       the whole epoch is skipped and the next status word has lost set.
+     - the packer never waits. It writes a channel only with room for its
+       15 words and a closing word, and opens a frame only with a free
+       end-of-frame entry. Otherwise an open frame is closed at once by an
+       overrun word, and an epoch with no open frame is skipped whole.
    * - result FIFO
      - read when empty
      - ``m_axis_tvalid`` stays low.
@@ -579,7 +588,7 @@ Where requests meet
      - write and read waiting together
      - the order is free.
    * - core domain reset
-     - AXI request to a core register, accepted or not
+     - AXI request to a core register not answered before the reset
      - SLVERR, no effect.
    * - fabric domain reset
      - AXI request

@@ -389,12 +389,12 @@ Channel writes are staged and applied at the epoch boundary: the first round
 of the epoch reads the staged value, which has priority over the value the
 NCO loop wrote back. A write therefore never meets a running update.
 
-When a channel is enabled, or its ``CODE_CTRL`` is written, its first block
-of the epoch primes it. Its tap line is cleared at the boundary, it shifts
-in zeros during that block, its code words are fetched, and that block is
-not dumped. The NCOs step as usual. From the second block on the channel
-correlates normally. The zeros leave the line after TAPS ticks, so software
-discards the first epoch after such a write.
+When a channel's enable goes from 0 to 1, or its ``CODE_CTRL`` is written,
+its first block of the epoch primes it. Its tap line is cleared at the
+boundary, it shifts in zeros during that block, its code words are fetched,
+and that block is not dumped. The NCOs step as usual. From the second block
+on the channel correlates normally. The zeros leave the line after TAPS
+ticks, so software discards the first epoch after such a write.
 
 A disabled channel keeps its state and neither steps nor dumps. In F2,
 channels 4 to 7 of each slice hold their state and accumulate nothing; on
@@ -409,9 +409,9 @@ read-add-write per cycle, channels in order 0 to 7 and taps in order, at
 address {epoch bank, channel, antenna, tap}. The antenna is that of the
 block. A dump writes its address at most six cycles after reading it. The
 first dump of an epoch into an entry writes the sum without adding, and a
-written flag per bank, channel and antenna records it. Sums saturate at
-+/-32,767 and -32,768 per half, and set a saturated flag for the bank and
-channel.
+written flag per bank, channel and antenna records it. Each half (I and Q)
+is clamped to -32,768 to 32,767, and only a clamp sets the saturated flag
+of the bank and channel.
 
 The last F1 block before a switch is dumped during the first F2 block, with
 channels 0 to 3 first, so their partial-sum bank is free before it is
@@ -428,10 +428,10 @@ takes bank 0. After a restart, epoch 0 takes the bank of the epoch that the
 restart abandons, or, if the restart comes between two epochs, the bank
 that the last epoch did not take. A restart so never writes into the bank
 of an epoch whose samples were all taken, and that epoch's frame is packed
-as usual. Epoch n's last block is dumped during the first block of epoch
-n + 1, and each slice then pulses ``status_epoch_done``. The packer starts
-on epoch n once all four slices have done so, and must finish before the
-first round of epoch n + 2.
+as usual. Epoch n's last block is dumped right after its last round, during
+the first block of epoch n + 1 if samples go on. Each slice then pulses
+``status_epoch_done``. The packer starts on epoch n once all four slices
+have done so, and must finish before the first round of epoch n + 2.
 
 The packer reads the four slices in parallel. Each answer is stored at once
 at its final place in the frame, in the result SRAM, and the write pointer
@@ -478,15 +478,19 @@ epoch, its offset is 0 and the status word's missing flag is set.
 Result FIFO
 ~~~~~~~~~~~
 
-``result_fifo`` holds 512 words of 64 bits in two 2P SRAMs, low and high
-halves, written on ``clk_core`` and read on ``clk_fab``, with Gray pointers.
-A four-entry FIFO of end-of-frame addresses crosses beside the data pointers
-and gives ``tlast``, because the SRAM words have no room for it. An F1 epoch
-with TAPS = 7 is 32 x 15 = 480 words, so the FIFO holds one whole epoch.
+``result_fifo`` keeps words of 64 bits in two 2P SRAMs (512 x 32), low and
+high halves, written on ``clk_core`` and read on ``clk_fab``, with Gray
+pointers. A four-entry FIFO of end-of-frame addresses crosses beside the
+data pointers and gives ``tlast``, because the SRAM words have no room for
+it. A word leaves the SRAMs when the read side fetches it. Up to four
+fetched words wait in the read pipeline and buffer, and one on the stream
+pins, so the FIFO holds up to 517 words. An F1 epoch with TAPS = 7 is
+32 x 15 = 480 words, so the FIFO holds one whole epoch.
 
-Before it writes a channel's first word, the packer checks that the FIFO
-has room for that channel's 15 words plus one closing word, and that the
-end-of-frame FIFO has a free entry. If not, a frame that is already open is
+Before it writes a channel's first word, the packer checks that the SRAMs
+have 16 free words, for that channel's 15 words plus one closing word.
+Before a frame's first channel it also checks that the end-of-frame FIFO
+has a free entry. If a check fails, a frame that is already open is
 closed by an overrun status word and ``tlast``, and an epoch with no open
 frame is skipped whole. The next status word written carries the lost flag.
 If the packer is still on epoch n at the first round of epoch n + 2, it
@@ -532,9 +536,10 @@ toggle change.
        The fab side answers accepted core requests with SLVERR, holds the
        stream beat on the pins until taken, closes an open frame with a
        status word carrying reset and ``tlast``, and empties the result FIFO.
-       The sample FIFO is emptied. Codes in the SRAMs are kept. After the
-       release, the first sample with the block-start tag begins epoch 0 in
-       bank 0, with every channel disabled.
+       The sample FIFO is emptied. Samples that arrive meanwhile are
+       discarded and not counted as drops. Codes in the SRAMs are kept.
+       After the release, the first sample with the block-start tag begins
+       epoch 0 in bank 0, with every channel disabled.
    * - ``rst_fab_n``
      - Registers on the fabric side return to their reset values, the
        stream and the result FIFO read side clear, and the packer abandons

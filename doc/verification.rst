@@ -553,19 +553,11 @@ slot against about 2 from the fast clock and one switch.
 Choices where the documents are open
 ------------------------------------
 
-- A channel is primed when ``CODE_CTRL`` is written or its enable goes from
-  0 to 1. Writing enable 1 to an enabled channel is not used.
 - An antenna has a block in an epoch when one of its blocks was dumped, that
   is when its written flag is set.
-- After a core reset the channel registers read 0.
 - Register fields read back as written, within their defined bits. A slot
   written with length 0 reads 0 and acts as 1, and a blank below the slot's
   minimum reads as written.
-- Samples that the sample FIFO refuses while the core domain is in reset are
-  not drops, so ``sample_drop`` stays clear.
-- The lost flag follows a skipped epoch only, not a cut frame.
-- An epoch's frame exists once the first block of the next epoch has been
-  processed.
 
 Self-test
 ---------
