@@ -450,7 +450,7 @@ ci-place: slice-check check-floorplan-test
 # and early sign-off of each level: the slice on its placed DEF, the top on
 # its synthesized netlist with slice views from placement.
 .PHONY: ci model-test bench-check early-check
-ci: model-test bench-check copy-design-test switch-test ci-place early-check breakdown-test cell-floor-test
+ci: model-test bench-check copy-design-test pack-margin pack-margin-test switch-test ci-place early-check breakdown-test cell-floor-test
 
 model-test:
 	python3 model/selftest.py
@@ -1060,6 +1060,27 @@ power-estimate: $(DESIGN_JSON)
 	grep -qx 'BENCH PASS' $(POWER)/workload.log || { echo "FAIL the workload case did not pass, see $(POWER)/workload.log"; exit 1; }
 	$(call power_level,corr_slice,$(SLICE_STAGE))
 	$(call power_level,cedrela_corr,$(STAGE))
+
+# PACKING MARGIN
+# The switch case on the RTL with a probe of the packer's passes and of each
+# epoch's first round. Every pass must end before the next epoch in its bank
+# opens. The worst F1 bank packed during an F2 epoch is the margin that the
+# specification gives (Bank use and readout).
+PACK := $(VERIFY)/pack
+.PHONY: pack-margin pack-margin-test
+pack-margin: $(DESIGN_JSON)
+	@mkdir -p $(PACK)
+	python3 -c 'import json, sys; files = json.load(open(sys.argv[1]))["files"]; \
+	  print("\n".join(sys.argv[2:] + files + ["+incdir+$(SRC)/tb", "$(SRC)/tb/switch_tb.sv", "scripts/pack_probe.sv"]))' \
+	  $(SRC_DESIGNS)/cedrela_corr.json $(KIT_MODELS) > $(PACK)/files.f
+	$(call four_state_sim,$(PACK)/files.f,switch_tb --top pack_probe) +case=switch +period_ns=8.5 \
+	  > $(PACK)/switch.log 2>&1 || { tail -5 $(PACK)/switch.log; exit 1; }
+	grep -qx 'BENCH PASS' $(PACK)/switch.log || { echo "FAIL the switch case did not pass, see $(PACK)/switch.log"; exit 1; }
+	python3 scripts/pack_margin.py --log $(PACK)/switch.log
+
+pack-margin-test:
+	$(call expect_failure,pack_margin,python3 scripts/pack_margin.py --log tests/cases/pack_margin_bad/switch.log,\
+	  tests/cases/pack_margin_bad/expected.txt)
 
 # BAD INPUTS OF THE PROJECT CHECKS
 # Each check must fail on its case in tests/cases and report what the case's

@@ -444,8 +444,9 @@ answers never exceed four.
 
 In the worst case, an F1 bank drained during the first F2 epoch after a
 switch, the packer needs 8 x 4 x 7 + 8 x 4 = 256 reads per slice and gets
-8 + 39 x 36 = 1,412 free port cycles. A 32-channel F1 bank packs in about
-1,265 core cycles in that epoch, against 2,430 available (bench run switch).
+8 + 39 x 36 = 1,412 free port cycles. A 32-channel F1 bank packs in at most
+1,282 core cycles in that epoch, and the next epoch in its bank opens 2,493
+cycles after the pass starts (``make pack-margin``, case switch).
 
 Phase estimation
 ~~~~~~~~~~~~~~~~
