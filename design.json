@@ -92,6 +92,7 @@
       "+case=saturation",
       "+case=code_reads",
       "+case=deadline",
+      "+case=deadline_commit",
       "+case=restart_first_block",
       "+case=restart_packing",
       "+case=small_prompts"

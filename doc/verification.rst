@@ -7,8 +7,9 @@ stalls and resets) into the stream words and the AXI read data that the
 design must give. A committed generator runs the model and writes twelve
 cases, and the bench replays each case at the pins and compares every word.
 The model follows the specification and the interface note, never the RTL.
-A thirteenth case, ``deadline``, lies outside the specification and the model's
-range, and the bench checks only the frame structure there.
+Two more cases, ``deadline`` and ``deadline_commit``, lie outside the
+specification and the model's range, and the bench checks only the frame
+structure there.
 
 Reference model
 ---------------
@@ -173,7 +174,8 @@ writes the frames itself, with zero correlation words and offsets.
    * - ``frames``, ``words``, ``runs``, ``samples``
      - counts of the other files, a guard against a case written in part
    * - ``smp_ppm``
-     - sample clock offset, 0 in every case here but ``deadline``
+     - sample clock offset, 0 in every case here but ``deadline`` and
+       ``deadline_commit``
        (15,000,000, a clock 16 times too fast)
    * - ``optional_frame``
      - one line per frame (numbered from 0 in ``stream.hex``) that a reset
@@ -277,6 +279,13 @@ channel peaks at the prompt tap.
      - 30,720
      - 300
      - 20
+   * - ``deadline_commit``
+     - the packer's deadline in a channel's commit, outside the
+       specification
+     -
+     - 30,720
+     - 570
+     - 27
    * - ``restart_first_block``
      - a restart four samples into epoch 1, eight channels, epoch 0's frame
        kept
@@ -299,7 +308,7 @@ channel peaks at the prompt tap.
 
 At 68 ns a sample and about 150 ns a core access, the model's cases come to
 between 160 us (``boc``) and 500 us (``switch``, ``stalls``) of simulated
-time, about 2.6 ms together. The deadline case takes 120 us. Code loads
+time, about 2.6 ms together. The deadline cases take 120 and 122 us. Code loads
 take most of the workload's time (1,024 words).
 
 workload
@@ -468,8 +477,8 @@ atan2 angles (the worst is 3.4). The unscaled algorithm on the same sums
 is off by 4 to 524 on the 36 offsets, 98 in the median
 (``tests/faults/cordic_unscaled.patch``).
 
-deadline
-~~~~~~~~
+deadline and deadline_commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Within the specification the packer never reaches its deadline (Not
 covered here), so this case leaves it. The sample clock runs 16 times too
@@ -496,6 +505,37 @@ bench compares the status words' channel, epoch, mode, saturated, reset and
 overrun fields, and ``deadline_cuts`` lets the overrun word close a frame
 without a DMA stall. The bench expects epoch 0 cut, then epoch 1 (channels
 24 to 27) and epoch 2 (channels 24 to 31) whole, with no lost flag.
+
+In ``deadline_commit`` the deadline falls while the packer commits a
+channel. The packer must then commit the rest of that channel and close the
+frame after it (specification, Result FIFO), so a cut frame holds whole
+channels and the overrun word. The case is ``deadline`` with channels 16 to
+22 enabled as well, 15 channels in F1 and 8 in F2. Slice 2 holds up the
+frame, and meanwhile slice 3 stores channels 24 to 31 ahead, so that they
+commit back to back once channel 22 is done. The request for F1 is written
+at sample 12,800, well inside epoch 1, and the mux switches right after the
+last round of epoch 1.
+
+We placed the deadline with RTL simulations of this bench, with a monitor
+on the packer's state added to a scratch copy. Requests at nine samples
+from 10,000 to 15,450 all open epoch 2 at the same core cycle, at word 10
+of channel 24's commit. At 9,500 the request comes before epoch 1 opens,
+which then runs in F1, and at 15,569 it comes too late for epoch 2. Channel
+24's commit starts 10 cycles before the deadline and ends 4 after it, and
+channel 22's commit ends one cycle before channel 24's starts, so the
+deadline can move 26 cycles earlier and still fall in a commit. On the RTL
+epoch 0 is cut after 120 words (channels 16 to 22 and 24) by the overrun
+word. The bench expects one cut frame, then epoch 1 (channels 16 to 19 and
+24 to 27) and epoch 2 (all 15 channels) whole, with no lost flag. The run
+takes 122 us.
+
+The bench compares a cut frame only up to its closing word, and
+``status_only`` masks every word but the status slots, which a part of a
+channel never reaches. So the frame checker also requires that a frame
+closed by overrun holds a whole number of channels before the closing word
+(``tests/bench.patch``). With ``tests/faults/deadline_mid_channel.patch``
+the frame of epoch 0 ends after 115 words, 10 of them from channel 24, and
+the bench fails on it.
 
 Bench checks beyond the stream
 ------------------------------
@@ -621,16 +661,16 @@ stay listed here as surviving mutants.
 Not covered here
 ----------------
 
-- Only the deadline case fills the sample FIFO, and it reads no status, so
+- Only the deadline cases fill the sample FIFO, and they read no status, so
   drops and the overflow flag are only read as 0.
 - The cases check the stream and the registers, not the FIFO level during
   catch-up rounds.
 - Within the specification the packer's deadline (still on epoch n at the
   first round of epoch n + 2) cannot be reached. A packing pass takes at
   most 1,329 core cycles in the model's cases, and an epoch takes at least
-  1,920 (F2, blocks of 12 rounds). Only the deadline case reaches it, with a
-  sample clock 16 times too fast, and checks the frames' status fields
-  only. No case pulses ``rst_fab_n`` while the packer reads.
+  1,920 (F2, blocks of 12 rounds). Only the deadline cases reach it, with a
+  sample clock 16 times too fast, and check the frames' status fields and
+  that a cut falls after whole channels. No case pulses ``rst_fab_n`` while the packer reads.
 - In the deadline case the stale answers of slice 3 show only because the
   first one has its lowest bit at 0 and so drops a channel from the frame.
   Stale answers whose bits were all 1 would shift only correlation words,

@@ -820,6 +820,46 @@ def deadline():
     return case
 
 
+def deadline_commit():
+    case = Case("deadline_commit", 1515)
+    program = case.program
+    slots = [(1, 1, 8), (2, 1, 8), (3, 1, 8), (0, 1, 8)]
+    case.schedule(slots, tag_latency=0)
+    channels = list(range(16, 23)) + list(range(24, 32))
+    for channel in channels:
+        case.channel(channel, enable=1)
+    program.write(CORE_CTRL, EPOCH_BLOCKS, note="F1")
+    case.start()
+    program.wait_sample(3000)
+    program.write(CORE_CTRL, EPOCH_BLOCKS | 1 << 16, note="F2 from epoch 1")
+
+    # Slice 3 stores channels 24 to 31 ahead while slice 2 is packed, so that
+    # they commit back to back once channel 22 is done, and epoch 2 opens in
+    # the commit of channel 24. The request for F1 lies well inside epoch 1
+    # (samples 10,000 to 15,450 in an RTL simulation), so the mux switches
+    # right after the last round of epoch 1.
+    program.wait_sample(12800)
+    program.write(CORE_CTRL, EPOCH_BLOCKS, note="F1 from epoch 2")
+    program.end(END_TIMEOUT_US)
+    case.expect.update({"channels": len(channels), "smp_ppm": 15000000, "status_only": 1, "deadline_cuts": 1,
+                        "min_cut_frames": 1, "max_cut_frames": 1, "min_lost": 0, "max_lost": 0})
+
+    def outside():
+        frames = []
+        for epoch, mode in ((0, 0), (1, 1), (2, 0)):
+            active = [channel for channel in channels if mode == 0 or channel % 8 < 4]
+            words = []
+            for channel in active:
+                words += [0] * (RESULT_WORDS - 1)
+                words.append(channel << 11 | epoch << 6 | (STATUS_MODE if mode else 0))
+            frames.append(Frame(epoch, mode, active, words))
+        schedule = Schedule(case.control, [slot_value(*slot) for slot in slots])
+        run = [schedule.tag(sample)[0] << 4 | 0x5 for sample in range(1920 * BLOCK_SAMPLES)]
+        return frames, [run]
+    case.outside = outside
+    return case
+
+
 def restart_case(name, seed, active, lengths, restart_at, note):
     """An F1 run restarted early in epoch 1, once epoch 0 (bank 0) has taken all
     its samples. Epoch 0's frame must come whole, then that of the new epoch 0,
@@ -933,8 +973,9 @@ def small_prompts():
 
 CASES = {"workload": workload, "f2": f2, "switch": switch, "resets": resets, "registers": registers,
          "stalls": stalls, "boc": boc, "saturation": saturation, "code_reads": code_reads,
-         "long_run": long_run, "deadline": deadline, "restart_first_block": restart_first_block,
-         "restart_packing": restart_packing, "small_prompts": small_prompts}
+         "long_run": long_run, "deadline": deadline, "deadline_commit": deadline_commit,
+         "restart_first_block": restart_first_block, "restart_packing": restart_packing,
+         "small_prompts": small_prompts}
 
 
 # OUTPUT
