@@ -93,9 +93,7 @@
       "+case=code_reads",
       "+case=deadline",
       "+case=deadline_commit",
-      "+case=restart_first_block",
-      "+case=restart_packing",
-      "+case=small_prompts"
+      "+case=restarts"
     ]
   },
   "spec": "doc/spec.rst",

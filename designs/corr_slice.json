@@ -64,9 +64,7 @@
       "+case=stalls",
       "+case=boc",
       "+case=saturation",
-      "+case=restart_first_block",
-      "+case=restart_packing",
-      "+case=small_prompts"
+      "+case=restarts"
     ]
   },
   "spec": "doc/spec.rst",

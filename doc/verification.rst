@@ -4,7 +4,7 @@ Verification
 Cedrela-CORR is verified at its pins. A bit-exact reference model turns a
 test program (AXI4-Lite accesses placed against the sample stream, DMA
 stalls and resets) into the stream words and the AXI read data that the
-design must give. A committed generator runs the model and writes twelve
+design must give. A committed generator runs the model and writes ten
 cases, and the bench replays each case at the pins and compares every word.
 The model follows the specification and the interface note, never the RTL.
 Two more cases, ``deadline`` and ``deadline_commit``, lie outside the
@@ -202,7 +202,7 @@ Cases
 -----
 
 The cases are written by ``python3 model/gen_cases.py`` from the top of the
-repository in about 4 s. The generator is seeded, and two runs give the same
+repository in about 16 s. The generator is seeded, and two runs give the same
 files. Each case also checks its own model output, for example that the BOC
 channel peaks at the prompt tap.
 
@@ -261,11 +261,12 @@ channel peaks at the prompt tap.
      - 90
      - 414
    * - ``saturation``
-     - saturated entries and flags
+     - saturated entries and flags, then phase offsets from prompt sums of
+       tens
      -
-     - 4,176
-     - 75
-     - 80
+     - 6,272
+     - 255
+     - 129
    * - ``code_reads``
      - code reads in a run, never held up away from a fetch
      -
@@ -286,25 +287,13 @@ channel peaks at the prompt tap.
      - 30,720
      - 570
      - 27
-   * - ``restart_first_block``
-     - a restart four samples into epoch 1, eight channels, epoch 0's frame
-       kept
+   * - ``restarts``
+     - a restart four samples into an epoch with eight channels, then one
+       while a frame of 32 channels is written, the kept frames whole
      -
-     - 1,472
-     - 240
-     - 337
-   * - ``restart_packing``
-     - a restart while epoch 0's frame of 32 channels is written
-     -
-     - 1,504
-     - 960
-     - 329
-   * - ``small_prompts``
-     - phase offsets from prompt sums of tens
-     -
-     - 2,096
-     - 180
-     - 45
+     - 2,800
+     - 1,200
+     - 575
 
 At 68 ns a sample and about 150 ns a core access, the model's cases come to
 between 160 us (``boc``) and 500 us (``switch``, ``stalls``) of simulated
@@ -418,6 +407,20 @@ high and Q low, and a fifth channel on another code does not saturate. The
 status words must show the saturated flags, and the missing flag for
 antennas 0 and 3.
 
+A second run covers the other end of the range. A CORDIC that takes the
+prompt sums as they are loses the low bits of small sums in the shifts (8 +
+0j gives 805 instead of 0), so step 1 of the phase estimation scales both
+parts by the same power of 2. After a restart with the sequencer stopped,
+the run uses four slots of 10 blocks with 8 blanks at the same tag latency
+(6), and each antenna sees its own fixed sample in 5 to 20% of its samples
+and random ones in the rest. The saturating channels are disabled, and four
+channels (7, 12, 17 and 30) with codes standing still and carriers turning
+by 0 to 0.26 cycles an epoch give prompt parts of 20 to 248. The reference
+antenna is 0 and then 2. The generator checks that every offset lies within
+10 of the difference of the prompts' atan2 angles (the worst is 2.9). The
+unscaled algorithm on the same sums is off by 9 to 511 on the 36 offsets, 55
+in the median (``tests/faults/cordic_unscaled.patch``).
+
 code_reads
 ~~~~~~~~~~
 
@@ -437,45 +440,38 @@ read must answer in the same number of ``clk_fab`` cycles as the first. A
 channel that fetched its next word in every round would hold one read in
 four by a cycle.
 
-restart_first_block and restart_packing
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+restarts
+~~~~~~~~
 
 A restart abandons only the epoch in progress. The epoch before it took all
 its samples, so its bank is kept and its frame comes, and the new epoch 0
 takes the other bank (specification, Bank use and readout). A design that
-starts epoch 0 in bank 0 loses that frame, or cuts it, after an even
-epoch. Both cases run F1 on four slots of 10 blocks with tag latency 0
-and ``tready`` held high, and restart after epoch 0 has ended. In
-``restart_first_block`` eight channels (0, 5, 10, 15, 16, 21, 26 and 31) run
-on C/A codes and the restart is written right after sample 4 of epoch 1, so
-it acts in epoch 1's first block. In ``restart_packing`` all 32 channels run
-and the restart comes 40 samples into epoch 1, while the packer writes
-epoch 0's frame. Epoch 0's frame must come whole, then the frame of the new
-epoch 0 from the next block start, neither with a lost flag or an overrun
-word, and ``IRQ_STATUS`` after the run must read the frame bit alone.
+starts epoch 0 in bank 0 loses that frame, or cuts it, when the completed
+epoch is in bank 0. The case runs F1 on four slots of 10 blocks with tag
+latency 0 and ``tready`` held high, and restarts twice while samples flow,
+each time after an epoch in bank 0 has ended.
 
-The channels are set to carrier frequency and code rate 0 from epoch 1 on.
-The samples from the restart to the next block start are not taken, and the
-model places the restart only within a window of samples, so a moving
-channel would leave it in an unknown state. With epoch 0 always in bank 0
-(``tests/faults/restart_bank_zero.patch``) the first case gets the new
-epoch 0's frame with the lost flag and no frame of the old epoch 0, and the
-second a frame of 33 words closed by an overrun word.
+- Eight channels (0, 5, 10, 15, 16, 21, 26 and 31) run on C/A codes, and
+  the restart is written right after sample 4 of epoch 1, so it acts in
+  epoch 1's first block.
+- The other 24 channels are enabled in the new epoch 0 and run from its
+  epoch 1. Epoch 0 after a restart is in bank 1, so the second restart
+  comes 40 samples into epoch 2, while the packer writes epoch 1's frame of
+  32 channels.
 
-small_prompts
-~~~~~~~~~~~~~
+Each kept frame must come whole, then the frame of the new epoch 0 from the
+next block start, none with a lost flag or an overrun word, and
+``IRQ_STATUS`` after the run must read the frame bit alone.
 
-A CORDIC that takes the prompt sums as they are loses the low bits of
-small sums in the shifts (8 + 0j gives 805 instead of 0), so step 1 of the
-phase estimation scales both parts by the same power of 2. In this
-case each antenna sees its own fixed sample in 5 to 20% of its samples and
-random ones in the rest, on slots with 8 blanks. Four channels with codes
-standing still and carriers turning by 0 to 0.26 cycles an epoch give prompt
-parts of 14 to 248. The reference antenna is 0 and then 2. The generator
-checks that every offset lies within 10 of the difference of the prompts'
-atan2 angles (the worst is 3.4). The unscaled algorithm on the same sums
-is off by 4 to 524 on the 36 offsets, 98 in the median
-(``tests/faults/cordic_unscaled.patch``).
+Every channel stands still (carrier frequency and code rate 0) through each
+restart. The samples from the restart to the next block start are not
+taken, and the model places the restart only within a window of samples, so
+a moving channel would leave it in an unknown state. With epoch 0 always in
+bank 0 (``tests/faults/restart_bank_zero.patch``) the first restart gets the
+new epoch 0's frame with the lost flag and no frame of the old epoch 0, and
+the bench stops there. With the fault acting only from the second restart on
+(a scratch change of the RTL), epoch 1's frame ends after 46 words with an
+overrun word.
 
 deadline and deadline_commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -79,10 +79,10 @@ class Case:
             if value is not None:
                 self.program.write(channel_address(channel, register), value, note="channel")
 
-    def track(self, channel, signal, sample, lag=0):
+    def track(self, channel, signal, sample, lag=0, enable=1):
         code_phase, code_control = signal.registers(sample, lag)
         self.channel(channel, signal.frequency, self.random.getrandbits(32), signal.rate,
-                     code_phase, code_control, 1)
+                     code_phase, code_control, enable)
 
     def satellite(self, chips, subchips, doppler, cn0, boc=False):
         snr = 10 ** (cn0 / 10.0) / SAMPLE_RATE
@@ -105,7 +105,7 @@ class Case:
             phases.append((round((cycles % 1.0) * 65536) & 0xFFFF) << 16)
         return tuple(phases)
 
-    def channels(self, channels, lengths, strong=(), quarter=(), boc=(), start=0, prn=None):
+    def channels(self, channels, lengths, strong=(), quarter=(), boc=(), start=0, prn=None, enable=1):
         """One satellite per channel, its code loaded and the channel tracking it."""
         for index, (channel, length) in enumerate(zip(channels, lengths)):
             if length == 1023:
@@ -118,7 +118,7 @@ class Case:
                                     boc=channel in boc)
             self.by_channel[channel] = signal
             self.load_code(channel, code_words(chips))
-            self.track(channel, signal, start, lag=self.random.getrandbits(29))
+            self.track(channel, signal, start, lag=self.random.getrandbits(29), enable=enable)
 
 
 def run_end(case, stop):
@@ -668,11 +668,6 @@ def saturation():
     rate = code_step(0.0, 2)
     signal = Signal(chips, 2, False, rate, case.random.getrandbits(40), 0, 0, 0)
 
-    def strong(sample, antenna):
-        subchip = signal.at(sample) >> 32
-        return 0xF if chips[subchip // 2] else 0x5
-    case.fixed = strong
-
     # one channel per saturating direction, one on another code
     sectors = {0: 0, 1: 4, 2: 7, 3: 3}
     for channel in (0, 1, 2, 3, 4):
@@ -682,9 +677,41 @@ def saturation():
         case.channel(channel, 0, carrier, rate, code_phase, code_control, 1)
     program.write(CORE_CTRL, blocks)
     case.start()
-    case.stop(blocks * BLOCK_SAMPLES + 150)
+    stop = case.stop(blocks * BLOCK_SAMPLES + 150)
     program.wait_words(5 * RESULT_WORDS)
     program.read(IRQ_STATUS, note="frame and saturation", require=True)
+
+    # small prompts in a second run
+    # Each antenna sees its own fixed sample in 5 to 20% of its samples and
+    # random ones in the rest, so the prompt sums stay at tens.
+    second_run = run_end(case, stop)
+    fixed = case.random.sample(range(16), 4)
+    share = [case.random.uniform(0.80, 0.95) for _ in range(4)]
+    noise = random.Random(1414)
+
+    def samples(sample, antenna):
+        if sample < second_run:
+            subchip = signal.at(sample) >> 32
+            return 0xF if chips[subchip // 2] else 0x5
+        if noise.random() < share[antenna]:
+            return noise.getrandbits(4)
+        return fixed[antenna]
+    case.fixed = samples
+
+    # Codes stand still, and the carriers turn by 0 to 0.26 cycles an epoch.
+    case.schedule([(1, 10, 8), (2, 10, 8), (3, 10, 8), (0, 10, 8)], tag_latency=6)
+    for channel in (0, 1, 2, 3, 4):
+        case.channel(channel, enable=0)
+    small = [7, 12, 17, 30]
+    for channel, doppler in zip(small, (0.0, 1500.0, -3000.0, 6000.0)):
+        case.load_code(channel, code_words(random_code(case.random, 64)))
+        case.channel(channel, carrier_step(doppler), case.random.getrandbits(32), 0, 0, 63 << 20, 1)
+    program.write(CORE_CTRL, EPOCH_BLOCKS | 1 << 31, note="F1 from a new epoch 0")
+    case.start()
+    program.wait_sample(EPOCH + 300)
+    program.write(CORE_CTRL, EPOCH_BLOCKS | 2 << 17, note="reference antenna 2 from epoch 2")
+    case.stop(3 * EPOCH + 150)
+    program.wait_words(5 * RESULT_WORDS + 3 * len(small) * RESULT_WORDS)
     program.end(END_TIMEOUT_US)
     case.expect["channels"] = 5
 
@@ -692,6 +719,33 @@ def saturation():
         frame = device.frames[0]
         flags = [frame.words[index * RESULT_WORDS + RESULT_WORDS - 1] >> 4 & 1 for index in range(5)]
         assert flags == [1, 1, 1, 1, 0], flags
+        assert [len(frame.channels) for frame in device.frames] == [5, 4, 4, 4]
+
+        # offsets against the atan2 angles of the prompt sums
+        magnitudes = []
+        worst = 0
+        for frame in device.frames[1:]:
+            reference = 2 if frame.epoch == 2 else 0
+            for index in range(len(frame.channels)):
+                words = frame.words[index * RESULT_WORDS:(index + 1) * RESULT_WORDS]
+                angles = []
+                for antenna in range(4):
+                    entry = PROMPT_TAP + antenna * TAPS
+                    word = words[entry // 2] >> (0 if entry % 2 else 32) & MASK32
+                    i = (word >> 16) - 65536 * (word >> 31)
+                    q = (word & 0xFFFF) - 65536 * (word >> 15 & 1)
+                    magnitudes.append(max(abs(i), abs(q)))
+                    angles.append(65536 * math.atan2(q, i) / (2 * math.pi))
+                for step in (1, 2, 3):
+                    antenna = (reference + step) % 4
+                    measured = words[-1] >> (64 - 16 * step) & 0xFFFF
+                    error = (measured - angles[antenna] + angles[reference] + 32768) % 65536 - 32768
+                    worst = max(worst, abs(error))
+        magnitudes.sort()
+        case.report = "small prompt parts %d to %d, median %d, worst offset error %.1f" % (
+            magnitudes[0], magnitudes[-1], magnitudes[len(magnitudes) // 2], worst)
+        assert magnitudes[0] > 0 and magnitudes[-1] < 512, case.report
+        assert worst < 10, case.report
     case.checks.append(check)
     return case
 
@@ -860,113 +914,69 @@ def deadline_commit():
     return case
 
 
-def restart_case(name, seed, active, lengths, restart_at, note):
-    """An F1 run restarted early in epoch 1, once epoch 0 (bank 0) has taken all
-    its samples. Epoch 0's frame must come whole, then that of the new epoch 0,
-    which begins at the next block start."""
-    case = Case(name, seed)
+def restarts():
+    """Two restarts in F1 while samples flow, each after an epoch in bank 0 has
+    taken all its samples. That epoch's frame must come whole, then the frame
+    of the new epoch 0, which begins at the next block start."""
+    case = Case("restarts", 1212)
     program = case.program
     case.schedule([(1, 10, 0), (2, 10, 0), (3, 10, 0), (0, 10, 0)], tag_latency=0)
-    case.channels(active, lengths, strong=active[::3])
+    first_restart = EPOCH + 4
+    second = first_restart - first_restart % BLOCK_SAMPLES + BLOCK_SAMPLES
+    second_restart = second + 2 * EPOCH + 40
+    third = second_restart - second_restart % BLOCK_SAMPLES + BLOCK_SAMPLES
+
+    # Eight channels run from the start. The other 24 are set up for epoch 1
+    # after the first restart and enabled there.
+    first = [0, 5, 10, 15, 16, 21, 26, 31]
+    others = [channel for channel in range(32) if channel not in first]
+    case.channels(first, [1023] * 8, strong=first[::3])
+    lengths = [case.random.randrange(20, 65) for _ in others]
+    case.channels(others, lengths, strong=others[::4], start=second + EPOCH, enable=None)
     program.write(CORE_CTRL, EPOCH_BLOCKS, note="F1")
     case.start()
 
-    # The samples from the restart to the next block start are not taken, so
-    # the channels stand still from epoch 1 on. A moving channel would end in
-    # a state that depends on the restart's exact sample.
+    # The samples from a restart to the next block start are not taken, so
+    # every channel stands still through a restart. A moving channel would end
+    # in a state that depends on the restart's exact sample.
     program.wait_sample(200)
-    for channel in active:
+    for channel in first:
         case.channel(channel, frequency=0, rate=0)
-    program.wait_sample(EPOCH + restart_at)
-    program.write(CORE_CTRL, EPOCH_BLOCKS | 1 << 31, note=note)
-    epoch0 = (EPOCH + restart_at) // BLOCK_SAMPLES * BLOCK_SAMPLES + BLOCK_SAMPLES
-    program.wait_sample(epoch0 + 300)
+
+    # eight channels, restart in the first block of epoch 1
+    program.wait_sample(first_restart)
+    program.write(CORE_CTRL, EPOCH_BLOCKS | 1 << 31, note="restart four samples into epoch 1")
+    program.wait_sample(second + 300)
     program.read(CORE_STATUS, note="epoch 0 again", require=True)
-    case.stop(epoch0 + EPOCH + 150)
+
+    # Epoch 0 after a restart takes bank 1, so the bank 0 epoch that the
+    # second restart follows is epoch 1 of the new count.
+    for channel in others:
+        case.channel(channel, enable=1)
+    program.wait_sample(second + EPOCH + 200)
+    for channel in others:
+        case.channel(channel, frequency=0, rate=0)
+
+    # 32 channels, restart while epoch 1's frame is written
+    program.wait_sample(second_restart)
+    program.write(CORE_CTRL, EPOCH_BLOCKS | 1 << 31, note="restart while epoch 1's frame is written")
+    program.wait_sample(third + 300)
+    program.read(CORE_STATUS, note="epoch 0 again", require=True)
+    case.stop(third + EPOCH + 150)
     program.wait_cycles(SETTLE_CYCLES)
     program.read(IRQ_STATUS, note="frames without overrun", require=True)
     program.end(END_TIMEOUT_US)
-    case.expect.update({"channels": len(active), "min_cut_frames": 0, "max_cut_frames": 0,
+    case.expect.update({"channels": 32, "min_cut_frames": 0, "max_cut_frames": 0,
                         "min_lost": 0, "max_lost": 0})
 
     def check(device):
         frames = device.frames
-        assert [frame.epoch for frame in frames] == [0, 0], [frame.epoch for frame in frames]
-        assert [frame.start for frame in frames] == [0, epoch0], [frame.start for frame in frames]
-        assert all(len(frame.words) == len(active) * RESULT_WORDS for frame in frames)
+        assert [frame.epoch for frame in frames] == [0, 0, 1, 0], [frame.epoch for frame in frames]
+        starts = [0, second, second + EPOCH, third]
+        assert [frame.start for frame in frames] == starts, [frame.start for frame in frames]
+        assert [len(frame.channels) for frame in frames] == [8, 8, 32, 32]
+        assert all(len(frame.words) == len(frame.channels) * RESULT_WORDS for frame in frames)
         assert device.core.status() == 1 << 16
-    case.checks.append(check)
-    return case
-
-
-def restart_first_block():
-    return restart_case("restart_first_block", 1212, [0, 5, 10, 15, 16, 21, 26, 31], [1023] * 8, 4,
-                        "restart four samples into epoch 1")
-
-
-def restart_packing():
-    generator = random.Random(1313)
-    lengths = [generator.randrange(20, 65) for _ in range(32)]
-    return restart_case("restart_packing", 1313, list(range(32)), lengths, 40,
-                        "restart while epoch 0's frame is written")
-
-
-def small_prompts():
-    case = Case("small_prompts", 1414)
-    program = case.program
-    case.schedule([(1, 10, 8), (2, 10, 8), (3, 10, 8), (0, 10, 8)], tag_latency=1)
-
-    # Each antenna sees its own fixed sample in 5 to 20% of its samples and
-    # random ones in the rest, so the prompt sums stay at tens.
-    fixed = case.random.sample(range(16), 4)
-    share = [case.random.uniform(0.80, 0.95) for _ in range(4)]
-    noise = random.Random(case.seed)
-
-    def mixed(sample, antenna):
-        if noise.random() < share[antenna]:
-            return noise.getrandbits(4)
-        return fixed[antenna]
-    case.fixed = mixed
-
-    # Codes stand still, and the carriers turn by 0 to 0.26 cycles an epoch.
-    active = [3, 12, 17, 30]
-    for channel, doppler in zip(active, (0.0, 1500.0, -3000.0, 6000.0)):
-        case.load_code(channel, code_words(random_code(case.random, 64)))
-        case.channel(channel, carrier_step(doppler), case.random.getrandbits(32), 0, 0, 63 << 20, 1)
-    program.write(CORE_CTRL, EPOCH_BLOCKS, note="F1")
-    case.start()
-    program.wait_sample(EPOCH + 300)
-    program.write(CORE_CTRL, EPOCH_BLOCKS | 2 << 17, note="reference antenna 2 from epoch 2")
-    case.stop(3 * EPOCH + 150)
-    program.wait_words(3 * len(active) * RESULT_WORDS)
-    program.end(END_TIMEOUT_US)
-    case.expect["channels"] = len(active)
-
-    def check(device):
-        magnitudes = []
-        worst = 0
-        for frame in device.frames:
-            reference = 2 if frame.epoch == 2 else 0
-            for index in range(len(frame.channels)):
-                words = frame.words[index * RESULT_WORDS:(index + 1) * RESULT_WORDS]
-                angles = []
-                for antenna in range(4):
-                    entry = PROMPT_TAP + antenna * TAPS
-                    word = words[entry // 2] >> (0 if entry % 2 else 32) & MASK32
-                    i = (word >> 16) - 65536 * (word >> 31)
-                    q = (word & 0xFFFF) - 65536 * (word >> 15 & 1)
-                    magnitudes.append(max(abs(i), abs(q)))
-                    angles.append(65536 * math.atan2(q, i) / (2 * math.pi))
-                for step in (1, 2, 3):
-                    antenna = (reference + step) % 4
-                    measured = words[-1] >> (64 - 16 * step) & 0xFFFF
-                    error = (measured - angles[antenna] + angles[reference] + 32768) % 65536 - 32768
-                    worst = max(worst, abs(error))
-        magnitudes.sort()
-        case.report = "prompt parts %d to %d, median %d, worst offset error %.1f" % (
-            magnitudes[0], magnitudes[-1], magnitudes[len(magnitudes) // 2], worst)
-        assert magnitudes[0] > 0 and magnitudes[-1] < 512, case.report
-        assert worst < 10, case.report
     case.checks.append(check)
     return case
 
@@ -974,8 +984,7 @@ def small_prompts():
 CASES = {"workload": workload, "f2": f2, "switch": switch, "resets": resets, "registers": registers,
          "stalls": stalls, "boc": boc, "saturation": saturation, "code_reads": code_reads,
          "long_run": long_run, "deadline": deadline, "deadline_commit": deadline_commit,
-         "restart_first_block": restart_first_block, "restart_packing": restart_packing,
-         "small_prompts": small_prompts}
+         "restarts": restarts}
 
 
 # OUTPUT
