@@ -151,7 +151,7 @@ CTS_INPUTS = $(BUILD)/$(1)/place/place.odb $(COMMON)/layer_rc.tcl $(PROJECT)/flo
 ROUTE_INPUTS = $(BUILD)/$(1)/cts/cts.odb $(COMMON)/layer_rc.tcl $(PROJECT)/flow/$(1)/config.mk $(PROJECT)/flow/$(1)/fastroute.tcl \
   $(wildcard $(PROJECT)/flow/$(1)/pre_global_route.tcl)
 FINAL_INPUTS = $(BUILD)/$(1)/route/route.odb $(COMMON)/layer_rc.tcl $(PROJECT)/flow/$(1)/config.mk $(call ECO_LISTS,$(1)) $(COMMON)/eco_hold.tcl \
-  $(COMMON)/eco_antenna.tcl
+  $(COMMON)/eco_antenna.tcl $(COMMON)/eco_clock.tcl
 LEFS_corr_slice = $(SRAM_LEFS)
 # The top routes with the slice LEF's copy whose antenna values are stated as
 # sign-off counts them (flow/common/abstract.tcl).
@@ -215,7 +215,8 @@ $(BUILD)/%/route/route.odb: $(BUILD)/%/keys/route.key
 # and the flow's report and GDS steps run again on the result in a variant
 # folder of their own.
 ORFS_RESULTS = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)
-ECO_LISTS = $(strip $(sort $(wildcard $(PROJECT)/eco/$(1)_hold_*.txt)) $(wildcard $(PROJECT)/eco/$(1)_antenna.txt))
+ECO_LISTS = $(strip $(sort $(wildcard $(PROJECT)/eco/$(1)_clock_*.txt)) $(sort $(wildcard $(PROJECT)/eco/$(1)_hold_*.txt)) \
+  $(wildcard $(PROJECT)/eco/$(1)_antenna.txt))
 $(BUILD)/%/final/final.odb: $(BUILD)/%/keys/final.key
 	$(call flow,$*,do-final do-gds)
 	$(if $(call ECO_LISTS,$*),$(call hold_eco,$*))
@@ -225,16 +226,22 @@ $(BUILD)/%/final/final.odb: $(BUILD)/%/keys/final.key
 	cp $(call ORFS_RESULTS,$*)/$(if $(call ECO_LISTS,$*),eco,base)/6_final.spef $(BUILD)/$*/final/final.spef
 
 # HOLD ECO
-# Each list, eco/LEVEL_hold_MODE.txt, names endpoints that sign-off found
-# short of hold in MODE, and the ECO puts one delay cell in front of each
+# A list eco/LEVEL_clock_MODE.txt, done first, names clock inputs of test
+# muxes with a count of ECO_CLOCK_CELL each, which flow/common/eco_clock.tcl
+# puts in front of them: a tree that the test clock reaches early is so
+# clocked later in test mode alone, where a hold miss into another tree
+# lies on a path whose setup binds in a mission mode. Each list
+# eco/LEVEL_hold_MODE.txt names endpoints that sign-off found short of hold
+# in MODE, and the ECO puts one delay cell in front of each
 # (flow/common/eco_hold.tcl), one list after the other, until placement
-# estimates show the listed shortfall covered with ECO_HOLD_TARGET to spare. It touches only the new cells, the nets that they split and
-# the fillers; the equivalence check (top-equivalence EQ_STAGE=final) and
+# estimates show the listed shortfall covered with ECO_HOLD_TARGET to spare.
+# It touches only the new cells, the nets that they split and the fillers; the equivalence check (top-equivalence EQ_STAGE=final) and
 # sign-off's timing and routing checks then run on the result. The list
 # eco/LEVEL_antenna.txt, done last, names gate pins (or a slice's pins) that
 # the strict antenna check found over its limit; flow/common/eco_antenna.tcl
 # puts a diode beside each and routes its net again.
 ECO_DELAY_CELL := sg13g2_dlygate4sd1_1
+ECO_CLOCK_CELL := sg13g2_dlygate4sd3_1
 ECO_DIODE_CELL := sg13g2_antennanp
 ECO_HOLD_TARGET := 0.05
 ECO_SETUP_ROOM := 1.0
@@ -245,6 +252,11 @@ define hold_eco
 	cp $(call ORFS_RESULTS,$(1))/base/6_final.odb $(BUILD)/$(1)/eco/pass_0.odb
 	set -e; pass=0; for list in $(call ECO_LISTS,$(1)); do \
 	  case $$list in \
+	  *_clock_*.txt) \
+	    ECO_ODB=$(BUILD)/$(1)/eco/pass_$$pass.odb ECO_CLOCK_PINS=$$list ECO_LIBS="$(ECO_LIBS_slow_$(1))" ECO_DELAY_CELL=$(ECO_CLOCK_CELL) \
+	      ECO_RESULT=$(BUILD)/$(1)/eco/pass_$$((pass + 1)).odb \
+	      $(call pnr_script,$(COMMON)/eco_clock.tcl) > $(BUILD)/$(1)/eco/pass_$$((pass + 1)).log 2>&1 \
+	      || { grep -E '^(FAIL|INFO)|rror' $(BUILD)/$(1)/eco/pass_$$((pass + 1)).log; exit 1; };; \
 	  *_antenna.txt) \
 	    ECO_ODB=$(BUILD)/$(1)/eco/pass_$$pass.odb ECO_PINS=$$list ECO_DIODE_CELL=$(ECO_DIODE_CELL) \
 	      ECO_RESULT=$(BUILD)/$(1)/eco/pass_$$((pass + 1)).odb \
@@ -258,7 +270,7 @@ define hold_eco
 	      $(call pnr_script,$(COMMON)/eco_hold.tcl) > $(BUILD)/$(1)/eco/pass_$$((pass + 1)).log 2>&1 \
 	      || { grep -E '^(FAIL|INFO)|rror' $(BUILD)/$(1)/eco/pass_$$((pass + 1)).log; exit 1; };; \
 	  esac; \
-	  grep -E '^(INFO|eco_hold|eco_antenna)' $(BUILD)/$(1)/eco/pass_$$((pass + 1)).log; \
+	  grep -E '^(INFO|eco_hold|eco_antenna|eco_clock)' $(BUILD)/$(1)/eco/pass_$$((pass + 1)).log; \
 	  pass=$$((pass + 1)); \
 	done; cp $(BUILD)/$(1)/eco/pass_$$pass.odb $(call ORFS_RESULTS,$(1))/eco/6_1_fill.odb
 	cp $(call ORFS_RESULTS,$(1))/base/6_final.sdc $(call ORFS_RESULTS,$(1))/eco/6_1_fill.sdc

@@ -23,6 +23,9 @@ parser.add_argument("--mode", required=True)
 parser.add_argument("--corner", action="append", help="corners to read, fast_1p32V_m40C if none is given")
 parser.add_argument("--output", required=True, help="list to write, eco/LEVEL_hold_MODE.txt")
 parser.add_argument("--commit", default="", help="commit of the layout that the run judged")
+parser.add_argument("--setup-mode", action="append", default=[],
+                    help="mission mode whose setup slack at the slow corner an endpoint must keep, from the same run")
+parser.add_argument("--setup-room", type=float, default=1.0, help="setup slack, ns, that a listed endpoint must have")
 arguments = parser.parse_args()
 
 
@@ -90,6 +93,35 @@ for corner in (corners if arguments.run else []):
                 name += "/D"
             endpoints[name] = min(value, endpoints.get(name, value))
 
+# SETUP ROOM
+# A delay cell in front of an endpoint also delays its mission paths, so an
+# endpoint whose setup slack in a mission mode lies under the room is left
+# out and named. Its hold must be mended another way.
+setup = {}
+for mode in arguments.setup_mode:
+    if not arguments.run:
+        fail("--setup-mode needs --run")
+    table = os.path.join(arguments.run, "timing", mode, "slow_1p08V_125C", "sta.tsv")
+    if not os.path.isfile(table):
+        fail("%s is missing" % table)
+    with open(table) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] != "slack" or fields[1] != "max" or fields[2] != "setup":
+                continue
+            if len(fields) < 6:
+                fail("unreadable slack line in %s: %s" % (table, line.strip()))
+            try:
+                slack = float(fields[4])
+            except ValueError:
+                fail("unreadable slack in %s: %s" % (table, line.strip()))
+            if fields[5] in endpoints and slack < setup.get(fields[5], (slack + 1, ""))[0]:
+                setup[fields[5]] = (slack, mode)
+left_out = {name: setup[name] for name in endpoints if name in setup and setup[name][0] < arguments.setup_room}
+for name in sorted(left_out):
+    print("INFO %s: %s left out, hold slack %.3f ns, setup slack %.3f ns in %s" % (CHECK, name, endpoints[name], *left_out[name]))
+    del endpoints[name]
+
 kept = {}
 if arguments.keep:
     if not os.path.isfile(arguments.keep):
@@ -114,6 +146,8 @@ with open(arguments.output, "w") as handle:
                        % (arguments.below, arguments.mode))
     if kept:
         sources.append("the %d entries of the list before" % len(kept))
+    if arguments.setup_mode:
+        sources.append("setup slack in %s of %.1f ns or more" % (" and ".join(arguments.setup_mode), arguments.setup_room))
     handle.write("# Written by scripts/eco_endpoints.py from %s, endpoints under %.3f ns%s.\n"
                  % (" and ".join(sources), arguments.below,
                     ", layout of commit %s" % arguments.commit if arguments.commit else ""))
