@@ -349,6 +349,8 @@ MODES := f1 f2 shift
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 SDC_LIBS_corr_slice = $(VIEW_LIBS_slow)
 SDC_LIBS_cedrela_corr = $(VIEW_LIBS_slow) $(SLICE_VIEWS)/corr_slice_slow.lib
+SDC_LIBS_fast_corr_slice = $(VIEW_LIBS_fast)
+SDC_LIBS_fast_cedrela_corr = $(VIEW_LIBS_fast) $(SLICE_VIEWS)/corr_slice_fast.lib
 
 # $(call handoff_level,LEVEL,LAYOUT,SIGNOFF RUN[,CONSTRAINTS PREFIX,FOLDER])
 define handoff_level
@@ -362,7 +364,9 @@ define handoff_level
 	  cp $$spef $(HANDOFF)/$(or $(5),$(1))/parasitics/$(1)_$$corner.spef; \
 	done
 	for mode in $(MODES); do \
-	  SDC_ODB=$(2).odb SDC_LIBS="$(SDC_LIBS_$(1))" SDC_MODE_SDC=$(or $(4),constraints/$(1))_$$mode.sdc \
+	  SDC_ODB=$(2).odb SDC_LIBS="$(SDC_LIBS_$(1))" SDC_LIBS_fast="$(SDC_LIBS_fast_$(1))" \
+	    $(foreach corner,slow fast,SDC_SPEF_$(corner)=$(3)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef) \
+	    SDC_MODE_SDC=$(or $(4),constraints/$(1))_$$mode.sdc \
 	    SDC_OUTPUT=$(HANDOFF)/$(or $(5),$(1))/constraints/$(1)_$$mode.sdc \
 	    $(call pnr_script,$(PROJECT)/scripts/write_mode_sdc.tcl) > $(HANDOFF)/$(or $(5),$(1))/constraints/$(1)_$$mode.log 2>&1 \
 	    || { grep -E '^FAIL|rror' $(HANDOFF)/$(or $(5),$(1))/constraints/$(1)_$$mode.log; exit 1; }; \
@@ -528,7 +532,10 @@ flat_inputs = FLAT_STAGE=$(STAGE) FLAT_LIBS_slow="$(VIEW_LIBS_slow)" FLAT_LIBS_f
 define mode_sdcs
 	@mkdir -p $(2)
 	@for mode in $(MODES); do \
-	  SDC_ODB=$(BUILD)/cedrela_corr/$(1)/$(1).odb SDC_LIBS="$(SDC_LIBS_cedrela_corr)" SDC_MODE_SDC=$(TOP_SDC)_$$mode.sdc \
+	  SDC_ODB=$(BUILD)/cedrela_corr/$(1)/$(1).odb SDC_LIBS="$(SDC_LIBS_cedrela_corr)" SDC_LIBS_fast="$(SDC_LIBS_fast_cedrela_corr)" \
+	    $(if $(filter signoff,$(PARASITICS)),$(foreach corner,slow fast,SDC_SPEF_$(corner)=$(SIGNOFF_RUN_cedrela_corr)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef),\
+	    $(if $(filter-out floorplan place,$(1)),SDC_SPEF_slow=$(VERIFY)/cedrela_corr/$(1)/parasitics.spef SDC_SPEF_fast=$(VERIFY)/cedrela_corr/$(1)/parasitics.spef)) \
+	    SDC_MODE_SDC=$(TOP_SDC)_$$mode.sdc \
 	    SDC_OUTPUT=$(2)/cedrela_corr_$$mode.sdc SDC_CLOCK_TREE=$(if $(filter floorplan place,$(1)),0,1) \
 	    $(call check_script,$(PROJECT)/scripts/write_mode_sdc.tcl) > $(2)/$$mode.log 2>&1 \
 	    || { grep -E '^FAIL|rror' $(2)/$$mode.log; echo "FAIL no $$mode constraints at stage $(1)"; exit 1; }; \
