@@ -86,11 +86,16 @@ for corner in (corners if arguments.run else []):
             fail("a path in %s has no endpoint or slack" % paths)
         if slack.group(2) == "VIOLATED":
             value = float(slack.group(1))
-            # The report names a register endpoint by its instance, the port
-            # table a port; a register is listed by its data pin.
+            # The report names a register endpoint by its instance; the
+            # path's last pin before its arrival time is the pin that misses,
+            # the data or the scan input.
             name = found.group(1)
             if not re.search(r"/[A-Z][A-Z0-9_]*$", name) and "/" in name:
-                name += "/D"
+                arrival = block.split("data arrival time")[0]
+                pins = re.findall(r"[v^] (\S+) \(", arrival)
+                if not pins or not pins[-1].startswith(name + "/"):
+                    fail("the path to %s in %s ends at no pin of it" % (name, paths))
+                name = pins[-1]
             endpoints[name] = min(value, endpoints.get(name, value))
 
 # SETUP ROOM
