@@ -226,11 +226,12 @@ $(BUILD)/%/final/final.odb: $(BUILD)/%/keys/final.key
 	cp $(call ORFS_RESULTS,$*)/$(if $(call ECO_LISTS,$*),eco,base)/6_final.spef $(BUILD)/$*/final/final.spef
 
 # HOLD ECO
-# A list eco/LEVEL_clock_MODE.txt, done first, names clock inputs of test
-# muxes with a count of ECO_CLOCK_CELL each, which flow/common/eco_clock.tcl
-# puts in front of them: a tree that the test clock reaches early is so
-# clocked later in test mode alone, where a hold miss into another tree
-# lies on a path whose setup binds in a mission mode. Each list
+# A list eco/LEVEL_clock_MODE.txt, done first, names clock pins, each with a
+# count of delay cells that flow/common/eco_clock.tcl puts in front of it:
+# a test mux's scan clock input, so that the tree behind it is clocked later
+# in test mode alone where a hold miss into another tree lies on a path
+# whose setup binds in a mission mode, or a register whose clock arrives too
+# early for a budget of the mode. Each list
 # eco/LEVEL_hold_MODE.txt names endpoints that sign-off found short of hold
 # in MODE, and the ECO puts one delay cell in front of each
 # (flow/common/eco_hold.tcl), one list after the other, until placement
@@ -241,7 +242,6 @@ $(BUILD)/%/final/final.odb: $(BUILD)/%/keys/final.key
 # the strict antenna check found over its limit; flow/common/eco_antenna.tcl
 # puts a diode beside each and routes its net again.
 ECO_DELAY_CELL := sg13g2_dlygate4sd1_1
-ECO_CLOCK_CELL := sg13g2_dlygate4sd3_1
 ECO_DIODE_CELL := sg13g2_antennanp
 ECO_HOLD_TARGET := 0.05
 ECO_SETUP_ROOM := 1.0
@@ -253,7 +253,7 @@ define hold_eco
 	set -e; pass=0; for list in $(call ECO_LISTS,$(1)); do \
 	  case $$list in \
 	  *_clock_*.txt) \
-	    ECO_ODB=$(BUILD)/$(1)/eco/pass_$$pass.odb ECO_CLOCK_PINS=$$list ECO_LIBS="$(ECO_LIBS_slow_$(1))" ECO_DELAY_CELL=$(ECO_CLOCK_CELL) \
+	    ECO_ODB=$(BUILD)/$(1)/eco/pass_$$pass.odb ECO_CLOCK_PINS=$$list ECO_LIBS="$(ECO_LIBS_slow_$(1))" \
 	      ECO_RESULT=$(BUILD)/$(1)/eco/pass_$$((pass + 1)).odb \
 	      $(call pnr_script,$(COMMON)/eco_clock.tcl) > $(BUILD)/$(1)/eco/pass_$$((pass + 1)).log 2>&1 \
 	      || { grep -E '^(FAIL|INFO)|rror' $(BUILD)/$(1)/eco/pass_$$((pass + 1)).log; exit 1; };; \

@@ -8,4 +8,4 @@
 # placement estimates. Two left the sample inputs' registers up to
 # 0.575 ns short of hold against the ports' budgets in shift (layout of
 # commit b7af7c7 before its ECOs).
-u_smp_test_mux/u_cell/A1 # 1 cell
+u_smp_test_mux/u_cell/A1 # 1 sg13g2_dlygate4sd3_1

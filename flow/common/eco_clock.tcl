@@ -6,15 +6,14 @@
 # and laid again.
 #
 # ECO_ODB           routed database
-# ECO_CLOCK_PINS    list of pins, one a line, each with its count of cells
+# ECO_CLOCK_PINS    list of pins, one a line, each with a count and a delay cell
 # ECO_LIBS          Liberty of one corner, which tells the delay cell a buffer
-# ECO_DELAY_CELL    delay cell to insert
 # ECO_RESULT        database to write
 proc fail {text} {
   puts "FAIL eco_clock: $text"
   exit 1
 }
-foreach name {ECO_ODB ECO_CLOCK_PINS ECO_LIBS ECO_DELAY_CELL ECO_RESULT} {
+foreach name {ECO_ODB ECO_CLOCK_PINS ECO_LIBS ECO_RESULT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
@@ -29,9 +28,6 @@ foreach library $::env(ECO_LIBS) {
 }
 read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
-if {[[ord::get_db] findMaster $::env(ECO_DELAY_CELL)] eq "NULL"} {
-  fail "no cell $::env(ECO_DELAY_CELL)"
-}
 
 # PINS
 set file [open $::env(ECO_CLOCK_PINS)]
@@ -41,8 +37,11 @@ foreach line [split [read $file] \n] {
   if {$line eq "" || [string index $line 0] eq "#"} {
     continue
   }
-  if {![regexp {^(\S+)\s+#\s+([1-9][0-9]*)\s+cells?$} $line -> name cells]} {
+  if {![regexp {^(\S+)\s+#\s+([1-9][0-9]*)\s+(\S+)$} $line -> name cells master]} {
     fail "cannot read the line '$line'"
+  }
+  if {[[ord::get_db] findMaster $master] eq "NULL"} {
+    fail "no cell $master"
   }
   set pin [get_pins -quiet $name]
   if {![llength $pin]} {
@@ -51,7 +50,7 @@ foreach line [split [read $file] \n] {
   if {[get_property $pin direction] ne "input" || ![llength [get_nets -quiet -of_objects $pin]]} {
     fail "$name is no connected input pin"
   }
-  lappend pins $name $cells
+  lappend pins $name $cells $master
 }
 close $file
 if {![llength $pins]} {
@@ -71,17 +70,17 @@ foreach inst [$block getInsts] {
 
 set touched {}
 set index 0
-foreach {name cells} $pins {
+foreach {name cells master} $pins {
   set pin [get_pins $name]
   for {set cell 0} {$cell < $cells} {incr cell} {
     lappend touched [get_full_name [get_nets -of_objects $pin]]
-    set inserted [insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -load_pins $pin -buffer_name eco_clock_$index \
+    set inserted [insert_buffer -buffer_cell $master -load_pins $pin -buffer_name eco_clock_$index \
       -net_name eco_clock_net_$index]
     lappend touched [get_full_name [get_nets -of_objects [get_pins -of_objects $inserted -filter "direction == output"]]]
     set_dont_touch $inserted
     incr index
   }
-  puts "INFO $name: $cells delay cells in front of it"
+  puts "INFO $name: $cells $master in front of it"
 }
 
 detailed_placement
@@ -100,4 +99,4 @@ filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
 check_placement -verbose
 write_db $::env(ECO_RESULT)
-puts "eco_clock: $index delay cells in front of [expr {[llength $pins] / 2}] clock pins, routed"
+puts "eco_clock: $index delay cells in front of [expr {[llength $pins] / 3}] clock pins, routed"
