@@ -1,6 +1,6 @@
-.. Written by scripts/spare_table.py (make spare-table STAGE=final) in run r19, on the final layouts of commit ba9f1f2, and written again in run r21 from the same layouts of commit b8bcc1b with the same rows.
+.. Written by scripts/spare_table.py (make spare-table STAGE=final) in run r24, on the final layouts of commit 661af75.
 
-Spare cells of release 2.0
+Spare cells of release 2.2
 ==========================
 
 The groups of spare cells on each level's final layout, with the place of
@@ -271,133 +271,133 @@ notes say how they are tied and how a metal-only ECO uses them.
    * - 0
      - 12
      - 4
-     - 86.88
+     - 84.96
      - 1905.12
    * - 1
      - 12
      - 4
-     - 285.12
+     - 286.08
      - 1905.12
    * - 2
      - 12
      - 4
-     - 488.16
-     - 1901.34
+     - 487.20
+     - 1905.12
    * - 3
      - 12
      - 4
-     - 687.36
+     - 692.16
      - 1905.12
    * - 4
      - 12
      - 4
-     - 889.44
-     - 1901.34
+     - 889.92
+     - 1905.12
    * - 5
      - 12
      - 4
-     - 1081.44
+     - 1090.08
      - 1901.34
    * - 6
      - 12
      - 4
-     - 1294.08
+     - 1293.12
      - 1905.12
    * - 7
      - 12
      - 4
-     - 1492.32
+     - 1490.40
      - 1905.12
    * - 8
      - 12
      - 4
-     - 1691.52
-     - 1905.12
+     - 1696.32
+     - 1897.56
    * - 9
      - 12
      - 4
-     - 1894.08
+     - 1891.68
      - 1905.12
    * - 10
      - 12
      - 4
-     - 2085.60
+     - 2089.92
      - 1901.34
    * - 11
      - 12
      - 4
-     - 2290.56
-     - 1905.12
+     - 2288.64
+     - 1901.34
    * - 12
      - 12
      - 4
-     - 2493.12
-     - 1901.34
+     - 2478.24
+     - 1905.12
    * - 13
      - 12
      - 4
-     - 2690.88
+     - 2693.28
      - 1905.12
    * - 14
      - 12
      - 4
-     - 2890.56
-     - 1905.12
+     - 2889.12
+     - 1901.34
    * - 15
      - 12
      - 4
-     - 3088.80
+     - 3085.92
      - 1905.12
    * - 16
      - 12
      - 4
-     - 3288.96
+     - 3286.56
      - 1901.34
    * - 17
      - 12
      - 4
-     - 3485.28
+     - 3483.84
      - 1905.12
    * - 18
      - 12
      - 4
-     - 3686.88
-     - 1901.34
+     - 3685.92
+     - 1905.12
    * - 19
      - 12
      - 4
-     - 890.88
+     - 888.96
      - 2105.46
    * - 20
      - 12
      - 4
-     - 1092.00
+     - 1095.36
      - 2105.46
    * - 21
      - 12
      - 4
-     - 1289.28
-     - 2101.68
+     - 1288.80
+     - 2105.46
    * - 22
      - 12
      - 4
-     - 1484.16
+     - 1485.12
      - 2105.46
    * - 23
      - 12
      - 4
-     - 1687.20
-     - 2105.46
+     - 1687.68
+     - 2101.68
    * - 24
      - 12
      - 4
-     - 1876.80
+     - 1886.88
      - 2105.46
    * - 25
      - 12
      - 4
-     - 2088.96
-     - 2105.46
+     - 2090.40
+     - 2101.68
    * - 26
      - 12
      - 4
@@ -406,20 +406,20 @@ notes say how they are tied and how a metal-only ECO uses them.
    * - 27
      - 12
      - 4
-     - 2487.36
-     - 2105.46
+     - 2492.16
+     - 2101.68
    * - 28
      - 12
      - 4
-     - 2691.36
+     - 2685.60
      - 2105.46
    * - 29
      - 12
      - 4
-     - 2886.72
+     - 2901.60
      - 2105.46
    * - 30
      - 12
      - 4
-     - 3083.04
+     - 3092.16
      - 2105.46

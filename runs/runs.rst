@@ -294,3 +294,25 @@ unless the record says otherwise. Each row has a record of its own.
      - 0
      - 8,382,240 (top die)
      - r22_eco
+   * - r23
+     - b7af7c7 to 661af75
+     - cedrela_corr
+     - release 2.2: the top laid out again from the RTL with release 2.1's function and the mends of the restart's bank, the deadline cut and the phase scaling; its clock, hold and antenna ECO lists written from sign-off runs of seven layouts in turn (the sample tree's scan clock and the mode synchronizer's clock delayed, hand-off constraints resolved at both corners)
+     - +0.566 (top)
+     - 0.000
+     - +0.057 (top)
+     - 0 tracks
+     -
+     - 8,382,240 (top die)
+     - r23_top_layout
+   * - r24
+     - 661af75
+     - both
+     - release 2.2: make signoff from a clean checkout (slice DEF release 2.0's byte for byte, SIGNOFF PASS at both levels, every project check but the mode switch bench with delays) and signoff run --release at both levels
+     - +0.838 (slice), +0.566 (top)
+     - 0.000
+     - +0.033 (slice), +0.057 (top)
+     - 0 tracks
+     - 0
+     - 1,613,152 (slice die), 8,382,240 (top die)
+     - r24_release
