@@ -352,7 +352,11 @@ Review of the metal-only ECO of release 2.1
 
 Release 2.1 adds ``IRQ_STATUS.mode`` and the ``ID`` revision to 2.0's top
 with its spare cells alone. Five ways in which such a change could go
-wrong were listed before it was made.
+wrong were listed before it was made. The targets that the last column
+names run at the commit of release 2.1 (a9155f1, tag ``v2.1``). Release 2.2
+lays the top out again from the RTL, which holds E1's qualifier and the
+documents of E5. E2 to E4 concern the ECO alone, and in release 2.2 the
+new flops are ordinary registers that the flow swaps and stitches.
 
 .. list-table::
    :header-rows: 1

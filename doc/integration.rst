@@ -14,16 +14,16 @@ project's own checks and writes the hand-off folder, ``build/handoff``, at
 its end; ``make handoff`` writes it again from a build whose sign-off has
 run. Every file is made by ``make`` from the committed sources.
 
-The hand-off views are those of release 2.1 (tag ``v2.1``): release 2.0's
-slice, and 2.0's top with the metal-only ECO below, in
-``build/handoff/corr_slice`` and ``build/handoff/cedrela_corr_rev1``
-(run r22). Release 2.0 (tag ``v2.0``) is base 2: both levels laid out again
-from the RTL with the clock mux's NAND merge, clock gates and spare cells
-(run r19), signed off for release from a clean build of commit b8bcc1b (run
-r21); ``make signoff`` of 2.1 still writes its top to
-``build/handoff/cedrela_corr``, byte for byte as released. Release 1.3 (the
-top of release 1.2 with the clock mux ECO on its routed database) is
-rebuilt from its tag, ``v1.3``, with ``make signoff`` there.
+The hand-off views are those of release 2.2, in ``build/handoff/corr_slice``
+and ``build/handoff/cedrela_corr`` (run r23): release 2.0's slice, which the
+flow rebuilds byte for byte, and the top laid out again from the RTL with
+release 2.1's function and the mends of the restart's bank, the deadline
+cut and the phase scaling. Chip integration takes every file of the top
+again, since its placement and routing are new, and the slice's files are
+as in releases 2.0 and 2.1. Release 2.1 (tag ``v2.1``) was release 2.0's
+top with a metal-only ECO of its spare cells (run r22), and release 2.0
+(tag ``v2.0``) base 2 (runs r19 and r21). Each is rebuilt by ``make
+signoff`` at its tag.
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +35,8 @@ rebuilt from its tag, ``v1.3``, with ``make signoff`` there.
      - the flow's GDS step, with the slices' and the SRAMs' GDS merged in
      - streams it in as the block's layout
    * - ``cedrela_corr/cedrela_corr.odb``, ``.def``
-     - the routed top, after the hold and antenna ECOs where their lists
-       exist
+     - the routed top, after the clock, hold and antenna ECOs where their
+       lists exist
      - places the block by its DEF, or reads the database in the layout tool
    * - ``cedrela_corr/cedrela_corr.lef``
      - ``flow/common/abstract.tcl`` on the routed top
@@ -61,12 +61,6 @@ rebuilt from its tag, ``v1.3``, with ``make signoff`` there.
        Liberty at each corner
      - as above, on the routed slice
      - needed only for flat timing or checks inside the block
-   * - ``cedrela_corr_rev1/``: the same files for release 2.1's top, named
-       as 2.0's
-     - ``make rev1-eco`` on 2.0's final top; views, parasitics and
-       constraints as above, the constraints from the ECO's files of each
-       mode
-     - takes them in place of 2.0's top
 
 Pins, keep-outs and power
 -------------------------
@@ -106,21 +100,25 @@ Clocks
 - The core clock is made inside the block by a glitch-free mux; the chip
   need not balance anything to it.
 
-From ``make clock-table STAGE=final`` in run r19, on the layouts of base 2:
+From ``make clock-table STAGE=final`` in run r24, on the layouts of
+release 2.2:
 
-.. include:: ../runs/r19_clock_table.rst
+.. include:: ../runs/r24_clock_table.rst
 
 The project's clock report judges the targets at the slow corner on
-sign-off's extraction (r19): core skew 0.640 ns in f1, f2 and shift, core
-insertion at most 3.388 ns, ``clk_fab`` insertion at most 2.659 ns and F2
-agreement 0.590 ns against 0.8 ns (base 2's goal 0.75 ns). Release 1.3 had
-0.750 ns, 3.429 ns, 2.571 ns and 0.788 ns (r17): base 2's core tree is
-built around the NAND merge, and the fabric flops are padded towards the
-core tree's arrival, which costs ``clk_fab`` 88 ps of its insertion.
-In shift the core sinks are those behind the core clock
-mux; ``scan_clk`` also reaches the fabric and sample trees there, which were
-built for their own clocks, and its spread over all of them (1.36 ns) is
-timed by the shift constraints and meets hold.
+sign-off's extraction (r24): core skew 0.739 ns in f1, f2 and shift, core
+insertion at most 3.398 ns, ``clk_fab`` insertion at most 2.646 ns and F2
+agreement 0.569 ns against 0.8 ns (base 2's goal 0.75 ns). Base 2 had
+0.640 ns, 3.388 ns, 2.659 ns and 0.590 ns (r19). The core tree is built
+around the NAND merge, and the fabric flops are padded towards the core
+tree's arrival. The mode synchronizer's first stage lies in the north
+strip, where ``clk_fab`` arrives early, and its clock takes one delay cell
+(ECO flow, below). In shift the core sinks are those behind the core clock
+mux. ``scan_clk`` also reaches the fabric and sample trees there, which
+were built for their own clocks, and the sample tree's scan input takes
+one delay cell, so that the sample FIFO's reads into the core meet hold in
+shift. The spread of ``scan_clk`` over all the trees is timed by the shift
+constraints and meets hold.
 
 Constraints and exceptions
 --------------------------
@@ -150,10 +148,7 @@ exception has its reason in a comment beside it; by kind:
      - shift
      - inside one clock, so it needs its proof: in shift every first stage
        loads its scan input, and the scan test asserts at every shift edge
-       that all 74 first stages on ``scan_clk`` have their scan enable high
-       (75 in release 2.1, whose shift constraints,
-       ``constraints/cedrela_corr_rev1_shift.sdc``, take the new first stage
-       from the ECO's mapping list, as the scan test does)
+       that all 75 first stages on ``scan_clk`` have their scan enable high
    * - ``set_max_delay 8.5`` from each reset pin and ``set_false_path -hold``
      - f1, f2
      - inside each reset's own clock, so it needs its proof: the resets
@@ -179,15 +174,17 @@ extraction with the technology LEF's via resistance, as sign-off extracts,
 scaled to the corner's capacitance. The project's boundary check (``make
 boundary-check``) holds the slack through every slice pin in the flat design
 against the slack through the views, in f1, f2 and shift at the slow and
-fast corners, on sign-off's parasitics. In run r19, on the layouts of
-base 2, they agree within 0.026 ns at every pin with less than 0.5 ns of
-slack, against the check's 0.03 ns (the largest, hold at the fast corner
-through ``u_slice0/code_wdata[4]``, flat 0.432 ns and view 0.458 ns).
+fast corners, on sign-off's parasitics. In run r24, on the layouts of
+release 2.2, they agree within 0.026 ns at every pin with less than 0.5 ns
+of slack, against the check's 0.03 ns (the largest, hold at the fast corner
+through ``u_slice0/code_wdata[4]``, flat 0.390 ns and view 0.416 ns).
 Flat, every mode meets setup and hold at both corners (worst setup
-+0.830 ns; worst hold +0.012 ns, the output ``s_axil_bresp[0]`` against
-its budget in shift, and +0.03 ns inside the slices).
++0.584 ns, worst hold +0.033 ns). The constraints of these checks and of
+the hand-off name each port's reference pin as the timer resolves it with
+both corners and the layout's parasitics loaded, the pin nearest the mean
+arrival at both.
 
-.. include:: ../runs/r19_boundary_table.rst
+.. include:: ../runs/r24_boundary_table.rst
 
 The slice LEF states each pin's antenna gate area for the layer on which the
 slice's own wiring reaches the gate, as the layout tool writes it. Sign-off
@@ -195,8 +192,9 @@ counts that gate on every layer of the net, so the top is routed with a
 copy of the LEF that says so (``corr_slice_router.lef`` in the build
 folder); a chip that routes to the slice pins with long wires should do the
 same, or check the pins' nets with the kit's antenna deck on the merged GDS.
-The project's stricter copy of that deck finds no net over 220 in base 2's
-layouts (run r19), after the antenna ECO below.
+The project's stricter copy of that deck finds no net over 220 in release
+2.2's layouts (run r24), after the antenna ECO below, and one net of the
+top at 209.7, which the limit lets stand.
 
 Resets and test mode
 --------------------
@@ -209,7 +207,7 @@ and must be configured again; codes in the code SRAMs are kept.
 
 For scan: set ``test_mode`` and ``scan_en`` high with all three resets high,
 then shift on ``scan_clk`` (the chains are 3,187 or 3,188 flops long through
-the slices, 2,252, 1,050 and 966 in the top's own chains; r19). Keep the resets high
+the slices, 2,253, 1,056 and 966 in the top's own chains; r24). Keep the resets high
 through shift. Return ``test_mode`` low only while ``scan_clk`` is stopped,
 then assert and release all three resets before mission traffic.
 
@@ -219,59 +217,64 @@ Mode switch
 The mode switch bench of the requirements (short programmed integrations,
 eight F1/F2 toggles under live samples within 50,000 core cycles, at least
 4.25 ns high and low at the clock mux output, no lost samples, accumulations
-equal to the reference model) ran in run r19 on the RTL of base 2, on its
-routed netlists without delays, and on them with the delays of each level's
-extraction at the slow and the fast corner (``make switch-test`` and
+equal to the reference model) ran in run r24 on the RTL of release 2.2, on
+its routed netlists without delays, and on them with the delays of each
+level's extraction at the slow and the fast corner (``make switch-test`` and
 ``make switch-test-netlist STAGE=final``). With delays the design's
 ``clk_pll`` and ``clk_fab`` pins lead the bench's clocks by the corner's
-mean ``clk_fab`` arrival, from which the port budgets count.
+mean ``clk_fab`` arrival, from which the port budgets count. The ``switch``
+case makes nine programmed switches and then five core resets in F2, each
+but the first after a restart into F2. The bench counts switches only up to
+the first core reset, since a core reset hands the mux back to ``clk_pll``
+and the restart after it to ``clk_fab`` again, and judges the closest eight.
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - switches, closest 8 within
+     - programmed switches, closest 8 within
      - frames, lost
      - mux output, narrowest high / low
      - slice 0 clock pin, narrowest high / low
    * - RTL
-     - 18, 2,935 core cycles
+     - 9, 25,592 core cycles
      - 9 matched, none lost
      - 4.250 / 4.250 ns
      - 4.250 / 4.250 ns
    * - routed, no delays
-     - 18, 2,935
+     - 9, 25,592
      - 9 matched, none lost
      - 4.250 / 4.250 ns
      - 4.250 / 4.250 ns
    * - routed, slow corner delays
-     - 18, 2,935
+     - 9, 25,592
      - 9 matched, none lost
-     - 4.242 / 4.258 ns
-     - 4.238 / 4.262 ns
+     - 4.254 / 4.246 ns
+     - 4.251 / 4.249 ns
    * - routed, fast corner delays
-     - 18, 2,935
+     - 9, 25,592
      - 9 matched, none lost
-     - 4.243 / 4.257 ns
-     - 4.244 / 4.256 ns
+     - 4.246 / 4.254 ns
+     - 4.249 / 4.251 ns
 
 The accumulations equal the reference model's in every run (a mismatch stops
-the bench). With delays the high phase falls up to 8 ps short of 4.25 ns at
-the mux output and 12 ps at the slice pin, in every F1 cycle and not only
-at switches, so the bench fails. The limit is exactly half the F1 period,
-and the bench's ``clk_pll`` has exactly even duty, so the rise and fall
-delays of the whole path from the pin must agree within the bench's 1 ps.
-In release 1.2 the OR merge and the test mux fell 74 and 58 ps later than
-they rose (r15); release 1.3's ECO, a NAND merge behind inverters sized on
-that layout's loads, came within 2 ps at the mux output and 8 ps at the
-slice pin (r17). Base 2 has that merge in its RTL, and its new tree puts a
-leaf buffer ahead of the ``clk_pll`` gate that falls earlier than it rises
-(``make duty-path STAGE=final``). Sizing the merge on base 2's loads and
-laying the top out again moved the balance by about 14 ps the other way,
-so no size holds from one layout to the next (r19). The chip's own clock
-duty cycle at ``clk_pll`` adds to this; the miss is open in
-``signoff/pending``. The minimum pulse width checks of the mux output and
-of every register clock pin are part of the sign-off's timing and pass.
+the bench). With delays one phase falls 4 ps short of 4.25 ns at the mux
+output and 1 ps at the slice pin, in every F1 cycle and not only at
+switches, so the bench fails. The limit is exactly half the F1 period, and
+the bench's ``clk_pll`` has exactly even duty, so the rise and fall delays
+of the whole path from the pin must agree within the bench's 1 ps. In
+release 1.2 the OR merge and the test mux fell 74 and 58 ps later than they
+rose (r15); release 1.3's ECO, a NAND merge behind inverters sized on that
+layout's loads, came within 2 ps at the mux output and 8 ps at the slice
+pin (r17). Base 2 has that merge in its RTL, and its tree put a leaf buffer
+ahead of the ``clk_pll`` gate that fell earlier than it rose (``make
+duty-path STAGE=final``). Sizing the merge on base 2's loads and laying the
+top out again moved the balance by about 14 ps the other way, so no size
+holds from one layout to the next (r19). Release 2.2's new tree gives
+4.246 ns at the mux output (r24). The chip's own clock duty cycle at
+``clk_pll`` adds to this; the miss is open in ``signoff/pending``. The
+minimum pulse width checks of the mux output and of every register clock
+pin are part of the sign-off's timing and pass.
 
 ECO flow
 --------
@@ -279,8 +282,10 @@ ECO flow
 A late hold miss is mended on the routed database, not by a new layout. The
 lists ``eco/cedrela_corr_hold_MODE.txt`` (or ``corr_slice_hold_MODE.txt``)
 name endpoints, each with sign-off's hold slack;
-``scripts/eco_endpoints.py`` writes them from a sign-off run's hold report.
-Where a list exists, the final stage of ``make`` runs
+``scripts/eco_endpoints.py`` writes them from a sign-off run's hold report,
+and leaves out and names an endpoint whose setup slack in f1 or f2 lies
+under 1 ns, since a delay cell in front of it would also slow its mission
+paths. Where a list exists, the final stage of ``make`` runs
 ``flow/common/eco_hold.tcl`` on the routed database after the flow's own
 final step:
 
@@ -297,7 +302,17 @@ final step:
   of their own, and the stage's database, DEF, GDS, netlist and parasitics
   come from there.
 
-A second list, ``eco/cedrela_corr_antenna.txt``, names gate pins (or slice
+A hold miss in shift on a path whose mission setup binds is mended on the
+clock instead. ``eco/cedrela_corr_clock_shift.txt``, done first, names the
+clock input of a test mux with a count of delay cells, which
+``flow/common/eco_clock.tcl`` puts in front of it, so that the tree behind
+the mux takes ``scan_clk`` later in test mode alone. Release 2.2 puts one
+``dlygate4sd3_1`` in front of the sample tree's ``scan_clk`` input: in shift
+that tree was clocked 1.1 ns before the core tree, and the sample FIFO's
+reads into the round registers of ``epoch_control`` missed hold by up to
+0.209 ns, while their setup in f1 has 0.712 ns (run r23).
+
+A last list, ``eco/cedrela_corr_antenna.txt``, names gate pins (or slice
 pins, whose gate lies inside the slice) on nets that the strict antenna
 check found over its limit. After the hold ECO, ``flow/common/eco_antenna.tcl``
 puts an antenna diode beside each listed pin, with the standing cells
@@ -308,12 +323,15 @@ Afterwards ``make top-equivalence EQ_STAGE=final`` proves the new netlist
 against the RTL, and ``signoff run`` repeats the timing, electrical,
 routing, DRC and LVS checks on it.
 
-A change of function or structure after a release goes the same way, as an
-ECO on the released final database with its own sign-off configuration, a
-``[frozen]`` table against the released DEF and goals on the frozen figures.
-Release 1.3 was one: its clock mux ECO (tag ``v1.3``, run r17) replaced the
-OR merge of the core clock by a NAND of inverted gated clocks on the routed
-top of release 1.2. Base 2 has that change in its RTL.
+A change of function or structure after a release can go the same way, as
+an ECO on the released final database with its own sign-off configuration,
+a ``[frozen]`` table against the released DEF and goals on the frozen
+figures. Release 1.3 was one: its clock mux ECO (tag ``v1.3``, run r17)
+replaced the OR merge of the core clock by a NAND of inverted gated clocks
+on the routed top of release 1.2. Release 2.1 was another, in metal alone
+(below). A change that spare cells cannot make, such as release 2.2's
+scaling of the prompt sums, takes a new layout of the top from the RTL, in
+which each such change stands.
 
 Spare cells
 ~~~~~~~~~~~
@@ -328,100 +346,24 @@ ties and tie nets are under dont_touch, so no later step sizes, moves or
 removes them. The flop is on no scan chain. ``make spare-check STAGE=final``
 proves each of these on the final layouts, and ``make spare-table
 STAGE=final`` lists the groups with their places. The table for release
-2.0 is ``doc/spare_cells.rst``.
+2.2 is ``doc/spare_cells.rst``; the slice's groups are release 2.0's.
 
 To use a spare, the ECO disconnects its inputs from the group's tie net,
 joins them and its output to the nets of the change, and routes only those
-nets again, with every other net's wiring held as it is. Release 2.1 is
-the first such ECO (below).
+nets again, with every other net's wiring held as it is. Release 2.1 was
+such an ECO (below).
 
 Release 2.1: metal-only ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.1 is release 2.0's top with its base layers frozen and a change
-of function made in metal alone: ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 5
-(``mode``) and the ``ID`` revision (interface notes). The slice is 2.0's.
-The ECO is a scripted stage on 2.0's final top, ``make rev1-eco``, from
-committed files:
-
-#. ``flow/cedrela_corr/eco_rev1.tcl`` reads 2.0's final database and joins
-   pins to nets as the mapping list ``eco/cedrela_corr_rev1_map.tsv`` says,
-   one row a pin, each spare row naming the register or logic that it
-   implements. 105 pins move, 25 of its nets are new and every net that
-   gains or loses a pin (90 in all, ties and clock leaves included) loses
-   its wiring. No instance is added, removed, moved, resized or renamed.
-#. In a scratch session from the DEF, the other 27,652 nets are special
-   wiring with their shapes as they are, and the global and detailed
-   routers route only the 90 listed nets.
-#. ``scripts/eco_splice.py`` splices their wiring into the patched DEF,
-   after checking that each has the patched pins and that no violation of
-   the router's session touches it. ``scripts/def_compare.py`` then shows
-   every component, pin, special net, via and every other net of the DEF
-   unchanged against 2.0's, wiring included.
-#. The spliced DEF becomes the database of a variant folder of the flow,
-   whose report and GDS steps write the stage's database, DEF, GDS, netlist
-   and parasitics. The flow's density fill is off, as in 2.0, so filler
-   cells stay as placed and no metal fill is added.
-
-It takes about a minute and a quarter (run r22). Timing needed no repair:
-the ECO's sign-off passes in f1, f2 and shift at every corner as routed.
-The first stage of the new synchronizer takes ``clk_fab`` through a spare
-buffer and inverter pair, which puts its clock within 0.8 ns of the core
-clock at the mode register in F2 (0.634 ns).
-
-In the GDS only Metal1 to Metal5 and Via1 to Via4 change (``make
-rev1-gds-check``); TopMetal1, TopMetal2, their vias and every base layer
-are 2.0's. Chip integration therefore:
-
-- streams in the 2.1 GDS, or only its Metal1 to Metal5 and Via1 to Via4
-  layers over 2.0's masks;
-- runs chip-level DRC and LVS again with the 2.1 netlist;
-- times the chip again with the 2.1 Liberty views and parasitics of
-  ``build/handoff/cedrela_corr_rev1``, since ``irq`` and the read data
-  now have other drivers;
-- tells 2.1 from 2.0 in software by the ``ID`` revision (1).
-
-The abstract (LEF) of 2.1 holds 2.0's pins and shapes line for line, with
-the supply pins listed first, so the chip's floorplan and routing need not
-change (run r22).
-
-Spare cells used by release 2.1, by group (``make spare-check STAGE=rev1``
-lists them with what each implements):
-
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - used
-     - for
-   * - 4
-     - ``sdfrbpq_1_0``, ``buf_2_0``, ``inv_2_0``, ``inv_2_1``
-     - synchronizer first stage and its delayed clock
-   * - 5
-     - ``sdfrbpq_1_0``
-     - synchronizer second stage, 190 um from the first (206 um of wire)
-   * - 6
-     - ``a22oi_1_0``, ``inv_2_0``
-     - ``IRQ_ENABLE[5]`` write
-   * - 7
-     - ``sdfrbpq_1_0``, ``nor2_1_0``, ``nand2_1_0``, ``inv_2_0``,
-       ``a21oi_1_0``, ``inv_2_1``
-     - ``IRQ_ENABLE[5]``; read data bit 4 (revision)
-   * - 20
-     - ``sdfrbpq_1_0``, ``nand2_1_0``, ``nand2_1_1``, ``inv_2_0``,
-       ``xor2_1_0``, ``a22oi_1_0``, ``inv_2_1``
-     - first stage after the synchronizer; ``IRQ_STATUS[5]`` set and clear
-   * - 21
-     - ``sdfrbpq_1_0``, ``a21oi_1_0``, ``inv_2_0``
-     - second stage; ``irq``
-   * - 22
-     - ``sdfrbpq_1_0``, ``a22oi_1_0``, ``nor2_1_0``, ``a21oi_1_0``,
-       ``inv_2_0``
-     - ``IRQ_STATUS[5]``; read data bit 5
-
-28 of the top's 372 spare cells are used, and 344 are left, 25 of them
-flops, tied and unloaded as in 2.0. The six new flops are on scan chain 9,
-which grows from 1,050 to 1,056 flops. The other 24 groups are untouched.
+Release 2.1 (tag ``v2.1``) added ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 5 and
+the ``ID`` revision to release 2.0's top with 28 of its spare cells, joined
+in Metal1 to Metal5, with every base layer frozen (run r22). Its mapping
+list, ECO scripts, patches, constraints and sign-off configuration stay in
+the tree outside the build and CI, and run at commit a9155f1, where the
+integration notes describe its flow and what chip integration did with it.
+Release 2.2's RTL holds that function, so its top has every spare cell
+free again.
 
 Software sequence
 -----------------

@@ -199,8 +199,7 @@ Fabric registers
      - 7:4
      - revision
      - 1
-     - metal revision of the base layers: 0 in release 2.0, 1 in release
-       2.1
+     - design revision: 0 in release 2.0, 1 from release 2.1
    * -
      - 3:0
      - taps

@@ -654,6 +654,20 @@ time; ``mode_seen`` without its reset is flushed by the synchronizer within
 two cycles of a fabric reset, while the qualifier masks the change. Both
 stay listed here as surviving mutants.
 
+Faults
+------
+
+Each ``[[fault]]`` of the top's sign-off configuration plants a patch from
+``tests/faults`` in a copy of the project, writes the bench copy again
+(``make src``) and must make the bench fail. Besides the five above, three
+put back a fault that release 2.1's RTL had: epoch 0 always in bank 0
+after a restart (``restart_bank_zero``, caught by ``restarts``), the
+packer's deadline closing the frame inside a channel's commit
+(``deadline_mid_channel``, caught by ``deadline_commit``), and the prompt
+sums taken into the CORDIC unscaled (``cordic_unscaled``, caught by the
+second run of ``saturation``). Sign-off's faults check passed 8 of 8 in
+run r24.
+
 Not covered here
 ----------------
 
