@@ -118,8 +118,27 @@ Tables and pictures of this run: ``runs/r24_clock_table.rst``,
 ``runs/r24_boundary_table.rst``, ``doc/spare_cells.rst`` and
 ``doc/images/r24``.
 
+Release runs
+------------
+
+``signoff run --release -j 8`` then ran on that build, first for the slice
+and then for the top, each with its own ``--out`` folder. The record check
+compared the main figures with ``runs/signoff.csv`` as the run above wrote
+it:
+
+::
+
+    signoff run signoff/corr_slice.toml --release
+    PASS  record       15 of 15 items passed
+    SIGNOFF PASS corr_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff run signoff/cedrela_corr.toml --release
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS cedrela_corr: 32 passed; not applicable: frozen, rebuilt
+
+CI (``.ci/run`` on a clean clone of commit 137cb17, empty ``HOME``) passed
+in 6 min 52 s.
+
 Not done here
 -------------
 
-The mode switch bench with routed delays fails as listed. The release runs
-of sign-off and the tag follow below once done.
+The mode switch bench with routed delays fails as listed.
