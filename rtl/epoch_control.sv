@@ -143,8 +143,9 @@ module epoch_control (
       boundary <= 1'b0;
       position <= 4'd0;
       // An epoch in progress is abandoned, and the next one reuses its bank.
-      // Between epochs the last epoch is complete, and its bank is kept.
-      if (!waiting && !boundary) begin
+      // Between epochs, or at the epoch's last round, which still goes to
+      // the slices, the epoch is complete and its bank is kept.
+      if (!waiting && !boundary && !(issue && epoch_end)) begin
         bank <= ~bank;
       end
     end else if (issue) begin
