@@ -6,7 +6,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from cedrela import TAPS, RESULT_WORDS
+from cedrela import TAPS, RESULT_WORDS, AmbiguousCase
 from cedrela.correlator import Channel, COSINE, SINE, wipe, saturate16
 from cedrela.device import Device
 from cedrela.phase import ANGLES, angle_table, phase
@@ -138,8 +138,43 @@ def test_frame():
         check(abs(error) < 2000, "offset of antenna %d against reference 1 (error %d)" % (antenna, error))
 
 
+def test_stated_restart():
+    """A restart stated to act right after the round of a sample near the end of epoch 1."""
+    def outcome(acts_after, wait=1277):
+        program = Program()
+        for slot, antenna in enumerate((1, 2, 3, 0)):
+            program.write(slot_address(slot), slot_value(antenna, 10, 0))
+        program.write(code_address(3, 0), 0x0F0F0F0F)
+        program.write(channel_address(3, CODE_CTRL), 31 << 20)
+        program.write(channel_address(3, CHAN_CTRL), 1)
+        program.write(CORE_CTRL, 40)
+        program.next_run()
+        program.write(SMP_CTRL, control_value(1, 0, 3))
+        program.wait_sample(wait)
+        program.write(CORE_CTRL, 40 | 1 << 31, acts_after=acts_after)
+        program.wait_sample(1410)
+        program.write(SMP_CTRL, control_value(0, 0, 3))
+        program.end(100)
+        device = Device(lambda sample, antenna: (sample * 7 + antenna * 5) & 15)
+        device.execute(program)
+        frames = [(frame.epoch, frame.start, len(frame.words)) for frame in device.frames]
+        return frames, device.core.epoch_start
+
+    # before the last round, at it, and at the round that opens epoch 2
+    check(outcome(1278) == ([(0, 0, RESULT_WORDS)], 1280), "restart before the last round abandons epoch 1")
+    both = [(0, 0, RESULT_WORDS), (1, 640, RESULT_WORDS)]
+    check(outcome(1279) == (both, 1280), "restart at the last round keeps epoch 1's frame")
+    check(outcome(1280) == (both, 1296), "restart at the opening round abandons epoch 2 alone")
+    try:
+        outcome(1279, wait=1200)
+        check(False, "restart stated outside its window refused")
+    except AmbiguousCase:
+        pass
+
+
 def main():
-    for test in (test_phase, test_wipeoff, test_catch_up, test_arithmetic, test_registers, test_frame):
+    for test in (test_phase, test_wipeoff, test_catch_up, test_arithmetic, test_registers, test_frame,
+                 test_stated_restart):
         test()
     if FAILURES:
         print("SELFTEST FAIL (%d)" % len(FAILURES))

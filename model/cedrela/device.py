@@ -211,18 +211,28 @@ class Device:
             raise AmbiguousCase("%s placed near an epoch boundary (sample %.0f to %.0f of run %d)"
                                 % (what, self.low, self.high, len(self.runs) - 1))
 
-    def _restart(self, data):
+    def _restart(self, data, acts_after=None):
         """A restart while samples flow, taken only when every sample at which
         it may act lies inside one block, clear of the block's first and last
         sample. Which epoch it abandons and which block start begins epoch 0
-        are then fixed."""
+        are then fixed.
+
+        acts_after states the sample right after whose round the restart acts,
+        as found by simulating the RTL. It must lie in the window, which may
+        then span a block boundary. A restart right after an epoch's last
+        round finds that epoch complete."""
         if not self.known or self.core.timing_uncertain:
             raise AmbiguousCase("restart with unknown timing")
         if self.last_mode_change is not None and self.last_mode_change + MARGIN > self.base + self.low:
             raise AmbiguousCase("restart right after a mode change, with rounds behind the samples")
         first = math.floor(self.low) - RESTART_EARLY
         last = math.ceil(self.high) + RESTART_LATE
-        if first < 0 or first // BLOCK_SAMPLES != last // BLOCK_SAMPLES:
+        if acts_after is not None:
+            if not first <= acts_after < last:
+                raise AmbiguousCase("restart stated to act after sample %d, outside its window %d to %d of run %d"
+                                    % (acts_after, first, last, len(self.runs) - 1))
+            first = acts_after
+        elif first < 0 or first // BLOCK_SAMPLES != last // BLOCK_SAMPLES:
             raise AmbiguousCase("restart may act at sample %d to %d of run %d, across a block boundary"
                                 % (first, last, len(self.runs) - 1))
         self.advance(first + 1)
@@ -332,6 +342,8 @@ class Device:
             self.high += FABRIC_COST
             return
         name, first, second = decoded
+        if op.acts_after is not None and not (name == "core_ctrl" and data >> 31 and self.running):
+            raise AmbiguousCase("acting sample stated for a write that is no restart while samples flow")
         self._cost(name)
         if strobe != 0xF:
             op.set_write(SLVERR)
@@ -369,7 +381,7 @@ class Device:
                 self.smp_clear_pending = True
         elif name == "core_ctrl":
             if data >> 31 and self.running:
-                self._restart(data)
+                self._restart(data, op.acts_after)
             else:
                 if self.running:
                     self._require_window("CORE_CTRL write")

@@ -24,10 +24,10 @@ SAMPLE_DOMAIN = 2
 
 
 class Op:
-    __slots__ = ("kind", "a", "b", "c", "strobe", "note", "require", "override", "steady")
+    __slots__ = ("kind", "a", "b", "c", "strobe", "note", "require", "override", "steady", "acts_after")
 
     def __init__(self, kind, a=0, b=0, c=0, strobe=0xF, note="", require=False, override=None,
-                 steady=False):
+                 steady=False, acts_after=None):
         self.kind = kind
         self.a = a
         self.b = b
@@ -37,6 +37,7 @@ class Op:
         self.require = require
         self.override = override
         self.steady = steady
+        self.acts_after = acts_after
 
     def set_write(self, response):
         self.c = response
@@ -78,8 +79,11 @@ class Program:
         self.ops.append(op)
         return op
 
-    def write(self, address, data, strobe=0xF, note=""):
-        return self.add(WRITE, address, data, OKAY, strobe=strobe, note=note)
+    def write(self, address, data, strobe=0xF, note="", acts_after=None):
+        """acts_after: for a restart while samples flow, the sample of the run
+        right after whose round it acts at epoch control, as a simulation of
+        the RTL shows. It is not written to the file."""
+        return self.add(WRITE, address, data, OKAY, strobe=strobe, note=note, acts_after=acts_after)
 
     def read(self, address, note="", require=False, override=None, steady=False):
         """steady: a code read that no fetch on its SRAM holds up, answered as fast as the others.
