@@ -981,10 +981,90 @@ def restarts():
     return case
 
 
+def restart_last_round():
+    """Restarts whose pulse meets epoch control in the cycle of a round at an
+    epoch's end. At the epoch's last round the epoch is complete, so its frame
+    comes whole with its own epoch number, and the new epoch 0 takes the other
+    bank from the next block start. At the round that opens an epoch only the
+    new epoch is abandoned."""
+    case = Case("restart_last_round", 1313)
+    program = case.program
+    case.schedule([(1, 10, 0), (2, 10, 0), (3, 10, 0), (0, 10, 0)], tag_latency=0)
+    lengths = [case.random.randrange(20, 65) for _ in range(32)]
+    case.channels(list(range(32)), lengths, strong=range(0, 32, 4))
+    for channel in range(32):
+        case.channel(channel, frequency=0, rate=0)
+    program.write(CORE_CTRL, EPOCH_BLOCKS, note="F1")
+    f2 = EPOCH_BLOCKS | 1 << 16
+    case.start()
+
+    # The F1 epoch 0 applies the writes of all 32 channels, since those of
+    # channels 4 to 7 would wait for an F1 epoch. The first restart abandons
+    # it, so the F2 epoch 0 takes bank 0 again and its epoch 1 takes bank 1.
+    first_restart = 292
+    first = first_restart - first_restart % BLOCK_SAMPLES + BLOCK_SAMPLES
+    program.wait_sample(first_restart)
+    program.write(CORE_CTRL, f2 | 1 << 31, note="restart into F2")
+
+    # The write times below come from RTL simulations of this bench, with the
+    # write moved a clk_fab cycle at a time and a probe on restart, issue and
+    # epoch_end in a scratch copy of epoch control. Each pulse meets its round
+    # at one cycle only. One cycle earlier a last-round restart abandons the
+    # epoch, and one later it falls between the epochs and no longer tests
+    # the last round. The pulse comes 6 clk_fab cycles after the write's
+    # handshake in F2 and 8 clk_pll cycles in F1.
+
+    # F2, last round of epoch 1
+    last = first + 2 * EPOCH - 1
+    program.wait_sample(last)
+    program.wait_cycles(7)
+    program.write(CORE_CTRL, f2 | 1 << 31, note="restart at the last round of epoch 1", acts_after=last)
+    second = last + 1
+    program.wait_sample(second + 300)
+    program.read(CORE_STATUS, note="epoch 0 again", require=True)
+
+    # F2, round that opens epoch 2. The mode is kept, since a new one would
+    # hold that round back for the clock switch.
+    opening = second + 2 * EPOCH
+    program.wait_sample(opening)
+    program.wait_cycles(7)
+    program.write(CORE_CTRL, f2 | 1 << 31, note="restart at the round that opens epoch 2", acts_after=opening)
+    third = opening + BLOCK_SAMPLES
+    program.wait_sample(third + 300)
+    program.read(CORE_STATUS, note="epoch 0 again", require=True)
+    program.write(CORE_CTRL, EPOCH_BLOCKS, note="F1 from epoch 1")
+
+    # F1, last round of epoch 1
+    last = third + 2 * EPOCH - 1
+    program.wait_sample(last)
+    program.wait_cycles(3)
+    program.write(CORE_CTRL, EPOCH_BLOCKS | 1 << 31, note="restart at the last round of epoch 1 in F1",
+                  acts_after=last)
+    fourth = last + 1
+    program.wait_sample(fourth + 300)
+    program.read(CORE_STATUS, note="epoch 0 again", require=True)
+    case.stop(fourth + 400)
+    program.wait_cycles(SETTLE_CYCLES)
+    program.read(IRQ_STATUS, note="frames without overrun", require=True)
+    program.end(END_TIMEOUT_US)
+    case.expect.update({"channels": 32, "min_cut_frames": 0, "max_cut_frames": 0,
+                        "min_lost": 0, "max_lost": 0})
+
+    def check(device):
+        frames = device.frames
+        assert [frame.epoch for frame in frames] == [0, 1] * 3, [frame.epoch for frame in frames]
+        starts = [first, first + EPOCH, second, second + EPOCH, third, third + EPOCH]
+        assert [frame.start for frame in frames] == starts, [frame.start for frame in frames]
+        assert [frame.mode for frame in frames] == [1] * 5 + [0]
+        assert [len(frame.words) for frame in frames] == [16 * RESULT_WORDS] * 5 + [FRAME_F1]
+    case.checks.append(check)
+    return case
+
+
 CASES = {"workload": workload, "f2": f2, "switch": switch, "resets": resets, "registers": registers,
          "stalls": stalls, "boc": boc, "saturation": saturation, "code_reads": code_reads,
          "long_run": long_run, "deadline": deadline, "deadline_commit": deadline_commit,
-         "restarts": restarts}
+         "restarts": restarts, "restart_last_round": restart_last_round}
 
 
 # OUTPUT
