@@ -4,7 +4,7 @@ Verification
 Cedrela-CORR is verified at its pins. A bit-exact reference model turns a
 test program (AXI4-Lite accesses placed against the sample stream, DMA
 stalls and resets) into the stream words and the AXI read data that the
-design must give. A committed generator runs the model and writes ten
+design must give. A committed generator runs the model and writes eleven
 cases, and the bench replays each case at the pins and compares every word.
 The model follows the specification and the interface note, never the RTL.
 Two more cases, ``deadline`` and ``deadline_commit``, lie outside the
@@ -71,6 +71,9 @@ whose outcome depends on timing finer than the window. It refuses:
   We take it to act between the rounds of the samples 4 before and 4 after
   its window, which allows for rounds up to 4 samples behind the pins, and
   refuse it within 100 samples after a mode change, where they may lag more.
+  A case may instead state the sample right after whose round the restart
+  acts, as found by simulating the RTL. That sample must lie in the window,
+  and the window may then span a block boundary.
 - a channel that moves (carrier frequency or code rate not 0) through a
   restart while samples flow, in any later epoch until its carrier phase,
   code phase and ``CODE_CTRL`` are written again, because the count of
@@ -294,6 +297,13 @@ channel peaks at the prompt tap.
      - 2,800
      - 1,200
      - 575
+   * - ``restart_last_round``
+     - restarts in the core cycle of an epoch's last round (F2 and F1) and
+       of the round that opens an epoch (F2), the completed frames whole
+     -
+     - 4,576
+     - 1,680
+     - 342
 
 At 68 ns a sample and about 150 ns a core access, the model's cases come to
 between 160 us (``boc``) and 500 us (``switch``, ``stalls``) of simulated
@@ -472,6 +482,82 @@ new epoch 0's frame with the lost flag and no frame of the old epoch 0, and
 the bench stops there. With the fault acting only from the second restart on
 (a scratch change of the RTL), epoch 1's frame ends after 46 words with an
 overrun word.
+
+restart_last_round
+~~~~~~~~~~~~~~~~~~
+
+A restart whose pulse reaches epoch control in the core cycle of an epoch's
+last round still lets that round go to the slices, so the epoch completes.
+Its frame must come whole with its own epoch number, and the new epoch 0
+takes the other bank from the next block start. A restart in the cycle of
+the round that opens an epoch abandons only that new epoch. The case runs
+all 32 channels on short codes, standing still, on four slots of 10 blocks
+(antennas 1, 2, 3 and 0, blank field 0) with tag latency 0 and ``tready``
+held high.
+
+- The F1 epoch 0 applies the writes of all 32 channels. A restart into F2
+  (``CORE_CTRL`` = 0x80010028), written at sample 292, abandons it, so the
+  F2 epoch 0 takes bank 0 and its epoch 1 bank 1.
+- The second restart's pulse meets the last round of epoch 1, the third's
+  the round that opens epoch 2 of the next count, both in F2.
+- After a switch to F1, the fourth restart's pulse meets the last round of
+  epoch 1, an F1 epoch in bank 1.
+
+The bench expects six frames with epochs 0, 1, 0, 1, 0 and 1, five of 240
+words and the last of 480, none cut or lost. The case runs 457 us in the
+simulator.
+
+The model has no clock, so the write times come from RTL simulations of
+this bench. A probe on ``restart``, ``issue`` and ``epoch_end`` was added to
+a scratch copy of ``epoch_control``, and each write was moved one
+``clk_fab`` cycle at a time. The case states each restart's sample to the
+model (``acts_after``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - restart
+     - operations before the write
+     - write's handshake
+     - pulse and round
+   * - F2, last round of epoch 1 (sample 1,583)
+     - ``wait_sample`` 1,583, ``wait_cycles`` 7
+     - 109 ns after sample 1,584 is captured
+     - 6 ``clk_fab`` cycles later, at 203.611 us
+   * - F2, round that opens epoch 2 (sample 2,864)
+     - ``wait_sample`` 2,864, ``wait_cycles`` 7
+     - 177 ns after sample 2,864 is captured
+     - 6 ``clk_fab`` cycles later, at 290.719 us
+   * - F1, last round of epoch 1 (sample 4,159)
+     - ``wait_sample`` 4,159, ``wait_cycles`` 3
+     - 41 ns after sample 4,160 is captured
+     - 8 ``clk_pll`` cycles later, at 378.677 us
+
+Rounds run behind the pins here: the round of sample 1,583 is issued 279 ns
+after its capture in F2, with three samples in the FIFO, and that of sample
+4,159 177 ns after it in F1. Only one ``clk_fab`` cycle of each write meets
+its round. One cycle earlier a last-round restart abandons the epoch, and
+the case then fails on the RTL as well (tried in F2 and in F1). One cycle
+later the F2 last-round restart falls between the epochs, where release
+2.2's RTL also gives whole frames.
+
+The timing also depends on the phase of ``clk_smp`` against ``clk_pll``,
+which the bench fixes. With the first ``clk_smp`` edge moved in a scratch
+copy of the bench to eight times from 2.5 to 32.9 ns, the case passed on
+the RTL at all eight. The F1 restart met its round at all eight, and the two
+F2 restarts at four, one cycle late at the others. With
+``tests/faults/restart_last_round.patch`` the case failed at all eight, at
+the F2 restart or at the F1 one.
+
+Release 2.2's RTL, and ``tests/faults/restart_last_round.patch`` on the
+current RTL, fail the case at the first of these restarts::
+
+   BENCH FAIL at 214.924 us, ops.hex line 325: expected frame 1 (channel 0, epoch 1, 240 words) is missing, and the next status word (0a9a9892366c0020) has lost clear
+
+The frame that arrives in place of epoch 1's gives epoch 0 in its status
+words. ``restarts`` passes with the patch. Sign-off's bench takes at most
+twelve runs, and the twelve of ``design.json`` are the other cases, so this
+case runs through ``scripts/bench_case.py`` alone.
 
 deadline and deadline_commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -666,7 +752,9 @@ packer's deadline closing the frame inside a channel's commit
 (``deadline_mid_channel``, caught by ``deadline_commit``), and the prompt
 sums taken into the CORDIC unscaled (``cordic_unscaled``, caught by the
 second run of ``saturation``). Sign-off's faults check passed 8 of 8 in
-run r24.
+run r24. A ninth patch, ``restart_last_round``, puts back release 2.2's
+bank toggle in the cycle of an epoch's last round, and the case of the same
+name fails on it when run alone. Sign-off's faults check has not run it.
 
 Not covered here
 ----------------
