@@ -915,9 +915,14 @@ def deadline_commit():
 
 
 def restarts():
-    """Two restarts in F1 while samples flow, each after an epoch in bank 0 has
-    taken all its samples. That epoch's frame must come whole, then the frame
-    of the new epoch 0, which begins at the next block start."""
+    """Restarts while samples flow, each of which must keep the frame of an
+    epoch that took all its samples. Two F1 restarts follow an epoch in bank
+    0. Three more are timed so that their pulse meets epoch control in the
+    cycle of a round at an epoch's end: the last round of an F2 epoch, the
+    round that opens the next F2 epoch and the last round of an F1 epoch. At
+    a last round the epoch is complete, so its frame comes whole with its
+    own epoch number, and at an opening round only the new epoch is
+    abandoned. The new epoch 0 begins at the next block start."""
     case = Case("restarts", 1212)
     program = case.program
     case.schedule([(1, 10, 0), (2, 10, 0), (3, 10, 0), (0, 10, 0)], tag_latency=0)
@@ -934,6 +939,7 @@ def restarts():
     lengths = [case.random.randrange(20, 65) for _ in others]
     case.channels(others, lengths, strong=others[::4], start=second + EPOCH, enable=None)
     program.write(CORE_CTRL, EPOCH_BLOCKS, note="F1")
+    f2 = EPOCH_BLOCKS | 1 << 16
     case.start()
 
     # The samples from a restart to the next block start are not taken, so
@@ -962,88 +968,54 @@ def restarts():
     program.write(CORE_CTRL, EPOCH_BLOCKS | 1 << 31, note="restart while epoch 1's frame is written")
     program.wait_sample(third + 300)
     program.read(CORE_STATUS, note="epoch 0 again", require=True)
-    case.stop(third + EPOCH + 150)
-    program.wait_cycles(SETTLE_CYCLES)
-    program.read(IRQ_STATUS, note="frames without overrun", require=True)
-    program.end(END_TIMEOUT_US)
-    case.expect.update({"channels": 32, "min_cut_frames": 0, "max_cut_frames": 0,
-                        "min_lost": 0, "max_lost": 0})
 
-    def check(device):
-        frames = device.frames
-        assert [frame.epoch for frame in frames] == [0, 0, 1, 0], [frame.epoch for frame in frames]
-        starts = [0, second, second + EPOCH, third]
-        assert [frame.start for frame in frames] == starts, [frame.start for frame in frames]
-        assert [len(frame.channels) for frame in frames] == [8, 8, 32, 32]
-        assert all(len(frame.words) == len(frame.channels) * RESULT_WORDS for frame in frames)
-        assert device.core.status() == 1 << 16
-    case.checks.append(check)
-    return case
-
-
-def restart_last_round():
-    """Restarts whose pulse meets epoch control in the cycle of a round at an
-    epoch's end. At the epoch's last round the epoch is complete, so its frame
-    comes whole with its own epoch number, and the new epoch 0 takes the other
-    bank from the next block start. At the round that opens an epoch only the
-    new epoch is abandoned."""
-    case = Case("restart_last_round", 1313)
-    program = case.program
-    case.schedule([(1, 10, 0), (2, 10, 0), (3, 10, 0), (0, 10, 0)], tag_latency=0)
-    lengths = [case.random.randrange(20, 65) for _ in range(32)]
-    case.channels(list(range(32)), lengths, strong=range(0, 32, 4))
-    for channel in range(32):
-        case.channel(channel, frequency=0, rate=0)
-    program.write(CORE_CTRL, EPOCH_BLOCKS, note="F1")
-    f2 = EPOCH_BLOCKS | 1 << 16
-    case.start()
-
-    # The F1 epoch 0 applies the writes of all 32 channels, since those of
-    # channels 4 to 7 would wait for an F1 epoch. The first restart abandons
-    # it, so the F2 epoch 0 takes bank 0 again and its epoch 1 takes bank 1.
-    first_restart = 292
-    first = first_restart - first_restart % BLOCK_SAMPLES + BLOCK_SAMPLES
-    program.wait_sample(first_restart)
+    # A restart into F2 abandons epoch 1, which is in bank 0, so the F2 epoch
+    # 0 takes bank 0 and its epoch 1 bank 1.
+    f2_restart = third + EPOCH + 4
+    fourth = f2_restart - f2_restart % BLOCK_SAMPLES + BLOCK_SAMPLES
+    program.wait_sample(f2_restart)
     program.write(CORE_CTRL, f2 | 1 << 31, note="restart into F2")
 
     # The write times below come from RTL simulations of this bench, with the
     # write moved a clk_fab cycle at a time and a probe on restart, issue and
-    # epoch_end in a scratch copy of epoch control. Each pulse meets its round
-    # at one cycle only. One cycle earlier a last-round restart abandons the
-    # epoch, and one later it falls between the epochs and no longer tests
-    # the last round. The pulse comes 6 clk_fab cycles after the write's
-    # handshake in F2 and 8 clk_pll cycles in F1.
+    # epoch_end in a scratch copy of epoch control. They must be found again
+    # whenever an earlier operation changes, because the bench orders AW and
+    # W by the count of writes. Each pulse meets its round at one cycle only.
+    # One cycle earlier a last-round restart abandons the epoch, and one
+    # later it falls between the epochs and no longer tests the last round.
+    # The pulse comes 6 clk_fab cycles after the write's handshake in F2 and
+    # 8 clk_pll cycles in F1.
 
     # F2, last round of epoch 1
-    last = first + 2 * EPOCH - 1
+    last = fourth + 2 * EPOCH - 1
     program.wait_sample(last)
     program.wait_cycles(7)
     program.write(CORE_CTRL, f2 | 1 << 31, note="restart at the last round of epoch 1", acts_after=last)
-    second = last + 1
-    program.wait_sample(second + 300)
+    fifth = last + 1
+    program.wait_sample(fifth + 300)
     program.read(CORE_STATUS, note="epoch 0 again", require=True)
 
     # F2, round that opens epoch 2. The mode is kept, since a new one would
     # hold that round back for the clock switch.
-    opening = second + 2 * EPOCH
+    opening = fifth + 2 * EPOCH
     program.wait_sample(opening)
     program.wait_cycles(7)
     program.write(CORE_CTRL, f2 | 1 << 31, note="restart at the round that opens epoch 2", acts_after=opening)
-    third = opening + BLOCK_SAMPLES
-    program.wait_sample(third + 300)
+    sixth = opening + BLOCK_SAMPLES
+    program.wait_sample(sixth + 300)
     program.read(CORE_STATUS, note="epoch 0 again", require=True)
     program.write(CORE_CTRL, EPOCH_BLOCKS, note="F1 from epoch 1")
 
     # F1, last round of epoch 1
-    last = third + 2 * EPOCH - 1
+    last = sixth + 2 * EPOCH - 1
     program.wait_sample(last)
     program.wait_cycles(3)
     program.write(CORE_CTRL, EPOCH_BLOCKS | 1 << 31, note="restart at the last round of epoch 1 in F1",
                   acts_after=last)
-    fourth = last + 1
-    program.wait_sample(fourth + 300)
+    seventh = last + 1
+    program.wait_sample(seventh + 300)
     program.read(CORE_STATUS, note="epoch 0 again", require=True)
-    case.stop(fourth + 400)
+    case.stop(seventh + 400)
     program.wait_cycles(SETTLE_CYCLES)
     program.read(IRQ_STATUS, note="frames without overrun", require=True)
     program.end(END_TIMEOUT_US)
@@ -1052,11 +1024,15 @@ def restart_last_round():
 
     def check(device):
         frames = device.frames
-        assert [frame.epoch for frame in frames] == [0, 1] * 3, [frame.epoch for frame in frames]
-        starts = [first, first + EPOCH, second, second + EPOCH, third, third + EPOCH]
+        epochs = [0, 0, 1, 0] + [0, 1] * 3
+        assert [frame.epoch for frame in frames] == epochs, [frame.epoch for frame in frames]
+        starts = [0, second, second + EPOCH, third, fourth, fourth + EPOCH, fifth, fifth + EPOCH,
+                  sixth, sixth + EPOCH]
         assert [frame.start for frame in frames] == starts, [frame.start for frame in frames]
-        assert [frame.mode for frame in frames] == [1] * 5 + [0]
-        assert [len(frame.words) for frame in frames] == [16 * RESULT_WORDS] * 5 + [FRAME_F1]
+        assert [frame.mode for frame in frames] == [0] * 4 + [1] * 5 + [0]
+        assert [len(frame.channels) for frame in frames] == [8, 8, 32, 32] + [16] * 5 + [32]
+        assert all(len(frame.words) == len(frame.channels) * RESULT_WORDS for frame in frames)
+        assert device.core.status() == 0
     case.checks.append(check)
     return case
 
@@ -1064,7 +1040,7 @@ def restart_last_round():
 CASES = {"workload": workload, "f2": f2, "switch": switch, "resets": resets, "registers": registers,
          "stalls": stalls, "boc": boc, "saturation": saturation, "code_reads": code_reads,
          "long_run": long_run, "deadline": deadline, "deadline_commit": deadline_commit,
-         "restarts": restarts, "restart_last_round": restart_last_round}
+         "restarts": restarts}
 
 
 # OUTPUT
