@@ -4,7 +4,7 @@ Verification
 Cedrela-CORR is verified at its pins. A bit-exact reference model turns a
 test program (AXI4-Lite accesses placed against the sample stream, DMA
 stalls and resets) into the stream words and the AXI read data that the
-design must give. A committed generator runs the model and writes eleven
+design must give. A committed generator runs the model and writes ten
 cases, and the bench replays each case at the pins and compares every word.
 The model follows the specification and the interface note, never the RTL.
 Two more cases, ``deadline`` and ``deadline_commit``, lie outside the
@@ -292,23 +292,18 @@ channel peaks at the prompt tap.
      - 27
    * - ``restarts``
      - a restart four samples into an epoch with eight channels, then one
-       while a frame of 32 channels is written, the kept frames whole
+       while a frame of 32 channels is written, then restarts in the core
+       cycle of an epoch's last round (F2 and F1) and of the round that
+       opens an epoch (F2), the kept frames whole
      -
-     - 2,800
-     - 1,200
-     - 575
-   * - ``restart_last_round``
-     - restarts in the core cycle of an epoch's last round (F2 and F1) and
-       of the round that opens an epoch (F2), the completed frames whole
-     -
-     - 4,576
-     - 1,680
-     - 342
+     - 6,912
+     - 2,880
+     - 593
 
-At 68 ns a sample and about 150 ns a core access, the model's cases come to
-between 160 us (``boc``) and 500 us (``switch``, ``stalls``) of simulated
-time, about 2.6 ms together. The deadline cases take 120 and 122 us. Code loads
-take most of the workload's time (1,024 words).
+At 68 ns a sample and about 150 ns a core access, the model's cases end in
+the simulator between 181 us (``code_reads``) and 669 us (``restarts``), 4.4
+ms together. The deadline cases take 120 and 122 us. Code loads take most of
+the workload's time (1,024 words).
 
 workload
 ~~~~~~~~
@@ -457,60 +452,47 @@ A restart abandons only the epoch in progress. The epoch before it took all
 its samples, so its bank is kept and its frame comes, and the new epoch 0
 takes the other bank (specification, Bank use and readout). A design that
 starts epoch 0 in bank 0 loses that frame, or cuts it, when the completed
-epoch is in bank 0. The case runs F1 on four slots of 10 blocks with tag
-latency 0 and ``tready`` held high, and restarts twice while samples flow,
-each time after an epoch in bank 0 has ended.
+epoch is in bank 0. A restart whose pulse reaches epoch control in the core
+cycle of an epoch's last round still lets that round go to the slices, so
+the epoch completes and its frame must come whole with its own epoch
+number. A restart in the cycle of the round that opens an epoch abandons
+only that new epoch. The case runs on four slots of 10 blocks (antennas 1,
+2, 3 and 0, blank field 0) with tag latency 0 and ``tready`` held high, and
+restarts six times while samples flow.
 
-- Eight channels (0, 5, 10, 15, 16, 21, 26 and 31) run on C/A codes, and
-  the restart is written right after sample 4 of epoch 1, so it acts in
+- Eight channels (0, 5, 10, 15, 16, 21, 26 and 31) run in F1 on C/A codes,
+  and the restart is written right after sample 4 of epoch 1, so it acts in
   epoch 1's first block.
 - The other 24 channels are enabled in the new epoch 0 and run from its
   epoch 1. Epoch 0 after a restart is in bank 1, so the second restart
   comes 40 samples into epoch 2, while the packer writes epoch 1's frame of
   32 channels.
+- A restart into F2 (``CORE_CTRL`` = 0x80010028), written right after sample
+  4 of the next epoch 1, abandons it. That epoch is in bank 0, so the F2
+  epoch 0 takes bank 0 and its epoch 1 bank 1.
+- The fourth restart's pulse meets the last round of epoch 1, the fifth's
+  the round that opens epoch 2 of the next count, both in F2.
+- After a switch to F1, the sixth restart's pulse meets the last round of
+  epoch 1, an F1 epoch in bank 1.
 
 Each kept frame must come whole, then the frame of the new epoch 0 from the
 next block start, none with a lost flag or an overrun word, and
-``IRQ_STATUS`` after the run must read the frame bit alone.
+``IRQ_STATUS`` after the run must read the frame bit alone. The bench
+expects ten frames: epochs 0, 0, 1 and 0 in F1 (8, 8, 32 and 32 channels),
+epochs 0, 1, 0, 1 and 0 in F2 (16 channels each) and epoch 1 in F1 (32
+channels). The case ends at 669 us in the simulator.
 
 Every channel stands still (carrier frequency and code rate 0) through each
 restart. The samples from the restart to the next block start are not
 taken, and the model places the restart only within a window of samples, so
-a moving channel would leave it in an unknown state. With epoch 0 always in
-bank 0 (``tests/faults/restart_bank_zero.patch``) the first restart gets the
-new epoch 0's frame with the lost flag and no frame of the old epoch 0, and
-the bench stops there. With the fault acting only from the second restart on
-(a scratch change of the RTL), epoch 1's frame ends after 46 words with an
-overrun word.
+a moving channel would leave it in an unknown state.
 
-restart_last_round
-~~~~~~~~~~~~~~~~~~
-
-A restart whose pulse reaches epoch control in the core cycle of an epoch's
-last round still lets that round go to the slices, so the epoch completes.
-Its frame must come whole with its own epoch number, and the new epoch 0
-takes the other bank from the next block start. A restart in the cycle of
-the round that opens an epoch abandons only that new epoch. The case runs
-all 32 channels on short codes, standing still, on four slots of 10 blocks
-(antennas 1, 2, 3 and 0, blank field 0) with tag latency 0 and ``tready``
-held high.
-
-- The F1 epoch 0 applies the writes of all 32 channels. A restart into F2
-  (``CORE_CTRL`` = 0x80010028), written at sample 292, abandons it, so the
-  F2 epoch 0 takes bank 0 and its epoch 1 bank 1.
-- The second restart's pulse meets the last round of epoch 1, the third's
-  the round that opens epoch 2 of the next count, both in F2.
-- After a switch to F1, the fourth restart's pulse meets the last round of
-  epoch 1, an F1 epoch in bank 1.
-
-The bench expects six frames with epochs 0, 1, 0, 1, 0 and 1, five of 240
-words and the last of 480, none cut or lost. The case runs 457 us in the
-simulator.
-
-The model has no clock, so the write times come from RTL simulations of
-this bench. A probe on ``restart``, ``issue`` and ``epoch_end`` was added to
-a scratch copy of ``epoch_control``, and each write was moved one
-``clk_fab`` cycle at a time. The case states each restart's sample to the
+The model has no clock, so the times of the last three restarts come from
+RTL simulations of this bench. A probe on ``restart``, ``issue`` and
+``epoch_end`` was added to a scratch copy of ``epoch_control``, and each
+write was moved one ``clk_fab`` cycle at a time. The bench orders AW and W
+by its count of writes, so these times must be found again when an earlier
+operation of the case changes. The case states each restart's sample to the
 model (``acts_after``).
 
 .. list-table::
@@ -520,44 +502,54 @@ model (``acts_after``).
      - operations before the write
      - write's handshake
      - pulse and round
-   * - F2, last round of epoch 1 (sample 1,583)
-     - ``wait_sample`` 1,583, ``wait_cycles`` 7
-     - 109 ns after sample 1,584 is captured
-     - 6 ``clk_fab`` cycles later, at 203.611 us
-   * - F2, round that opens epoch 2 (sample 2,864)
-     - ``wait_sample`` 2,864, ``wait_cycles`` 7
-     - 177 ns after sample 2,864 is captured
-     - 6 ``clk_fab`` cycles later, at 290.719 us
-   * - F1, last round of epoch 1 (sample 4,159)
-     - ``wait_sample`` 4,159, ``wait_cycles`` 3
-     - 41 ns after sample 4,160 is captured
-     - 8 ``clk_pll`` cycles later, at 378.677 us
+   * - F2, last round of epoch 1 (sample 3,919)
+     - ``wait_sample`` 3,919, ``wait_cycles`` 7
+     - 415.601 us
+     - 6 ``clk_fab`` cycles later, at 415.703 us
+   * - F2, round that opens epoch 2 (sample 5,200)
+     - ``wait_sample`` 5,200, ``wait_cycles`` 7
+     - 502.709 us
+     - 6 ``clk_fab`` cycles later, at 502.811 us
+   * - F1, last round of epoch 1 (sample 6,495)
+     - ``wait_sample`` 6,495, ``wait_cycles`` 3
+     - 590.701 us
+     - 8 ``clk_pll`` cycles later, at 590.769 us
 
-Rounds run behind the pins here: the round of sample 1,583 is issued 279 ns
-after its capture in F2, with three samples in the FIFO, and that of sample
-4,159 177 ns after it in F1. Only one ``clk_fab`` cycle of each write meets
-its round. One cycle earlier a last-round restart abandons the epoch, and
-the case then fails on the RTL as well (tried in F2 and in F1). One cycle
-later the F2 last-round restart falls between the epochs, where release
-2.2's RTL also gives whole frames.
+Only one ``clk_fab`` cycle of each write meets its round. One cycle earlier
+the RTL takes the restart before that round, and the case fails on it (tried
+for each of the three). One cycle later each restart comes after its round,
+and the case passes but no longer tests the round.
 
 The timing also depends on the phase of ``clk_smp`` against ``clk_pll``,
-which the bench fixes. With the first ``clk_smp`` edge moved in a scratch
-copy of the bench to eight times from 2.5 to 32.9 ns, the case passed on
-the RTL at all eight. The F1 restart met its round at all eight, and the two
-F2 restarts at four, one cycle late at the others. With
+which the bench fixes at 11.731 ns. With the first ``clk_smp`` edge moved in
+a scratch copy of the bench to 2.5, 6.8, 11.731, 15.4, 19.8, 24.1, 28.4 and
+32.9 ns, the case passed on the RTL at all eight. The F1 restart met its
+round at all eight, and the two F2 restarts at four (11.731, 15.4, 28.4 and
+32.9 ns), one cycle late at the others. With
 ``tests/faults/restart_last_round.patch`` the case failed at all eight, at
-the F2 restart or at the F1 one.
+the F2 last-round restart or at the F1 one, and with
+``tests/faults/restart_bank_zero.patch`` at all eight at the first restart.
+
+With epoch 0 always in bank 0 (``tests/faults/restart_bank_zero.patch``) the
+first restart gets the new epoch 0's frame with the lost flag and no frame
+of the old epoch 0, and the bench stops there::
+
+   BENCH FAIL at 240.969 us, ops.hex line 518: status word 04da5604d2260004 has lost set, but expected frame 0 (channel 0, epoch 0, 120 words) follows the previous one
+
+With that fault acting only from the second restart on (a scratch change of
+the RTL), epoch 1's frame ends after 46 words with an overrun word.
 
 Release 2.2's RTL, and ``tests/faults/restart_last_round.patch`` on the
-current RTL, fail the case at the first of these restarts::
+current RTL, toggle the bank in the cycle of an epoch's last round and fail
+the case at the F2 last-round restart. The status word that comes in place
+of epoch 1's frame gives epoch 0::
 
-   BENCH FAIL at 214.924 us, ops.hex line 325: expected frame 1 (channel 0, epoch 1, 240 words) is missing, and the next status word (0a9a9892366c0020) has lost clear
+   BENCH FAIL at 427.017 us, ops.hex line 576: expected frame 5 (channel 0, epoch 1, 240 words) is missing, and the next status word (94a210f2815a0020) has lost clear
 
-The frame that arrives in place of epoch 1's gives epoch 0 in its status
-words. ``restarts`` passes with the patch. Sign-off's bench takes at most
-twelve runs, and the twelve of ``design.json`` are the other cases, so this
-case runs through ``scripts/bench_case.py`` alone.
+With that fault acting in F1 only (a scratch change of the RTL), the case
+fails at the F1 restart, where the frame that comes is epoch 0's::
+
+   BENCH FAIL at 603.936 us, ops.hex line 587: received frame of 480 words (status channel 0, epoch 0, word 41be0fb623560000) matches no expected frame from 9 on
 
 deadline and deadline_commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -753,8 +745,8 @@ packer's deadline closing the frame inside a channel's commit
 sums taken into the CORDIC unscaled (``cordic_unscaled``, caught by the
 second run of ``saturation``). Sign-off's faults check passed 8 of 8 in
 run r24. A ninth patch, ``restart_last_round``, puts back release 2.2's
-bank toggle in the cycle of an epoch's last round, and the case of the same
-name fails on it when run alone. Sign-off's faults check has not run it.
+bank toggle in the cycle of an epoch's last round, and ``restarts`` fails on
+it. Sign-off's faults check has not run it.
 
 Not covered here
 ----------------
