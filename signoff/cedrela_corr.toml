@@ -30,8 +30,8 @@ reason = "CORE_STATUS.mode into the two-flop synchronizer of IRQ_STATUS bit 5"
 # Sign-off's own mutants leave these parts of the function untouched or
 # survive in them, so each is broken on purpose here and the bench must
 # fail: the interrupt of a mode change, the ID revision, the bank that epoch
-# 0 takes after a restart, the deadline's cut after whole channels and the
-# scaling of small prompt sums.
+# 0 takes after a restart, also one that meets an epoch's last round, the
+# deadline's cut after whole channels and the scaling of small prompt sums.
 
 [[fault]]
 patch = "tests/faults/irq_mode_no_qualifier.patch"
@@ -60,6 +60,11 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/restart_bank_zero.patch"
+build = "make src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/restart_last_round.patch"
 build = "make src"
 fails = "bench"
 
