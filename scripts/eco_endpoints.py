@@ -4,7 +4,11 @@ endpoint whose hold slack lies under --below (0 unless given) at the given
 corners, by the report's port table and its hold paths. With --flat, the
 list also takes from the flat tables of the boundary check every slice input
 pin whose hold slack, flat across the slices, lies under --below, which a
-hierarchical sign-off sees only through the slices' views. With --keep, the
+hierarchical sign-off sees only through the slices' views. With
+--flat-ports, it also takes every top port whose hold slack in the flat
+timing check's logs (make flat-timing) lies under --below: that check times
+the ports against the hand-off constraints, whose reference pins lie at the
+mean clock arrival of the whole flat design. With --keep, the
 entries of an earlier list stay as they are, with the slack measured before
 that ECO, and a run of the ECO's own layout adds only the endpoints that are
 new."""
@@ -17,6 +21,7 @@ CHECK = "eco_endpoints"
 parser = argparse.ArgumentParser()
 parser.add_argument("--run", help="sign-off output folder of the level")
 parser.add_argument("--flat", nargs="+", help="flat tables of the boundary check, MODE_flat.tsv")
+parser.add_argument("--flat-ports", nargs="+", help="logs of the flat timing check, MODE.log")
 parser.add_argument("--below", type=float, default=0.0, help="hold slack under which an endpoint is listed, ns")
 parser.add_argument("--keep", help="earlier list whose entries stay")
 parser.add_argument("--mode", required=True)
@@ -36,8 +41,8 @@ def fail(text):
 
 corners = arguments.corner or ["fast_1p32V_m40C"]
 endpoints = {}
-if not arguments.run and not arguments.flat:
-    fail("neither --run nor --flat is given")
+if not arguments.run and not arguments.flat and not arguments.flat_ports:
+    fail("none of --run, --flat and --flat-ports is given")
 if arguments.flat:
     for path in arguments.flat:
         if not os.path.isfile(path):
@@ -55,6 +60,50 @@ if arguments.flat:
             slack = float(fields[5])
             if slack < arguments.below:
                 endpoints[fields[2]] = min(slack, endpoints.get(fields[2], slack))
+# FLAT PORTS
+# The flat check prints, for each corner and check that fails, the three
+# worst endpoints of each path group in a table (two decimals) and the worst
+# path of each group in full (three). A port's slack is the lowest read.
+for path in arguments.flat_ports or []:
+    if not os.path.isfile(path):
+        fail("%s is missing" % path)
+    with open(path) as handle:
+        text = handle.read()
+    verdict = re.search(r"^flat_timing: .* in (\S+) at stage", text, re.M)
+    if not verdict:
+        fail("%s has no verdict of the flat timing check" % path)
+    if arguments.mode != "all" and verdict.group(1) != arguments.mode:
+        fail("%s is of mode %s, not %s" % (path, verdict.group(1), arguments.mode))
+    ports = set()
+    group = None
+    for line in text.splitlines():
+        header = re.match(r"^(min|max)_delay/(hold|setup) group \S+$", line)
+        if header:
+            group = header.group(2)
+            continue
+        if line.startswith(("Startpoint", "PASS", "FAIL", "INFO", "flat_timing")):
+            group = None
+        if group != "hold":
+            continue
+        row = re.match(r"^(\S+) \((input|output)\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$", line)
+        if row and float(row.group(5)) < arguments.below:
+            slack = float(row.group(5))
+            endpoints[row.group(1)] = min(slack, endpoints.get(row.group(1), slack))
+            ports.add(row.group(1))
+    for block in text.split("Startpoint:")[1:]:
+        end = re.search(r"^Endpoint: (\S+) \((input|output) port", block, re.M)
+        kind = re.search(r"^Path Type: (min|max)", block, re.M)
+        if not end or not kind or kind.group(1) != "min":
+            continue
+        slack = re.search(r"^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)", block, re.M)
+        if not slack:
+            fail("the path to %s in %s has no slack" % (end.group(1), path))
+        value = float(slack.group(1))
+        if value < arguments.below:
+            endpoints[end.group(1)] = min(value, endpoints.get(end.group(1), value))
+            ports.add(end.group(1))
+    print("INFO %s: %d ports under %.3f ns of hold in %s" % (CHECK, len(ports), arguments.below, path))
+
 for corner in (corners if arguments.run else []):
     folder = os.path.join(arguments.run, "timing", arguments.mode, corner)
     table = os.path.join(folder, "sta.tsv")
@@ -146,6 +195,8 @@ with open(arguments.output, "w") as handle:
     sources = []
     if arguments.run:
         sources.append("sign-off's hold report, mode %s, corners %s" % (arguments.mode, ", ".join(corners)))
+    if arguments.flat_ports:
+        sources.append("the flat timing check's ports under %.3f ns, mode %s" % (arguments.below, arguments.mode))
     if arguments.flat:
         sources.append("the boundary check's flat tables, slice inputs under %.3f ns, mode %s, corners slow, fast"
                        % (arguments.below, arguments.mode))
