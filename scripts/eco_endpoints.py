@@ -61,7 +61,7 @@ if arguments.flat:
             if slack < arguments.below:
                 endpoints[fields[2]] = min(slack, endpoints.get(fields[2], slack))
 # FLAT PORTS
-# The flat check prints, for each corner and check that fails, the three
+# The flat check prints, for each corner and check that fails, the twenty
 # worst endpoints of each path group in a table (two decimals) and the worst
 # path of each group in full (three). A port's slack is the lowest read.
 for path in arguments.flat_ports or []:
@@ -161,7 +161,7 @@ for mode in arguments.setup_mode:
     with open(table) as handle:
         for line in handle:
             fields = line.rstrip("\n").split("\t")
-            if fields[0] != "slack" or fields[1] != "max" or fields[2] != "setup":
+            if fields[0] != "slack" or fields[1] != "max" or fields[2] not in ("setup", "output setup"):
                 continue
             if len(fields) < 6:
                 fail("unreadable slack line in %s: %s" % (table, line.strip()))

@@ -28,7 +28,7 @@ foreach corner $corners {
     } elseif {[llength $violators]} {
       puts "FAIL $line"
       incr faults
-      report_checks -path_delay $side -scenes $corner -group_path_count 3 -format end
+      report_checks -path_delay $side -scenes $corner -group_path_count 20 -format end
       report_checks -path_delay $side -scenes $corner -fields {slew cap} -digits 3
     } else {
       puts "PASS $line"
