@@ -426,9 +426,11 @@ Bank use and readout
 Epochs take the two accumulator banks in turn. After a core reset, epoch 0
 takes bank 0. After a restart, epoch 0 takes the bank of the epoch that the
 restart abandons, or, if the restart comes between two epochs, the bank
-that the last epoch did not take. A restart so never writes into the bank
-of an epoch whose samples were all taken, and that epoch's frame is packed
-as usual. Epoch n's last block is dumped right after its last round, during
+that the last epoch did not take. A restart that reaches the epoch control
+in the core cycle of an epoch's last round comes between epochs, since that
+round still goes to the slices and completes the epoch. A restart so never
+writes into the bank of an epoch whose samples were all taken, and that
+epoch's frame is packed as usual. Epoch n's last block is dumped right after its last round, during
 the first block of epoch n + 1 if samples go on. Each slice then pulses
 ``status_epoch_done``. The packer starts on epoch n once all four slices
 have done so, and must finish before the first round of epoch n + 2.
