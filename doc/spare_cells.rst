@@ -1,6 +1,6 @@
-.. Written by scripts/spare_table.py (make spare-table STAGE=final) in run r24, on the final layouts of commit 661af75.
+.. Written by scripts/spare_table.py (make spare-table STAGE=final) in run r26, on the final layouts of commit 1fb0fb6.
 
-Spare cells of release 2.2
+Spare cells of release 2.3
 ==========================
 
 The groups of spare cells on each level's final layout, with the place of
@@ -271,155 +271,155 @@ notes say how they are tied and how a metal-only ECO uses them.
    * - 0
      - 12
      - 4
-     - 84.96
+     - 88.32
      - 1905.12
    * - 1
      - 12
      - 4
-     - 286.08
-     - 1905.12
+     - 294.24
+     - 1901.34
    * - 2
      - 12
      - 4
-     - 487.20
-     - 1905.12
+     - 490.56
+     - 1901.34
    * - 3
      - 12
      - 4
-     - 692.16
+     - 682.56
      - 1905.12
    * - 4
      - 12
      - 4
-     - 889.92
-     - 1905.12
+     - 891.84
+     - 1901.34
    * - 5
      - 12
      - 4
-     - 1090.08
-     - 1901.34
+     - 1091.04
+     - 1905.12
    * - 6
      - 12
      - 4
-     - 1293.12
-     - 1905.12
+     - 1295.04
+     - 1901.34
    * - 7
      - 12
      - 4
-     - 1490.40
-     - 1905.12
+     - 1489.92
+     - 1901.34
    * - 8
      - 12
      - 4
-     - 1696.32
-     - 1897.56
+     - 1691.52
+     - 1905.12
    * - 9
      - 12
      - 4
-     - 1891.68
-     - 1905.12
+     - 1888.32
+     - 1897.56
    * - 10
      - 12
      - 4
-     - 2089.92
-     - 1901.34
+     - 2085.12
+     - 1905.12
    * - 11
      - 12
      - 4
-     - 2288.64
+     - 2291.52
      - 1901.34
    * - 12
      - 12
      - 4
-     - 2478.24
-     - 1905.12
+     - 2491.68
+     - 1901.34
    * - 13
      - 12
      - 4
-     - 2693.28
+     - 2690.40
      - 1905.12
    * - 14
      - 12
      - 4
-     - 2889.12
-     - 1901.34
+     - 2892.00
+     - 1905.12
    * - 15
      - 12
      - 4
-     - 3085.92
+     - 3086.40
      - 1905.12
    * - 16
      - 12
      - 4
-     - 3286.56
-     - 1901.34
+     - 3287.52
+     - 1905.12
    * - 17
      - 12
      - 4
-     - 3483.84
+     - 3487.20
      - 1905.12
    * - 18
      - 12
      - 4
-     - 3685.92
+     - 3694.56
      - 1905.12
    * - 19
      - 12
      - 4
-     - 888.96
+     - 890.88
      - 2105.46
    * - 20
      - 12
      - 4
-     - 1095.36
-     - 2105.46
+     - 1086.72
+     - 2097.90
    * - 21
      - 12
      - 4
-     - 1288.80
-     - 2105.46
+     - 1288.32
+     - 2101.68
    * - 22
      - 12
      - 4
-     - 1485.12
-     - 2105.46
+     - 1490.88
+     - 2101.68
    * - 23
      - 12
      - 4
-     - 1687.68
+     - 1693.92
      - 2101.68
    * - 24
      - 12
      - 4
-     - 1886.88
+     - 1884.48
      - 2105.46
    * - 25
      - 12
      - 4
-     - 2090.40
-     - 2101.68
+     - 2085.60
+     - 2105.46
    * - 26
      - 12
      - 4
-     - 2288.64
+     - 2284.80
      - 2105.46
    * - 27
      - 12
      - 4
-     - 2492.16
+     - 2488.32
      - 2101.68
    * - 28
      - 12
      - 4
-     - 2685.60
+     - 2689.44
      - 2105.46
    * - 29
      - 12
      - 4
-     - 2901.60
+     - 2891.04
      - 2105.46
    * - 30
      - 12
      - 4
-     - 3092.16
+     - 3084.48
      - 2105.46

@@ -316,3 +316,25 @@ unless the record says otherwise. Each row has a record of its own.
      - 0
      - 1,613,152 (slice die), 8,382,240 (top die)
      - r24_release
+   * - r25
+     - 81bc72f to 1fb0fb6
+     - cedrela_corr
+     - release 2.3: the top laid out again from the RTL with the mend of a restart in the cycle of an epoch's last round; release 2.2's clock lists kept, its hold and antenna lists set aside, and a hold list written from sign-off, boundary and flat timing runs of the new layout (sample input registers, slice 0's scan inputs, fourteen AXI4-Lite outputs)
+     - +0.790 (top)
+     - 0.000
+     - +0.055 (top)
+     - 0 tracks
+     -
+     - 8,382,240 (top die)
+     - r25_top_layout
+   * - r26
+     - 1fb0fb6
+     - both
+     - release 2.3: make signoff from a clean checkout (slice DEF release 2.0's byte for byte, top DEF layout 4 of r25 byte for byte, SIGNOFF PASS at both levels, every project check but the mode switch bench with delays) and signoff run --release at both levels
+     - +0.838 (slice), +0.790 (top)
+     - 0.000
+     - +0.033 (slice), +0.055 (top)
+     - 0 tracks
+     - 0
+     - 1,613,152 (slice die), 8,382,240 (top die)
+     - r26_release

@@ -1,18 +1,18 @@
 name,figure,value
 cedrela_corr,bench_channel_msps,470.588
-cedrela_corr,cell_area_um2,498136
+cedrela_corr,cell_area_um2,502674
 cedrela_corr,core_area_um2,8.30347e+06
 cedrela_corr,die_area_um2,8.38224e+06
 cedrela_corr,excepted_endpoints,1430
 cedrela_corr,exceptions,18
-cedrela_corr,hold_slack_ns,0.056869
+cedrela_corr,hold_slack_ns,0.055329
 cedrela_corr,max_delays_ns,65.5
 cedrela_corr,period_ns,8.5
-cedrela_corr,power_mw,50.5423
-cedrela_corr,setup_slack_ns,0.566088
-cedrela_corr,synth_cells,19463
+cedrela_corr,power_mw,50.8226
+cedrela_corr,setup_slack_ns,0.790246
+cedrela_corr,synth_cells,19443
 cedrela_corr,timed_endpoints,32388
-cedrela_corr,wire_length_um,3.13369e+06
+cedrela_corr,wire_length_um,3.13074e+06
 cedrela_corr-rev1,bench_channel_msps,470.588
 cedrela_corr-rev1,cell_area_um2,503298
 cedrela_corr-rev1,core_area_um2,8.30347e+06
