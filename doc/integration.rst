@@ -14,16 +14,17 @@ project's own checks and writes the hand-off folder, ``build/handoff``, at
 its end; ``make handoff`` writes it again from a build whose sign-off has
 run. Every file is made by ``make`` from the committed sources.
 
-The hand-off views are those of release 2.2, in ``build/handoff/corr_slice``
-and ``build/handoff/cedrela_corr`` (run r23): release 2.0's slice, which the
+The hand-off views are those of release 2.3, in ``build/handoff/corr_slice``
+and ``build/handoff/cedrela_corr`` (run r26): release 2.0's slice, which the
 flow rebuilds byte for byte, and the top laid out again from the RTL with
-release 2.1's function and the mends of the restart's bank, the deadline
-cut and the phase scaling. Chip integration takes every file of the top
-again, since its placement and routing are new, and the slice's files are
-as in releases 2.0 and 2.1. Release 2.1 (tag ``v2.1``) was release 2.0's
-top with a metal-only ECO of its spare cells (run r22), and release 2.0
-(tag ``v2.0``) base 2 (runs r19 and r21). Each is rebuilt by ``make
-signoff`` at its tag.
+release 2.2's function and the mend of a restart in the cycle of an epoch's
+last round. Chip integration takes every file of the top again, since its
+placement and routing are new, and the slice's files are as in releases
+2.0 to 2.2. Release 2.2 (tag ``v2.2``) was the top's previous layout (runs
+r23 and r24), release 2.1 (tag ``v2.1``) release 2.0's top with a
+metal-only ECO of its spare cells (run r22), and release 2.0 (tag
+``v2.0``) base 2 (runs r19 and r21). Each is rebuilt by ``make signoff``
+at its tag.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +37,7 @@ signoff`` at its tag.
      - streams it in as the block's layout
    * - ``cedrela_corr/cedrela_corr.odb``, ``.def``
      - the routed top, after the clock, hold and antenna ECOs where their
-       lists exist
+       lists exist (release 2.3: clock and hold)
      - places the block by its DEF, or reads the database in the layout tool
    * - ``cedrela_corr/cedrela_corr.lef``
      - ``flow/common/abstract.tcl`` on the routed top
@@ -100,15 +101,16 @@ Clocks
 - The core clock is made inside the block by a glitch-free mux; the chip
   need not balance anything to it.
 
-From ``make clock-table STAGE=final`` in run r24, on the layouts of
-release 2.2:
+From ``make clock-table STAGE=final`` in run r26, on the layouts of
+release 2.3:
 
-.. include:: ../runs/r24_clock_table.rst
+.. include:: ../runs/r26_clock_table.rst
 
 The project's clock report judges the targets at the slow corner on
-sign-off's extraction (r24): core skew 0.739 ns in f1, f2 and shift, core
-insertion at most 3.398 ns, ``clk_fab`` insertion at most 2.646 ns and F2
-agreement 0.569 ns against 0.8 ns (base 2's goal 0.75 ns). Base 2 had
+sign-off's extraction (r26): core skew 0.732 ns in f1, f2 and shift, core
+insertion at most 3.486 ns, ``clk_fab`` insertion at most 2.648 ns and F2
+agreement 0.603 ns against 0.8 ns (base 2's goal 0.75 ns). Release 2.2 had
+0.739 ns, 3.398 ns, 2.646 ns and 0.569 ns (r24). Base 2 had
 0.640 ns, 3.388 ns, 2.659 ns and 0.590 ns (r19). The core tree is built
 around the NAND merge, and the fabric flops are padded towards the core
 tree's arrival. The mode synchronizer's first stage lies in the north
@@ -174,17 +176,17 @@ extraction with the technology LEF's via resistance, as sign-off extracts,
 scaled to the corner's capacitance. The project's boundary check (``make
 boundary-check``) holds the slack through every slice pin in the flat design
 against the slack through the views, in f1, f2 and shift at the slow and
-fast corners, on sign-off's parasitics. In run r24, on the layouts of
-release 2.2, they agree within 0.026 ns at every pin with less than 0.5 ns
+fast corners, on sign-off's parasitics. In run r26, on the layouts of
+release 2.3, they agree within 0.021 ns at every pin with less than 0.5 ns
 of slack, against the check's 0.03 ns (the largest, hold at the fast corner
-through ``u_slice0/code_wdata[4]``, flat 0.390 ns and view 0.416 ns).
+through ``u_slice1/code_wdata[2]``, flat 0.488 ns and view 0.509 ns).
 Flat, every mode meets setup and hold at both corners (worst setup
-+0.584 ns, worst hold +0.033 ns). The constraints of these checks and of
++0.781 ns, worst hold +0.023 ns). The constraints of these checks and of
 the hand-off name each port's reference pin as the timer resolves it with
 both corners and the layout's parasitics loaded, the pin nearest the mean
 arrival at both.
 
-.. include:: ../runs/r24_boundary_table.rst
+.. include:: ../runs/r26_boundary_table.rst
 
 The slice LEF states each pin's antenna gate area for the layer on which the
 slice's own wiring reaches the gate, as the layout tool writes it. Sign-off
@@ -192,9 +194,8 @@ counts that gate on every layer of the net, so the top is routed with a
 copy of the LEF that says so (``corr_slice_router.lef`` in the build
 folder); a chip that routes to the slice pins with long wires should do the
 same, or check the pins' nets with the kit's antenna deck on the merged GDS.
-The project's stricter copy of that deck finds no net over 220 in release
-2.2's layouts (run r24), after the antenna ECO below, and one net of the
-top at 209.7, which the limit lets stand.
+The project's stricter copy of that deck finds no net over 200 in release
+2.3's layouts (run r26), and the top takes no antenna ECO.
 
 Resets and test mode
 --------------------
@@ -207,7 +208,7 @@ and must be configured again; codes in the code SRAMs are kept.
 
 For scan: set ``test_mode`` and ``scan_en`` high with all three resets high,
 then shift on ``scan_clk`` (the chains are 3,187 or 3,188 flops long through
-the slices, 2,253, 1,056 and 966 in the top's own chains; r24). Keep the resets high
+the slices, 2,253, 1,056 and 966 in the top's own chains; r26). Keep the resets high
 through shift. Return ``test_mode`` low only while ``scan_clk`` is stopped,
 then assert and release all three resets before mission traffic.
 
@@ -217,7 +218,7 @@ Mode switch
 The mode switch bench of the requirements (short programmed integrations,
 eight F1/F2 toggles under live samples within 50,000 core cycles, at least
 4.25 ns high and low at the clock mux output, no lost samples, accumulations
-equal to the reference model) ran in run r24 on the RTL of release 2.2, on
+equal to the reference model) ran in run r26 on the RTL of release 2.3, on
 its routed netlists without delays, and on them with the delays of each
 level's extraction at the slow and the fast corner (``make switch-test`` and
 ``make switch-test-netlist STAGE=final``). With delays the design's
@@ -249,17 +250,18 @@ and the restart after it to ``clk_fab`` again, and judges the closest eight.
    * - routed, slow corner delays
      - 9, 25,592
      - 9 matched, none lost
-     - 4.254 / 4.246 ns
-     - 4.251 / 4.249 ns
+     - 4.247 / 4.253 ns
+     - 4.241 / 4.259 ns
    * - routed, fast corner delays
      - 9, 25,592
      - 9 matched, none lost
-     - 4.246 / 4.254 ns
-     - 4.249 / 4.251 ns
+     - 4.247 / 4.253 ns
+     - 4.250 / 4.250 ns
 
 The accumulations equal the reference model's in every run (a mismatch stops
-the bench). With delays one phase falls 4 ps short of 4.25 ns at the mux
-output and 1 ps at the slice pin, in every F1 cycle and not only at
+the bench). With delays the high phase falls 3 ps short of 4.25 ns at the
+mux output at both corners and 9 ps at the slice pin at the slow corner, in
+every F1 cycle and not only at
 switches, so the bench fails. The limit is exactly half the F1 period, and
 the bench's ``clk_pll`` has exactly even duty, so the rise and fall delays
 of the whole path from the pin must agree within the bench's 1 ps. In
@@ -270,8 +272,8 @@ pin (r17). Base 2 has that merge in its RTL, and its tree put a leaf buffer
 ahead of the ``clk_pll`` gate that fell earlier than it rose (``make
 duty-path STAGE=final``). Sizing the merge on base 2's loads and laying the
 top out again moved the balance by about 14 ps the other way, so no size
-holds from one layout to the next (r19). Release 2.2's new tree gives
-4.246 ns at the mux output (r24). The chip's own clock duty cycle at
+holds from one layout to the next (r19). Release 2.2's tree gave 4.246 ns
+at the mux output (r24), and release 2.3's gives 4.247 ns (r26). The chip's own clock duty cycle at
 ``clk_pll`` adds to this; the miss is open in ``signoff/pending``. The
 minimum pulse width checks of the mux output and of every register clock
 pin are part of the sign-off's timing and pass.
@@ -283,6 +285,7 @@ A late hold miss is mended on the routed database, not by a new layout. The
 lists ``eco/cedrela_corr_hold_MODE.txt`` (or ``corr_slice_hold_MODE.txt``)
 name endpoints, each with sign-off's hold slack;
 ``scripts/eco_endpoints.py`` writes them from a sign-off run's hold report,
+the boundary check's flat tables and the flat timing check's ports,
 and leaves out and names an endpoint whose setup slack in f1 or f2 lies
 under 1 ns, since a delay cell in front of it would also slow its mission
 paths. Where a list exists, the final stage of ``make`` runs
@@ -306,15 +309,20 @@ A hold miss in shift on a path whose mission setup binds is mended on the
 clock instead. ``eco/cedrela_corr_clock_shift.txt``, done first, names the
 clock input of a test mux with a count of delay cells, which
 ``flow/common/eco_clock.tcl`` puts in front of it, so that the tree behind
-the mux takes ``scan_clk`` later in test mode alone. Release 2.2 puts one
-``dlygate4sd3_1`` in front of the sample tree's ``scan_clk`` input: in shift
-that tree was clocked 1.1 ns before the core tree, and the sample FIFO's
-reads into the round registers of ``epoch_control`` missed hold by up to
-0.209 ns, while their setup in f1 has 0.712 ns (run r23).
+the mux takes ``scan_clk`` later in test mode alone. Releases 2.2 and 2.3
+put one ``dlygate4sd3_1`` in front of the sample tree's ``scan_clk`` input:
+in shift that tree was clocked 1.1 ns before the core tree, and the sample
+FIFO's reads into the round registers of ``epoch_control`` missed hold by
+up to 0.209 ns, while their setup in f1 has 0.712 ns (run r23). In release
+2.3 the hold list names fourteen AXI4-Lite outputs as well: flat timing
+times the ports against the hand-off constraints, whose reference pins lie
+at the mean clock arrival of the whole flat design, and in shift the
+outputs' flops on the ``clk_fab`` tree are clocked about 0.2 ns before it
+(run r25).
 
 A last list, ``eco/cedrela_corr_antenna.txt``, names gate pins (or slice
 pins, whose gate lies inside the slice) on nets that the strict antenna
-check found over its limit. After the hold ECO, ``flow/common/eco_antenna.tcl``
+check found over its limit; release 2.3's top needs none (run r25). After the hold ECO, ``flow/common/eco_antenna.tcl``
 puts an antenna diode beside each listed pin, with the standing cells
 locked, and routes only those nets again, so that each gate is joined to a
 diffusion on the lowest metal.
@@ -331,7 +339,9 @@ replaced the OR merge of the core clock by a NAND of inverted gated clocks
 on the routed top of release 1.2. Release 2.1 was another, in metal alone
 (below). A change that spare cells cannot make, such as release 2.2's
 scaling of the prompt sums, takes a new layout of the top from the RTL, in
-which each such change stands.
+which each such change stands. Release 2.3's mend of the restart's bank
+would have taken two spare cells, and was laid out with the RTL instead,
+so that no patch of the base layers' RTL stands beside ``rtl/`` (run r25).
 
 Spare cells
 ~~~~~~~~~~~
@@ -346,7 +356,7 @@ ties and tie nets are under dont_touch, so no later step sizes, moves or
 removes them. The flop is on no scan chain. ``make spare-check STAGE=final``
 proves each of these on the final layouts, and ``make spare-table
 STAGE=final`` lists the groups with their places. The table for release
-2.2 is ``doc/spare_cells.rst``; the slice's groups are release 2.0's.
+2.3 is ``doc/spare_cells.rst``; the slice's groups are release 2.0's.
 
 To use a spare, the ECO disconnects its inputs from the group's tie net,
 joins them and its output to the nets of the change, and routes only those
@@ -362,8 +372,8 @@ in Metal1 to Metal5, with every base layer frozen (run r22). Its mapping
 list, ECO scripts, patches, constraints and sign-off configuration stay in
 the tree outside the build and CI, and run at commit a9155f1, where the
 integration notes describe its flow and what chip integration did with it.
-Release 2.2's RTL holds that function, so its top has every spare cell
-free again.
+Releases 2.2 and 2.3 hold that function in their RTL, so their tops have
+every spare cell free again.
 
 Software sequence
 -----------------

@@ -743,10 +743,10 @@ after a restart (``restart_bank_zero``, caught by ``restarts``), the
 packer's deadline closing the frame inside a channel's commit
 (``deadline_mid_channel``, caught by ``deadline_commit``), and the prompt
 sums taken into the CORDIC unscaled (``cordic_unscaled``, caught by the
-second run of ``saturation``). Sign-off's faults check passed 8 of 8 in
-run r24. A ninth patch, ``restart_last_round``, puts back release 2.2's
-bank toggle in the cycle of an epoch's last round, and ``restarts`` fails on
-it. Sign-off's faults check has not run it.
+second run of ``saturation``). A ninth, ``restart_last_round``, puts back
+release 2.2's bank toggle in the cycle of an epoch's last round, and
+``restarts`` fails on it. Sign-off's faults check passed 9 of 9 in run
+r26.
 
 Not covered here
 ----------------
